@@ -245,7 +245,7 @@ floorplan-check-top: $(TOP)/6_place.odb
 	LEVEL=habanera_mcs ODB=$(TOP)/6_place.odb $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
 
 clean:
-	rm -rf $(CHAN) $(TOP)
+	rm -rf $(CHAN) $(TOP) $(HANDOFF)
 
 # NETLIST SIMULATIONS
 # Scan shift runs on the chains stitched after global placement, the four-state runs on the

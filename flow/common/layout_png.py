@@ -18,6 +18,11 @@ options.lefdef_config.macro_resolution_mode = 1
 view = lay.LayoutView()
 view.load_layout(def_file, options, True)
 view.load_layer_props(lyp_file)
+
+# Fill is left out, because at this scale its outlines would cover the rows and the wires.
+layout = view.cellview(0).layout()
+for name in [cell.name for cell in layout.each_cell() if cell.name.startswith("FILLER")]:
+    layout.delete_cell(layout.cell(name).cell_index())
 view.max_hier()
 view.zoom_fit()
 view.set_config("background-color", "#ffffff")
@@ -34,7 +39,6 @@ for layer in view.each_layer():
     if layer.source_layer == 235:
         layer.dither_pattern = 1
 
-layout = view.cellview(0).layout()
 box = layout.top_cell().dbbox()
 width = 1600
 height = max(200, int(width * box.height() / box.width()))

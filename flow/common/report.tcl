@@ -113,17 +113,28 @@ proc report_clocked {stage parasitics} {
         }
     }
     foreach line [summary_lines] { puts $summary $line }
+
+    # CLOCKS
+    # Latency and skew at the registers of each clock, corner by corner. Latency inside a hardened
+    # block or macro counts, as its timing view gives it.
+    set clocks [open $reports/${stage}_clocks.txt w]
+    foreach corner {slow fast} {
+        with_output_to_variable text [list report_clock_latency -scenes $corner -include_internal_latency]
+        puts $clocks "corner $corner\n$text"
+        foreach section [lrange [split [string map {"Clock " \x00} $text] \x00] 1 end] {
+            set clock [lindex $section 0]
+            if {[regexp -line {^\s*(-?[\d.]+)\s+(-?[\d.]+) latency$} $section -> low high]
+                && [regexp -line {^\s*(-?[\d.]+) skew$} $section -> skew]} {
+                puts $summary "clock $clock at $corner: latency $low to $high ps at the registers, skew $skew ps"
+            }
+        }
+    }
+    close $clocks
     close $summary
     report_worst_slack -max
     report_worst_slack -min
     tee -file $reports/${stage}_area.txt { report_design_area }
     tee -file $reports/${stage}_cells.txt { report_cell_usage -verbose }
-
-    # CLOCKS
-    # Latency inside a hardened block or macro counts, as its timing view gives it.
-    report_clock_skew -setup -include_internal_latency > $reports/${stage}_clocks.txt
-    report_clock_skew -hold -include_internal_latency >> $reports/${stage}_clocks.txt
-    report_clock_latency -include_internal_latency >> $reports/${stage}_clocks.txt
 
     # WORST PATHS
     report_worst_paths $stage max

@@ -16,11 +16,16 @@ set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_route -congestion_iterations 50 -congestion_report_file $reports/8_congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTES
+# Two rounds, the second on the routes that the first round's legalization changed. Only the
+# second aims above zero, so the first moves fewer cells.
 estimate_parasitics -global_routing
-repair_timing_corners $hold_margin $route_setup_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/8_congestion_repair.rpt -verbose
+foreach round {1 2} setup_margin [list 0 $route_setup_margin] {
+    repair_timing_corners $hold_margin $setup_margin
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $reports/8_congestion_repair_$round.rpt -verbose
+    estimate_parasitics -global_routing
+}
 check_placement -verbose
 global_connect
 

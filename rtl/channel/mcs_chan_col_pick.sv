@@ -49,8 +49,8 @@ module mcs_chan_col_pick #(
   logic [ROW_GROUPS-1:0] last_group;
   logic [ROW_GROUPS-1:0] candidates;
   logic [3:0]            group_eligible;
-  logic [3:0]            pick_groups;
-  logic [3:0]            next_last_groups;
+  logic                  several_groups;
+  logic                  others_waiting_next;
   logic                  direction_ready;
   logic [ROW_GROUPS-1:0][1:0] list_group;
   logic [ROW_GROUPS-1:0][1:0] list_sector;
@@ -132,8 +132,12 @@ module mcs_chan_col_pick #(
     end
   end
 
-  assign pick_groups = {|pick_banks[15:12], |pick_banks[11:8], |pick_banks[7:4], |pick_banks[3:0]};
-  assign next_last_groups = pick_go ? pick_groups : 4'(1) << last_group_q;
+  // A pick always comes from an eligible group, so after a pick other groups
+  // are waiting exactly when two or more groups were eligible. This keeps the
+  // oldest-list choice off the path to the flag.
+  assign several_groups = (group_eligible[0] && (|group_eligible[3:1])) || (group_eligible[1] && (|group_eligible[3:2]))
+                          || (group_eligible[2] && group_eligible[3]);
+  assign others_waiting_next = pick_go ? several_groups : |(group_eligible & ~(4'(1) << last_group_q));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -142,7 +146,7 @@ module mcs_chan_col_pick #(
     end else begin
       if (pick_go)
         last_group_q <= pick_bank[3:2];
-      others_waiting_q <= |(group_eligible & ~next_last_groups);
+      others_waiting_q <= others_waiting_next;
     end
   end
 
@@ -192,6 +196,7 @@ module mcs_chan_col_pick #(
   end
 
   assert property (@(posedge clk) disable iff (reset || !reset_seen_q) (pick_list & (pick_list - ROW_GROUPS'(1))) == '0);
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !pick_go || pick_list != '0);
   assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(pick_go && !write_phase) || credits_q != 7'd0);
 
 endmodule

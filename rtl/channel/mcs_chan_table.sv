@@ -100,7 +100,8 @@ module mcs_chan_table #(
   logic                              insert_new_any;
   logic                              open_at_insert;
   logic [15:0]                       bank_could_open;
-  logic [ROW_GROUPS-1:0]             could;
+  logic [15:0]                       bank_has_waiting_read;
+  logic [15:0]                       bank_has_waiting_write;
   logic [ROW_GROUPS-1:0][15:0]       bank_select;
 
   // MATCH
@@ -297,7 +298,6 @@ module mcs_chan_table #(
       assign bank_select[i][b] = bank_q[i] == 4'(b);
     end
 
-    assign could[i] = valid_q[i] && (open_q[i] || bank_could_open[bank_q[i]]);
   end
 
   // AGE ORDER
@@ -383,11 +383,15 @@ module mcs_chan_table #(
   always_comb begin
     bank_has_open = '0;
     bank_has_waiting = '0;
+    bank_has_waiting_read = '0;
+    bank_has_waiting_write = '0;
     bank_has_starved = '0;
     bank_has_fresh = '0;
     for (int i = 0; i < ROW_GROUPS; i++) begin
       bank_has_open |= {16{valid_q[i] && open_q[i]}} & bank_select[i];
       bank_has_waiting |= {16{valid_q[i] && !open_q[i]}} & bank_select[i];
+      bank_has_waiting_read |= {16{valid_q[i] && !open_q[i] && !write_q[i]}} & bank_select[i];
+      bank_has_waiting_write |= {16{valid_q[i] && !open_q[i] && write_q[i]}} & bank_select[i];
       bank_has_starved |= {16{list_starved[i]}} & bank_select[i];
       bank_has_fresh |= {16{fresh_q[i] && write_q[i] == write_phase}} & bank_select[i];
     end
@@ -396,9 +400,13 @@ module mcs_chan_table #(
   // A list could issue when its row is open or its bank is closed or about
   // to close. A list being created this cycle counts too, so a request to
   // an idle channel turns the phase without a lost cycle.
+  // The waiting lists are summed by bank and direction first, so the bank
+  // state meets them once per bank instead of once per list.
   assign bank_could_open = ~bank_open | ~bank_has_open | bank_closing;
-  assign could_read = (|(could & ~write_q)) || (insert_new_any && !stage_write && (open_at_insert || bank_could_open[stage_bank]));
-  assign could_write = (|(could & write_q)) || (insert_new_any && stage_write && (open_at_insert || bank_could_open[stage_bank]));
+  assign could_read = (|(valid_q & open_q & ~write_q)) || (|(bank_could_open & bank_has_waiting_read))
+                      || (insert_new_any && !stage_write && (open_at_insert || bank_could_open[stage_bank]));
+  assign could_write = (|(valid_q & open_q & write_q)) || (|(bank_could_open & bank_has_waiting_write))
+                       || (insert_new_any && stage_write && (open_at_insert || bank_could_open[stage_bank]));
 
   // OUTPUTS
   assign list_valid = valid_q;
