@@ -107,8 +107,14 @@ $(CHAN)/9_route.sha: $(CHAN)/8_global_route.odb flow/mcs_channel/9_route.tcl flo
 $(CHAN)/9_route.odb: $(CHAN)/9_route.sha
 	$(call openroad,mcs_channel,9_route)
 
+# Timing repair on the routed wires, with only the changed nets rerouted.
+$(CHAN)/9_eco.sha: $(CHAN)/9_route.odb flow/mcs_channel/9_eco.tcl flow/common/eco.tcl flow/mcs_channel/settings.tcl flow/common/report.tcl flow/common/repair.tcl $(COMMON) FORCE
+	$(stamp)
+$(CHAN)/9_eco.odb: $(CHAN)/9_eco.sha
+	$(call openroad,mcs_channel,9_eco)
+
 # The final stage writes the database, DEF, netlists and SPEF.
-$(CHAN)/10_final.sha: $(CHAN)/9_route.odb flow/mcs_channel/10_final.tcl flow/mcs_channel/settings.tcl flow/common/report.tcl flow/common/layout_png.py $(COMMON) FORCE
+$(CHAN)/10_final.sha: $(CHAN)/9_eco.odb flow/mcs_channel/10_final.tcl flow/mcs_channel/settings.tcl flow/common/report.tcl flow/common/layout_png.py $(COMMON) FORCE
 	$(stamp)
 $(CHAN)/10_final.odb: $(CHAN)/10_final.sha
 	$(call openroad,mcs_channel,10_final)
@@ -178,7 +184,13 @@ $(TOP)/9_route.sha: $(TOP)/8_global_route.odb flow/habanera_mcs/9_route.tcl flow
 $(TOP)/9_route.odb: $(TOP)/9_route.sha
 	$(call openroad,habanera_mcs,9_route)
 
-$(TOP)/10_final.sha: $(TOP)/9_route.odb flow/habanera_mcs/10_final.tcl flow/habanera_mcs/settings.tcl flow/common/report.tcl flow/common/layout_png.py $(COMMON) FORCE
+# Timing repair on the routed wires, with only the changed nets rerouted.
+$(TOP)/9_eco.sha: $(TOP)/9_route.odb $(CHAN_CORNER_VIEWS) flow/habanera_mcs/9_eco.tcl flow/common/eco.tcl flow/habanera_mcs/settings.tcl flow/common/report.tcl flow/common/repair.tcl $(COMMON) FORCE
+	$(stamp)
+$(TOP)/9_eco.odb: $(TOP)/9_eco.sha
+	$(call openroad,habanera_mcs,9_eco)
+
+$(TOP)/10_final.sha: $(TOP)/9_eco.odb flow/habanera_mcs/10_final.tcl flow/habanera_mcs/settings.tcl flow/common/report.tcl flow/common/layout_png.py $(COMMON) FORCE
 	$(stamp)
 $(TOP)/10_final.odb: $(TOP)/10_final.sha
 	$(call openroad,habanera_mcs,10_final)

@@ -1,5 +1,6 @@
-include = "signoff/habanera_mcs.limits.toml"
+include = ["signoff/habanera_mcs.limits.toml", "flow/habanera_mcs/bumps.toml"]
 design = "designs/habanera_mcs.json"
+patience = 4
 
 [files]
 synth = "build/habanera_mcs/1_synth.v"

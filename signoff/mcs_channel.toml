@@ -1,5 +1,6 @@
 include = "signoff/mcs_channel.limits.toml"
 design = "designs/mcs_channel.json"
+patience = 2
 
 [files]
 synth = "build/mcs_channel/1_synth.v"

@@ -21,3 +21,9 @@ puts $summary "antenna violations $antennas"
 close $summary
 
 write_stage 9_route
+
+# PARASITICS
+# For the ECO stage, which can't extract without dropping the router's patches.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rc_rules
+write_spef $::env(BUILD_DIR)/9_route.spef

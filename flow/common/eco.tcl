@@ -1,0 +1,112 @@
+# Timing repair on the routed database. Sizing and new buffers only, with no pin swap, gate cloning
+# or buffer removal, so that the nets to reroute are exactly those of new, resized or moved cells.
+# The caller has opened the routed database with its corners and SDC, and sets eco_setup_margin.
+source $::env(FLOW_DIR)/common/report.tcl
+set build $::env(BUILD_DIR)
+set reports $build/reports
+set block [ord::get_db_block]
+
+proc net_pins {block} {
+    set pins {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+            list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+        }]]
+    }
+    return $pins
+}
+
+proc cell_states {block} {
+    set cells {}
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $cells
+}
+
+# ROUTED TIMING
+# Extraction here would drop the router's patches, so the route stage's SPEF is read.
+foreach corner {slow fast} { read_spef -corner $corner $build/9_route.spef }
+set setup_before [sta::worst_slack -max]
+set hold_before [sta::worst_slack -min]
+puts "routed setup WNS [format %.1f $setup_before] ps, hold WNS [format %.1f $hold_before] ps"
+set log [open $reports/9_eco_summary.txt w]
+puts $log "before: setup WNS [format %.1f $setup_before] ps, TNS [format %.1f [sta::total_negative_slack -max]] ps,\
+    hold WNS [format %.1f $hold_before] ps"
+
+if {$setup_before >= $eco_setup_margin && $hold_before >= $hold_margin} {
+    puts $log "no repair needed"
+    close $log
+    write_stage 9_eco
+    exit
+}
+
+# REPAIR
+set pins_before [net_pins $block]
+set cells_before [cell_states $block]
+unset_dont_use [get_lib_cells */$slvt_cells]
+set_dont_use $dont_use
+set_opt_config -limit_sizing_leakage 8
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
+    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+limit_slvt_share $slvt_share_limit
+
+# LEGALIZE
+# Cells that kept their master and place are locked, so only new and resized cells move.
+set unlocked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend unlocked $inst
+    }
+}
+detailed_placement
+foreach inst $unlocked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+global_connect
+
+# REROUTE
+set cells_after [cell_states $block]
+set changed_cells 0
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [dict get $cells_after $name]} continue
+    incr changed_cells
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
+    }
+}
+dict for {name pins} [net_pins $block] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} { dict set touched $name 1 }
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr rerouted
+}
+puts $log "changed cells $changed_cells, rerouted nets $rerouted"
+global_route -end_incremental -congestion_report_file $reports/9_eco_congestion.rpt -verbose
+detailed_route -output_drc $reports/9_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+if {![design_is_routed]} { error "nets left unrouted after the ECO" }
+
+# RESULT
+write_stage 9_eco
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rc_rules
+write_spef $build/9_eco.spef
+foreach corner {slow fast} { read_spef -corner $corner $build/9_eco.spef }
+puts $log "after: setup WNS [format %.1f [sta::worst_slack -max]] ps, TNS [format %.1f [sta::total_negative_slack -max]] ps,\
+    hold WNS [format %.1f [sta::worst_slack -min]] ps"
+close $log
+report_clocked 9_eco spef
