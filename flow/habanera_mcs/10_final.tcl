@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 source $::env(FLOW_DIR)/habanera_mcs/settings.tcl
-open_clocked_stage $::env(BUILD_DIR)/9_route.odb build/$partition/views/${partition}_%s.lib
+open_clocked_stage $::env(BUILD_DIR)/9_eco.odb build/$partition/views/${partition}_%s.lib
 set_propagated_clock [all_clocks]
 set build $::env(BUILD_DIR)
 

@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 source $::env(FLOW_DIR)/mcs_channel/settings.tcl
-open_clocked_stage $::env(BUILD_DIR)/9_route.odb
+open_clocked_stage $::env(BUILD_DIR)/9_eco.odb
 set_propagated_clock [all_clocks]
 set build $::env(BUILD_DIR)
 
