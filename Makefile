@@ -273,3 +273,11 @@ reset-xsim: $(TOP)/1_synth.v $(CHAN)/1_synth.v
 
 power-xsim: $(TOP)/1_synth.v $(CHAN)/1_synth.v
 	scripts/xsim/run.sh power
+
+# CHECKS ON THE FINAL DATABASES
+# These read the databases, netlists, SPEF and views that chan-final and top-final write, and
+# never start a stage of the flow. Each fails when an input is missing.
+.PHONY: flat-timing
+
+flat-timing:
+	scripts/flat_timing/run.sh

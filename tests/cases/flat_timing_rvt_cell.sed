@@ -1,0 +1,1 @@
+0,/^ *BUFx2_ASAP7_75t_L /s/^\( *\)BUFx2_ASAP7_75t_L /\1BUFx2_ASAP7_75t_R /
