@@ -277,7 +277,10 @@ power-xsim: $(TOP)/1_synth.v $(CHAN)/1_synth.v
 # CHECKS ON THE FINAL DATABASES
 # These read the databases, netlists, SPEF and views that chan-final and top-final write, and
 # never start a stage of the flow. Each fails when an input is missing.
-.PHONY: flat-timing
+.PHONY: flat-timing measures
 
 flat-timing:
 	scripts/flat_timing/run.sh
+
+measures:
+	scripts/measures/run.sh
