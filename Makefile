@@ -277,10 +277,13 @@ power-xsim: $(TOP)/1_synth.v $(CHAN)/1_synth.v
 # CHECKS ON THE FINAL DATABASES
 # These read the databases, netlists, SPEF and views that chan-final and top-final write, and
 # never start a stage of the flow. Each fails when an input is missing.
-.PHONY: flat-timing measures
+.PHONY: flat-timing measures reset-xsim-final
 
 flat-timing:
 	scripts/flat_timing/run.sh
 
 measures:
 	scripts/measures/run.sh
+
+reset-xsim-final:
+	scripts/xsim/run.sh reset final

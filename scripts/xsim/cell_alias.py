@@ -18,6 +18,9 @@ RVT_SUFFIX = "_ASAP7_75t_R"
 FLOP_PATTERN = re.compile(r"^(DFF|SDF)")
 FLOP_DELAY = "0.01"
 
+# Tap, fill and decap cells have no signal pins and no function.
+PHYSICAL_PATTERN = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+
 
 def used_cells(paths):
     cells = set()
@@ -80,14 +83,17 @@ def main():
     if not cells:
         sys.exit("no LVT or SLVT cells found in " + " ".join(netlists))
     ports = kit_ports()
-    missing = sorted(name + suffix for name, suffix in cells if name not in ports)
+    physical = {(name, suffix) for name, suffix in cells if PHYSICAL_PATTERN.match(name)}
+    missing = sorted(name + suffix for name, suffix in cells - physical if name not in ports)
     if missing:
         sys.exit("no kit model for " + ", ".join(missing))
     with open(output, "w") as library:
         library.write("`timescale 1ns/1ps\n\n")
-        for name, suffix in sorted(cells):
+        for name, suffix in sorted(cells - physical):
             library.write(alias(name, suffix, ports[name]) + "\n\n")
-    print(f"{len(cells)} cell aliases written to {output}")
+        for name, suffix in sorted(physical):
+            library.write(f"module {name}{suffix};\nendmodule\n\n")
+    print(f"{len(cells) - len(physical)} cell aliases and {len(physical)} empty physical cells written to {output}")
 
 
 if __name__ == "__main__":

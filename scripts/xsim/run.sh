@@ -1,17 +1,23 @@
 #!/usr/bin/env bash
-# Usage: scripts/xsim/run.sh reset|power
-# TOP_NETLIST and CHAN_NETLIST default to the synthesized netlists. NETLIST_EDIT may name a sed
-# script that is applied to a copy of the top netlist (the broken cases under tests/cases).
+# Usage: scripts/xsim/run.sh reset|power [synth|final]
+# The netlists are those of synthesis or of the final databases. TOP_NETLIST and CHAN_NETLIST
+# override them, and GLS_DIR moves the results from build/gls. NETLIST_EDIT may name a sed script
+# that is applied to a copy of the top netlist (the broken cases under tests/cases).
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 test=${1:?test}
+stage=${2:-synth}
 case $test in
     reset|power) ;;
     *) echo "unknown test $test"; exit 2 ;;
 esac
-top=${TOP_NETLIST:-build/habanera_mcs/1_synth.v}
-chan=${CHAN_NETLIST:-build/mcs_channel/1_synth.v}
-out=build/gls/${test}_xsim
+case $stage in
+    synth) netlist=1_synth.v; out=${GLS_DIR:-build/gls}/${test}_xsim ;;
+    final) netlist=10_final.v; out=${GLS_DIR:-build/gls}/${test}_xsim_final ;;
+    *) echo "unknown netlist stage $stage"; exit 2 ;;
+esac
+top=${TOP_NETLIST:-build/habanera_mcs/$netlist}
+chan=${CHAN_NETLIST:-build/mcs_channel/$netlist}
 if [ -n "${NETLIST_EDIT:-}" ]; then
     out=${out}_$(basename "$NETLIST_EDIT" .sed)
 fi
@@ -31,6 +37,7 @@ fi
 
 # SIMULATION
 # Specify blocks are ignored, so every cell has zero delay except the flops of the alias library.
+# Tap, fill and decap cells of a final netlist get empty models there.
 scripts/xsim/cell_alias.py "$out/cells.v" "$top" "$chan"
 models=()
 for file in "${FLOW_HOME:-/opt/orfs/flow}"/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v; do
