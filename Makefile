@@ -228,10 +228,16 @@ handoff: chan-final top-final
 # SIGN-OFF
 # Rebuilds both levels to GDS and runs every check, partition first. The top runs even when the
 # partition fails, so that one run shows the faults of both.
+# Sign-off of both levels, then the project's own checks on the same databases. Every step runs
+# even after a failure, and the target fails if any did.
+PROJECT_CHECKS := floorplan-check floorplan-check-top scan-sim reset-xsim power-xsim reset-xsim-final flat-timing measures
+
 signoff: chan-final top-final
-	signoff run signoff/mcs_channel.toml -j $(NUM_CORES) --out build/signoff/mcs_channel; chan=$$?; \
-	signoff run signoff/habanera_mcs.toml -j $(NUM_CORES) --out build/signoff/habanera_mcs; top=$$?; \
-	[ $$chan -eq 0 ] && [ $$top -eq 0 ]
+	@failed=""; \
+	signoff run signoff/mcs_channel.toml -j $(NUM_CORES) --out build/signoff/mcs_channel || failed="$$failed mcs_channel"; \
+	signoff run signoff/habanera_mcs.toml -j $(NUM_CORES) --out build/signoff/habanera_mcs || failed="$$failed habanera_mcs"; \
+	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # The bump map is data that sign-off reads too, so it is kept in the flow's own folder. This target
 # rewrites it after a change of outline, and the power grid stage fails on a feed point that
