@@ -288,6 +288,48 @@ module habanera_mcs_tb;
     end
   end
 
+  // COMMAND TRACE
+  // +trace_channel=N prints every command of channel N from cycle +trace_from on.
+  int trace_channel;
+  longint trace_from;
+  initial begin
+    if (!$value$plusargs("trace_channel=%d", trace_channel)) trace_channel = -1;
+    if (!$value$plusargs("trace_from=%d", trace_from)) trace_from = 0;
+  end
+  always @(negedge mclk) begin
+    if (trace_channel >= 0 && cycle >= trace_from && ch_cmd[trace_channel] != 0) begin
+      command_t c;
+      c = command_t'(ch_cmd[trace_channel]);
+      $display("TRACE %0d row %0d %s b%0d r%0d col %0d %s b%0d tag %0d", cycle, c.row_valid, op_name(c.row_op), c.row_bank,
+               c.row_addr, c.col_valid, c.col_write ? "WR" : "RD", c.col_bank, c.col_tag);
+    end
+  end
+
+  // ROW CHURN
+  // The list-protocol model allows no more than eight row commands in a row without a column
+  // command, so a bank that takes more than four activates without one is changing rows for
+  // nothing.
+  localparam int ROW_CHURN_LIMIT = 4;
+  bit churn_check_on;
+  int row_churn [8][16];
+
+  always @(negedge mclk) begin
+    if (churn_check_on) begin
+      for (int n = 0; n < NUM_CHANNELS; n++) begin
+        command_t c;
+        c = command_t'(ch_cmd[n]);
+        if (c.col_valid) row_churn[n][c.col_bank] = 0;
+        if (c.row_valid && c.row_op == OP_ACT) begin
+          row_churn[n][c.row_bank]++;
+          if (row_churn[n][c.row_bank] == ROW_CHURN_LIMIT + 1) begin
+            fail("refresh", $sformatf("channel %0d sent %0d ACT to bank %0d without a column command", n,
+                 row_churn[n][c.row_bank], c.row_bank));
+          end
+        end
+      end
+    end
+  end
+
   // APB ACCESS
   task automatic reg_write(logic [11:0] address, logic [31:0] value);
     logic [31:0] ignored;
@@ -559,13 +601,18 @@ module habanera_mcs_tb;
   endtask
 
   // Row hits on channels port and port + 4 from one port
+  // A nonzero hits_backlog holds each channel to that many requests in flight, so the hit lists
+  // stay in the table without filling the queue.
+  int hits_backlog;
+
   task automatic pair_port(int port, int first_bank, int banks, int stride, int row, bit write);
     int k = 0;
     int tag;
     while (hits_on[port]) begin
-      if (u_l2.waiting(port) < 3) begin
+      int channel = port + 4 * (k % 2);
+      if (u_l2.waiting(port) < 3 && (hits_backlog == 0 || u_sb.pending_on(channel) < hits_backlog)) begin
         int step = k / 2;
-        send(port, write, 4'hF, port + 4 * (k % 2), first_bank + stride * (step % banks), row, (step / banks) % 16, tag);
+        send(port, write, 4'hF, channel, first_bank + stride * (step % banks), row, (step / banks) % 16, tag);
         k++;
       end
       @(negedge mclk);
@@ -1053,6 +1100,56 @@ module habanera_mcs_tb;
     fill_queue(3);
     fill_four(0);
     fill_four(4);
+    pick_in_unlink();
+  endtask
+
+  // PICK IN THE UNLINK CYCLE
+  // Model finding M3. A single-sector read to an open row forms a one-entry list and is picked,
+  // and a second read to the same row joins the list while the first is read from the SRAM, so
+  // the list is due again in the cycle of its unlink. The second read follows the first by 1 to
+  // 6 cycles from the same port, which places that cycle on every channel. The scoreboard
+  // checks that each read issues once, with its own tag and after the first.
+  task automatic pick_in_unlink();
+    timing_t t = quick_start();
+    int first_tags [8];
+    int second_tags [8];
+    int closest [8];
+    int tag;
+    t.trefipb = 1023;
+    power_down();
+    configure(t);
+    power_up();
+    for (int n = 0; n < NUM_CHANNELS; n++) begin
+      send(n % 4, 1'b0, 4'b0001, n, 3, 900, 0, tag);
+      closest[n] = 1000;
+    end
+    wait_idle(2000);
+    for (int offset = 1; offset <= 6; offset++) begin
+      for (int wide = 0; wide < 2; wide++) begin
+        longint now = cycle;
+        for (int n = 0; n < NUM_CHANNELS; n++) begin
+          longint start = now + 4 + 24 * (n / 4);
+          send_at(n % 4, 1'b0, 4'b0001, n, 3, 900, 1, start, first_tags[n]);
+          send_at(n % 4, 1'b0, wide ? 4'b0110 : 4'b0001, n, 3, 900, 2, start + offset, second_tags[n]);
+        end
+        wait_idle(2000);
+        for (int n = 0; n < NUM_CHANNELS; n++) begin
+          int gap = int'(u_sb.first_issue(n, second_tags[n]) - u_sb.completion(n, first_tags[n]));
+          if (!u_sb.row_hit(n, first_tags[n]) || !u_sb.row_hit(n, second_tags[n])) begin
+            fail("lists", $sformatf("row closed under the reads of the unlink case on channel %0d", n));
+          end
+          if (gap < closest[n]) closest[n] = gap;
+        end
+        wait_cycles(10);
+      end
+    end
+    for (int n = 0; n < NUM_CHANNELS; n++) begin
+      if (closest[n] > 3) begin
+        fail("lists", $sformatf("second read never issued within 3 cycles of the first on channel %0d (closest %0d)", n,
+             closest[n]));
+      end
+    end
+    $display("pick in the unlink cycle: second read at least %0d cycles after the first on channel 0", closest[0]);
   endtask
 
   // Four queues filled at once, each from its own port
@@ -1241,6 +1338,121 @@ module habanera_mcs_tb;
     stop_hits();
     wait_idle(20000);
     refresh_rate(t, window_start, start_refreshes);
+    row_wait_entries();
+    short_row_wait(1);
+  endtask
+
+  // SHORT ROW WAIT
+  // Model finding M2: with row_wait of 1, a write and a read to two rows of one bank must not
+  // close each other's row before either issues. Reads to other banks keep the read phase, so
+  // the write's row opens in the phase that cannot use it, as in the model's trace. Both must
+  // issue within the row_wait bound of the second one's acceptance, and no bank may take more
+  // than ROW_CHURN_LIMIT activates without a column command.
+  task automatic short_row_wait(int row_wait);
+    timing_t t = quick_start();
+    int first_tags [8];
+    int second_tags [8];
+    longint bound;
+    t.trefipb = 1023;
+    t.wr_age = 1000;
+    t.row_wait = row_wait;
+    power_down();
+    configure(t);
+    power_up();
+    bound = t.row_wait + 2 * LATENCY_LIMIT + t.tras + t.trtp + 2 * t.trp + t.trfcpb + t.trcd + t.twtr + t.trtw + 32;
+    for (int n = 0; n < NUM_CHANNELS; n++) for (int b = 0; b < NUM_BANKS; b++) row_churn[n][b] = 0;
+    churn_check_on = 1'b1;
+    for (int round = 0; round < 8; round++) begin
+      bit write_first = round % 2 == 0;
+      int gap = (round / 2) * 12;
+      string order = write_first ? "write, then read" : "read, then write";
+      if (round < 6) start_all_hits(0, 4, 20, 1'b0);
+      wait_cycles(100);
+      for (int n = 0; n < NUM_CHANNELS; n++) send((n + 1) % 4, write_first, 4'b0001, n, 8, 2 * round, 0, first_tags[n]);
+      wait_cycles(gap);
+      for (int n = 0; n < NUM_CHANNELS; n++) send((n + 1) % 4, !write_first, 4'b0001, n, 8, 2 * round + 1, 0, second_tags[n]);
+      wait_cycles(bound + 50);
+      for (int n = 0; n < NUM_CHANNELS; n++) begin
+        longint taken = u_sb.acceptance(n, second_tags[n]);
+        longint first_done = u_sb.completion(n, first_tags[n]);
+        longint second_done = u_sb.completion(n, second_tags[n]);
+        if (taken < 0 || first_done < 0 || second_done < 0 || first_done - taken > bound || second_done - taken > bound) begin
+          fail("refresh", $sformatf("%s to two rows of bank 8 on channel %0d with row_wait %0d not both issued within %0d cycles",
+               order, n, t.row_wait, bound));
+        end
+      end
+      stop_hits();
+      wait_idle(20000);
+    end
+    churn_check_on = 1'b0;
+    power_down();
+    configure(quick_start());
+    power_up();
+  endtask
+
+  // ROW WAIT OF ZERO
+  // The register takes 0, which the models did not try. This test is not among the sign-off runs
+  // because it fails on the current RTL, where it stands as an open item.
+  task automatic test_row_wait_zero();
+    configure(quick_start());
+    power_up();
+    short_row_wait(0);
+  endtask
+
+  // ROW WAIT ON EVERY TABLE ENTRY
+  // A new list takes the lowest free entry of the row-group table. Reads to other rows of a bank
+  // held open by hits stay queued for at least row_wait, so in each round the waiting list that
+  // follows them takes a higher entry. Its own bank is held open by hits as well, and it must get
+  // its row within the row_wait bound while those hits go on.
+  localparam int TABLE_ENTRIES = 24;
+
+  task automatic row_wait_entries();
+    timing_t t = quick_start();
+    int tags [8];
+    int tag;
+    longint taken;
+    longint bound;
+    t.trcd = 4;
+    t.trp = 4;
+    t.tras = 8;
+    t.trc = 12;
+    t.twr = 6;
+    t.trtp = 2;
+    t.trfcpb = 20;
+    t.trrd_l = 2;
+    t.trrd_s = 2;
+    t.tfaw = 16;
+    t.trefipb = 1023;
+    t.row_wait = 60;
+    power_down();
+    configure(t);
+    power_up();
+    bound = t.row_wait + 2 * LATENCY_LIMIT + t.tras + t.trtp + 2 * t.trp + t.trfcpb + t.trcd + 32;
+    for (int fillers = 0; fillers <= TABLE_ENTRIES - 3; fillers++) begin
+      hits_backlog = 12 + fillers;
+      for (int p = 0; p < NUM_PORTS; p++) start_pair_hits(p, 0, 2, 9, 40, 1'b0);
+      wait_cycles(60);
+      for (int n = 0; n < NUM_CHANNELS; n++) begin
+        for (int k = 0; k < fillers; k++) send(n % 4, 1'b0, 4'b0001, n, 0, 100 + k, 0, tag);
+        send(n % 4, 1'b0, 4'b0001, n, 9, 41, 0, tags[n]);
+      end
+      for (int k = 0; k < 4 * fillers + bound + 50; k++) begin
+        bit served = 1'b1;
+        for (int n = 0; n < NUM_CHANNELS; n++) served &= u_sb.first_issue(n, tags[n]) >= 0;
+        if (served) break;
+        wait_cycles(1);
+      end
+      for (int n = 0; n < NUM_CHANNELS; n++) begin
+        taken = u_sb.acceptance(n, tags[n]);
+        if (taken < 0 || u_sb.first_issue(n, tags[n]) < 0 || u_sb.first_issue(n, tags[n]) - taken > bound) begin
+          fail("refresh", $sformatf("read waiting behind %0d other lists on channel %0d, taken at %0d, not served within %0d cycles",
+               fillers, n, taken, bound));
+        end
+      end
+      stop_hits();
+      wait_idle(20000);
+    end
+    hits_backlog = 0;
   endtask
 
   // One refresh falls due every tREFIpb, and at most ref_postpone of them are owed at once
@@ -1332,6 +1544,148 @@ module habanera_mcs_tb;
       end
       wait_idle(20000);
     end
+    group_entries();
+  endtask
+
+  // BANK-GROUP PREFERENCE ON EVERY TABLE ENTRY
+  // With no column spacing, a list that shares the channel with lists of one other group takes
+  // every other column command, and a list alone takes one in each cycle but those after its
+  // unlinks. A new list takes the lowest free entry of the row-group table. Reads to other rows
+  // of the partner's bank stay queued without issuing, so the list under test takes a higher
+  // entry in each round, and it goes once into an even and once into an odd group. Around an
+  // unlink the preference can let one group take two commands in a row, never three.
+  bit partner_on;
+  bit target_on;
+  int partner_tags [8][$];
+
+  task automatic duo_port(int port, int partner_group, int target_group);
+    int k = 0;
+    int tag;
+    while (hits_on[port]) begin
+      int channel = port + 4 * (k % 2);
+      if (u_l2.waiting(port) < 3 && u_sb.pending_on(channel) < hits_backlog && (partner_on || target_on)) begin
+        int step = k / 2;
+        bit to_target = target_on && (!partner_on || step % 2 == 1);
+        send(port, 1'b0, 4'hF, channel, 4 * (to_target ? target_group : partner_group), to_target ? 61 : 60, step % 16, tag);
+        if (!to_target) partner_tags[channel].push_back(tag);
+        k++;
+      end
+      @(negedge mclk);
+    end
+  endtask
+
+  task automatic group_window(int window, int target_group, output int longest_run [8], output int target_share [8]);
+    int run [8];
+    int last [8];
+    int commands [8];
+    int target_commands [8];
+    for (int n = 0; n < NUM_CHANNELS; n++) begin
+      run[n] = 0;
+      last[n] = -1;
+      commands[n] = 0;
+      target_commands[n] = 0;
+      longest_run[n] = 0;
+    end
+    repeat (window) begin
+      @(negedge mclk);
+      for (int n = 0; n < NUM_CHANNELS; n++) begin
+        command_t c;
+        c = command_t'(ch_cmd[n]);
+        if (c.col_valid) begin
+          int group = bank_group(c.col_bank);
+          run[n] = (group == last[n]) ? run[n] + 1 : 1;
+          last[n] = group;
+          if (run[n] > longest_run[n]) longest_run[n] = run[n];
+          commands[n]++;
+          if (group == target_group) target_commands[n]++;
+        end
+      end
+    end
+    for (int n = 0; n < NUM_CHANNELS; n++) target_share[n] = 100 * target_commands[n] / window;
+  endtask
+
+  task automatic group_entries();
+    localparam int WINDOW = 48;
+    timing_t t = quick_start();
+    int tag;
+    int longest_run [8];
+    int target_share [8];
+    int filler_tags [8][TABLE_ENTRIES];
+    t.trcd = 4;
+    t.trp = 4;
+    t.tras = 4;
+    t.trc = 8;
+    t.trtp = 2;
+    t.trrd_l = 2;
+    t.trrd_s = 2;
+    t.tfaw = 16;
+    t.tccd_l = 0;
+    t.tccd_s = 0;
+    t.trefipb = 1023;
+    t.row_wait = 1023;
+    t.credit_init = 64;
+    power_down();
+    configure(t);
+    power_up();
+    for (int lead = 0; lead < TABLE_ENTRIES; lead++) begin
+      for (int side = 0; side < 2; side++) begin
+        int target_group = side + 2 * (lead % 2);
+        int partner_group = target_group ^ 1;
+        int fillers = (lead > 1) ? lead - 1 : 0;
+        hits_backlog = 24 + fillers;
+        partner_on = lead > 0;
+        for (int n = 0; n < NUM_CHANNELS; n++) partner_tags[n].delete();
+        target_on = lead == 0;
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          automatic int port = p;
+          hits_on[port] = 1'b1;
+          fork
+            duo_port(port, partner_group, target_group);
+          join_none
+        end
+
+        // Partner list and fillers ahead of the list under test
+        wait_cycles(40);
+        for (int n = 0; n < NUM_CHANNELS; n++) begin
+          for (int k = 0; k < fillers; k++) send(n % 4, 1'b0, 4'b0001, n, 4 * partner_group, 100 + k, 0, filler_tags[n][k]);
+        end
+        while (u_l2.waiting_total() > 8) @(negedge mclk);
+        partner_on = 1'b1;
+        target_on = 1'b1;
+
+        // Shared with the partner group
+        wait_cycles(40);
+        group_window(WINDOW, target_group, longest_run, target_share);
+        for (int n = 0; n < NUM_CHANNELS; n++) begin
+          if (longest_run[n] > 2 || target_share[n] < 35) begin
+            fail("bankgroups", $sformatf("channel %0d list after %0d others in group %0d: %0d%% of cycles, %0d commands in a row to one group",
+                 n, lead, target_group, target_share[n], longest_run[n]));
+          end
+        end
+
+        // Alone once the partner list and fillers have drained
+        partner_on = 1'b0;
+        for (int n = 0; n < NUM_CHANNELS; n++) begin
+          foreach (partner_tags[n][j]) begin
+            for (int k = 0; k < 2000 && u_sb.completion(n, partner_tags[n][j]) < 0; k++) @(negedge mclk);
+          end
+          for (int j = 0; j < fillers; j++) begin
+            for (int k = 0; k < 2000 && u_sb.completion(n, filler_tags[n][j]) < 0; k++) @(negedge mclk);
+          end
+        end
+        wait_cycles(4);
+        group_window(WINDOW / 2, target_group, longest_run, target_share);
+        for (int n = 0; n < NUM_CHANNELS; n++) begin
+          if (target_share[n] < 60) begin
+            fail("bankgroups", $sformatf("channel %0d list after %0d others in group %0d alone: %0d%% of cycles", n, lead,
+                 target_group, target_share[n]));
+          end
+        end
+        stop_hits();
+        wait_idle(5000);
+      end
+    end
+    hits_backlog = 0;
   endtask
 
   task automatic group_shares(string what, real shares [8], real floor);
@@ -1780,10 +2134,12 @@ module habanera_mcs_tb;
 
   // TIMING LIMITS
   // Each step makes one group of distances the binding one, so that the protocol checker sees a
-  // command let through early by any counter.
+  // command let through early by any counter. In the last step a turnaround of two cycles is kept
+  // only by the hold on the cycle after each column command, and low watermarks turn the phase
+  // often.
   task automatic timing_limits();
     timing_t t;
-    for (int step = 0; step < 5; step++) begin
+    for (int step = 0; step < 6; step++) begin
       t = quick_start();
       case (step)
         0: begin
@@ -1819,9 +2175,15 @@ module habanera_mcs_tb;
           t.trrd_s = 9;
           t.tfaw = 63;
         end
-        default: begin
+        4: begin
           t.tccd_l = 7;
           t.tccd_s = 5;
+        end
+        default: begin
+          t.twtr = 2;
+          t.trtw = 2;
+          t.wr_high = 4;
+          t.wr_low = 1;
         end
       endcase
       power_down();
@@ -1961,6 +2323,7 @@ module habanera_mcs_tb;
     ready_fall_cycle = -1;
     act_log_on = 1'b0;
     oldest_check_on = 1'b0;
+    churn_check_on = 1'b0;
     off_req_rises = 0;
     good_before = 1'b0;
     good_rise_cycle = 0;
@@ -1969,6 +2332,7 @@ module habanera_mcs_tb;
     traffic_write_pct = 35;
     traffic_partial_pct = 15;
     traffic_channels = 8'hFF;
+    hits_backlog = 0;
     for (int p = 0; p < NUM_PORTS; p++) begin
       traffic_on[p] = 1'b0;
       hits_on[p] = 1'b0;
@@ -1976,9 +2340,9 @@ module habanera_mcs_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     case (test_name)
       "power": watchdog_cycles = 45000;
-      "ordering": watchdog_cycles = 60000;
+      "ordering", "refresh", "bankgroups": watchdog_cycles = 80000;
       "lists", "phase": watchdog_cycles = 40000;
-      "credits", "regs", "workload", "bankgroups", "refresh": watchdog_cycles = 30000;
+      "credits", "regs", "workload": watchdog_cycles = 30000;
       default: watchdog_cycles = 20000;
     endcase
 
@@ -1996,6 +2360,7 @@ module habanera_mcs_tb;
       "regs": test_regs();
       "ordering": test_ordering();
       "credits": test_credits();
+      "row_wait_zero": test_row_wait_zero();
       default: fail("bench", {"unknown test ", test_name});
     endcase
 

@@ -42,12 +42,14 @@ if [ ! -x $binary ] || [ -n "$(find $rtl $bench -newer $binary)" ]; then
 fi
 
 # RUNS
-tests=${*:-workload latency phase lists refresh bankgroups power mclk_reset pclk_reset regs ordering credits}
+# The sign-off runs come first. A test that is an open item in signoff/pending is marked so.
+tests=${*:-workload latency phase lists refresh bankgroups power mclk_reset pclk_reset regs ordering credits row_wait_zero}
 for test in $tests; do
   start=$(date +%s.%N)
   $binary +test=$test +period_ns=1.1428 > $out/$test.log 2>&1 || true
   end=$(date +%s.%N)
   verdict=$(grep -v '^- ' $out/$test.log | tail -n 1)
-  printf '%-12s %-12s %6.2f s  %s\n' $test "$verdict" "$(echo "$end - $start" | bc)" \
-    "$(grep -h '^FIGURE' $out/$test.log | tr '\n' ' ')"
+  open=$(grep -q "^bench_$test " signoff/pending && echo "(open item)" || true)
+  printf '%-14s %-12s %6.2f s  %s%s\n' $test "$verdict" "$(echo "$end - $start" | bc)" \
+    "$(grep -h '^FIGURE' $out/$test.log | tr '\n' ' ')" "$open"
 done
