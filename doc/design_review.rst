@@ -213,12 +213,36 @@ Model checking of the list protocol added three cases after the review.
        issues, and the bank alternates activate and precharge.
      - medium
      - Count ``row_wait`` only after the open row has issued. The RTL's hold of a newly opened
-       row is meant to cover it; no bench run uses so short a limit.
-     - list-protocol model (mutant 6); not yet a bench run
+       row covers it at a limit of 1, but not at 0 (case B1).
+     - list-protocol model (mutant 6); bench run refresh, which sends the model's write and read
+       at ``row_wait`` 1 in both orders on every channel and bounds the activates of a bank
+       without a column command
    * - M3
      - A list picked again in its unlink cycle takes the entry being freed, and the next cycle
        reads a free entry.
      - high
      - The pick takes the next head from the link just read.
-     - list-pipeline model (mutant 5); bench runs lists and bankgroups exercise back-to-back
-       picks, the model's trace is not yet a bench test
+     - list-pipeline model (mutant 5); bench run lists, which replays the model's trace on every
+       channel with the second read 1 to 6 cycles behind the first
+
+The bench tests written from the model findings added one case. It fails on the current RTL and
+stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - B1
+     - ``row_wait`` is 0, and reads to banks 0 to 3 hold the read phase. A write to bank 8 row 0 is
+       followed by a read to bank 8 row 1. On every channel the write's row is activated and
+       precharged every 46 cycles with no column command, the read's row is never activated, and
+       neither request issues.
+     - high
+     - None yet. Either ``row_wait`` counts only once the open row has issued, as in the models,
+       or the register gets a lower limit of 1.
+     - bench test ``row_wait_zero`` (``tb/run.sh``, outside the sign-off runs), which fails
