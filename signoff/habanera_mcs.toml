@@ -44,3 +44,9 @@ input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+# COVERAGE
+[[coverage.exclude]]
+module = "mcs_power_seq"
+text = ["default: begin"]
+reason = "the state register takes only the seven sequencer codes, and no input leads to code 7"

@@ -837,6 +837,45 @@ module habanera_mcs_tb;
     wait_cycles(300);
     stop_hits();
     wait_idle(20000);
+    longest_limits();
+  endtask
+
+  // LONGEST LIMITS
+  // With wr_age, rd_starve and row_wait all at 1023, a request of the other direction waits on a
+  // bank whose open row takes steady hits. It cannot turn the phase, because its own bank cannot
+  // be opened, so it is served only when row_wait closes the hit row. tXS of 0 starts the channels.
+  task automatic longest_limits();
+    timing_t t = quick_start();
+    int tags [8];
+    longint taken;
+    longint bound;
+    t.txs = 0;
+    t.wr_age = 1023;
+    t.rd_starve = 1023;
+    t.row_wait = 1023;
+    t.trefipb = 1023;
+    power_down();
+    configure(t);
+    power_up();
+    bound = t.row_wait + 2 * LATENCY_LIMIT + t.tras + t.trtp + t.twr + 2 * t.trp + t.trfcpb + t.trcd + t.twtr + t.trtw + 32;
+    for (int write = 0; write < 2; write++) begin
+      start_all_hits(4, 1, 30, 1'(!write));
+      wait_cycles(100);
+      for (int n = 0; n < NUM_CHANNELS; n++) send((n + 1) % 4, 1'(write), 4'b0001, n, 4, 31, 0, tags[n]);
+      wait_cycles(bound + 50);
+      for (int n = 0; n < NUM_CHANNELS; n++) begin
+        taken = u_sb.acceptance(n, tags[n]);
+        if (taken < 0 || u_sb.first_issue(n, tags[n]) < 0 || u_sb.first_issue(n, tags[n]) - taken > bound) begin
+          fail("phase", $sformatf("%s behind hits of the other direction on channel %0d, taken at %0d, not issued within %0d cycles",
+               write ? "write" : "read", n, taken, bound));
+        end
+      end
+      stop_hits();
+      wait_idle(20000);
+    end
+    power_down();
+    configure(quick_start());
+    power_up();
   endtask
 
   // Write batch at the high watermark
@@ -1942,6 +1981,26 @@ module habanera_mcs_tb;
     wait_cycles(300);
     stop_streams();
     wait_idle(20000);
+
+    // An APB write that the mclk domain enters reset during ends with an error
+    fork
+      begin
+        logic [31:0] ignored;
+        bit error;
+        bit cut;
+        u_apb.access(1'b1, REG_PHASE2, 32'h55, ignored, error, cut);
+        if (!error || cut) fail("mclk_reset", $sformatf("write cut by mclk_rst_n ended with pslverr %0d cut %0d", error, cut));
+      end
+      begin
+        wait (apb_penable === 1'b1);
+        @(posedge pclk);
+        assert_mclk_reset(0.5);
+      end
+    join
+    release_mclk_reset();
+    expect_reg(REG_PHASE2, reset_value(REG_PHASE2), 32'hFFFF_FFFF);
+    configure(t);
+    power_up();
   endtask
 
   // Credit count after a reset
