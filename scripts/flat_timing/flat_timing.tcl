@@ -20,6 +20,8 @@ proc fail {message} {
 
 proc ps {value} { format %.1f $value }
 
+proc step {name} { puts "[clock format [clock seconds] -format %T] $name" }
+
 # The level a path point belongs to: the partition instance it sits in, or the top.
 proc level_of {name} {
     if {[regexp {^(u_chan_\d+)/} $name -> instance]} { return $instance }
@@ -27,6 +29,7 @@ proc level_of {name} {
 }
 
 # LIBRARIES AND NETLISTS
+step "reading libraries and netlists"
 define_corners $corner
 foreach library [timing_libraries $corner $out/liberty] { read_liberty $library }
 read_verilog $::env(CHAN_NETLIST)
@@ -51,27 +54,59 @@ foreach partition $partitions {
 if {[llength $empty]} { fail "link: no cells inside $empty" }
 
 # PARASITICS
-# Every copy of the partition takes the partition's own SPEF under its instance path.
-foreach partition $partitions { read_spef -path $partition $::env(CHAN_SPEF) }
-read_spef $::env(TOP_SPEF)
+# Every copy of the partition takes the partition's inner nets under its instance path. The top's
+# nets come with the partition's port nets joined to them at each instance pin. Each net is reduced
+# as it is read, which gave the same slacks as the full networks on the partition alone and takes
+# far less memory flat.
+step "reading parasitics"
+foreach partition $partitions { read_spef -reduce -path $partition $::env(CHAN_SPEF) }
+read_spef -reduce $::env(TOP_SPEF)
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 set channel [open $out/unannotated.txt w]
 puts $channel $annotation
 close $channel
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+# A driver without loads, such as a clock tree's dummy load cell, has no wire to extract and is not
+# counted.
+if {![regexp {Found (\d+) unannotated drivers.\n(.*)Found (\d+) partially unannotated drivers} $annotation -> \
+        listed drivers partial]} {
     fail "parasitics: annotation report not understood, see $out/unannotated.txt"
     set unannotated ?
     set partial ?
-} elseif {$unannotated > 0 || $partial > 0} {
-    fail "parasitics: $unannotated unannotated and $partial partially unannotated drivers, see $out/unannotated.txt"
+    set unloaded ?
+} else {
+    set unannotated 0
+    set unloaded 0
+    foreach name [split [string trim $drivers] \n] {
+        set name [string trim $name]
+        set driver [get_pins -quiet $name]
+        if {[llength $driver]} {
+            set net [get_nets -quiet -of_objects $driver]
+        } else {
+            set driver [get_ports -quiet $name]
+            set net [get_nets -quiet $name]
+        }
+        set ends 0
+        if {[llength $net] && $net ne "NULL"} {
+            set ends [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]]}]
+        }
+        if {[llength $driver] && $ends <= 1} {
+            incr unloaded
+        } else {
+            incr unannotated
+        }
+    }
+    if {$unannotated > 0 || $partial > 0} {
+        fail "parasitics: $unannotated unannotated and $partial partially unannotated drivers with loads,\
+            see $out/unannotated.txt"
+    }
 }
 
 # CONSTRAINTS
 # The SDC is read with the tree marked built, as after clock tree synthesis, so port budgets
 # count from the registers' mean clock arrival.
+step "reading constraints"
 set ::clock_tree_built 1
 read_sdc constraints/habanera_mcs.$mode.sdc
 set_propagated_clock [all_clocks]
@@ -81,6 +116,7 @@ set_propagated_clock [all_clocks]
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
 
+step "checking constraints"
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
 set unconstrained_text [sta::redirect_string_end]
@@ -92,8 +128,9 @@ regexp {There are (\d+) unconstrained endpoints} $unconstrained_text -> unconstr
 if {$unconstrained > 0} { fail "constraints: $unconstrained unconstrained endpoints, see $out/unconstrained.txt" }
 
 # SLACK BY GROUP
+step "reporting slack"
 note "mode $mode, corner $corner, [llength $partitions] partitions, $leaf_cells leaf cells"
-note "unannotated drivers $unannotated, partially unannotated $partial"
+note "unannotated drivers with loads $unannotated, partially unannotated $partial, without loads $unloaded"
 note "unconstrained endpoints $unconstrained"
 
 foreach {check side} {setup max hold min} {
@@ -112,6 +149,7 @@ foreach {check side} {setup max hold min} {
 # PATHS ACROSS THE PARTITION BOUNDARY
 # Paths through the data pins of the partitions, into them and out of them. The clock pin is left
 # out, because it carries no data.
+step "reporting paths across the partition boundary"
 set inputs {}
 set outputs {}
 foreach partition $partitions {

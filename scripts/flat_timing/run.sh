@@ -14,7 +14,7 @@ for edit in ${NETLIST_EDIT:-} ${SPEF_EDIT:-}; do
 done
 
 # INPUTS
-for tool in sta timeout sed; do
+for tool in sta timeout sed python3; do
     command -v "$tool" >/dev/null || { echo "flat_timing FAIL: $tool is missing"; exit 1; }
 done
 top_netlist=$top_dir/10_final.v
@@ -48,6 +48,16 @@ if [ -n "${SPEF_EDIT:-}" ]; then
     copy_edited "$SPEF_EDIT" "$chan_spef" "$out/mcs_channel.spef"
     chan_spef=$out/mcs_channel.spef
 fi
+
+# PARASITICS
+# The partition's port nets are joined to the top's nets once, for every session.
+mkdir -p "$out/parasitics"
+scripts/flat_timing/stitch_spef.py "$top_spef" "$chan_spef" 'u_chan_\d+' "$out/parasitics/habanera_mcs.spef" \
+    "$out/parasitics/mcs_channel_inner.spef" > "$out/parasitics/stitch.log" 2>&1 \
+    || { cat "$out/parasitics/stitch.log"; echo "flat_timing FAIL: the SPEF files could not be joined"; exit 1; }
+cat "$out/parasitics/stitch.log"
+top_spef=$out/parasitics/habanera_mcs.spef
+chan_spef=$out/parasitics/mcs_channel_inner.spef
 
 # SESSIONS
 # One sta session for each mode and corner, at most JOBS at a time.
