@@ -8,7 +8,7 @@ out=${OUT:-build/flat_timing}
 modes=${MODES:-func shift}
 corners=${CORNERS:-slow fast}
 jobs=${JOBS:-2}
-time_limit=${TIME_LIMIT:-1800}
+time_limit=${TIME_LIMIT:-5400}
 for edit in ${NETLIST_EDIT:-} ${SPEF_EDIT:-}; do
     out=${out}_$(basename "$edit" .sed)
 done
