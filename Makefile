@@ -87,7 +87,7 @@ $(CHAN)/5_global_place.odb: $(CHAN)/5_global_place.sha
 	$(call openroad,mcs_channel,5_global_place)
 	@flow/common/log_gate.sh $(CHAN)/logs/5_global_place.log || { rm -f $@; exit 1; }
 
-$(CHAN)/6_place.sha: $(CHAN)/5_global_place.odb flow/mcs_channel/6_place.tcl flow/mcs_channel/settings.tcl flow/common/report.tcl flow/common/layout_png.py $(COMMON) FORCE
+$(CHAN)/6_place.sha: $(CHAN)/5_global_place.odb flow/mcs_channel/6_place.tcl flow/mcs_channel/settings.tcl flow/common/report.tcl flow/common/repair.tcl flow/common/layout_png.py $(COMMON) FORCE
 	$(stamp)
 $(CHAN)/6_place.odb: $(CHAN)/6_place.sha
 	$(call openroad,mcs_channel,6_place)
@@ -164,7 +164,7 @@ $(TOP)/5_global_place.odb: $(TOP)/5_global_place.sha
 	$(call openroad,habanera_mcs,5_global_place)
 	@flow/common/log_gate.sh $(TOP)/logs/5_global_place.log || { rm -f $@; exit 1; }
 
-$(TOP)/6_place.sha: $(TOP)/5_global_place.odb flow/habanera_mcs/6_place.tcl flow/habanera_mcs/settings.tcl flow/common/report.tcl flow/common/layout_png.py $(COMMON) FORCE
+$(TOP)/6_place.sha: $(TOP)/5_global_place.odb flow/habanera_mcs/6_place.tcl flow/habanera_mcs/settings.tcl flow/common/report.tcl flow/common/repair.tcl flow/common/layout_png.py $(COMMON) FORCE
 	$(stamp)
 $(TOP)/6_place.odb: $(TOP)/6_place.sha
 	$(call openroad,habanera_mcs,6_place)

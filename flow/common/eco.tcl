@@ -49,7 +49,7 @@ unset_dont_use [get_lib_cells */$slvt_cells]
 set_dont_use $dont_use
 set_opt_config -limit_sizing_leakage 8
 global_route -start_incremental
-repair_design
+repair_design_with_test_pins
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
     -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
@@ -87,6 +87,33 @@ foreach inst [$block getInsts] {
 dict for {name pins} [net_pins $block] {
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} { dict set touched $name 1 }
 }
+
+# A new neighbour can leave an untouched cell's pin without an access point (DRT-1231), so the
+# signal nets of cells beside a changed one are rerouted too. Clock nets keep their wires.
+set rows {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    dict lappend rows [[$inst getBBox] yMin] $inst
+}
+set reach [expr {round(1.0 * [$block getDefUnits])}]
+set neighbours 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [dict get $cells_after $name]} continue
+    set box [$inst getBBox]
+    if {![dict exists $rows [$box yMin]]} continue
+    foreach other [dict get $rows [$box yMin]] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} continue
+        incr neighbours
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+            dict set touched [$net getName] 1
+        }
+    }
+}
+puts $log "neighbouring cells $neighbours"
 set rerouted 0
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
@@ -97,7 +124,27 @@ foreach name [dict keys $touched] {
 }
 puts $log "changed cells $changed_cells, rerouted nets $rerouted"
 global_route -end_incremental -congestion_report_file $reports/9_eco_congestion.rpt -verbose
-detailed_route -output_drc $reports/9_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+
+# A pin left without an access point stops the router. The nets of its cell are then rerouted too,
+# found from the stage's log, and the router runs again.
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $reports/9_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1} message]} break
+    set stage_log [open $build/logs/9_eco.log]
+    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+)/\S+ does not have access point} [read $stage_log]]
+    close $stage_log
+    if {$attempt >= 3 || ![string match *DRT-1231* $message] || $pins eq ""} { error $message }
+    foreach {line cell} $pins {
+        set inst [$block findInst [string map {\\ {}} $cell]]
+        if {$inst eq "NULL"} { error "$message, and the log names no known cell" }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        puts $log "no access point on $cell: its nets rerouted"
+    }
+}
 if {![design_is_routed]} { error "nets left unrouted after the ECO" }
 
 # RESULT

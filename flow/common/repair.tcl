@@ -8,7 +8,7 @@ proc repair_timing_corners {hold_margin {setup_margin 0}} {
     # An SLVT cell leaks 6.4 times its LVT twin, and the default limit of 4 would bar it.
     set_opt_config -limit_sizing_leakage 8
 
-    repair_design
+    repair_design_with_test_pins
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
     repair_timing -hold -hold_margin $hold_margin
     limit_slvt_share $slvt_share_limit
@@ -56,4 +56,14 @@ proc limit_slvt_share {limit} {
     }
     puts "Swapped $swapped SLVT cells back to LVT"
     return [expr {[llength $slvt] - $swapped}]
+}
+
+# Electrical repair with the test pins' case analysis lifted. Held constant, they would be left as
+# single unbuffered nets to every scan flop, whose slew sign-off still judges.
+proc repair_design_with_test_pins {{buffer_inputs 0}} {
+    set held [get_ports -quiet {scan_en test_mode}]
+    if {$held ne ""} { unset_case_analysis $held }
+    if {$buffer_inputs} { buffer_ports }
+    repair_design
+    if {$held ne ""} { set_case_analysis 0 $held }
 }

@@ -1,13 +1,13 @@
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/report.tcl
+source $::env(FLOW_DIR)/common/repair.tcl
 source $::env(FLOW_DIR)/habanera_mcs/settings.tcl
 open_stage $::env(BUILD_DIR)/5_global_place.odb build/$partition/views/${partition}_slow.lib
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
-buffer_ports
-repair_design
+repair_design_with_test_pins 1
 repair_tie_fanout [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout [lindex $tie_high 0]/[lindex $tie_high 1]
 
