@@ -32,6 +32,25 @@ fi
 bench="tb/mcs_ref_pkg.sv tb/mcs_dram_checker.sv tb/mcs_hub_model.sv tb/mcs_l2_driver.sv tb/mcs_scoreboard.sv
   tb/mcs_apb_driver.sv tb/habanera_mcs_tb.sv"
 
+# BROKEN CASES
+# RTL_EDIT names a sed script from tests/cases, which is applied to a copy of the RTL in $out.
+if [ -n "$RTL_EDIT" ]; then
+  edited=""
+  copy=""
+  for file in $rtl; do
+    mkdir -p $out/edit/$(dirname $file)
+    sed -f $RTL_EDIT $file > $out/edit/$file
+    cmp -s $file $out/edit/$file || edited="$edited $file"
+    copy="$copy $out/edit/$file"
+  done
+  if [ -z "$edited" ]; then
+    echo "$RTL_EDIT changes no RTL file"
+    exit 1
+  fi
+  echo "$RTL_EDIT changes$edited"
+  rtl=$copy
+fi
+
 # BUILD
 binary=$out/obj/Vhabanera_mcs_tb
 if [ ! -x $binary ] || [ -n "$(find $rtl $bench -newer $binary)" ]; then
