@@ -606,11 +606,14 @@ their state in the RTL.
   precharge for two waiting lists without a column command. The models need ``row_wait`` to
   count only once the open row has issued a column command since its activate. The RTL keeps a
   row opened for a list of the current phase until that list completes one request, which is
-  meant to cover this; no bench run uses a ``row_wait`` that short.
+  meant to cover this. The refresh run passes a write and a read to two rows of one bank at
+  ``row_wait`` 1, in both orders. At ``row_wait`` 0 the same pair never issues and the bank
+  alternates activate and precharge (bench test ``row_wait_zero``, design review case B1), so
+  the RTL does not yet meet this rule.
 - A list picked again in the cycle of its unlink must take its next head from the link just read,
-  or stall. The models need the bypass. The RTL has been tested on back-to-back picks of one list
-  (bench runs lists and bankgroups) but the model's six-cycle trace has not been replayed as a
-  bench test.
+  or stall. The models need the bypass. The lists run replays the model's trace with the second
+  read 1 to 6 cycles behind the first. The bench cannot see which of those offsets lands in the
+  unlink cycle itself.
 
 The testbench checks itself and is written from the interface specification. Each channel has a
 DRAM protocol checker, and a scoreboard tracks each sector. The sustained workload run reports
