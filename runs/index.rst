@@ -89,3 +89,23 @@ run reaches the clock tree and routing.
      - 0
      - 1,803
      - `top on the routed partition <04-top-on-routed-partition.rst>`_
+   * - 5
+     - ``mcs_channel``
+     - global route
+     - +40.4
+     - 0
+     - +15.0 (FF)
+     - 0
+     -
+     - 4,440
+     - `partition with the shorter column pick <05-partition-column-pick.rst>`_
+   * - 5
+     - ``mcs_channel``
+     - final, sign-off
+     - -24.5
+     - -0.17
+     - +12.1 (FF)
+     - 0
+     - 0
+     - 4,440
+     - `partition with the shorter column pick <05-partition-column-pick.rst>`_

@@ -8,20 +8,22 @@ partition (`mcs_channel`) on a switched supply, with 16 SRAM macros.
 
 ![Top level after placement](runs/img/habanera_mcs_place_4.png)
 
-The design is **not signed off**. The table gives the targets against the latest measured
-results and the run that measured each.
+The design is **not signed off**. The table
+gives the targets against the latest measured results and the run that measured each.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `mclk` | 875 MHz at SS, 0.63 V, 100 C, 5% OCV | partition WNS -70.2 ps routed and extracted (+57.5 ps at placement); top -4.0 ps routed and extracted (+28.7 ps at placement) | [run 3](runs/03-partition-route.rst), [run 2](runs/02-partition-pipelining.rst), [run 4](runs/04-top-on-routed-partition.rst) |
-| Hold at SS and FF | no negative slack | partition +17.5 ps (SS), +7.2 ps (FF), routed; top +15.1 ps (SS), +4.6 ps (FF), routed | [run 3](runs/03-partition-route.rst), [run 4](runs/04-top-on-routed-partition.rst) |
-| Routing | no overflow, no DRC marker | none at either level (router's own check) | [run 3](runs/03-partition-route.rst), [run 4](runs/04-top-on-routed-partition.rst) |
-| Column-command share, sustained workload | at least 85% | 72.4% (least channel) | bench run workload, commit `93b367b` |
-| L2 port to command port, idle channel, row open | at most 12 cycles | 7 | bench run latency, commit `93b367b` |
-| Partition size | about 24,000 instances | 32,414 placed cells (`ROW_GROUPS` 24) | [run 2](runs/02-partition-pipelining.rst) |
-| Top size | about 12,000 instances | 12,859 placed cells, 14,940 after the clock tree and repair | [run 4](runs/04-top-on-routed-partition.rst) |
-| Static IR drop | 2.0% top, 0.4% partition at the workload's power | not run | |
-| SLVT share | at most 32% of cells | partition 0.1% routed | [run 3](runs/03-partition-route.rst) |
+| `mclk` | 875 MHz at SS, 0.63 V, 100 C, 5% OCV | partition -24.5 ps (sign-off, routed and extracted); top TOP_SETUP | [run 5](runs/05-partition-column-pick.rst), [run 6](runs/06-top-first-pass.rst) |
+| Hold at SS and FF | no negative slack | partition +12.1 ps (sign-off); top TOP_HOLD | [run 5](runs/05-partition-column-pick.rst), [run 6](runs/06-top-first-pass.rst) |
+| Routing and DRC | no overflow, no DRC marker, kit DRC clean | partition clean in sign-off (routing, drc, lvs); top TOP_ROUTE | [run 5](runs/05-partition-column-pick.rst), [run 6](runs/06-top-first-pass.rst) |
+| Column-command share, sustained workload | at least 85% | 72 (least channel) | sign-off bench, run 5 |
+| L2 port to command port, idle channel, row open | at most 12 cycles | 7 | sign-off bench, run 5 |
+| Partition size | about 24,000 instances | 35,591 placed cells, 32,031 synthesized | [run 5](runs/05-partition-column-pick.rst) |
+| Top size | about 12,000 instances | TOP_CELLS | [run 6](runs/06-top-first-pass.rst) |
+| Static IR drop | 2.0% top, 0.4% partition at the workload's power | partition 0.72% (VDD), 0.69% (VSS); top TOP_IR | [run 5](runs/05-partition-column-pick.rst), [run 6](runs/06-top-first-pass.rst) |
+| Power | | partition 20.0 mW on the workload (sign-off) | [run 5](runs/05-partition-column-pick.rst) |
+| SLVT share | at most 32% of cells | partition 0.2%; top TOP_SLVT | [run 5](runs/05-partition-column-pick.rst), [run 6](runs/06-top-first-pass.rst) |
+| Bench | every run passes; 90% line and branch coverage; 26 of 30 mutants | 12 runs pass; 100% lines and branches at both levels; top 27 of 30, partition 23 of 30 | sign-off, run 5; bench commit `4969dd3` |
 
 ## Layout of the repository
 
