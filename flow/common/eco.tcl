@@ -31,7 +31,7 @@ foreach corner {slow fast} { read_spef -corner $corner $build/9_route.spef }
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 puts "routed setup WNS [format %.1f $setup_before] ps, hold WNS [format %.1f $hold_before] ps"
-set log [open $reports/9_eco_summary.txt w]
+set log [open $reports/9_eco_repair.txt w]
 puts $log "before: setup WNS [format %.1f $setup_before] ps, TNS [format %.1f [sta::total_negative_slack -max]] ps,\
     hold WNS [format %.1f $hold_before] ps"
 
