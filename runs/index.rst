@@ -109,3 +109,23 @@ run reaches the clock tree and routing.
      - 0
      - 4,440
      - `partition with the shorter column pick <05-partition-column-pick.rst>`_
+   * - 6
+     - ``habanera_mcs``
+     - global route
+     - +4.8
+     - 0
+     - +8.5 (FF)
+     - 0
+     -
+     - 1,840
+     - `top on run 5's partition <06-top-first-pass.rst>`_
+   * - 6
+     - ``habanera_mcs``
+     - ECO and final, extracted
+     - +10.4
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 1,847
+     - `top on run 5's partition <06-top-first-pass.rst>`_

@@ -6,23 +6,23 @@ bank and row, and issues one row and one column command per channel per cycle at
 built in ASAP7 as an always-on top (`habanera_mcs`) and eight copies of a channel scheduler
 partition (`mcs_channel`) on a switched supply, with 16 SRAM macros.
 
-![Top level after placement](runs/img/habanera_mcs_place_4.png)
+![Top level, final database of run 6](runs/img/habanera_mcs_final_6.png)
 
 The design is **not signed off**. The table
 gives the targets against the latest measured results and the run that measured each.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `mclk` | 875 MHz at SS, 0.63 V, 100 C, 5% OCV | partition -24.5 ps (sign-off, routed and extracted); top TOP_SETUP | [run 5](runs/05-partition-column-pick.rst), [run 6](runs/06-top-first-pass.rst) |
-| Hold at SS and FF | no negative slack | partition +12.1 ps (sign-off); top TOP_HOLD | [run 5](runs/05-partition-column-pick.rst), [run 6](runs/06-top-first-pass.rst) |
-| Routing and DRC | no overflow, no DRC marker, kit DRC clean | partition clean in sign-off (routing, drc, lvs); top TOP_ROUTE | [run 5](runs/05-partition-column-pick.rst), [run 6](runs/06-top-first-pass.rst) |
+| `mclk` | 875 MHz at SS, 0.63 V, 100 C, 5% OCV | partition -24.5 ps (sign-off, routed and extracted); top +10.4 ps (flow, routed and extracted, after the ECO) | [run 5](runs/05-partition-column-pick.rst), [run 6](runs/06-top-first-pass.rst) |
+| Hold at SS and FF | no negative slack | partition +12.1 ps (sign-off); top +28.8 ps (SS), +10.1 ps (FF), flow | [run 5](runs/05-partition-column-pick.rst), [run 6](runs/06-top-first-pass.rst) |
+| Routing and DRC | no overflow, no DRC marker, kit DRC clean | partition clean in sign-off (routing, drc, lvs); top no overflow and no router marker; its sign-off had not finished | [run 5](runs/05-partition-column-pick.rst), [run 6](runs/06-top-first-pass.rst) |
 | Column-command share, sustained workload | at least 85% | 72 (least channel) | sign-off bench, run 5 |
 | L2 port to command port, idle channel, row open | at most 12 cycles | 7 | sign-off bench, run 5 |
 | Partition size | about 24,000 instances | 35,591 placed cells, 32,031 synthesized | [run 5](runs/05-partition-column-pick.rst) |
-| Top size | about 12,000 instances | TOP_CELLS | [run 6](runs/06-top-first-pass.rst) |
-| Static IR drop | 2.0% top, 0.4% partition at the workload's power | partition 0.72% (VDD), 0.69% (VSS); top TOP_IR | [run 5](runs/05-partition-column-pick.rst), [run 6](runs/06-top-first-pass.rst) |
+| Top size | about 12,000 instances | 13,807 placed cells (no taps, fill or partitions) | [run 6](runs/06-top-first-pass.rst) |
+| Static IR drop | 2.0% top, 0.4% partition at the workload's power | partition 0.72% (VDD), 0.69% (VSS); top not yet judged | [run 5](runs/05-partition-column-pick.rst), [run 6](runs/06-top-first-pass.rst) |
 | Power | | partition 20.0 mW on the workload (sign-off) | [run 5](runs/05-partition-column-pick.rst) |
-| SLVT share | at most 32% of cells | partition 0.2%; top TOP_SLVT | [run 5](runs/05-partition-column-pick.rst), [run 6](runs/06-top-first-pass.rst) |
+| SLVT share | at most 32% of cells | partition 0.2%; top 1.0% | [run 5](runs/05-partition-column-pick.rst), [run 6](runs/06-top-first-pass.rst) |
 | Bench | every run passes; 90% line and branch coverage; 26 of 30 mutants | 12 runs pass; 100% lines and branches at both levels; top 27 of 30, partition 23 of 30 | sign-off, run 5; bench commit `4969dd3` |
 
 ## Layout of the repository
@@ -67,9 +67,12 @@ Other targets:
 | Target | What it builds |
 |---|---|
 | `make place` | both levels through placement, with the partition's abstract and timing views |
-| `make chan-final`, `make top-final` | one level through routing to its final database, GDS, SPEF and views |
+| `make chan-final`, `make top-final` | one level through routing, the ECO stage on the routed database, and its final database, GDS, SPEF and views |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` |
-| `make signoff` | both levels built, then `signoff run` on the partition and the top |
+| `make signoff` | both levels built, then `signoff run` on the partition and the top, then the project's own checks below |
+| `make flat-timing` | setup and hold across the hierarchy in sta, both final netlists with every partition copy's parasitics, at SS and FF in both modes |
+| `make measures` | placed instances, SLVT share, utilization, clock latency and skew, and the partition's pin order, from both final databases |
+| `make reset-xsim-final` | the four-state reset simulation on the final netlists |
 | `make scan-sim`, `make reset-xsim`, `make power-xsim` | scan shift through every chain, four-state reset and power-down simulations |
 | `make floorplan-check-top` | the floorplan check of the placed top (bump columns, hub pin order) |
 | `make model` | the two Murphi models (outside CI) |
@@ -80,8 +83,13 @@ Other targets:
 
 ## Open items
 
-Every known miss stands in `signoff/pending` with its figure. No whole sign-off run has been
-made at either level yet, so that list is not complete. The partition misses 875 MHz by 70 ps
-after routing, the sustained workload's column share is below 85%, the mutation check catches 25
-of 30 drawn mutants where 26 are needed, and the top misses by 4 ps after routing. The routed
-figures of both levels come from the flow's own reports, not from sign-off.
+Every known miss stands in `signoff/pending` with its figure. The partition has had one whole
+sign-off run (run 5), which failed on setup (-24.5 ps), slew on the unbuffered scan enable, IR
+drop (0.72% against 0.4%) and mutants (23 of 30). The top has not yet had a whole sign-off run.
+The sustained workload's column share is below 85%, and the bench test `row_wait_zero` fails: at
+`row_wait` 0 two lists of one bank livelock (design review case B1).
+
+The flow's ECO stage (`9_eco`) repairs timing on the routed database. Its first run on the
+partition stopped in detailed routing (DRT-1231), so run 5's partition was finished from the
+routed database unchanged. The flat timing script takes about 80 minutes and has not yet run on
+final databases of both levels.
