@@ -53,9 +53,9 @@ Results
      -
    * - ECO and final, extracted
      - +10.4 / 0
-     - +28.8
-     - +331.8
-     - +10.1
+     - +21.0
+     - +325.6
+     - +3.5
      - 13,807 (136 SLVT, 1.0%)
 
 Global route had no overflow. M7, which carries the hub wires over the south row of partitions,
@@ -73,6 +73,13 @@ The worst setup paths are still the address map's wire to the ingress units (run
     slack_ps   startpoint                                          endpoint
     10.4       g_port[0].u_ingress.map_ch1[2]$_SDFFE_PN0P_/QN      chan_req_data[16]$_DFF_P_/D
     11.1       g_port[0].u_ingress.map_ch1[2]$_SDFFE_PN0P_/QN      chan_req_data[1]$_DFF_P_/D
+
+The first final database gave +28.8 ps hold at SS and +10.1 ps at FF, and sign-off could not
+read its netlist. The top's own clock buffers drove nets of their own names, which Verilog does
+not allow. The final stage now renames such nets, and its second run gave the figures in the
+table. We have not checked why hold moved with the names. The likeliest cause is that the
+parasitics of those nets were not matched before, but that is not shown. The clock-tree stage
+now names the nets apart from the start.
 
 Clock insertion of ``mclk`` at SS runs from 331 to 416 ps at the top's registers, a skew of
 85 ps, and ``pclk`` has 24 ps of skew.

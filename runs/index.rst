@@ -124,7 +124,7 @@ run reaches the clock tree and routing.
      - ECO and final, extracted
      - +10.4
      - 0
-     - +10.1 (FF)
+     - +3.5 (FF)
      - 0
      - 0
      - 1,847

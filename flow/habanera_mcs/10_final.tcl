@@ -12,6 +12,15 @@ filler_placement [concat $fill_cells [string map {_75t_L _75t_SL} $fill_cells]]
 check_placement -verbose
 global_connect
 
+# NET NAMES
+# A net named like an instance makes the Verilog netlist unreadable. The top's own clock
+# buffers drove such nets before their names were changed, so any left get a suffix.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} { $net rename ${name}_net }
+}
+
 # DATABASE, DEF AND NETLISTS
 # Extraction drops the router's patches, so the database and DEF are written first.
 write_stage 10_final

@@ -31,7 +31,7 @@ proc um {value} { expr {round($value * $::dbu)} }
 proc add_clock_buffer {name master input x y} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_clock]
     $output setSigType CLOCK
     [$inst findITerm A] connect $input
     [$inst findITerm Y] connect $output
@@ -96,7 +96,7 @@ set taps 0
 branch $centre $columns
 
 set register_root [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_buffer] mclk_registers]
-set register_net [odb::dbNet_create $block mclk_registers]
+set register_net [odb::dbNet_create $block mclk_registers_clock]
 $register_net setSigType CLOCK
 [$register_root findITerm A] connect $centre
 [$register_root findITerm Y] connect $register_net
@@ -109,7 +109,7 @@ puts "mclk trunk: [expr {$index + 1}] buffers to the middle, $taps in the partit
 # CLOCK TREE
 # Trees for the register branch and for pclk. The trunk is left as laid.
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -clk_nets [list mclk_registers pclk] -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
+clock_tree_synthesis -clk_nets [list mclk_registers_clock pclk] -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
     -sink_clustering_enable
 global_connect
 detailed_placement
