@@ -103,7 +103,12 @@ and 2 slew buffers. Global route rerouted 175 nets. Detailed routing then stoppe
 minutes with DRT-1231 on the scan-enable pin of a flop that the ECO had not touched.
 
 The stage now also reroutes the signal nets of cells beside each changed cell, and reroutes a cell
-named by DRT-1231 and routes again. So that the top could start, this run's final database and
+named by DRT-1231 and routes again. We ran that version, with the scan-enable repair of the next
+section, on a copy of the routed database in a scratch folder on 6 threads. It added 40 buffers
+in 6 nets for slew, the same 7 swaps and 92 hold buffers, and rerouted 216 nets and their
+neighbours. Detailed routing went from 6,246 markers after its first iteration to 623, 438, 65,
+26, 9 and 9, and had not finished after 1 hour 40 minutes, when this record was written. The
+ECO stage is therefore not yet usable on the partition as it stands. So that the top could start, this run's final database and
 views were made from the routed database unchanged, by ``make -o build/mcs_channel/9_eco.odb
 chan-final`` with ``9_eco.odb`` a copy of ``9_route.odb``. The figures above are therefore before
 any ECO.
