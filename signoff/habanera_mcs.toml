@@ -36,6 +36,38 @@ scheme = "synchroniser"
 from = ["pwr_good"]
 reason = "the regulator's power-good is an outside asynchronous pin"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["apb_req", "apb_ack", "apb_link_up"]
+reason = "request and acknowledge of the APB handshake between pclk and mclk, and the mclk side's link status"
+
+[[crossing]]
+scheme = "qualified"
+from = ["hold_addr", "hold_wdata", "hold_write"]
+reason = "loaded by pclk as the request rises and held until the next request; mclk reads them after the request's synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["resp_rdata", "resp_error"]
+reason = "loaded by mclk as the acknowledge rises and held until the next request; pclk reads them after the acknowledge's synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["mclk_rst_n"]
+to = ["u_mclk_reset_sync.meta", "u_mclk_reset_sync.release_n"]
+reason = "asserted asynchronously and released through the mclk reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["pclk_rst_n"]
+to = ["u_pclk_reset_sync.meta", "u_pclk_reset_sync.release_n"]
+reason = "asserted asynchronously and released through the pclk reset synchroniser"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the byte offset of the APB address is not decoded"
+
 # DRIVERS AND LOADS
 # The hub and the APB master are adjacent, so every port is driven by a BUFx4 and loaded by 4 fF.
 [[timing.port]]
