@@ -84,10 +84,37 @@ now names the nets apart from the start.
 Clock insertion of ``mclk`` at SS runs from 331 to 416 ps at the top's registers, a skew of
 85 ps, and ``pclk`` has 24 ps of skew.
 
+Sign-off, first part
+--------------------
+
+A whole ``signoff run signoff/habanera_mcs.toml -j 10 --record`` was started on the renamed final
+database. When this record was written, after about 10 minutes, it had reported these checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - passed, 36 of 36 items, both modes at every corner
+   * - clocks, constrained, corners, parasitics, equiv, grid, placement, size, design, lock
+     - passed
+   * - electrical
+     - failed: 58 pins over the slew limit at SS, worst 3.9 ns on two BUFx24 long-wire buffers
+       that repair added; 32 ``scan_out`` ports with no buffer
+   * - structure
+     - failed: ``apb_paddr[0]`` and ``apb_paddr[1]`` unread
+   * - crossings
+     - failed: the APB handshake's synchronisers, its held words and both reset synchronisers
+       had no entry
+
+The byte-offset bits and the crossings are now listed with their reasons in the top's sign-off
+configuration (commit after this record's first version). The electrical misses stand in the
+pending list.
+
 Not checked
 -----------
 
-The top's timing rests on run 5's partition views, which miss 24.5 ps inside the partition. A
-whole sign-off run of the top was started on this database and had not finished when this record
-was written. Flat timing, the measures and the four-state run on the final netlists have not yet
-run on it.
+The top's timing rests on run 5's partition views, which miss 24.5 ps inside the partition. The
+rest of the top's whole sign-off run had not reported when this record was written. Flat timing,
+the measures and the four-state run on the final netlists have not yet run on it.
