@@ -109,7 +109,7 @@ database. When this record was written, after about 10 minutes, it had reported 
        had no entry
 
 The byte-offset bits and the crossings are now listed with their reasons in the top's sign-off
-configuration (commit after this record's first version). The electrical misses stand in the
+configuration (commit ``7916359``). The electrical misses stand in the
 pending list.
 
 Not checked
