@@ -107,9 +107,16 @@ database. When this record was written, after about 10 minutes, it had reported 
    * - crossings
      - failed: the APB handshake's synchronisers, its held words and both reset synchronisers
        had no entry
+   * - gatesim
+     - failed on the final netlist in every run and start: ``scan_out`` is not low while
+       ``test_mode`` is low. The stitched chains drive the ports directly, and the interface
+       specification wants them low outside test, so the scan stage must gate each
+       ``scan_out`` with ``test_mode``. The synthesized netlist passed.
+   * - coverage
+     - passed
 
 The byte-offset bits and the crossings are now listed with their reasons in the top's sign-off
-configuration (commit ``7916359``). The electrical misses stand in the
+configuration (commit ``7916359``). The electrical and gate-level misses stand in the
 pending list.
 
 Not checked

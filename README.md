@@ -87,7 +87,8 @@ Every known miss stands in `signoff/pending` with its figure. The partition has 
 sign-off run (run 5), which failed on setup (-24.5 ps), slew on the unbuffered scan enable, IR
 drop (0.72% against 0.4%) and mutants (23 of 30). The top's first whole sign-off run had not
 finished at the time of writing; its first checks passed slack in both modes at every corner and
-failed slew on two long-wire buffers and on 32 unbuffered `scan_out` ports (run 6).
+failed slew on two long-wire buffers, 32 unbuffered `scan_out` ports, and the bench on the final
+netlist, whose stitched `scan_out` is not held low outside test mode (run 6).
 The sustained workload's column share is below 85%, and the bench test `row_wait_zero` fails: at
 `row_wait` 0 two lists of one bank livelock (design review case B1).
 
