@@ -112,7 +112,10 @@ database. When this record was written, after about 10 minutes, it had reported 
        ``test_mode`` is low. The stitched chains drive the ports directly, and the interface
        specification wants them low outside test, so the scan stage must gate each
        ``scan_out`` with ``test_mode``. The synthesized netlist passed.
-   * - coverage
+   * - power, ir
+     - could not run: the workload run fails on the final netlist for the same reason, so the top's
+       power and drop are not yet judged
+   * - coverage, bench, routing, macros, exceptions, rtl, sdc
      - passed
 
 The byte-offset bits and the crossings are now listed with their reasons in the top's sign-off
