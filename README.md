@@ -15,7 +15,7 @@ gives the targets against the latest measured results and the run that measured 
 |---|---|---|---|
 | `mclk` | 875 MHz at SS, 0.63 V, 100 C, 5% OCV | partition -24.5 ps (sign-off, routed and extracted); top +10.4 ps (flow, routed and extracted, after the ECO), met in sign-off's slack check | [run 5](runs/05-partition-column-pick.rst), [run 6](runs/06-top-first-pass.rst) |
 | Hold at SS and FF | no negative slack | partition +12.1 ps (sign-off); top +21.0 ps (SS), +3.5 ps (FF), flow | [run 5](runs/05-partition-column-pick.rst), [run 6](runs/06-top-first-pass.rst) |
-| Routing and DRC | no overflow, no DRC marker, kit DRC clean | partition clean in sign-off (routing, drc, lvs); top no overflow and no router marker; its drc and lvs had not reported | [run 5](runs/05-partition-column-pick.rst), [run 6](runs/06-top-first-pass.rst) |
+| Routing and DRC | no overflow, no DRC marker, kit DRC clean | partition clean in sign-off (routing, drc, lvs); top no overflow, no router marker, lvs passed in sign-off; its drc had not reported | [run 5](runs/05-partition-column-pick.rst), [run 6](runs/06-top-first-pass.rst) |
 | Column-command share, sustained workload | at least 85% | 72 (least channel) | sign-off bench, run 5 |
 | L2 port to command port, idle channel, row open | at most 12 cycles | 7 | sign-off bench, run 5 |
 | Partition size | about 24,000 instances | 35,591 placed cells, 32,031 synthesized | [run 5](runs/05-partition-column-pick.rst) |
