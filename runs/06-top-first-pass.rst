@@ -115,7 +115,7 @@ database. When this record was written, after about 10 minutes, it had reported 
    * - power, ir
      - could not run: the workload run fails on the final netlist for the same reason, so the top's
        power and drop are not yet judged
-   * - coverage, bench, routing, lvs, macros, exceptions, rtl, sdc
+   * - coverage, bench, mutants, routing, lvs, macros, exceptions, rtl, sdc
      - passed
 
 The byte-offset bits and the crossings are now listed with their reasons in the top's sign-off
