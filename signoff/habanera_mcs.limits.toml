@@ -61,3 +61,7 @@ min = 85.0
 [[goal]]
 figure = "bench_max_idle_latency_cycles"   # L2 port to command port, idle channel with its row open
 max = 12
+
+[[goal]]
+figure = "die_area_um2"             # outline at RTL freeze: 400 x 250 um, partitions at 52% with 10 um channels and a 40 um spine
+max = 100000.0

@@ -26,3 +26,7 @@ name = "mclk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.035]
+
+[[goal]]
+figure = "die_area_um2"             # outline at RTL freeze: 90 x 100 um, 52% of the synthesized cells and both SRAMs
+max = 9000.0
