@@ -30,12 +30,15 @@ proc cell_states {block} {
 foreach corner {slow fast} { read_spef -corner $corner $build/9_route.spef }
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
-puts "routed setup WNS [format %.1f $setup_before] ps, hold WNS [format %.1f $hold_before] ps"
+set slew_before [sta::max_slew_violation_count]
+set cap_before [sta::max_capacitance_violation_count]
+puts "routed setup WNS [format %.1f $setup_before] ps, hold WNS [format %.1f $hold_before] ps,\
+    $slew_before slew and $cap_before capacitance violations"
 set log [open $reports/9_eco_repair.txt w]
 puts $log "before: setup WNS [format %.1f $setup_before] ps, TNS [format %.1f [sta::total_negative_slack -max]] ps,\
-    hold WNS [format %.1f $hold_before] ps"
+    hold WNS [format %.1f $hold_before] ps, slew violations $slew_before, capacitance violations $cap_before"
 
-if {$setup_before >= $eco_setup_margin && $hold_before >= $hold_margin} {
+if {$setup_before >= $eco_setup_margin && $hold_before >= $hold_margin && $slew_before == 0 && $cap_before == 0} {
     puts $log "no repair needed"
     close $log
     write_stage 9_eco
@@ -97,8 +100,21 @@ set hold_swapped [sta::worst_slack -min]
 puts $log "Vt swap: $swapped cells to SLVT, $undone undone for hold; setup WNS [format %.1f $setup_swapped] ps,\
     TNS [format %.1f [sta::total_negative_slack -max]] ps, hold WNS [format %.1f $hold_swapped] ps"
 
-# Sizing and buffering move cells and need new wires, so they run only while a miss is left.
-if {$setup_swapped < 0 || $hold_swapped < 0} {
+# Sizing and buffering move cells and need new wires, so they run only while a miss is left. Slew
+# and capacitance are repaired against the routed wires with a margin, because each new net is
+# judged on an estimate until the next extraction. A second round repairs what the first round's
+# wires missed.
+define_process_corner -ext_model_index 0 X
+set extracted 0
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    set setup_now [sta::worst_slack -max]
+    set hold_now [sta::worst_slack -min]
+    set slew_now [sta::max_slew_violation_count]
+    set cap_now [sta::max_capacitance_violation_count]
+    if {$setup_now >= 0 && $hold_now >= 0 && $slew_now == 0 && $cap_now == 0} break
+    puts $log "round $round: setup WNS [format %.1f $setup_now] ps, hold WNS [format %.1f $hold_now] ps,\
+        slew violations $slew_now, capacitance violations $cap_now"
+
     # REPAIR
     set pins_before [net_pins $block]
     set cells_before [cell_states $block]
@@ -106,7 +122,10 @@ if {$setup_swapped < 0 || $hold_swapped < 0} {
     set_dont_use $dont_use
     set_opt_config -limit_sizing_leakage 8
     global_route -start_incremental
-    repair_design_with_test_pins
+    set held [get_ports -quiet {scan_en test_mode}]
+    if {$held ne ""} { unset_case_analysis $held }
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    if {$held ne ""} { set_case_analysis 0 $held }
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
         -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
     repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
@@ -203,15 +222,23 @@ if {$setup_swapped < 0 || $hold_swapped < 0} {
         }
     }
     if {![design_is_routed]} { error "nets left unrouted after the ECO" }
+
+    # EXTRACTION
+    extract_parasitics -ext_model_file $rc_rules
+    write_spef $build/9_eco.spef
+    foreach corner {slow fast} { read_spef -corner $corner $build/9_eco.spef }
+    set extracted 1
 }
 
 # RESULT
 write_stage 9_eco
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rc_rules
-write_spef $build/9_eco.spef
-foreach corner {slow fast} { read_spef -corner $corner $build/9_eco.spef }
+if {!$extracted} {
+    extract_parasitics -ext_model_file $rc_rules
+    write_spef $build/9_eco.spef
+    foreach corner {slow fast} { read_spef -corner $corner $build/9_eco.spef }
+}
 puts $log "after: setup WNS [format %.1f [sta::worst_slack -max]] ps, TNS [format %.1f [sta::total_negative_slack -max]] ps,\
-    hold WNS [format %.1f [sta::worst_slack -min]] ps"
+    hold WNS [format %.1f [sta::worst_slack -min]] ps, slew violations [sta::max_slew_violation_count],\
+    capacitance violations [sta::max_capacitance_violation_count]"
 close $log
 report_clocked 9_eco spef
