@@ -76,22 +76,22 @@ if {[dict size $partitions] != 8} { error "expected eight partitions, found [dic
 # Eight slots on the south edge, channel 0 to 7 from west to east. Tracks under the M7 straps
 # are skipped.
 
-# M7 tracks clear of the spine grid's M7 straps, whose positions the partition grid's share.
-proc strap_free_tracks {low high strap track_offset track_pitch} {
-    set centres {}
-    dict with strap {
-        for {set index 0} {$index < [llength $nets]} {incr index} {
-            lappend centres [expr {$offset + $index * ($width + $spacing)}]
-        }
-    }
+# M7 tracks clear of the spine grid's M7 straps, whose positions the partition grid's share, and
+# of the partition grid's extra VDD_SW straps.
+proc strap_free_tracks {low high straps track_offset track_pitch} {
     set tracks {}
     set first [expr {int(ceil(($low - $track_offset) / $track_pitch))}]
     for {set k $first} {$track_offset + $k * $track_pitch < $high} {incr k} {
         set x [expr {$track_offset + $k * $track_pitch}]
         set free 1
-        foreach centre $centres {
-            set distance [expr {abs(fmod($x - $centre + 100 * $pitch + $pitch / 2, $pitch) - $pitch / 2)}]
-            if {$distance < $width / 2 + 0.1} { set free 0 }
+        foreach strap $straps {
+            dict with strap {
+                for {set index 0} {$index < [llength $nets]} {incr index} {
+                    set centre [expr {$offset + $index * ($width + $spacing)}]
+                    set distance [expr {abs(fmod($x - $centre + 100 * $pitch + $pitch / 2, $pitch) - $pitch / 2)}]
+                    if {$distance < $width / 2 + 0.1} { set free 0 }
+                }
+            }
         }
         if {$free} { lappend tracks $x }
     }
@@ -131,7 +131,8 @@ for {set channel 0} {$channel < 8} {incr channel} {
     lappend names {*}[bus ch${channel}_cmd 44] ch${channel}_credit
     set low [expr {$channel * $slot_width + $slot_margin}]
     set high [expr {($channel + 1) * $slot_width - $slot_margin}]
-    spread_pins $names $hub_pin_layer [strap_free_tracks $low $high [dict get $spine_straps M7] 0.016 0.064] south
+    set m7_straps [list [dict get $spine_straps M7] [dict get $partition_extra_straps M7]]
+    spread_pins $names $hub_pin_layer [strap_free_tracks $low $high $m7_straps 0.016 0.064] south
 }
 
 # SIDE PINS

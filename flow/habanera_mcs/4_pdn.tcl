@@ -55,6 +55,7 @@ foreach inst [$block getInsts] {
     set grid [$inst getName]
     define_pdn_grid -name $grid -voltage_domains CORE -macro -instances $grid
     add_straps $grid $partition_straps [expr {$west - $planned}]
+    add_straps $grid $partition_extra_straps [expr {$west - $planned}]
     add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch {0.078 0.078}
     add_pdn_connect -grid $grid -layers {M7 M8} -cut_pitch {0.078 0.078}
     add_pdn_connect -grid $grid -layers {M8 M9} -cut_pitch {0.114 0.114}

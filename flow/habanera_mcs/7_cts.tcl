@@ -109,8 +109,12 @@ puts "mclk trunk: [expr {$index + 1}] buffers to the middle, $taps in the partit
 # CLOCK TREE
 # Trees for the register branch and for pclk. The trunk is left as laid.
 set_wire_rc -clock -layer $clock_wire_layer
+# The builder's own choice of cluster size and diameter left a flop 90 um from its leaf buffer
+# (run 8), whose clock pin then read 87 ps of slew, so both are given, and long clock wires are
+# repaired after the tree.
 clock_tree_synthesis -clk_nets [list mclk_registers_clock pclk] -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
-    -sink_clustering_enable
+    -sink_clustering_enable -sink_clustering_size $sink_cluster_size -sink_clustering_max_diameter $sink_cluster_diameter \
+    -repair_clock_nets
 global_connect
 detailed_placement
 

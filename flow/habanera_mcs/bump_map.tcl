@@ -37,9 +37,22 @@ for {set k -10} {$k <= 10} {incr k} {
 
 # NETS AND FEED POINTS
 # Power and ground alternate along rows and columns, with power at the first column of the
-# spine's row. Each bump feeds the M9 straps of its net under the pad: the power strap on the
-# column, or the ground straps half a strap pitch either side.
-set half [expr {[dict get $spine_straps M9 pitch] / 2}]
+# spine's row. Each bump feeds every M9 strap of its net whose centre line lies under its pad, from the
+# partition grid over a partition and from the spine grid elsewhere.
+proc straps_under_pad {strap net x pad_size} {
+    set centres {}
+    dict with strap {
+        set index [lsearch $nets $net]
+        set first [expr {$offset + $index * ($width + $spacing)}]
+        set reach [expr {$pad_size / 2 - 0.01}]
+        set k [expr {int(ceil(($x - $reach - $first) / $pitch))}]
+        for {set centre [expr {$first + $k * $pitch}]} {$centre <= $x + $reach} {set centre [expr {$centre + $pitch}]} {
+            lappend centres $centre
+        }
+    }
+    return $centres
+}
+
 set points {VDD {} VDD_SW {} VSS {}}
 foreach row $rows {
     lassign $row k y
@@ -47,15 +60,16 @@ foreach row $rows {
     foreach range $partition_rows {
         if {$y > [lindex $range 0] && $y < [lindex $range 1]} { set over_partition 1 }
     }
+    set m9 [dict get [expr {$over_partition ? $partition_straps : $spine_straps}] M9]
     set index 0
     foreach x $columns {
         if {($k + $index) % 2 == 0} {
             set net [expr {$over_partition ? "VDD_SW" : "VDD"}]
-            set straps [list $x]
         } else {
             set net VSS
-            set straps [list [expr {$x - $half}] [expr {$x + $half}]]
         }
+        set straps [straps_under_pad $m9 $net $x $pad_size]
+        if {[llength $straps] == 0} { error "no M9 strap of $net under the pad at $x $y" }
         foreach strap $straps {
             foreach dy [list [expr {-$feed_spacing}] 0 $feed_spacing] {
                 dict lappend points $net [format {["M9", %.3f, %.3f]} $strap [expr {$y + $dy}]]

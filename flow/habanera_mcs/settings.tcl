@@ -36,13 +36,20 @@ set spine_straps {
     M5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3 nets {VDD VSS}}
     M6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513 nets {VDD VSS}}
     M7 {width 0.544 spacing 1.956 pitch 10.0 offset 2.228 nets {VDD_SW VDD VSS}}
-    M8 {width 1.6 spacing 3.4 pitch 10.0 offset 2.0 nets {VDD VSS}}
-    M9 {width 1.6 spacing 3.4 pitch 10.0 offset 5.0 nets {VDD VSS}}
+    M8 {width 1.96 spacing 3.04 pitch 10.0 offset 2.0 nets {VDD VSS}}
+    M9 {width 1.96 spacing 3.04 pitch 10.0 offset 5.0 nets {VDD VSS}}
 }
+# Over the partitions M9 runs at half the spine's pitch, so that three VDD_SW or four VSS straps
+# lie under each 16 um pad, and a second VDD_SW strap on M7 halves the run along each
+# partition's M6 pins. With one strap under each VDD_SW pad, M8 and M9 at 1.6 um and one M7
+# VDD_SW strap in 10 um, the switched rail dropped 2.38% (run 8). M8 and M9 are at most 2 um wide.
 set partition_straps {
     M7 {width 0.544 spacing 4.456 pitch 10.0 offset 7.228 nets {VDD_SW VSS}}
-    M8 {width 1.6 spacing 3.4 pitch 10.0 offset 2.0 nets {VDD_SW VSS}}
-    M9 {width 1.6 spacing 3.4 pitch 10.0 offset 10.0 nets {VDD_SW VSS}}
+    M8 {width 1.96 spacing 3.04 pitch 10.0 offset 2.0 nets {VDD_SW VSS}}
+    M9 {width 1.46 spacing 1.04 pitch 5.0 offset 10.0 nets {VDD_SW VSS}}
+}
+set partition_extra_straps {
+    M7 {width 0.544 spacing 0.0 pitch 10.0 offset 9.728 nets {VDD_SW}}
 }
 # Strap gaps bridged after the grids are built: net, layer and the longest gap in um. VDD_SW
 # crosses the spine on M7 in the track that the spine grid leaves for it, and both nets cross
@@ -80,14 +87,21 @@ set trunk_buffer BUFx12f_ASAP7_75t_L
 set trunk_step 50.0
 set partition_clock_gate ICGx4_ASAP7_75t_L   ;# drives a partition's clock pin of 16 fF
 set delay_buffer BUFx4_ASAP7_75t_L
+set sink_cluster_size 10
+set sink_cluster_diameter 30            ;# um
 
 # TIMING REPAIR
-set hold_margin 10
+# Flat timing read hold 6 ps worse than the partitions' fast views (run 8), so the top repairs hold
+# to 20 ps. Slew and capacitance are repaired to 20% below the limits before routing.
+set hold_margin 20
+set repair_slew_margin 20
+set repair_cap_margin 20
 
 # ROUTING
 # M8 and M9 carry only the grid.
 set signal_layers M2-M7
 set clock_layers M4-M7
 set routing_adjustment 0.25
-set route_setup_margin 20
+# Setup fell 24 ps from global route to the routed database (run 8).
+set route_setup_margin 40
 set route_iterations 64
