@@ -23,8 +23,8 @@ step() {
 }
 
 # FUNCTION, BOTH LEVELS
-step top-bench signoff run signoff/habanera_mcs.toml --only lock,design,bench,mutants -j "$cores" --out build/signoff/ci_top
-step chan-bench signoff run signoff/mcs_channel.toml --only lock,design,bench -j "$cores" --out build/signoff/ci_chan
+step top-bench signoff run signoff/habanera_mcs.toml --only lock,design,bench,coverage,mutants -j "$cores" --out build/signoff/ci_top
+step chan-bench signoff run signoff/mcs_channel.toml --only lock,design,bench,coverage -j "$cores" --out build/signoff/ci_chan
 step sram-model make -C tests/sram_model
 
 # PARTITION THROUGH GLOBAL PLACEMENT

@@ -55,8 +55,8 @@ its verdict SIGNOFF PASS counts as signed off. The Murphi models need the Debian
 
 The test command is `make test`. It runs, as CI does:
 
-- `signoff run --only lock,design,bench,mutants` at the top and `lock,design,bench` at the
-  partition,
+- `signoff run --only lock,design,bench,coverage,mutants` at the top and
+  `lock,design,bench,coverage` at the partition,
 - the SRAM model's directed test,
 - the partition's flow through global placement, which stops on an unconstrained endpoint, a
   constraint that matches nothing, an illegal macro or an unconnected supply pin,
