@@ -9,6 +9,10 @@ set_clock_uncertainty -setup 150 [get_clocks pclk]
 set_clock_uncertainty -hold 10 [get_clocks {mclk pclk}]
 set_clock_transition 20 [get_clocks {mclk pclk}]
 
+# The partitions' timing views carry no OCV derate on their own clock trees (up to 141 ps at FF),
+# which flat timing applies. Hold at their clock pins gets 5% of that on top of the clock's 10 ps.
+set_clock_uncertainty -hold 17 [get_pins u_chan_*/clk]
+
 # MODE
 # Scan enable and test mode are held low through functional operation.
 set_case_analysis 0 [get_ports {scan_en test_mode}]
