@@ -283,13 +283,19 @@ power-xsim: $(TOP)/1_synth.v $(CHAN)/1_synth.v
 # CHECKS ON THE FINAL DATABASES
 # These read the databases, netlists, SPEF and views that chan-final and top-final write, and
 # never start a stage of the flow. Each fails when an input is missing.
-.PHONY: flat-timing measures reset-xsim-final
+.PHONY: flat-timing measures size reset-xsim-final
 
 flat-timing:
 	scripts/flat_timing/run.sh
 
 measures:
 	scripts/measures/run.sh
+
+# Cells by unit from a synthesis that keeps the unit boundaries, and cells by origin in the
+# databases of every stage from global placement on. It writes the size tables of the
+# specification.
+size:
+	scripts/measures/size.sh
 
 reset-xsim-final:
 	scripts/xsim/run.sh reset final
