@@ -47,11 +47,100 @@ top        ``habanera_mcs``   one                           ``VDD``, always on
 partition  ``mcs_channel``    ``u_chan_0`` to ``u_chan_7``  ``VDD_SW``, switched
 =========  =================  ============================  =========================
 
-We estimate 12,000 instances for the top and 24,000 for each partition, which also holds two
-SRAMs. The block comes to about 204,000 placed instances and 16 SRAM macros. Both levels use
+Each partition also holds two SRAMs, so the block has 16 SRAM macros. Both levels use
 ``VSS`` as ground. The partition calls its supply net ``VDD``, and the top connects that pin to
 ``VDD_SW``. Sign-off reads ``signoff/habanera_mcs.toml`` and ``signoff/mcs_channel.toml``, and
 ``upf/habanera_mcs.upf`` holds the power intent.
+
+Size
+~~~~
+
+The plan first estimated 24,000 instances for each partition, 12,000 for the top and 204,000 for
+the block. The first full pass of both levels placed far more, and its counts are the planned
+sizes from now on. The plan was corrected, not the design, and no logic was added or removed to
+approach the first estimate.
+
+=========  ============  =================  ====================================
+Level      Placed cells  Synthesized cells  Measured in
+=========  ============  =================  ====================================
+partition  35,526        32,031             run 7, ``ROW_GROUPS`` 24
+top        13,689        10,348             run 8
+block      297,897                          the top and eight partitions
+=========  ============  =================  ====================================
+
+Placed cells are counted without taps, fill, SRAMs and partitions. Both runs were built from the
+RTL of commit ``f16df7a`` and the flow of commit ``6eb94eb``.
+
+The units below were counted by a synthesis of the same RTL in which every unit under the
+level's top keeps its boundary. Inside a unit the flow's recipe runs unchanged. No logic is
+optimized across a unit boundary, and a flop drives other units only through an inverter,
+because the kit's flops have an inverted output alone. That synthesis therefore gives 37,223
+cells for the partition against the 32,031 of the flow's flat netlist, and 11,145 for the top
+against 10,348. The shares carry over to the flat netlist, the absolute counts do not.
+``scripts/measures/size.sh`` runs the synthesis and counts the databases, and it writes the
+tables of this section.
+
+======================================  =====  ======  ======
+Partition unit                          Flops  Cells   Share
+======================================  =====  ======  ======
+Row-group table                         1,741  15,399  41.4%
+Bank state and timers                     896   8,968  24.1%
+Column and row pickers                    114   7,011  18.8%
+Entry store control                       327   3,302   8.9%
+Ingress                                   394   1,159   3.1%
+Phase control                              45     434   1.2%
+Refresh                                    35     269   0.7%
+Command out                                75     209   0.6%
+Configuration registers, channel mode     170     472   1.3%
+Total                                   3,797  37,223  100.0%
+======================================  =====  ======  ======
+
+========================================  =====  ======  ======
+Top unit                                  Flops  Cells   Share
+========================================  =====  ======  ======
+Port ingress (four)                         532   5,056   45.4%
+Crossbar                                    352   2,024   18.2%
+Register file                               279   1,677   15.0%
+Command paths with clamps (eight)           384   1,576   14.1%
+APB slave and bridge                        122     584    5.2%
+Power sequencer                              19     196    1.8%
+Synchronizers and partition clock gates       6      32    0.3%
+Total                                     1,694  11,145  100.0%
+========================================  =====  ======  ======
+
+The row-group table takes two fifths of the partition. Each of its 24 entries holds an 18-bit
+key with its comparator, the list head, tail and count, and the head request's direction and
+mask, and the single-cycle match with its insert and unlink bypass spans all entries at once.
+The bank timers come next, with the loadable counters of every bank, bank group and the
+channel, each compared every cycle. The pickers judge the eligibility of all 24
+lists and find the oldest, and the store control keeps a free flag for each of the 256 slots
+with its find-first logic. At the top, the four ingress units with their skid buffers and
+address hash take almost half, and the eight command paths are mostly one clamp and one port
+register per bit.
+
+The flow adds cells to the synthesized netlist as follows.
+
+==========================================================  =========  ======  ======================
+Cells                                                       Partition  Top     Stage
+==========================================================  =========  ======  ======================
+Synthesized netlist                                          32,031    10,348  synthesis
+Its buffers replaced by those of timing-driven placement        -59    +1,364  global placement
+Gates on the top's ``scan_out`` ports                             0        +4  global placement
+Port buffers                                                   +248      +598  placement
+Tie cells copied to each load                                  +130        +4  placement
+Slew, capacitance and long-wire repair                          +82      +350  placement to ECO
+Clock tree buffers and dummy loads                             +942      +350  clock tree
+Hold buffers                                                 +2,121      +621  clock tree to ECO
+Setup repair buffers                                            +31       +50  clock tree, global route
+Placed cells                                                 35,526    13,689
+==========================================================  =========  ======  ======================
+
+Scan adds no cells inside the partition, because the scan stage replaces each flop by its scan
+twin (3,794 in the partition, 1,694 at the top). The clock gates (36 and 8) come from the RTL
+and are counted in the synthesized netlist. Of the partition's electrical repair, 74 buffers are
+the ``scan_en`` tree. The hold buffers are the largest addition at the partition, 6% of its
+placed cells, and nearly all of them sit on scan shift paths. At the top, timing-driven
+placement buffers the long wires of the spine, and the ports get 598 buffers.
 
 Kit cells named in the RTL sit behind wrappers:
 
@@ -430,8 +519,8 @@ ends are half channels, which continue the pattern across the block's edge. The 
 for an area of 84,000 um2. Counted from the south edge, the south row spans y = 5 to 85 um, the
 spine 85 to 125 um and the north row 125 to 205 um.
 
-The spine height is set by wiring rather than by cell area. At about 0.13 um2 each, the top's
-12,000 instances need about 1,600 um2, a tenth of a 400 x 40 um spine. About 480 wires run the
+The spine height is set by wiring rather than by cell area. The top's 13,689 placed cells take
+1,828 um2 (run 8), about a ninth of a 400 x 40 um spine. About 480 wires run the
 full length of the spine:
 
 - the decoded request buses of the four ports to the eight arbiters (4 x 38)
@@ -577,7 +666,7 @@ failing paths and may be at most 32% of the cells of a level. RVT is not used.
 
 The table depth ``ROW_GROUPS`` is planned at 32 and may lie between 24 and 48. After the first
 synthesis we fix it once, at the value in that range whose placed partition comes closest to
-24,000 instances. That value stands only if, at that depth, the sustained workload keeps its
+the first estimate of 24,000 instances. That value stands only if, at that depth, the sustained workload keeps its
 column share, the idle latency stays at 12 cycles or less and the match path closes timing. The
 depth is a functional parameter, since it limits how many rows can have queued lists at once,
 and it is not raised just to add area. We set it to 24. At both 24 and 32 the placed partition

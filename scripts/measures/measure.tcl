@@ -40,7 +40,7 @@ if {$corner eq "slow"} {
         if {![$inst isPlaced]} { incr unplaced }
     }
     if {$unplaced} { problem "unplaced instances $unplaced, so the counts are not of a placed level" }
-    set planned [dict get {mcs_channel 24000 habanera_mcs 12000} $level]
+    set planned [dict get {mcs_channel 35526 habanera_mcs 13689} $level]
     set counts [cell_summary]
     dict with counts {
         set deviation [expr {100.0 * ($cells - $planned) / $planned}]

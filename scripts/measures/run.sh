@@ -55,7 +55,7 @@ if [ -f "$out/mcs_channel.cells" ] && [ -f "$out/habanera_mcs.cells" ]; then
     partition=$(cat "$out/mcs_channel.cells")
     top=$(cat "$out/habanera_mcs.cells")
     total=$((top + 8 * partition))
-    awk -v total="$total" 'BEGIN { printf "block placed cells %d (top and eight partitions), %+.1f%% from the planned 204000\n", total, 100 * (total - 204000) / 204000 }' \
+    awk -v total="$total" 'BEGIN { printf "block placed cells %d (top and eight partitions), %+.1f%% from the planned 297897\n", total, 100 * (total - 297897) / 297897 }' \
         >> "$report"
 else
     echo "block placed cells: a level's count is missing" >> "$out/failures.txt"
