@@ -77,8 +77,8 @@ optimized across a unit boundary, and a flop drives other units only through an 
 because the kit's flops have an inverted output alone. That synthesis therefore gives 37,223
 cells for the partition against the 32,031 of the flow's flat netlist, and 11,145 for the top
 against 10,348. The shares carry over to the flat netlist, the absolute counts do not.
-``scripts/measures/size.sh`` runs the synthesis and counts the databases, and it writes the
-tables of this section.
+``scripts/measures/size.sh`` (``make size``) runs that synthesis and counts the cells of every
+database by the step that added them, and the tables of this section are taken from its output.
 
 ======================================  =====  ======  ======
 Partition unit                          Flops  Cells   Share
@@ -118,7 +118,8 @@ with its find-first logic. At the top, the four ingress units with their skid bu
 address hash take almost half, and the eight command paths are mostly one clamp and one port
 register per bit.
 
-The flow adds cells to the synthesized netlist as follows.
+The flow adds cells to the synthesized netlist as follows, in the partition of run 7 and the top
+of run 8.
 
 ==========================================================  =========  ======  ======================
 Cells                                                       Partition  Top     Stage
