@@ -73,10 +73,10 @@ RTL of commit ``f16df7a`` and the flow of commit ``6eb94eb``.
 
 The units below were counted by a synthesis of the same RTL in which every unit under the
 level's top keeps its boundary. Inside a unit the flow's recipe runs unchanged. No logic is
-optimized across a unit boundary, and a flop drives other units only through an inverter,
-because the kit's flops have an inverted output alone. That synthesis therefore gives 37,223
-cells for the partition against the 32,031 of the flow's flat netlist, and 11,145 for the top
-against 10,348. The shares carry over to the flat netlist, the absolute counts do not.
+optimized across a unit boundary, and a flop that feeds another unit needs an inverter at the
+boundary, because the kit's flops only have an inverted output. That synthesis therefore gives
+37,223 cells for the partition against the 32,031 of the flow's flat netlist, and 11,145 for the
+top against 10,348. The shares carry over to the flat netlist, but the absolute counts do not.
 ``scripts/measures/size.sh`` (``make size``) runs that synthesis and counts the cells of every
 database by the step that added them, and the tables of this section are taken from its output.
 
@@ -140,7 +140,7 @@ Scan adds no cells inside the partition, because the scan stage replaces each fl
 twin (3,794 in the partition, 1,694 at the top). The clock gates (36 and 8) come from the RTL
 and are counted in the synthesized netlist. Of the partition's electrical repair, 74 buffers are
 the ``scan_en`` tree. The hold buffers are the largest addition at the partition, 6% of its
-placed cells, and nearly all of them sit on scan shift paths. At the top, timing-driven
+placed cells, and about nine in ten of them sit on scan shift paths. At the top, timing-driven
 placement buffers the long wires of the spine, and the ports get 598 buffers.
 
 Kit cells named in the RTL sit behind wrappers:
