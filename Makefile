@@ -210,20 +210,17 @@ $(TOP)/views/habanera_mcs_%.lib: $(TOP)/views/views.sha $(CHAN)/views/mcs_channe
 	$(call run,habanera_mcs,CORNER=$* $(OPENROAD) -no_init -threads $(NUM_CORES) -exit flow/habanera_mcs/timing_model.tcl,timing_model_$*)
 
 # HAND-OFF
-# Layout, abstract, timing views, netlist, parasitics and constraints of both levels, with the
-# power intent.
+# Views of both levels copied from their final results, the constraints resolved for the
+# integrator's timer, and the checks of views, constraints and power intent. The target starts no
+# stage of the flow, so it fails when a final result is missing or older than its database.
+# handoff-check repeats the checks alone, and CHECKS=views keeps it to the quick one.
 HANDOFF := build/handoff
-handoff: chan-final top-final
-	@mkdir -p $(HANDOFF)
-	@for level in mcs_channel habanera_mcs; do \
-		cp build/$$level/10_final.gds $(HANDOFF)/$$level.gds; \
-		cp build/$$level/10_final.v $(HANDOFF)/$$level.v; \
-		cp build/$$level/10_final.spef $(HANDOFF)/$$level.spef; \
-		cp build/$$level/views/$$level.lef build/$$level/views/$${level}_*.lib $(HANDOFF)/; \
-		cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/; \
-	done
-	@cp upf/habanera_mcs.upf $(HANDOFF)/
-	@ls $(HANDOFF)
+.PHONY: handoff-check
+handoff:
+	scripts/handoff/run.sh all
+
+handoff-check:
+	scripts/handoff/run.sh check
 
 # SIGN-OFF
 # Rebuilds both levels to GDS and runs every check, partition first. The top runs even when the
@@ -263,7 +260,7 @@ floorplan-check-top: $(TOP)/6_place.odb
 	LEVEL=habanera_mcs ODB=$(TOP)/6_place.odb $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
 
 clean:
-	rm -rf $(CHAN) $(TOP) $(HANDOFF)
+	rm -rf $(CHAN) $(TOP) $(HANDOFF) build/handoff_work
 
 # NETLIST SIMULATIONS
 # Scan shift runs on the chains stitched after global placement, the four-state runs on the

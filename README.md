@@ -69,7 +69,8 @@ Other targets:
 |---|---|
 | `make place` | both levels through placement, with the partition's abstract and timing views |
 | `make chan-final`, `make top-final` | one level through routing, the ECO stage on the routed database, and its final database, GDS, SPEF and views |
-| `make handoff` | the hand-off views of both levels in `build/handoff/` |
+| `make handoff` | the hand-off views of both levels in `build/handoff/`, copied from the final results without rebuilding any stage, with the constraints resolved for the integrator's timer, then checked |
+| `make handoff-check` | the hand-off checks alone: views and their top names, SDC read in sta against the netlist, UPF against the netlist (`CHECKS=views` for the quick one) |
 | `make signoff` | both levels built, then `signoff run` on the partition and the top, then the project's own checks below |
 | `make flat-timing` | setup and hold across the hierarchy in sta, both final netlists with every partition copy's parasitics, at SS and FF in both modes |
 | `make measures` | placed instances, SLVT share, utilization, clock latency and skew, and the partition's pin order, from both final databases |
