@@ -1,0 +1,1 @@
+s/^MACRO habanera_mcs$/MACRO habanera_mcs_top/
