@@ -71,14 +71,20 @@ if {[info exists ::env(EXPECTED_SETUP)] && [file exists $::env(EXPECTED_SETUP)]}
 } else {
     fail "no check_setup report of the project's SDC to compare with"
 }
-foreach line $found {
-    if {$line ni $wanted} { fail "check_setup: $line" }
+set differences {}
+foreach {side lines others} [list new $found $wanted gone $wanted $found] {
+    set known [dict create]
+    foreach line $others { dict set known $line 1 }
+    foreach line $lines {
+        if {![dict exists $known $line]} { lappend differences "$side: $line" }
+    }
 }
-foreach line $wanted {
-    if {$line ni $found} { fail "check_setup: no longer reported: $line" }
+foreach line [lrange $differences 0 9] { fail "check_setup $line" }
+if {[llength $differences] > 10} {
+    fail "check_setup: [expr {[llength $differences] - 10}] more differences, see $out/check_setup.txt"
 }
-foreach line $found {
-    if {[string match Warning* $line] && $line in $wanted} { puts "as the project's SDC: $line" }
+if {![llength $differences]} {
+    foreach line [lsearch -all -inline $found Warning*] { puts "as the project's SDC: $line" }
 }
 
 # SLACK

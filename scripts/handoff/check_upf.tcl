@@ -246,6 +246,7 @@ dict for {strategy options} [dict get $upf isolation] {
     set lib_cells [dict get $upf cells $strategy]
     if {![dict exists $wires $signal]} { fail "$strategy: isolation signal $signal is not in the netlist"; continue }
     set clamps 0
+    set good 0
     set bits 0
     foreach element [concat {*}[dict get $options elements]] {
         if {![regexp {^(.*)/([^/]+)$} $element -> instance pin]} { fail "$strategy: $element is not a pin"; continue }
@@ -261,18 +262,19 @@ dict for {strategy options} [dict get $upf isolation] {
                 lassign $load clamp clamp_pin
                 set cell [dict get $cells $clamp]
                 if {$cell ni $lib_cells} { fail "$strategy: $element bit $net feeds $clamp ($cell), no clamp cell"; continue }
+                incr clamps
                 set enable [expr {$clamp_pin eq "A" ? "B" : "A"}]
                 if {![reaches [lindex [dict get $connections $clamp $enable] 0] $signal]} {
                     fail "$strategy: clamp $clamp does not take its enable from $signal"
-                }
-                if {[dict get $connections $clamp VDD] ne $power || [dict get $connections $clamp VSS] ne $ground} {
+                } elseif {[dict get $connections $clamp VDD] ne $power || [dict get $connections $clamp VSS] ne $ground} {
                     fail "$strategy: clamp $clamp is not on $power and $ground"
+                } else {
+                    incr good
                 }
-                incr clamps
             }
         }
     }
-    puts "isolation $strategy: $bits output bits, $clamps clamps ([join $lib_cells ,]) enabled by $signal, on $power"
+    puts "isolation $strategy: $bits output bits, $clamps clamps ([join $lib_cells ,]), $good of them enabled by $signal and on $power"
 }
 
 finish
