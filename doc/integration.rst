@@ -343,6 +343,16 @@ the block's registers (section Clocks and resets).
      -
      - at most 1,142.8 ps from its flop, no hold check
 
+The resolved SDC holds two kinds of timing exception, and ``write_sdc`` drops the comments that
+give their reasons:
+
+- The resets and ``pwr_good`` enter synchronizers, and the regulator samples ``pwr_off_req``
+  asynchronously. Each is bounded by one ``mclk`` period so that it settles within a cycle, and
+  has no hold check.
+- Paths between ``mclk`` and ``pclk`` are bounded by one ``mclk`` period with no hold check,
+  because the APB handshake passes request and acknowledge through synchronizers and holds
+  address and data steady meanwhile.
+
 The asynchronous ports carry no input or output delay and are bounded by ``set_max_delay``
 alone. OpenSTA takes an input without input delay as unclocked, so ``check_setup`` lists the three
 inputs and ``pwr_off_req`` without delay, and the first flop of the ``pwr_good`` synchronizer as
@@ -462,7 +472,7 @@ Hand-off checks
 ---------------
 
 ``make handoff`` ends with three checks of its own, and ``make handoff-check`` repeats them on
-the views as they stand (``CHECKS=views`` keeps it to the first, which takes seconds):
+the views as they stand (``CHECKS=views`` keeps it to the first, which took 21 s on runs 7 and 8):
 
 - views: every file exists, is not empty and names the right top cell (the GDS top cell, the LEF
   ``MACRO``, the Liberty ``cell``, the netlist's top module, the SPEF ``*DESIGN`` and the SDC's
