@@ -472,7 +472,8 @@ Hand-off checks
 ---------------
 
 ``make handoff`` ends with three checks of its own, and ``make handoff-check`` repeats them on
-the views as they stand (``CHECKS=views`` keeps it to the first, which took 21 s on runs 7 and 8):
+the views as they stand. ``CHECKS=views`` keeps it to the first, which took 21 s on runs 7 and 8.
+The checks are these:
 
 - views: every file exists, is not empty and names the right top cell (the GDS top cell, the LEF
   ``MACRO``, the Liberty ``cell``, the netlist's top module, the SPEF ``*DESIGN`` and the SDC's
