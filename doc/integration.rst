@@ -18,7 +18,8 @@ Views
 ``make handoff`` writes the views to ``build/handoff/``. It copies the final results of both
 levels without rebuilding any stage, resolves the constraints for the integrator's timer, and
 checks the views, the constraints and the power intent (section Hand-off checks). It fails when a
-final result is missing or older than its level's database.
+final result is missing or older than its level's database, and when a level's SDC has changed
+since that database was written.
 
 .. list-table::
    :header-rows: 1
@@ -135,8 +136,8 @@ Bumps
 Bumps sit on a 50 um grid, power and ground alternating as on a checkerboard, with 16 um pads.
 A power bump over a partition carries ``VDD_SW`` and every other power bump carries ``VDD``. The
 package must keep the two power rails apart. The centres below are those of the bump map that
-the flow and sign-off read, counted from the die's lower left corner. Each x is within 0.03 um of
-the nominal value given.
+the flow and sign-off read, counted from the die's lower left corner. In run 8 each x lay within
+0.03 um of the nominal value given.
 
 .. list-table::
    :header-rows: 1
@@ -166,9 +167,11 @@ the nominal value given.
      - ``VDD_SW``
      - ``VSS``
 
-That makes 4 ``VDD``, 16 ``VDD_SW`` and 20 ``VSS`` bumps. In the top's LEF each bump is drawn as
+That makes 4 ``VDD``, 16 ``VDD_SW`` and 20 ``VSS`` bumps. In run 8's LEF each bump is drawn as
 the feed points on the M9 straps under its pad (three on its power strap, or three on each of the
-two ground straps either side), which is also how sign-off feeds the IR analysis.
+two ground straps either side), which is also how sign-off fed the IR analysis. The bump map for
+the next top run keeps these centres and puts feed points on more straps under each pad over a
+partition, so its LEF will carry more supply shapes.
 
 Clocks and resets
 -----------------

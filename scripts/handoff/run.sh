@@ -60,6 +60,21 @@ if [ "$step" = all ]; then
             && fail "build/mcs_channel/$file is newer than the top's final database"
     done
 
+    # The constraints must be those that the databases were built with. An SDC with changes that
+    # are not committed, or whose last commit is later than its level's final database, stops here.
+    command -v git >/dev/null || fail "git is missing"
+    for level in $levels; do
+        built=$(stat -c %Y "build/$level/10_final.odb")
+        for mode in $modes; do
+            sdc=constraints/$level.$mode.sdc
+            git diff --quiet HEAD -- "$sdc" || fail "$sdc has changes that are not committed"
+            changed=$(git log -1 --format=%ct -- "$sdc")
+            [ -n "$changed" ] || fail "$sdc has no commit"
+            [ "$changed" -le "$built" ] \
+                || fail "$sdc was changed by commit $(git log -1 --format=%h -- "$sdc") after build/$level/10_final.odb was written"
+        done
+    done
+
     # VIEWS
     rm -rf "$out" "$work"
     mkdir -p "$out" "$work"
