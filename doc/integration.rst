@@ -527,3 +527,6 @@ Further limits of the views:
 - The partition views are those of run 7, and the top was built on them in run 8. A later
   partition run requires the top to be rebuilt before hand-off, and ``make handoff`` refuses views
   that are older than the databases they depend on.
+- The top's SDC gained hold uncertainty at the partitions' clock pins after run 8, so ``make
+  handoff`` refuses run 8's top until the top has been rebuilt. The hand-off figures above were
+  made from a checkout of the constraints that runs 7 and 8 were built with.
