@@ -482,8 +482,9 @@ The checks are these:
   ``MACRO``, the Liberty ``cell``, the netlist's top module, the SPEF ``*DESIGN`` and the SDC's
   ``current_design``)
 - SDC: each resolved SDC is read in OpenSTA against the hand-off netlist, Liberty and SPEF. No
-  warning may appear while it is read, ``check_setup`` must be clean, and the worst setup and
-  hold slack at every corner must equal what the project's SDC gives on the final database.
+  warning may appear while it is read, ``check_setup`` must report exactly what it reports for
+  the project's SDC on the final database, and the worst setup and hold slack at every corner
+  must equal the project SDC's.
 - UPF: the supply ports and nets, the partition instances of the switched domain and their supply
   pins, every cell's supplies, and each isolated output bit's clamp, its cell, its enable net
   and its supply are looked up in ``habanera_mcs.pg.v`` under the names that the UPF gives
