@@ -4,17 +4,27 @@ module power_tb;
 
   localparam real MCLK_HALF = 0.5714;
   localparam real PCLK_HALF = 2.5;
-  localparam int RAMP_CYCLES = 50;        // regulator response to pwr_off_req
+  localparam int RAIL_UP_CYCLES = 20;     // pwr_off_req low to VDD_SW on
+  localparam int RAMP_CYCLES = 50;        // pwr_off_req to pwr_good
   localparam int SEQUENCE_LIMIT = 20000;  // mclk cycles for one power sequence
   localparam int REQUEST_LIMIT = 20000;   // mclk cycles for a request to issue
-  localparam int OFF_CYCLES = 300;
+  localparam int OFF_CYCLES = 200;
+  localparam int TRAFFIC_CYCLES = 200;    // traffic before each power-down
+  localparam int REQUEST_GAP = 6;         // mclk cycles between requests of one port
+  localparam int RESET_CYCLES = 8;        // length of a reset pulse, in its own clock
+  localparam int MAX_EXPECTED = 8192;
 
   localparam [11:0] PWR_CTRL = 12'h004;
   localparam [11:0] STATUS = 12'h008;
   localparam [2:0] STATE_OFF = 3'd0;
   localparam [2:0] STATE_RUN = 3'd3;
+  localparam [2:0] ROW_PREA = 3'd2;
   localparam [2:0] ROW_SRE = 3'd4;
   localparam [2:0] ROW_SRX = 3'd5;
+
+  localparam int PULSE_NONE = 0;
+  localparam int PULSE_PCLK = 1;
+  localparam int PULSE_MCLK = 2;
 
   reg mclk = 1'b0;
   reg pclk = 1'b0;
@@ -98,30 +108,58 @@ module power_tb;
     .scan_out       (scan_out)
   );
 
+  // Clamp outputs and the task that loses the partitions' state, both written from the netlists
+  // by power_hooks.py.
+  `include "power_hooks.vh"
+
   integer errors = 0;
+
+  // A broken netlist can keep the sequence waiting for thousands of cycles, so the run stops at
+  // the error limit.
+  localparam int ERROR_LIMIT = 30;
 
   task automatic fail(input string message);
     begin
       errors = errors + 1;
-      if (errors <= 30)
-        $display("%0t ps: %0s", $realtime, message);
+      $display("%0t ps: %0s", $realtime, message);
+      if (errors == ERROR_LIMIT) begin
+        $display("power_xsim FAIL: stopped at %0d errors", errors);
+        $finish;
+      end
     end
   endtask
 
+  // Cycle k is the k-th rising edge of mclk.
+  function automatic integer mclk_cycle;
+    mclk_cycle = $rtoi(($realtime + MCLK_HALF) / (2.0 * MCLK_HALF) + 0.001);
+  endfunction
+
+  integer mark = 0;
+
+  task automatic note(input string text);
+    $display("cycle %0d (+%0d): %0s", mclk_cycle(), mclk_cycle() - mark, text);
+  endtask
+
   // REGULATOR
-  // The rail follows pwr_off_req after RAMP_CYCLES and starts off.
+  // VDD_SW drops RAMP_CYCLES after pwr_off_req rises, and pwr_good falls with it. The rail comes
+  // back RAIL_UP_CYCLES after pwr_off_req falls, and pwr_good rises RAMP_CYCLES after that fall.
+  // The rail starts off.
+  reg rail_on = 1'b0;
   integer ramp = 0;
 
   always @(posedge mclk) begin
     if (pwr_off_req === 1'b0 && !pwr_good) begin
       ramp = ramp + 1;
+      if (ramp == RAIL_UP_CYCLES)
+        rail_on <= 1'b1;
       if (ramp >= RAMP_CYCLES) begin
         pwr_good <= 1'b1;
         ramp = 0;
       end
-    end else if (pwr_off_req === 1'b1 && pwr_good) begin
+    end else if (pwr_off_req === 1'b1 && (pwr_good || rail_on)) begin
       ramp = ramp + 1;
       if (ramp >= RAMP_CYCLES) begin
+        rail_on <= 1'b0;
         pwr_good <= 1'b0;
         ramp = 0;
       end
@@ -131,10 +169,14 @@ module power_tb;
   end
 
   // PARTITIONS OFF
-  // Every partition output is unknown while the sequencer isolates the partitions.
+  // While VDD_SW is off every partition output is forced unknown. The partitions' flops, clock
+  // gates and SRAMs also turn unknown as the rail goes and again as it returns, so a power-up
+  // starts from lost state whether or not a clock reached them while off.
   integer off_windows = 0;
   integer off_cycles = 0;
   reg forced = 1'b0;
+  reg notifier = 1'b0;
+  reg rail_returned = 1'b0;
 
   `define FORCE_PARTITION(name) \
     force dut.name.req_credit = 1'bx; \
@@ -150,8 +192,15 @@ module power_tb;
     release dut.name.self_refresh; \
     release dut.name.scan_out;
 
+  task automatic lose_state;
+    begin
+      lose_partition_state(notifier);
+      notifier = !notifier;
+    end
+  endtask
+
   always begin
-    if (dut.chan_iso_n !== 1'b1 && !forced) begin
+    if (!rail_on && !forced) begin
       `FORCE_PARTITION(u_chan_0)
       `FORCE_PARTITION(u_chan_1)
       `FORCE_PARTITION(u_chan_2)
@@ -160,9 +209,11 @@ module power_tb;
       `FORCE_PARTITION(u_chan_5)
       `FORCE_PARTITION(u_chan_6)
       `FORCE_PARTITION(u_chan_7)
+      lose_state;
       forced = 1'b1;
       off_windows = off_windows + 1;
-    end else if (dut.chan_iso_n === 1'b1 && forced) begin
+    end else if (rail_on && forced) begin
+      lose_state;
       `RELEASE_PARTITION(u_chan_0)
       `RELEASE_PARTITION(u_chan_1)
       `RELEASE_PARTITION(u_chan_2)
@@ -172,16 +223,31 @@ module power_tb;
       `RELEASE_PARTITION(u_chan_6)
       `RELEASE_PARTITION(u_chan_7)
       forced = 1'b0;
+      rail_returned = 1'b1;
     end
-    @(dut.chan_iso_n);
+    @(rail_on);
   end
 
-  always @(posedge mclk)
+  // The run proves nothing unless the partitions come back unknown, which shows at their
+  // command outputs until their reset has acted.
+  integer unknown_returns = 0;
+
+  always @(negedge mclk) begin
     if (forced) begin
       off_cycles = off_cycles + 1;
       if (!$isunknown(dut.u_chan_0.cmd) || !$isunknown(dut.u_chan_7.idle))
         fail("partition outputs known while forced");
     end
+    if (rail_returned) begin
+      rail_returned = 1'b0;
+      if ($isunknown(dut.u_chan_0.cmd) && $isunknown(dut.u_chan_1.cmd) && $isunknown(dut.u_chan_2.cmd)
+          && $isunknown(dut.u_chan_3.cmd) && $isunknown(dut.u_chan_4.cmd) && $isunknown(dut.u_chan_5.cmd)
+          && $isunknown(dut.u_chan_6.cmd) && $isunknown(dut.u_chan_7.cmd))
+        unknown_returns = unknown_returns + 1;
+      else
+        fail("a partition's command output is known as the rail returns");
+    end
+  end
 
   // OUTPUT CHECK
   // apb_prdata carries data only while apb_pready is high, so it is left out while that is low.
@@ -218,58 +284,257 @@ module power_tb;
         if ({cmd[0], cmd[1], cmd[2], cmd[3], cmd[4], cmd[5], cmd[6], cmd[7]} !== '0)
           fail("a command while isolated");
       end
-      isolated = forced;
+      isolated = dut.chan_iso_n !== 1'b1;
     end
 
   always @(negedge pclk)
     if (checking)
       check_known;
 
-  // HUB
+  // CLAMP CHECK
+  // No clamp ever passes an unknown value, and every clamp holds its idle value 0 while the rail
+  // is off. A clamp fault counts once until it clears, so that an open clamp does not use up the
+  // error limit before the first power-down. Isolation must hold while the partition reset is
+  // asserted.
+  integer clamp_samples = 0;
+  integer channel_index;
+  reg [7:0] clamp_faulty = '0;
+
+  always @(negedge mclk)
+    if (checking) begin
+      clamp_samples = clamp_samples + 1;
+      for (channel_index = 0; channel_index < 8; channel_index = channel_index + 1) begin
+        if ($isunknown(clamp_out[channel_index]) || (!rail_on && clamp_out[channel_index] !== '0)) begin
+          if (!clamp_faulty[channel_index])
+            fail($sformatf("ch%0d clamp output %b with the rail %0s", channel_index,
+                           clamp_out[channel_index], rail_on ? "on" : "off"));
+          clamp_faulty[channel_index] = 1'b1;
+        end else begin
+          clamp_faulty[channel_index] = 1'b0;
+        end
+      end
+      if (!rail_on && dut.chan_iso_n !== 1'b0)
+        fail("partitions not isolated while the rail is off");
+      if (dut.chan_iso_n !== 1'b0 && dut.chan_rst_n !== 1'b1)
+        fail("isolation lifted while the partition reset is asserted");
+    end
+
+  // HUB AND DRAM
   // Each read column command returns its buffer slot one cycle later. Column commands are
-  // matched against the requests sent.
-  localparam int MAX_EXPECTED = 64;
+  // matched against the requests accepted. The DRAM of each channel starts in self-refresh, and
+  // takes nothing but SRX while there.
   reg [2:0] expected_channel [0:MAX_EXPECTED-1];
   reg [21:0] expected_column [0:MAX_EXPECTED-1];
   reg expected_seen [0:MAX_EXPECTED-1];
   integer expected_count = 0;
-  integer unexpected = 0;
-  integer self_refresh_entries [0:7];
-  integer self_refresh_exits [0:7];
+  integer first_open = 0;
+  integer issued_count = 0;
+  reg asleep [0:7];
+  integer sre_count [0:7];
+  integer srx_count [0:7];
+  integer prea_count [0:7];
+  integer column_count [0:7];
   integer hub_channel;
   integer hub_index;
-  integer index;
-  integer channel;
   reg matched;
 
   initial
-    for (channel = 0; channel < 8; channel = channel + 1) begin
-      self_refresh_entries[channel] = 0;
-      self_refresh_exits[channel] = 0;
+    for (hub_channel = 0; hub_channel < 8; hub_channel = hub_channel + 1) begin
+      asleep[hub_channel] = 1'b1;
+      sre_count[hub_channel] = 0;
+      srx_count[hub_channel] = 0;
+      prea_count[hub_channel] = 0;
+      column_count[hub_channel] = 0;
     end
 
   always @(posedge mclk) begin
     for (hub_channel = 0; hub_channel < 8; hub_channel = hub_channel + 1) begin
       credit[hub_channel] <= #0.1 cmd[hub_channel][21] === 1'b1 && cmd[hub_channel][20] === 1'b0;
-      if (cmd[hub_channel][43] === 1'b1 && cmd[hub_channel][42:40] === ROW_SRE)
-        self_refresh_entries[hub_channel] = self_refresh_entries[hub_channel] + 1;
-      if (cmd[hub_channel][43] === 1'b1 && cmd[hub_channel][42:40] === ROW_SRX)
-        self_refresh_exits[hub_channel] = self_refresh_exits[hub_channel] + 1;
+      if (cmd[hub_channel] !== '0 && !$isunknown(cmd[hub_channel])) begin
+        if (asleep[hub_channel]) begin
+          if (cmd[hub_channel][43] && cmd[hub_channel][42:40] == ROW_SRX && !cmd[hub_channel][21]) begin
+            asleep[hub_channel] = 1'b0;
+            srx_count[hub_channel] = srx_count[hub_channel] + 1;
+          end else begin
+            fail($sformatf("ch%0d command %h to a DRAM in self-refresh", hub_channel, cmd[hub_channel]));
+          end
+        end else if (cmd[hub_channel][43] && cmd[hub_channel][42:40] == ROW_SRE) begin
+          asleep[hub_channel] = 1'b1;
+          sre_count[hub_channel] = sre_count[hub_channel] + 1;
+        end else if (cmd[hub_channel][43] && cmd[hub_channel][42:40] == ROW_PREA) begin
+          prea_count[hub_channel] = prea_count[hub_channel] + 1;
+        end
+      end
       if (cmd[hub_channel][21] === 1'b1) begin
+        column_count[hub_channel] = column_count[hub_channel] + 1;
         matched = 1'b0;
-        for (hub_index = 0; hub_index < expected_count; hub_index = hub_index + 1)
+        for (hub_index = first_open; hub_index < expected_count; hub_index = hub_index + 1)
           if (!matched && !expected_seen[hub_index] && expected_channel[hub_index] == hub_channel
               && expected_column[hub_index] == cmd[hub_channel][21:0]) begin
             expected_seen[hub_index] = 1'b1;
             matched = 1'b1;
           end
-        if (!matched) begin
-          unexpected = unexpected + 1;
+        if (matched)
+          issued_count = issued_count + 1;
+        else
           fail($sformatf("ch%0d unexpected column command %h", hub_channel, cmd[hub_channel][21:0]));
-        end
+        while (first_open < expected_count && expected_seen[first_open])
+          first_open = first_open + 1;
       end
     end
   end
+
+  // SEQUENCE MONITOR
+  // Prints each step of the power sequence as the ports and the sequencer's nets show it, at the
+  // falling edge after the rising edge that made it.
+  integer clock_edges [0:7];
+  integer reset_edges [0:7];
+  integer clock_edges_seen = 0;
+  reg clocks_running = 1'b0;
+  reg iso_seen = 1'bx;
+  reg rst_seen = 1'bx;
+  reg off_req_seen = 1'bx;
+  reg good_seen = 1'b0;
+  reg rail_seen = 1'b0;
+  integer sre_channels;
+  integer srx_channels;
+  integer prea_channels;
+  integer column_channels;
+  integer sre_mark [0:7];
+  integer srx_mark [0:7];
+  integer prea_mark [0:7];
+  integer column_mark [0:7];
+  integer accepted_since_mark = 0;
+  integer fewest_reset_edges;
+  integer n;
+
+  `define COUNT_EDGES(name, index) \
+    always @(posedge dut.name.clk) begin \
+      clock_edges[index] = clock_edges[index] + 1; \
+      if (dut.chan_rst_n === 1'b0) \
+        reset_edges[index] = reset_edges[index] + 1; \
+    end
+
+  `COUNT_EDGES(u_chan_0, 0)
+  `COUNT_EDGES(u_chan_1, 1)
+  `COUNT_EDGES(u_chan_2, 2)
+  `COUNT_EDGES(u_chan_3, 3)
+  `COUNT_EDGES(u_chan_4, 4)
+  `COUNT_EDGES(u_chan_5, 5)
+  `COUNT_EDGES(u_chan_6, 6)
+  `COUNT_EDGES(u_chan_7, 7)
+
+  initial
+    for (n = 0; n < 8; n = n + 1) begin
+      clock_edges[n] = 0;
+      reset_edges[n] = 0;
+    end
+
+  // A new mark starts the counts of each step afresh.
+  task automatic set_mark;
+    integer k;
+    begin
+      mark = mclk_cycle();
+      accepted_since_mark = 0;
+      for (k = 0; k < 8; k = k + 1) begin
+        sre_mark[k] = sre_count[k];
+        srx_mark[k] = srx_count[k];
+        prea_mark[k] = prea_count[k];
+        column_mark[k] = column_count[k];
+      end
+      sre_channels = 0;
+      srx_channels = 0;
+      prea_channels = 0;
+      column_channels = 0;
+    end
+  endtask
+
+  function automatic integer channels_past(input integer which);
+    integer k;
+    begin
+      channels_past = 0;
+      for (k = 0; k < 8; k = k + 1)
+        case (which)
+          0: channels_past = channels_past + (sre_count[k] > sre_mark[k]);
+          1: channels_past = channels_past + (srx_count[k] > srx_mark[k]);
+          2: channels_past = channels_past + (prea_count[k] > prea_mark[k] && srx_count[k] > srx_mark[k]);
+          default: channels_past = channels_past + (column_count[k] > column_mark[k] && srx_count[k] > srx_mark[k]);
+        endcase
+    end
+  endfunction
+
+  task automatic step_channels(inout integer count, input integer which, input string command);
+    integer now;
+    begin
+      now = channels_past(which);
+      if (now > 0 && count == 0)
+        note($sformatf("first %0s", command));
+      if (now == 8 && count < 8)
+        note($sformatf("%0s on all eight channels", command));
+      count = now;
+    end
+  endtask
+
+  always @(negedge mclk) begin
+    if (dut.chan_iso_n !== iso_seen)
+      note(dut.chan_iso_n === 1'b1 ? "isolation lifted" : "isolation applied");
+    iso_seen = dut.chan_iso_n;
+    if (dut.chan_rst_n !== rst_seen) begin
+      if (dut.chan_rst_n === 1'b1) begin
+        fewest_reset_edges = reset_edges[0];
+        for (n = 1; n < 8; n = n + 1)
+          if (reset_edges[n] < fewest_reset_edges)
+            fewest_reset_edges = reset_edges[n];
+        note($sformatf("partition reset released after at least %0d partition clock edges in reset",
+                       fewest_reset_edges));
+      end else begin
+        note("partition reset asserted");
+      end
+      for (n = 0; n < 8; n = n + 1)
+        reset_edges[n] = 0;
+    end
+    rst_seen = dut.chan_rst_n;
+    if ((clock_edges[0] != clock_edges_seen) != clocks_running) begin
+      clocks_running = !clocks_running;
+      note(clocks_running ? "partition clocks start" : "partition clocks stop");
+    end
+    clock_edges_seen = clock_edges[0];
+    if (pwr_off_req !== off_req_seen)
+      note($sformatf("pwr_off_req %b", pwr_off_req));
+    off_req_seen = pwr_off_req;
+    // Clock edges in reset count from the rail's return.
+    if (rail_on !== rail_seen) begin
+      if (rail_on)
+        note("VDD_SW on");
+      else
+        note($sformatf("VDD_SW off, %0d of 4 L2 ports hold a request",
+                       $countones(req_valid)));
+      for (n = 0; n < 8; n = n + 1)
+        reset_edges[n] = 0;
+    end
+    rail_seen = rail_on;
+    if (pwr_good !== good_seen)
+      note($sformatf("pwr_good %b", pwr_good));
+    good_seen = pwr_good;
+    if (checking) begin
+      step_channels(sre_channels, 0, "SRE");
+      step_channels(srx_channels, 1, "SRX");
+      step_channels(prea_channels, 2, "PREA after SRX");
+      step_channels(column_channels, 3, "column command after SRX");
+    end
+  end
+
+  // Every request accepted before a power-down has issued before the rail goes off, and every
+  // channel's DRAM is in self-refresh then.
+  always @(negedge rail_on)
+    if (checking) begin
+      if (issued_count != expected_count)
+        fail($sformatf("%0d of %0d column commands not issued as the rail goes off",
+                       expected_count - issued_count, expected_count));
+      for (n = 0; n < 8; n = n + 1)
+        if (!asleep[n])
+          fail($sformatf("ch%0d DRAM not in self-refresh as the rail goes off", n));
+    end
 
   // APB
   task automatic apb_access(input write, input [11:0] address, input [31:0] data, output [31:0] read_data);
@@ -316,35 +581,55 @@ module power_tb;
       if (status[2:0] !== state)
         fail($sformatf("STATUS.state is %0d, %0s never reached", status[2:0], name));
       else
-        $display("%0t ps: %0s, STATUS %h", $realtime, name, status);
+        note($sformatf("%0s, STATUS %h", name, status));
+    end
+  endtask
+
+  // The sequencer acts before the APB access ends, so the mark is set as it begins.
+  task automatic write_power(input up);
+    reg [31:0] read_data;
+    begin
+      @(posedge pclk);
+      set_mark;
+      note($sformatf("PWR_CTRL.up = %0d write starts, %0d column commands outstanding", up,
+                     expected_count - issued_count));
+      apb_access(1'b1, PWR_CTRL, {31'd0, up}, read_data);
+      note("PWR_CTRL write ends");
     end
   endtask
 
   // L2 REQUESTS
-  // One request to each channel with the address map at reset: channel A[6:4], bank A[10:7],
-  // row A[24:11], column A[3:0].
-  task automatic send_request(input integer port, input integer target, input write,
-                              input [3:0] mask, input [9:0] tag);
+  // With the address map at reset: channel A[6:4], bank A[10:7], row A[24:11], column A[3:0].
+  // Each port rotates over the eight channels with one row per channel, so most requests hit an
+  // open row. A request counts once it is accepted.
+  reg traffic_on = 1'b0;
+  reg [3:0] port_busy = '0;
+  reg [9:0] next_tag = '0;
+  integer accepted_count = 0;
+
+  task automatic send_request(input integer port, input integer number);
     reg [48:0] line;
+    reg [2:0] target;
     reg [3:0] bank;
     reg [3:0] column;
+    reg [3:0] mask;
+    reg [9:0] tag;
+    reg write;
     integer sector;
     integer wait_cycles;
     begin
-      bank = target + 4;
-      column = 4'd5;
+      target = port + number;
+      bank = 3 * number + port;
+      column = number + 5 * port;
+      mask = 1 + (7 * number + port) % 15;
+      write = (number + port) % 3 == 1;
+      tag = next_tag;
+      next_tag = next_tag + 1;
       line = '0;
       line[3:0] = column;
       line[6:4] = target;
       line[10:7] = bank;
       line[24:11] = 14'h0100 + target;
-      for (sector = 0; sector < 4; sector = sector + 1)
-        if (mask[sector]) begin
-          expected_channel[expected_count] = target;
-          expected_column[expected_count] = {1'b1, write, bank, column, sector[1:0], tag};
-          expected_seen[expected_count] = 1'b0;
-          expected_count = expected_count + 1;
-        end
       @(posedge mclk);
       #0.1;
       req_valid[port] = 1'b1;
@@ -355,48 +640,146 @@ module power_tb;
         wait_cycles = wait_cycles + 1;
         @(posedge mclk);
       end
-      if (req_ready[port] !== 1'b1)
+      if (req_ready[port] !== 1'b1) begin
         fail($sformatf("port %0d never accepts", port));
+      end else begin
+        for (sector = 0; sector < 4; sector = sector + 1)
+          if (mask[sector]) begin
+            if (expected_count == MAX_EXPECTED)
+              $fatal(1, "power_xsim FAIL: more than %0d sectors", MAX_EXPECTED);
+            expected_channel[expected_count] = target;
+            expected_column[expected_count] = {1'b1, write, bank, column, sector[1:0], tag};
+            expected_seen[expected_count] = 1'b0;
+            expected_count = expected_count + 1;
+          end
+        accepted_count = accepted_count + 1;
+        accepted_since_mark = accepted_since_mark + 1;
+        if (accepted_since_mark == 1)
+          note("first request accepted");
+      end
       #0.1;
       req_valid[port] = 1'b0;
       req_data[port] = '0;
     end
   endtask
 
-  task automatic send_traffic(input [9:0] tag_base);
-    integer target;
+  genvar port;
+  for (port = 0; port < 4; port = port + 1) begin : g_port
+    integer request_number = 0;
+
+    always begin
+      wait (traffic_on);
+      port_busy[port] = 1'b1;
+      send_request(port, request_number);
+      request_number = request_number + 1;
+      port_busy[port] = 1'b0;
+      repeat (REQUEST_GAP - 1) @(posedge mclk);
+    end
+  end
+
+  // Traffic has resumed once every channel has issued a column command since the mark.
+  task automatic check_resumed(input string name);
+    integer k;
     begin
-      for (target = 0; target < 8; target = target + 1)
-        send_request(target % 4, target, target[0], target[0] ? 4'b0110 : 4'b0001, tag_base + target);
+      for (k = 0; k < 8; k = k + 1)
+        if (column_count[k] == column_mark[k])
+          fail($sformatf("%0s: ch%0d issued no column command", name, k));
     end
   endtask
 
   task automatic wait_for_traffic(input string name);
     integer cycles;
-    integer missing;
     begin
       cycles = 0;
-      missing = 1;
-      while (missing > 0 && cycles < REQUEST_LIMIT) begin
+      while ((port_busy !== '0 || issued_count != expected_count) && cycles < REQUEST_LIMIT) begin
         @(posedge mclk);
         cycles = cycles + 1;
-        missing = 0;
-        for (index = 0; index < expected_count; index = index + 1)
-          missing = missing + !expected_seen[index];
       end
-      if (missing > 0)
-        fail($sformatf("%0s: %0d column commands never issued", name, missing));
+      if (issued_count != expected_count)
+        fail($sformatf("%0s: %0d column commands never issued", name, expected_count - issued_count));
       else
-        $display("%0t ps: %0s, all %0d column commands issued", $realtime, name, expected_count);
+        note($sformatf("%0s, all %0d column commands of %0d requests issued", name, expected_count,
+                       accepted_count));
+    end
+  endtask
+
+  // POWER CYCLE
+  // Power-down in the middle of traffic, an off time with an optional reset pulse, power-up, and
+  // traffic until every channel has issued again.
+  task automatic pulse_reset(input integer which);
+    begin
+      @(posedge mclk);
+      #0.3;
+      if (which == PULSE_PCLK) begin
+        pclk_rst_n = 1'b0;
+        note("pclk_rst_n asserted");
+        repeat (RESET_CYCLES) @(posedge pclk);
+        #0.2;
+        pclk_rst_n = 1'b1;
+        note("pclk_rst_n released");
+      end else begin
+        mclk_rst_n = 1'b0;
+        note("mclk_rst_n asserted");
+        repeat (RESET_CYCLES) @(posedge mclk);
+        @(posedge pclk);
+        #0.2;
+        mclk_rst_n = 1'b1;
+        note("mclk_rst_n released");
+      end
+    end
+  endtask
+
+  task automatic power_cycle(input string name, input integer pulse);
+    integer errors_before;
+    integer accepted_before;
+    integer columns_before;
+    integer k;
+    reg [31:0] read_data;
+    begin
+      errors_before = errors;
+      accepted_before = accepted_count;
+      $display("");
+      $display("PHASE %0s", name);
+      write_power(1'b0);
+      wait_for_state(STATE_OFF, "power-down complete");
+      if (!forced)
+        fail("rail still on after power-down");
+      if (pulse != PULSE_NONE) begin
+        repeat (OFF_CYCLES / 2) @(posedge mclk);
+        pulse_reset(pulse);
+      end
+      repeat (OFF_CYCLES) @(posedge mclk);
+      apb_access(1'b0, STATUS, 32'd0, read_data);
+      if (read_data[2:0] !== STATE_OFF)
+        fail($sformatf("STATUS.state %0d while off", read_data[2:0]));
+      if (read_data[23:8] !== 16'd0)
+        fail($sformatf("STATUS idle and self_refresh read %h while off", read_data[23:8]));
+      if (pulse == PULSE_MCLK && !(rail_on && pwr_good))
+        fail("the rail did not return after mclk_rst_n");
+
+      write_power(1'b1);
+      wait_for_state(STATE_RUN, "power-up complete");
+      for (k = 0; k < 8; k = k + 1)
+        if (srx_count[k] == srx_mark[k])
+          fail($sformatf("ch%0d sent no SRX after power-up", k));
+      repeat (TRAFFIC_CYCLES) @(posedge mclk);
+      check_resumed(name);
+      columns_before = 0;
+      for (k = 0; k < 8; k = k + 1)
+        columns_before = columns_before + column_count[k] - column_mark[k];
+      $display("phase %0s: %0s, %0d errors, %0d requests accepted, %0d column commands on eight channels after power-up",
+               name, errors == errors_before ? "PASS" : "FAIL", errors - errors_before,
+               accepted_count - accepted_before, columns_before);
     end
   endtask
 
   // SEQUENCE
   reg [31:0] read_data;
-  integer exits_before;
 
   initial begin
+    $display("PHASE reset and first power-up");
     repeat (3) @(posedge pclk);
+    set_mark;
     checking = 1'b1;
     repeat (16) @(posedge mclk);
     @(posedge pclk);
@@ -404,40 +787,32 @@ module power_tb;
     mclk_rst_n = 1'b1;
     pclk_rst_n = 1'b1;
 
-    apb_access(1'b1, PWR_CTRL, 32'd1, read_data);
-    wait_for_state(STATE_RUN, "first power-up");
-    send_traffic(10'h100);
-    wait_for_traffic("traffic before power-down");
+    write_power(1'b1);
+    wait_for_state(STATE_RUN, "first power-up complete");
+    traffic_on = 1'b1;
+    repeat (TRAFFIC_CYCLES) @(posedge mclk);
+    check_resumed("first power-up");
 
-    apb_access(1'b1, PWR_CTRL, 32'd0, read_data);
-    wait_for_state(STATE_OFF, "power-down");
-    for (channel = 0; channel < 8; channel = channel + 1)
-      if (self_refresh_entries[channel] == 0)
-        fail($sformatf("ch%0d sent no SRE before power-down", channel));
-    if (!forced)
-      fail("partitions not isolated after power-down");
-    exits_before = self_refresh_exits[0];
-    repeat (OFF_CYCLES) @(posedge mclk);
-    apb_access(1'b0, STATUS, 32'd0, read_data);
-    if (read_data[23:8] !== 16'd0)
-      fail($sformatf("STATUS idle and self_refresh read %h while off", read_data[23:8]));
+    power_cycle("power-down in traffic", PULSE_NONE);
+    power_cycle("pclk_rst_n while off", PULSE_PCLK);
+    power_cycle("mclk_rst_n while off", PULSE_MCLK);
 
-    apb_access(1'b1, PWR_CTRL, 32'd1, read_data);
-    wait_for_state(STATE_RUN, "second power-up");
-    for (channel = 0; channel < 8; channel = channel + 1)
-      if (self_refresh_exits[channel] < 2)
-        fail($sformatf("ch%0d sent no SRX after power-up", channel));
-    send_traffic(10'h200);
-    wait_for_traffic("traffic after power-up");
+    traffic_on = 1'b0;
+    wait_for_traffic("traffic stopped");
     repeat (50) @(posedge mclk);
     checking = 1'b0;
 
     // VERDICT
-    // The forced window must have covered the power-down, besides the start from reset.
-    if (off_windows < 2)
-      fail($sformatf("partition outputs forced in %0d windows, expected two", off_windows));
-    $display("%0d output samples, partitions forced for %0d mclk cycles in %0d windows",
-             samples, off_cycles, off_windows);
+    // The start from reset is one window, and each power cycle adds one.
+    if (off_windows != 4)
+      fail($sformatf("partition outputs forced in %0d windows, expected four", off_windows));
+    if (unknown_returns != 4)
+      fail($sformatf("partitions came back unknown %0d times, expected four", unknown_returns));
+    $display("");
+    $display("%0d output samples, %0d clamp samples of %0d clamps, partitions forced for %0d mclk cycles in %0d windows",
+             samples, clamp_samples, 8 * CLAMP_BITS, off_cycles, off_windows);
+    $display("%0d flops and clock gates and %0d SRAMs of each partition made unknown at each rail change",
+             STATE_ELEMENTS, STATE_SRAMS);
     if (errors > 0)
       $display("power_xsim FAIL: %0d errors", errors);
     else
@@ -446,7 +821,7 @@ module power_tb;
   end
 
   initial begin
-    #(200000);
+    #(20000);
     $display("power_xsim FAIL: time-out");
     $finish;
   end

@@ -37,13 +37,17 @@ fi
 
 # SIMULATION
 # Specify blocks are ignored, so every cell has zero delay except the flops of the alias library.
-# Tap, fill and decap cells of a final netlist get empty models there.
+# Tap, fill and decap cells of a final netlist get empty models there. The power run also reads
+# the clamps and the partition's state elements from the netlists.
 scripts/xsim/cell_alias.py "$out/cells.v" "$top" "$chan"
+if [ "$test" = power ]; then
+    scripts/xsim/power_hooks.py "$out/power_hooks.vh" "$top" "$chan" || { echo "power_xsim FAIL: clamps or state elements not found"; exit 1; }
+fi
 models=()
 for file in "${FLOW_HOME:-/opt/orfs/flow}"/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v; do
     models+=(-l "$file")
 done
-iverilog -g2012 -gno-specify -s "${test}_tb" -o "$out/$test.vvp" "scripts/xsim/${test}_tb.v" "$out/cells.v" "$top" "$chan" \
+iverilog -g2012 -gno-specify -I "$out" -s "${test}_tb" -o "$out/$test.vvp" "scripts/xsim/${test}_tb.v" "$out/cells.v" "$top" "$chan" \
     rtl/sim/fakeregfile_128x64.v "${models[@]}" > "$out/compile.log" 2>&1 \
     || { grep -v 'sorry: ifnone' "$out/compile.log" | tail -20; echo "${test}_xsim FAIL: compile"; exit 1; }
 vvp -n "$out/$test.vvp" | tee "$out/$test.log"
