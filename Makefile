@@ -230,7 +230,8 @@ handoff: chan-final top-final
 # partition fails, so that one run shows the faults of both.
 # Sign-off of both levels, then the project's own checks on the same databases. Every step runs
 # even after a failure, and the target fails if any did.
-PROJECT_CHECKS := floorplan-check floorplan-check-top scan-sim reset-xsim power-xsim reset-xsim-final flat-timing measures
+PROJECT_CHECKS := floorplan-check floorplan-check-top scan-sim reset-xsim power-xsim reset-xsim-final \
+	power-xsim-final flat-timing measures
 
 signoff: chan-final top-final
 	@failed=""; \
@@ -283,7 +284,7 @@ power-xsim: $(TOP)/1_synth.v $(CHAN)/1_synth.v
 # CHECKS ON THE FINAL DATABASES
 # These read the databases, netlists, SPEF and views that chan-final and top-final write, and
 # never start a stage of the flow. Each fails when an input is missing.
-.PHONY: flat-timing measures reset-xsim-final
+.PHONY: flat-timing measures reset-xsim-final power-xsim-final
 
 flat-timing:
 	scripts/flat_timing/run.sh
@@ -293,3 +294,6 @@ measures:
 
 reset-xsim-final:
 	scripts/xsim/run.sh reset final
+
+power-xsim-final:
+	scripts/xsim/run.sh power final

@@ -73,7 +73,7 @@ Other targets:
 | `make signoff` | both levels built, then `signoff run` on the partition and the top, then the project's own checks below |
 | `make flat-timing` | setup and hold across the hierarchy in sta, both final netlists with every partition copy's parasitics, at SS and FF in both modes |
 | `make measures` | placed instances, SLVT share, utilization, clock latency and skew, and the partition's pin order, from both final databases |
-| `make reset-xsim-final` | the four-state reset simulation on the final netlists |
+| `make reset-xsim-final`, `make power-xsim-final` | the four-state reset and power-down simulations on the final netlists |
 | `make scan-sim`, `make reset-xsim`, `make power-xsim` | scan shift through every chain, four-state reset and power-down simulations |
 | `make floorplan-check-top` | the floorplan check of the placed top (bump columns, hub pin order) |
 | `make model` | the two Murphi models (outside CI) |
