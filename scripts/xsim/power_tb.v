@@ -129,21 +129,22 @@ module power_tb;
     end
   endtask
 
-  // Cycle k is the k-th rising edge of mclk.
-  function automatic integer mclk_cycle;
-    mclk_cycle = $rtoi(($realtime + MCLK_HALF) / (2.0 * MCLK_HALF) + 0.001);
-  endfunction
-
+  // Cycle k starts at the k-th rising edge of mclk. Read on that edge, the count is still k - 1.
+  integer cycle = 0;
   integer mark = 0;
 
+  always @(posedge mclk)
+    cycle <= cycle + 1;
+
   task automatic note(input string text);
-    $display("cycle %0d (+%0d): %0s", mclk_cycle(), mclk_cycle() - mark, text);
+    $display("cycle %0d (+%0d): %0s", cycle, cycle - mark, text);
   endtask
 
   // REGULATOR
   // VDD_SW drops RAMP_CYCLES after pwr_off_req rises, and pwr_good falls with it. The rail comes
   // back RAIL_UP_CYCLES after pwr_off_req falls, and pwr_good rises RAMP_CYCLES after that fall.
-  // The rail starts off.
+  // The rail starts off. pwr_good is asynchronous, so it changes 0.3 ns after an mclk edge
+  // rather than on it.
   reg rail_on = 1'b0;
   integer ramp = 0;
 
@@ -153,14 +154,14 @@ module power_tb;
       if (ramp == RAIL_UP_CYCLES)
         rail_on <= 1'b1;
       if (ramp >= RAMP_CYCLES) begin
-        pwr_good <= 1'b1;
+        pwr_good <= #0.3 1'b1;
         ramp = 0;
       end
     end else if (pwr_off_req === 1'b1 && (pwr_good || rail_on)) begin
       ramp = ramp + 1;
       if (ramp >= RAMP_CYCLES) begin
         rail_on <= 1'b0;
-        pwr_good <= 1'b0;
+        pwr_good <= #0.3 1'b0;
         ramp = 0;
       end
     end else begin
@@ -434,7 +435,7 @@ module power_tb;
   task automatic set_mark;
     integer k;
     begin
-      mark = mclk_cycle();
+      mark = cycle;
       accepted_since_mark = 0;
       for (k = 0; k < 8; k = k + 1) begin
         sre_mark[k] = sre_count[k];
@@ -615,9 +616,11 @@ module power_tb;
     reg [3:0] mask;
     reg [9:0] tag;
     reg write;
+    reg first;
     integer sector;
     integer wait_cycles;
     begin
+      first = 1'b0;
       target = port + number;
       bank = 3 * number + port;
       column = number + 5 * port;
@@ -652,12 +655,13 @@ module power_tb;
             expected_seen[expected_count] = 1'b0;
             expected_count = expected_count + 1;
           end
+        first = accepted_since_mark == 0;
         accepted_count = accepted_count + 1;
         accepted_since_mark = accepted_since_mark + 1;
-        if (accepted_since_mark == 1)
-          note("first request accepted");
       end
       #0.1;
+      if (first)
+        note("first request accepted");
       req_valid[port] = 1'b0;
       req_data[port] = '0;
     end
