@@ -62,6 +62,13 @@ The regulator must follow the handshake:
 - it switches ``VDD_SW`` on after ``pwr_off_req`` falls, and raises ``pwr_good`` once the rail is
   stable.
 
+With the reset values of the timing registers, the L2 ports open 225 ``mclk`` cycles after
+``pwr_good`` rises. This covers the synchronizer and the settling count of 64 cycles, 16 cycles
+of partition clock in reset, and SRX, ``txs``, PREA and ``trp``. On power-down, ``pwr_off_req``
+rises 6 cycles after the last channel's SRE, and the drain before that depends on the queued
+work. Both figures come from the four-state power simulation on the final netlists of runs 7
+and 8 (``make power-xsim-final``).
+
 A fall of ``pwr_good`` at any other time is taken as a supply fault. The block then isolates and
 resets the channels at once, and the requests that they held are lost. The L2 slices must be able
 to replay them or to report the error.
