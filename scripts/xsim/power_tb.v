@@ -266,7 +266,9 @@ module power_tb;
       for (n = 0; n < 8; n = n + 1)
         if ($isunknown(cmd[n]))
           fail($sformatf("ch%0d_cmd unknown (%h)", n, cmd[n]));
-      if ($isunknown({apb_pready, apb_pslverr, pwr_off_req}))
+      // Each bit is tested alone because Icarus 13 can report a concatenation of known scalars
+      // as unknown.
+      if ($isunknown(apb_pready) || $isunknown(apb_pslverr) || $isunknown(pwr_off_req))
         fail($sformatf("apb_pready, apb_pslverr or pwr_off_req unknown (%b%b%b)",
                        apb_pready, apb_pslverr, pwr_off_req));
       if (apb_pready !== 1'b0 && $isunknown(apb_prdata))
