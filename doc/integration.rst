@@ -254,6 +254,13 @@ Power-down:
 A write of the opposite value during a sequence waits until the sequence reaches ``RUN`` or
 ``OFF``, so the regulator always completes one handshake before it sees the next request.
 
+With the reset values of the timing registers, the L2 ports open 225 ``mclk`` cycles after
+``pwr_good`` rises. This covers the synchronizer and the settling count of 64 cycles, 16 cycles
+of partition clock in reset, and SRX, ``txs``, PREA and ``trp``. On power-down, ``pwr_off_req``
+rises 6 cycles after the last channel's SRE, and the drain before that depends on the queued
+work. Both figures come from the four-state power simulation on the final netlists of runs 7
+and 8 (``make power-xsim-final``).
+
 The regulator must follow these rules:
 
 - ``VDD_SW`` is switched off only while ``pwr_off_req`` is high, and switched on only after it
