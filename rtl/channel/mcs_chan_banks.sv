@@ -376,20 +376,27 @@ module mcs_chan_banks (
 
   // CHECKS
   // Flops start from random values in simulation, so the checks judge
-  // nothing until a reset has acted.
+  // nothing until a full reset has acted. A reset counts once it has been
+  // held on two edges, because a clock gate opens for reset only after
+  // seeing it while the clock is low. The checks start one edge later,
+  // because a concurrent assertion judges the values sampled before its edge.
   /* verilator lint_off PROCASSINIT */
+  logic reset_q = 1'b0;
   logic reset_seen_q = 1'b0;
+  logic checks_on_q = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk) begin
-    if (reset)
+    reset_q <= reset;
+    if (reset && reset_q)
       reset_seen_q <= 1'b1;
+    checks_on_q <= reset_seen_q;
   end
 
-  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !act_go || activate_ready[act_bank]);
-  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !pre_go || precharge_ready[pre_bank]);
-  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !prea_go || prea_ready);
-  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !refpb_go || refresh_ready[refpb_bank]);
-  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !pick_go || (pick_banks & ~(open_q & column_ready)) == '0);
+  assert property (@(posedge clk) disable iff (reset || !checks_on_q) !act_go || activate_ready[act_bank]);
+  assert property (@(posedge clk) disable iff (reset || !checks_on_q) !pre_go || precharge_ready[pre_bank]);
+  assert property (@(posedge clk) disable iff (reset || !checks_on_q) !prea_go || prea_ready);
+  assert property (@(posedge clk) disable iff (reset || !checks_on_q) !refpb_go || refresh_ready[refpb_bank]);
+  assert property (@(posedge clk) disable iff (reset || !checks_on_q) !pick_go || (pick_banks & ~(open_q & column_ready)) == '0);
 
 endmodule

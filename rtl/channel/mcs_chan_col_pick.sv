@@ -174,14 +174,21 @@ module mcs_chan_col_pick #(
 
   // CHECKS
   // Flops start from random values in simulation, so the checks judge
-  // nothing until a reset has acted.
+  // nothing until a full reset has acted. A reset counts once it has been
+  // held on two edges, because a clock gate opens for reset only after
+  // seeing it while the clock is low. The checks start one edge later,
+  // because a concurrent assertion judges the values sampled before its edge.
   /* verilator lint_off PROCASSINIT */
+  logic reset_q = 1'b0;
   logic reset_seen_q = 1'b0;
+  logic checks_on_q = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk) begin
-    if (reset)
+    reset_q <= reset;
+    if (reset && reset_q)
       reset_seen_q <= 1'b1;
+    checks_on_q <= reset_seen_q;
   end
 
   logic [15:0] bank_ready_check_q;
@@ -191,12 +198,12 @@ module mcs_chan_col_pick #(
   end
 
   for (genvar i = 0; i < ROW_GROUPS; i++) begin : g_check
-    assert property (@(posedge clk) disable iff (reset || !reset_seen_q)
+    assert property (@(posedge clk) disable iff (reset || !checks_on_q)
                      !list_valid[i] || bank_ready_q[i] == bank_ready_check_q[list_bank[i]]);
   end
 
-  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) (pick_list & (pick_list - ROW_GROUPS'(1))) == '0);
-  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !pick_go || pick_list != '0);
-  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(pick_go && !write_phase) || credits_q != 7'd0);
+  assert property (@(posedge clk) disable iff (reset || !checks_on_q) (pick_list & (pick_list - ROW_GROUPS'(1))) == '0);
+  assert property (@(posedge clk) disable iff (reset || !checks_on_q) !pick_go || pick_list != '0);
+  assert property (@(posedge clk) disable iff (reset || !checks_on_q) !(pick_go && !write_phase) || credits_q != 7'd0);
 
 endmodule

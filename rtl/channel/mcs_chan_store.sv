@@ -142,14 +142,21 @@ module mcs_chan_store (
 
   // CHECK ENABLE
   // Flops start from random values in simulation, so the checks judge
-  // nothing until a reset has acted.
+  // nothing until a full reset has acted. A reset counts once it has been
+  // held on two edges, because a clock gate opens for reset only after
+  // seeing it while the clock is low. The checks start one edge later,
+  // because a concurrent assertion judges the values sampled before its edge.
   /* verilator lint_off PROCASSINIT */
+  logic reset_q = 1'b0;
   logic reset_seen_q = 1'b0;
+  logic checks_on_q = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk) begin
-    if (reset)
+    reset_q <= reset;
+    if (reset && reset_q)
       reset_seen_q <= 1'b1;
+    checks_on_q <= reset_seen_q;
   end
 
   // FREE SLOTS
@@ -210,10 +217,10 @@ module mcs_chan_store (
       end
     end
 
-    assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !slot_ready_q[s] || free_q[s][slot_index_q[s]]);
-    assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !take || slot_ready_q[s]);
-    assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !give || !free_q[s][read_pointer_q[6:0]]);
-    assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(entry_write[s] && link_write[s]));
+    assert property (@(posedge clk) disable iff (reset || !checks_on_q) !slot_ready_q[s] || free_q[s][slot_index_q[s]]);
+    assert property (@(posedge clk) disable iff (reset || !checks_on_q) !take || slot_ready_q[s]);
+    assert property (@(posedge clk) disable iff (reset || !checks_on_q) !give || !free_q[s][read_pointer_q[6:0]]);
+    assert property (@(posedge clk) disable iff (reset || !checks_on_q) !(entry_write[s] && link_write[s]));
   end
 
   always_ff @(posedge clk) begin

@@ -423,14 +423,21 @@ module mcs_chan_table #(
 
   // CHECKS
   // Flops start from random values in simulation, so the checks judge
-  // nothing until a reset has acted.
+  // nothing until a full reset has acted. A reset counts once it has been
+  // held on two edges, because a clock gate opens for reset only after
+  // seeing it while the clock is low. The checks start one edge later,
+  // because a concurrent assertion judges the values sampled before its edge.
   /* verilator lint_off PROCASSINIT */
+  logic reset_q = 1'b0;
   logic reset_seen_q = 1'b0;
+  logic checks_on_q = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk) begin
-    if (reset)
+    reset_q <= reset;
+    if (reset && reset_q)
       reset_seen_q <= 1'b1;
+    checks_on_q <= reset_seen_q;
   end
 
   logic [ROW_GROUPS-1:0] key_equal;
@@ -440,10 +447,10 @@ module mcs_chan_table #(
       key_equal[i] = bank_q[i] == stage_bank && row_q[i] == stage_row;
   end
 
-  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !stage_valid || hit == (valid_q & key_equal));
-  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) (hit & (hit - ROW_GROUPS'(1))) == '0);
-  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !insert_new_any || (reserved_q & valid_q) == '0);
-  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !pick_go || (pick_list & (~valid_q | pending_q)) == '0);
-  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !act_go || (act_list & (~valid_q | open_q)) == '0);
+  assert property (@(posedge clk) disable iff (reset || !checks_on_q) !stage_valid || hit == (valid_q & key_equal));
+  assert property (@(posedge clk) disable iff (reset || !checks_on_q) (hit & (hit - ROW_GROUPS'(1))) == '0);
+  assert property (@(posedge clk) disable iff (reset || !checks_on_q) !insert_new_any || (reserved_q & valid_q) == '0);
+  assert property (@(posedge clk) disable iff (reset || !checks_on_q) !pick_go || (pick_list & (~valid_q | pending_q)) == '0);
+  assert property (@(posedge clk) disable iff (reset || !checks_on_q) !act_go || (act_list & (~valid_q | open_q)) == '0);
 
 endmodule
