@@ -136,6 +136,21 @@ already. The partition registers it once before fanning it out. Because those fl
 on a clock edge, the sequencer lets the partition clock run for a few cycles with ``rst_n`` low
 before releasing it.
 
+The sequencer's own flops reset only on the first ``mclk`` edge of ``mclk_rst_n``. Until that
+edge, the partition clock enable, ``rst_n`` and the isolation enable hold their power-up
+values, so a partition can be clocked on its random state and with a random ``rst_n``. That
+first edge puts the sequencer in ``OFF``, which stops the partition clocks, asserts ``rst_n``
+and turns isolation on. The partition then keeps whatever state it reached, unclocked, until
+the next power-up, and ``ch<n>_cmd`` is cleared by the top's command-port register on the
+same edge. At power-up the partition clock runs for 16 edges with ``rst_n`` low, so the
+registered reset is high on at least 16 edges. That brings every flop that has a reset to its
+reset value, whatever the partition held before.
+
+A flop behind one of the partition's clock gates takes its reset only on an edge whose gate
+has seen reset while the clock was low. A partition reset is therefore complete once it has
+been held on two edges, and the assertions in the partition RTL are enabled only from the edge
+after such a reset.
+
 The interface specification, section Resets, gives what each reset shows at the ports.
 
 Modes
