@@ -89,8 +89,10 @@ of both levels with the committed flow: synthesis to GDS and views, a whole `sig
 at each level, and the project's own checks. The partition's run passed 26 checks and failed
 only slew on 56 routed pins (worst 0.375 ns against 0.32 ns). The top's run failed slew on 47
 pins, mostly the output buffers ahead of its ports (worst 0.437 ns), and the final netlist's
-bench from one of its three random starts, where an assertion inside a partition fires 2 ns
-after the start; the causes of the second are not known. Flat timing misses hold by 1.3 ps at FF on a path into a partition that the top, timed with the partition's view, puts at +4.7 ps, the top's switched rail drops 2.38% against 2.0%, and one clock pin at the top sees 87 ps of slew against 60 ps at TT.
+bench from one of its three random starts. That miss was in the partition's RTL checks, which a
+one-edge reset at the start of simulation had enabled over a free-slot bitmap that no reset had
+reached. The checks now wait for a reset held on two edges, and the gatesim check alone, rerun
+on run 8's netlists, passes 24 of 24 items. Flat timing misses hold by 1.3 ps at FF on a path into a partition that the top, timed with the partition's view, puts at +4.7 ps, the top's switched rail drops 2.38% against 2.0%, and one clock pin at the top sees 87 ps of slew against 60 ps at TT.
 The sustained workload's column share is 72% against 85%, and the partition is 35,526 cells
 against the planned 24,000.
 
