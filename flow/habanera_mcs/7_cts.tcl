@@ -115,6 +115,78 @@ set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -clk_nets [list mclk_registers_clock pclk] -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
     -sink_clustering_enable -sink_clustering_size $sink_cluster_size -sink_clustering_max_diameter $sink_cluster_diameter \
     -repair_clock_nets
+
+# LEAF SPLIT
+# The builder still gave one leaf buffer two groups of sinks 60 um apart, and 26 leaves spanned
+# more than 40 um, the worst reading 67 ps of clock slew at SS before routing. A leaf whose sinks
+# span more than leaf_span um in x is split at its widest gap. The group away from the buffer
+# gets a buffer of the same kind, driven from the same net, and each buffer moves to the middle
+# of its group.
+proc centroid {entries} {
+    set sum_x 0
+    set sum_y 0
+    foreach entry $entries {
+        lassign [[[lindex $entry 1] getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    list [expr {$sum_x / [llength $entries]}] [expr {$sum_y / [llength $entries]}]
+}
+
+proc split_wide_leaves {span_limit} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set splits 0
+    for {set pass 0} {$pass < 5} {incr pass} {
+        set found 0
+        foreach net [$block getNets] {
+            if {![string match clknet_*leaf* [$net getName]]} continue
+            set driver ""
+            set sinks {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { lappend sinks $iterm }
+            }
+            if {$driver eq "" || [llength $sinks] < 2 || [$driver findITerm A] eq "NULL"} continue
+            set sorted [lsort -integer -index 0 [lmap iterm $sinks { list [lindex [[$iterm getInst] getLocation] 0] $iterm }]]
+            set low [lindex $sorted 0 0]
+            set high [lindex $sorted end 0]
+            if {$high - $low <= $span_limit * $dbu} continue
+            set gap 0
+            set cut 1
+            for {set k 1} {$k < [llength $sorted]} {incr k} {
+                set width [expr {[lindex $sorted $k 0] - [lindex $sorted [expr {$k - 1}] 0]}]
+                if {$width > $gap} { set gap $width; set cut $k }
+            }
+            set west [lrange $sorted 0 [expr {$cut - 1}]]
+            set east [lrange $sorted $cut end]
+            set driver_x [lindex [$driver getLocation] 0]
+            set far_west [expr {abs($driver_x - [lindex $west end 0]) > abs($driver_x - [lindex $east 0 0])}]
+            set moved [expr {$far_west ? $west : $east}]
+            set kept [expr {$far_west ? $east : $west}]
+            lassign [centroid $kept] x y
+            $driver setLocation $x $y
+            set name [$driver getName]_split_$splits
+            set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+            set output [odb::dbNet_create $block ${name}_clock]
+            $output setSigType CLOCK
+            [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+            [$buffer findITerm Y] connect $output
+            foreach entry $moved {
+                set iterm [lindex $entry 1]
+                $iterm disconnect
+                $iterm connect $output
+            }
+            $buffer setLocation {*}[centroid $moved]
+            $buffer setPlacementStatus PLACED
+            incr splits
+            incr found
+        }
+        if {$found == 0} break
+    }
+    return $splits
+}
+
+puts "Split [split_wide_leaves $leaf_span] clock leaves wider than $leaf_span um"
 global_connect
 detailed_placement
 

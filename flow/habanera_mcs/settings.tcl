@@ -89,6 +89,7 @@ set partition_clock_gate ICGx4_ASAP7_75t_L   ;# drives a partition's clock pin o
 set delay_buffer BUFx4_ASAP7_75t_L
 set sink_cluster_size 10
 set sink_cluster_diameter 30            ;# um
+set leaf_span 40.0                       ;# um, widest spread of one leaf buffer's sinks
 
 # TIMING REPAIR
 # Flat timing read hold 6 ps worse than the partitions' fast views (run 8), so the top repairs hold
