@@ -122,10 +122,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set_dont_use $dont_use
     set_opt_config -limit_sizing_leakage 8
     global_route -start_incremental
-    set held [get_ports -quiet {scan_en test_mode}]
-    if {$held ne ""} { unset_case_analysis $held }
-    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-    if {$held ne ""} { set_case_analysis 0 $held }
+    repair_design_with_test_pins 0 $eco_slew_margin $eco_cap_margin
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
         -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
     repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal

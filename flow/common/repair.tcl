@@ -60,10 +60,11 @@ proc limit_slvt_share {limit} {
 
 # Electrical repair with the test pins' case analysis lifted. Held constant, they would be left as
 # single unbuffered nets to every scan flop, whose slew sign-off still judges.
-proc repair_design_with_test_pins {{buffer_inputs 0}} {
+# Margins are percentages below the slew and capacitance limits.
+proc repair_design_with_test_pins {{buffer_inputs 0} {slew_margin 0} {cap_margin 0}} {
     set held [get_ports -quiet {scan_en test_mode}]
     if {$held ne ""} { unset_case_analysis $held }
     if {$buffer_inputs} { buffer_ports }
-    repair_design
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     if {$held ne ""} { set_case_analysis 0 $held }
 }

@@ -10,10 +10,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # above the estimate (run 8). A second pass repairs them with a margin below the limits.
 estimate_parasitics -placement
 repair_design_with_test_pins 1
-set test_pins [get_ports {scan_en test_mode}]
-unset_case_analysis $test_pins
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-set_case_analysis 0 $test_pins
+repair_design_with_test_pins 0 $repair_slew_margin $repair_cap_margin
 repair_tie_fanout [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout [lindex $tie_high 0]/[lindex $tie_high 1]
 

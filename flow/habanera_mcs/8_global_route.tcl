@@ -18,10 +18,7 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/8_conges
 # REPAIR ON GLOBAL ROUTES
 # Slew and capacitance first with a margin below the limits, on the routed lengths.
 estimate_parasitics -global_routing
-set test_pins [get_ports {scan_en test_mode}]
-unset_case_analysis $test_pins
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-set_case_analysis 0 $test_pins
+repair_design_with_test_pins 0 $repair_slew_margin $repair_cap_margin
 repair_timing_corners $hold_margin $route_setup_margin
 global_route -start_incremental
 detailed_placement

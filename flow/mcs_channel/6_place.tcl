@@ -8,6 +8,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design_with_test_pins 1
+repair_design_with_test_pins 0 $repair_slew_margin $repair_cap_margin
 repair_tie_fanout [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout [lindex $tie_high 0]/[lindex $tie_high 1]
 

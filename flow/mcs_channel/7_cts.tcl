@@ -27,7 +27,10 @@ foreach sram $srams {
 
 # CLOCK TREE
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] -sink_clustering_enable
+# Larger and tighter clusters put more scan-chain neighbours on one leaf buffer. On run 7's placed
+# database they left 1,781 hold buffers and 413 clock cells after the tree, against 2,046 and 942.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] -sink_clustering_enable \
+    -sink_clustering_size $sink_cluster_size -sink_clustering_max_diameter $sink_cluster_diameter
 
 # SRAMS ON THE REGISTER TREE
 # Each SRAM gets a clock buffer of its own beside the leaf buffer nearest its clock pins, driven

@@ -19,6 +19,7 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/8_conges
 # Two rounds, the second on the routes that the first round's legalization changed. Only the
 # second aims above zero, so the first moves fewer cells.
 estimate_parasitics -global_routing
+repair_design_with_test_pins 0 $repair_slew_margin $repair_cap_margin
 foreach round {1 2} setup_margin [list 0 $route_setup_margin] {
     repair_timing_corners $hold_margin $setup_margin
     global_route -start_incremental

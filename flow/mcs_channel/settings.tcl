@@ -53,10 +53,16 @@ set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set sram_clock_pins {rclk wclk}
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set sink_cluster_size 30
+set sink_cluster_diameter 20            ;# um
 
 # TIMING REPAIR
-# Hold inside the partition reads 4 to 6 ps worse in flat timing than alone.
+# Hold inside the partition reads 4 to 6 ps worse in flat timing than alone. Slew and capacitance
+# are repaired to 15% below the limits before routing, because 56 routed pins of run 7 read over
+# the slew limit that placement's estimate had met.
 set hold_margin 15
+set repair_slew_margin 15
+set repair_cap_margin 15
 
 # ROUTING
 set signal_layers M2-M5
