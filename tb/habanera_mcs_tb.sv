@@ -645,9 +645,12 @@ module habanera_mcs_tb;
   endfunction
 
   // WORKLOAD
+  // The window is long enough for three seeds to agree within a point. +window shortens it for
+  // quick local runs.
+  int workload_window;
+
   task automatic test_workload();
     localparam int WARMUP = 1500;
-    localparam int WINDOW = 8000;
     longint start_count [8];
     longint start_reads [8];
     longint queued [8];
@@ -671,17 +674,19 @@ module habanera_mcs_tb;
       start_acts[n] = act_count[n];
       start_turns[n] = turn_count[n];
     end
-    for (int k = 0; k < WINDOW / 10; k++) begin
+    account_window = 1'b1;
+    for (int k = 0; k < workload_window / 10; k++) begin
       wait_cycles(10);
       for (int n = 0; n < NUM_CHANNELS; n++) queued[n] += u_sb.pending_on(n);
     end
+    account_window = 1'b0;
     for (int n = 0; n < NUM_CHANNELS; n++) begin
-      share = 100.0 * real'(col_count[n] - start_count[n]) / real'(WINDOW);
+      share = 100.0 * real'(col_count[n] - start_count[n]) / real'(workload_window);
       $display("channel %0d: column share %0.1f%%, reads %0.1f%%, %0.0f requests pending, no read credit %0.1f%%",
                n, share, 100.0 * real'(read_count[n] - start_reads[n]) / real'(col_count[n] - start_count[n]),
-               real'(queued[n]) / real'(WINDOW / 10), 100.0 * real'(u_hub.empty_cycles[n] - start_empty[n]) / WINDOW);
-      $display("           %0d ACT and %0d turnarounds per 1000 cycles", (act_count[n] - start_acts[n]) * 1000 / WINDOW,
-               (turn_count[n] - start_turns[n]) * 1000 / WINDOW);
+               real'(queued[n]) / real'(workload_window / 10), 100.0 * real'(u_hub.empty_cycles[n] - start_empty[n]) / workload_window);
+      $display("           %0d ACT and %0d turnarounds per 1000 cycles", (act_count[n] - start_acts[n]) * 1000 / workload_window,
+               (turn_count[n] - start_turns[n]) * 1000 / workload_window);
       if (share < least) least = share;
     end
     stop_streams();
@@ -2638,6 +2643,7 @@ module habanera_mcs_tb;
 
   // RUN CONTROL
   string test_name;
+  int seed;
   longint watchdog_cycles;
 
   always @(negedge mclk) begin
@@ -2672,6 +2678,7 @@ module habanera_mcs_tb;
     error_limit = 10;
     cfg = reset_timing();
     map = '0;
+    account_window = 1'b0;
     checks_on = 1'b0;
     regulator_on = 1'b0;
     supply_fault = 1'b0;
@@ -2705,11 +2712,14 @@ module habanera_mcs_tb;
       hits_on[p] = 1'b0;
     end
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    if (!$value$plusargs("window=%d", workload_window)) workload_window = 80000;
     case (test_name)
       "power": watchdog_cycles = 45000;
       "ordering", "refresh", "bankgroups": watchdog_cycles = 80000;
       "lists", "phase": watchdog_cycles = 40000;
-      "credits", "regs", "workload": watchdog_cycles = 30000;
+      "credits", "regs": watchdog_cycles = 30000;
+      "workload": watchdog_cycles = 22000 + workload_window;
       default: watchdog_cycles = 20000;
     endcase
 

@@ -117,6 +117,7 @@ package mcs_ref_pkg;
   timing_t cfg;
   address_map_t map;
   longint cycle;
+  bit account_window;                  // the workload's measurement window
   int error_count;
   int error_limit = 10;
 

@@ -32,6 +32,13 @@ fi
 bench="tb/mcs_ref_pkg.sv tb/mcs_dram_checker.sv tb/mcs_hub_model.sv tb/mcs_l2_driver.sv tb/mcs_scoreboard.sv
   tb/mcs_apb_driver.sv tb/habanera_mcs_tb.sv"
 
+# LOSSES=1 binds the lost-cycle probes into every channel. They read the partition's nets, so
+# they stay out of the sign-off bench, which runs on netlists too. Give such a build its own
+# TB_OUT, because the binary is rebuilt only when a source is newer.
+if [ -n "$LOSSES" ]; then
+  bench="$bench tb/mcs_loss_account.sv"
+fi
+
 # BROKEN CASES
 # RTL_EDIT names a sed script from tests/cases, which is applied to a copy of the RTL in $out.
 if [ -n "$RTL_EDIT" ]; then
@@ -61,11 +68,12 @@ if [ ! -x $binary ] || [ -n "$(find $rtl $bench -newer $binary)" ]; then
 fi
 
 # RUNS
+# PLUSARGS adds to every run, for example +seed=2 or +window=8000.
 # The sign-off runs come first. A test that is an open item in signoff/pending is marked so.
 tests=${*:-workload latency phase lists refresh bankgroups power mclk_reset pclk_reset regs ordering credits row_wait_zero}
 for test in $tests; do
   start=$(date +%s.%N)
-  $binary +test=$test +period_ns=1.1428 > $out/$test.log 2>&1 || true
+  $binary +test=$test $PLUSARGS +period_ns=1.1428 > $out/$test.log 2>&1 || true
   end=$(date +%s.%N)
   verdict=$(grep -v '^- ' $out/$test.log | tail -n 1)
   open=$(grep -q "^bench_$test " signoff/pending && echo "(open item)" || true)
