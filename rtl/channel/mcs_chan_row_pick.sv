@@ -22,6 +22,7 @@ module mcs_chan_row_pick #(
   input  logic [15:0]                           bank_has_waiting,
   input  logic [15:0]                           bank_has_starved,
   input  logic [15:0]                           bank_has_fresh,
+  input  logic [15:0]                           bank_yields,
 
   input  logic [15:0]                           bank_open,
   input  logic [15:0]                           activate_ready_next,
@@ -106,9 +107,11 @@ module mcs_chan_row_pick #(
   assign refpb_want = refresh_due && refresh_ready[refresh_bank];
 
   // PRE
-  // A bank is closed for a refresh or a starved list, or when its open row
-  // has no list left and another list or the refresh waits on the bank.
-  assign pre_wanted = precharge_ready & (closing_q | (~bank_has_open & (bank_has_waiting | refresh_hold)));
+  // A bank is closed for a refresh or a starved list, when its open row
+  // has no list left and another list or the refresh waits on the bank, or
+  // when its open row has only lists of the other phase and a list of the
+  // phase waits on the bank.
+  assign pre_wanted = precharge_ready & (closing_q | (~bank_has_open & (bank_has_waiting | refresh_hold)) | bank_yields);
   assign pre_want = |pre_wanted;
 
   always_comb begin
