@@ -104,7 +104,9 @@ module mcs_chan_col_pick #(
   end
 
   assign candidates = eligible & ~({ROW_GROUPS{others_waiting_q}} & last_group);
-  assign direction_ready = write_phase ? write_ready : (read_ready && credit_nonzero_q);
+  // A credit that arrives this cycle can be spent in it, which takes one
+  // cycle off the loop through the hub's read-data buffers.
+  assign direction_ready = write_phase ? write_ready : (read_ready && (credit_nonzero_q || rd_credit));
   assign pick_go = run && direction_ready && (|candidates);
 
   // CHOICE
@@ -197,6 +199,6 @@ module mcs_chan_col_pick #(
 
   assert property (@(posedge clk) disable iff (reset || !reset_seen_q) (pick_list & (pick_list - ROW_GROUPS'(1))) == '0);
   assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !pick_go || pick_list != '0);
-  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(pick_go && !write_phase) || credits_q != 7'd0);
+  assert property (@(posedge clk) disable iff (reset || !reset_seen_q) !(pick_go && !write_phase) || credits_q != 7'd0 || rd_credit);
 
 endmodule
