@@ -7,7 +7,7 @@
 // only into the accounting build (tb/run.sh with LOSSES=1) and never into the sign-off bench.
 package mcs_loss_pkg;
 
-  localparam int NUM_CAUSES = 17;
+  localparam int NUM_CAUSES = 18;
 
   // Causes, in the order in which a cycle is charged
   localparam int PICKED = 0;
@@ -23,10 +23,11 @@ package mcs_loss_pkg;
   localparam int TRCD = 10;
   localparam int CLOSING = 11;
   localparam int ROW_SLOT = 12;
-  localparam int TRRD_TFAW = 13;
-  localparam int RECOVERY = 14;
-  localparam int ROW_CONFLICT = 15;
-  localparam int UNEXPLAINED = 16;
+  localparam int ROW_PAIR = 13;
+  localparam int TRRD_TFAW = 14;
+  localparam int RECOVERY = 15;
+  localparam int ROW_CONFLICT = 16;
+  localparam int UNEXPLAINED = 17;
 
   longint counts [8][NUM_CAUSES];
   longint behind_tccd [8][NUM_CAUSES];  // for tccd_l cycles, the nearest list of another group
@@ -46,7 +47,8 @@ package mcs_loss_pkg;
       NEXT_HEAD: return "next head not yet read";
       TRCD: return "row opening, trcd";
       CLOSING: return "bank closing for refresh or row_wait";
-      ROW_SLOT: return "ACT waits for the row-command slot";
+      ROW_SLOT: return "ACT chosen or another row command first";
+      ROW_PAIR: return "ACT held by the previous row command";
       TRRD_TFAW: return "ACT waits on trrd or tfaw";
       RECOVERY: return "ACT waits on trp, trc, trfcpb or refresh";
       ROW_CONFLICT: return "bank open for another row";
@@ -85,7 +87,8 @@ module mcs_loss_probe #(
   input logic                           faw_ready,
   input logic [15:0]                    closing,
   input logic [15:0]                    precharging,
-  input logic [15:0]                    refresh_hold
+  input logic [15:0]                    refresh_hold,
+  input logic                           row_issue
 );
 
   import mcs_loss_pkg::*;
@@ -117,6 +120,7 @@ module mcs_loss_probe #(
     if (bank_open[bank]) return ROW_CONFLICT;
     if (!act_timer_ready[bank] || refresh_hold[bank]) return RECOVERY;
     if (!group_rrd_ready[group] || !rrd_ready || !faw_ready) return TRRD_TFAW;
+    if (row_issue) return ROW_PAIR;
     return ROW_SLOT;
   endfunction
 
@@ -225,7 +229,8 @@ bind mcs_channel mcs_loss_probe #(
   .faw_ready       (u_banks.faw_ready),
   .closing         (bank_closing),
   .precharging     (u_row_pick.precharging_q),
-  .refresh_hold    (refresh_hold)
+  .refresh_hold    (refresh_hold),
+  .row_issue       (u_row_pick.issue_q)
 );
 
 bind habanera_mcs_tb mcs_loss_table u_loss_table ();
