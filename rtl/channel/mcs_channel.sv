@@ -380,6 +380,7 @@ module mcs_channel #(
   logic [15:0] activate_ready_next;
   logic [15:0] refresh_ready;
   logic [15:0] precharge_ready;
+  logic [15:0] row_served;
   logic [3:0]  refresh_bank;
 
   mcs_chan_banks u_banks (
@@ -419,6 +420,7 @@ module mcs_channel #(
     .activate_ready_next (activate_ready_next),
     .refresh_ready       (refresh_ready),
     .precharge_ready     (precharge_ready),
+    .row_served          (row_served),
     .all_closed          (all_closed),
     .all_refresh_ready   (all_refresh_ready),
     .prea_ready          (prea_ready)
@@ -506,6 +508,7 @@ module mcs_channel #(
     .activate_ready_next   (activate_ready_next),
     .refresh_ready         (refresh_ready),
     .precharge_ready       (precharge_ready),
+    .row_served            (row_served),
     .refresh_due           (refresh_due),
     .refresh_forced        (refresh_forced),
     .refresh_bank          (refresh_bank),
