@@ -269,7 +269,7 @@ GDDR6 timings at 875 MHz and are safe defaults.
      - 4:0 ``trtw``, 8; 17:8 ``trefipb``, 104; 23:20 ``ref_postpone``, 4
    * - 0x020
      - ``PHASE0``
-     - 8:0 ``wr_high``, 32; 24:16 ``wr_low``, 8
+     - 8:0 ``wr_high``, 64; 24:16 ``wr_low``, 8
    * - 0x024
      - ``PHASE1``
      - 9:0 ``wr_age``, 512; 25:16 ``rd_starve``, 256
@@ -422,8 +422,13 @@ The channel works in read or write phase, and issues column commands only of its
   last column command, then the oldest list. A list counts as oldest by creation, and moves
   behind all others after it has completed 16 requests, so a row kept busy by new hits cannot hold
   back a younger list for good.
+- When the open row of a bank holds only lists whose heads are of the other direction, and a
+  list of the current phase waits for another row of that bank, the bank is precharged, unless a
+  request of the open row has begun to issue or the row was opened after such a precharge and
+  has not yet issued a column command. The bank's next activate then goes to a list of the phase.
 - At most one row command is sent every two cycles. Refresh has priority over precharge, and
-  precharge over activate.
+  precharge over activate. An activate goes to the oldest list, a list past ``row_wait`` first and
+  then a list of the current phase.
 
 These rules make every queued request issue while its channel is up and credits return. The
 testbench holds each request to a completion bound of 20,000 cycles.

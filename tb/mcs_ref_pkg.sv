@@ -140,7 +140,7 @@ package mcs_ref_pkg;
     t.trtw = 8;
     t.trefipb = 104;
     t.ref_postpone = 4;
-    t.wr_high = 32;
+    t.wr_high = 64;
     t.wr_low = 8;
     t.wr_age = 512;
     t.rd_starve = 256;

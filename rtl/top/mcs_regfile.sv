@@ -105,7 +105,7 @@ module mcs_regfile (
       cfg_trtw         <= 5'd8;
       cfg_trefipb      <= 10'd104;
       cfg_ref_postpone <= 4'd4;
-      cfg_wr_high      <= 9'd32;
+      cfg_wr_high      <= 9'd64;
       cfg_wr_low       <= 9'd8;
       cfg_wr_age       <= 10'd512;
       cfg_rd_starve    <= 10'd256;
