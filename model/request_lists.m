@@ -13,7 +13,7 @@ const
   RD_STARVE : 2;
   ROW_WAIT : 1;
   TURNAROUND : 2;
-  OVERTAKE_LIMIT : 18;
+  OVERTAKE_LIMIT : 15;
   IDLE_LIMIT : 8;
   MUTATION : 0;                     -- 0 is the design, see README.rst
 
@@ -210,22 +210,6 @@ begin
   return exists group : group_id do
     groups[group].valid & groups[group].bank = bank & groups[group].row = row
   end;
-end;
-
--- An open row whose lists are all of the other phase gives way to a list of
--- the phase that waits on its bank, once it has issued a column command
--- since its activate.
-function yields(bank : bank_index) : boolean;
-begin
-  return banks[bank].open & (banks[bank].served | MUTATION = 7) &
-    !(exists group : group_id do
-        groups[group].valid & groups[group].bank = bank & groups[group].row = banks[bank].row &
-        groups[group].head_dir = phase
-      end) &
-    (exists group : group_id do
-       groups[group].valid & groups[group].bank = bank & groups[group].row != banks[bank].row &
-       groups[group].head_dir = phase
-     end);
 end;
 
 function waiting_on(group : group_id) : boolean;
@@ -677,13 +661,10 @@ begin
       undefine banks[bank].served;
     end;
   end;
-  -- The activate goes to the oldest list of the phase, else to the oldest list.
-  for pass : 0 .. 1 do
   for index : order_index do
     if !row_command & age_order[index].valid then
       group := age_order[index].group;
-      if !banks[groups[group].bank].open & bank_free_for(group) &
-         (pass = 1 | groups[group].head_dir = phase) then
+      if !banks[groups[group].bank].open & bank_free_for(group) then
         row_command := true;
         banks[groups[group].bank].open := true;
         banks[groups[group].bank].row := groups[group].row;
@@ -693,15 +674,10 @@ begin
       end;
     end;
   end;
-  end;
   for bank : bank_index do
     if !row_command & banks[bank].open then
-      if (!row_holds_list(bank, banks[bank].row) &
-          exists other : group_id do groups[other].valid & groups[other].bank = bank end) |
-         yields(bank) then
-        if yields(bank) then
-          cover "row given to the phase" true;
-        end;
+      if !row_holds_list(bank, banks[bank].row) &
+         exists other : group_id do groups[other].valid & groups[other].bank = bank end then
         row_command := true;
         banks[bank].open := false;
         undefine banks[bank].row;

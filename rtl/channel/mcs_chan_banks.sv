@@ -39,7 +39,6 @@ module mcs_chan_banks (
   output logic [15:0]      activate_ready_next, // next cycle: closed, and every ACT distance has passed
   output logic [15:0]      refresh_ready,       // closed, tRP, tRC and tRFCpb have passed
   output logic [15:0]      precharge_ready,
-  output logic [15:0]      row_served,          // the open row has had a column command since its ACT
   output logic             all_closed,
   output logic             all_refresh_ready,
   output logic             prea_ready
@@ -149,7 +148,6 @@ module mcs_chan_banks (
   logic [15:0] recovery_ready;       // tWR after a write, tRTP after a read
   logic [15:0] open_q;
   logic [15:0] open_next;
-  logic [15:0] served_q;
   logic [15:0][13:0] row_q;
   logic [3:0]  group_ccd_ready;
   logic [3:0]  group_ccd_ready_next;
@@ -256,13 +254,6 @@ module mcs_chan_banks (
     always_ff @(posedge clk) begin
       if (act_here)
         row_q[b] <= act_row;
-    end
-
-    always_ff @(posedge clk) begin
-      if (reset || act_here)
-        served_q[b] <= 1'b0;
-      else if (column_here)
-        served_q[b] <= 1'b1;
     end
 
     assign column_ready[b] = rcd_ready[b] && group_ccd_ready[b / 4] && ccd_ready && !column_held[b / 4];
@@ -379,7 +370,6 @@ module mcs_chan_banks (
   // OUTPUTS
   assign bank_open = open_q;
   assign open_row = row_q;
-  assign row_served = served_q;
   assign all_closed = !(|open_q);
   assign all_refresh_ready = &act_timer_ready;
   assign prea_ready = &(~open_q | (ras_ready & recovery_ready));

@@ -22,13 +22,11 @@ module mcs_chan_row_pick #(
   input  logic [15:0]                           bank_has_waiting,
   input  logic [15:0]                           bank_has_starved,
   input  logic [15:0]                           bank_has_fresh,
-  input  logic [15:0]                           bank_yields,
 
   input  logic [15:0]                           bank_open,
   input  logic [15:0]                           activate_ready_next,
   input  logic [15:0]                           refresh_ready,
   input  logic [15:0]                           precharge_ready,
-  input  logic [15:0]                           row_served,
 
   input  logic                                  refresh_due,
   input  logic                                  refresh_forced,
@@ -108,15 +106,9 @@ module mcs_chan_row_pick #(
   assign refpb_want = refresh_due && refresh_ready[refresh_bank];
 
   // PRE
-  // A bank is closed for a refresh or a starved list, when its open row
-  // has no list left and another list or the refresh waits on the bank, or
-  // when its open row has only lists of the other phase and a list of the
-  // phase waits on the bank. The last waits until the row has had a column
-  // command since its ACT. Without that hold, two phases that keep turning
-  // can pass a bank back and forth unused, and the list-protocol model finds
-  // a request overtaken without bound.
-  assign pre_wanted = precharge_ready
-                      & (closing_q | (~bank_has_open & (bank_has_waiting | refresh_hold)) | (bank_yields & row_served));
+  // A bank is closed for a refresh or a starved list, or when its open row
+  // has no list left and another list or the refresh waits on the bank.
+  assign pre_wanted = precharge_ready & (closing_q | (~bank_has_open & (bank_has_waiting | refresh_hold)));
   assign pre_want = |pre_wanted;
 
   always_comb begin

@@ -218,7 +218,6 @@ module mcs_channel #(
   logic [15:0]                           bank_has_waiting;
   logic [15:0]                           bank_has_starved;
   logic [15:0]                           bank_has_fresh;
-  logic [15:0]                           bank_yields;
   logic                                  could_read;
   logic                                  could_write;
   logic                                  rescue_read;
@@ -283,7 +282,6 @@ module mcs_channel #(
     .bank_has_waiting (bank_has_waiting),
     .bank_has_starved (bank_has_starved),
     .bank_has_fresh   (bank_has_fresh),
-    .bank_yields      (bank_yields),
     .could_read       (could_read),
     .could_write      (could_write),
     .rescue_read      (rescue_read),
@@ -380,7 +378,6 @@ module mcs_channel #(
   logic [15:0] activate_ready_next;
   logic [15:0] refresh_ready;
   logic [15:0] precharge_ready;
-  logic [15:0] row_served;
   logic [3:0]  refresh_bank;
 
   mcs_chan_banks u_banks (
@@ -420,7 +417,6 @@ module mcs_channel #(
     .activate_ready_next (activate_ready_next),
     .refresh_ready       (refresh_ready),
     .precharge_ready     (precharge_ready),
-    .row_served          (row_served),
     .all_closed          (all_closed),
     .all_refresh_ready   (all_refresh_ready),
     .prea_ready          (prea_ready)
@@ -503,12 +499,10 @@ module mcs_channel #(
     .bank_has_waiting      (bank_has_waiting),
     .bank_has_starved      (bank_has_starved),
     .bank_has_fresh        (bank_has_fresh),
-    .bank_yields           (bank_yields),
     .bank_open             (bank_open),
     .activate_ready_next   (activate_ready_next),
     .refresh_ready         (refresh_ready),
     .precharge_ready       (precharge_ready),
-    .row_served            (row_served),
     .refresh_due           (refresh_due),
     .refresh_forced        (refresh_forced),
     .refresh_bank          (refresh_bank),
