@@ -156,17 +156,15 @@ send the full physical line address.
    * - Field
      - Value
    * - column (line within row)
-     - {A[3:1], A[9]}
+     - A[3:0]
    * - channel
      - A[6:4] XOR (for bit c) the parity of A[48:7] AND ``MAP_CH<c>``
    * - bank
-     - {A[10], A[0], A[8:7]}, XOR A[14:11] when ``MAP_CTRL.bank_xor`` is set
+     - A[10:7], XOR A[14:11] when ``MAP_CTRL.bank_xor`` is set
    * - row
      - A[24:11]
 
-A[0] is the low bit of the bank group, so consecutive lines go to two bank groups in turn, and
-one channel's 16 consecutive lines fill half a row in each of two banks. Bits A[48:25] affect
-only the channel. Two line addresses with the same channel, bank, row and
+Bits A[48:25] affect only the channel. Two line addresses with the same channel, bank, row and
 column address one DRAM location, and the block treats them as one address.
 
 Command
@@ -204,7 +202,7 @@ A field whose valid bit is low is all zeros.
      - Bank
    * - 15:10
      - ``col_addr``
-     - Burst column in the row: {column, sector}, with the column of the address split above
+     - Burst column in the row: {A[3:0], sector}
    * - 9:0
      - ``col_tag``
      - Tag of the request

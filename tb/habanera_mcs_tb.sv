@@ -522,14 +522,6 @@ module habanera_mcs_tb;
   int traffic_partial_pct;
   logic [7:0] traffic_channels;
 
-  // A stream starts at a line with A[3:0] zero, whatever the bank and column bits of the map.
-  function automatic logic [48:0] stream_start(int channel, int bank, int row, logic [23:0] upper);
-    logic [48:0] line;
-    line = {upper, 14'(row), 4'(bank) ^ (map.bank_xor ? 4'(row) : 4'd0), 7'd0};
-    for (int c = 0; c < 3; c++) line[4 + c] = channel[c] ^ (^(line[48:7] & map.channel_mask[c]));
-    return line;
-  endfunction
-
   task automatic stream_port(int port);
     logic [48:0] line [3];
     int left [3];
@@ -542,7 +534,8 @@ module habanera_mcs_tb;
         logic [3:0] mask;
         s = $urandom_range(2, 0);
         if (left[s] == 0) begin
-          line[s] = stream_start($urandom_range(7, 0), $urandom_range(15, 0), $urandom_range(16383, 0), 24'($urandom()));
+          line[s] = line_at(place($urandom_range(7, 0), $urandom_range(15, 0), $urandom_range(16383, 0), 0),
+                            24'($urandom()), map);
           left[s] = $urandom_range(384, 64);
           write[s] = $urandom_range(99, 0) < traffic_write_pct;
         end

@@ -223,25 +223,20 @@ package mcs_ref_pkg;
     for (int c = 0; c < 3; c++) begin
       loc.channel[c] = line[4 + c] ^ (^(line[48:7] & m.channel_mask[c]));
     end
-    loc.bank = {line[10], line[0], line[8:7]} ^ (m.bank_xor ? line[14:11] : 4'd0);
+    loc.bank = line[10:7] ^ (m.bank_xor ? line[14:11] : 4'd0);
     loc.row = line[24:11];
-    loc.column = {line[3:1], line[9]};
+    loc.column = line[3:0];
     return loc;
   endfunction
 
   // Inverse of locate
   function automatic logic [48:0] line_at(location_t loc, logic [23:0] upper, address_map_t m);
     logic [48:0] line;
-    logic [3:0] bank;
-    bank = loc.bank ^ (m.bank_xor ? loc.row[3:0] : 4'd0);
     line[48:25] = upper;
     line[24:11] = loc.row;
-    line[10] = bank[3];
-    line[9] = loc.column[0];
-    line[8:7] = bank[1:0];
+    line[10:7] = loc.bank ^ (m.bank_xor ? loc.row[3:0] : 4'd0);
     line[6:4] = 3'd0;
-    line[3:1] = loc.column[3:1];
-    line[0] = bank[2];
+    line[3:0] = loc.column;
     for (int c = 0; c < 3; c++) begin
       line[4 + c] = loc.channel[c] ^ (^(line[48:7] & m.channel_mask[c]));
     end

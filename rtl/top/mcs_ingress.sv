@@ -46,13 +46,10 @@ module mcs_ingress (
     logic [63:0] request;
     assign request = entry[slot];
 
-    // Line bit 0 is the low bit of the bank group, so the consecutive lines of one stream
-    // alternate between two bank groups and tCCD_L does not hold a lone stream to every other cycle.
     assign entry_request[slot][36]    = request[63];                                         // write
-    assign entry_request[slot][35:32] = {request[10], request[0], request[8:7]}
-                                        ^ (request[14:11] & {4{bank_xor}});                  // bank
+    assign entry_request[slot][35:32] = request[10:7] ^ (request[14:11] & {4{bank_xor}});   // bank
     assign entry_request[slot][31:18] = request[24:11];                                      // row
-    assign entry_request[slot][17:14] = {request[3:1], request[9]};                          // column
+    assign entry_request[slot][17:14] = request[3:0];                                        // column
     assign entry_request[slot][13:10] = request[62:59];                                      // sector mask
     assign entry_request[slot][9:0]   = request[58:49];                                      // tag
 
