@@ -248,3 +248,27 @@ The bench tests written from the model findings added one case.
        livelocks; the interface specification gives the field's range as 1 to 1023.
      - bench test ``row_wait_zero`` (``tb/run.sh``), which writes 0 and needs every request to
        complete; bench run regs reads the stored 1 back
+
+The work on the sustained workload's column-command share added one case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - W1
+     - The requirements ask for one row command and one column command per cycle on each
+       channel. The row picker chooses a row command in one cycle and issues it in the next, and
+       chooses nothing in the cycle it issues, so a channel sends at most one row command every
+       two cycles. An ACT that is ready in the cycle after a row command waits one cycle.
+     - medium
+     - None. On the sustained workload the probe charges at most 0.1% of a channel's cycles to an
+       ACT held by the previous row command, with 16 to 22 ACT per 1,000 cycles, each with its
+       PRE, and a REFPB every 104 cycles (accounting run of commit ``81d5545``). Choosing in
+       every cycle would need the choice to see the row command issued in the same cycle, which
+       lengthens the row-pick loop for no measurable gain.
+     - loss table of the workload, specification section Sustained workload

@@ -420,10 +420,6 @@ The channel works in read or write phase, and issues column commands only of its
   last column command, then the oldest list. A list counts as oldest by creation, and moves
   behind all others after it has completed 16 requests, so a row kept busy by new hits cannot hold
   back a younger list for good.
-- When the open row of a bank holds only lists whose heads are of the other direction, and a
-  list of the current phase waits for another row of that bank, the bank is precharged, unless a
-  request of the open row has begun to issue or the row was opened after such a precharge and
-  has not yet issued a column command. The bank's next activate then goes to a list of the phase.
 - At most one row command is sent every two cycles. Refresh has priority over precharge, and
   precharge over activate. An activate goes to the oldest list, a list past ``row_wait`` first and
   then a list of the current phase.

@@ -179,6 +179,176 @@ The edge that accepts the request loads the L2 port register. The bench's latenc
 ``idle_latency_cycles``), against a limit of 12. The stage register of cycle 4 was added to meet
 timing on the match path (run 2).
 
+Sustained workload
+------------------
+
+The column-command share of the requirements is measured on one workload, which the bench's
+workload run generates. We hold it fixed, so that figures from different versions of the RTL
+compare.
+
+- All four L2 ports send. Each port has three streams and offers a new request whenever fewer
+  than three of its requests wait at the port. Each request comes from one of the three streams,
+  chosen at random.
+- A stream starts at a random line address whose A[3:0] are zero, with random channel bits,
+  A[10:7], A[24:11] and A[48:25], and then sends consecutive lines. Its length is drawn evenly
+  from 64 to 384 lines, after which a new stream takes its place. A stream thus gives 16
+  consecutive lines to one channel before it moves on to the next channel.
+- A stream writes with a chance of 35% and reads otherwise.
+- A request has a partial sector mask with a chance of 15%, drawn evenly from 1 to 15, and all
+  four sectors otherwise.
+- The timing, phase and credit registers keep their reset values, and the address map
+  registers are zero.
+- The hub returns the credit of each read 16 to 32 cycles after the RD reaches the command port,
+  drawn evenly, but never before the credit of an earlier read. It has as many read-data slots
+  as ``CREDIT.init``.
+- The window opens 1,500 cycles after the streams start, once the sequencer is in ``RUN``, and
+  lasts 80,000 cycles. A channel's share is its column commands in the window divided by 80,000,
+  and ``col_util_min_pct`` is the least share of the eight channels.
+
+The window was lengthened until three seeds agreed within one point. At the frozen RTL (commit
+``f16df7a``) the least share spread 2.2 points over seeds 1 to 3 with a window of 40,000 cycles
+and 2.4 points with 60,000, and 0.6 points with 80,000.
+
+======  ====  ====  ====  ====  ====  ====  ====  ====  ====  =====
+RTL     Seed  Ch 0  Ch 1  Ch 2  Ch 3  Ch 4  Ch 5  Ch 6  Ch 7  Least
+======  ====  ====  ====  ====  ====  ====  ====  ====  ====  =====
+frozen  none  75.2  74.4  73.7  73.6  74.8  74.6  74.4  74.3  73.6
+frozen  1     74.2  73.9  74.2  72.7  73.6  73.3  73.3  74.3  72.7
+frozen  2     74.0  74.6  74.2  73.8  72.5  73.1  72.4  73.1  72.4
+frozen  3     74.4  74.1  73.6  73.7  73.8  74.1  74.1  73.0  73.0
+======  ====  ====  ====  ====  ====  ====  ====  ====  ====  =====
+
+The run without a seed is the one that sign-off runs (``+test=workload``). ``+seed=N`` reseeds
+the bench's random numbers, and ``+window=N`` shortens the window for quick runs.
+
+Lost cycles
+~~~~~~~~~~~
+
+An accounting build of the bench (``LOSSES=1 tb/run.sh workload``) binds a probe into each
+channel, which reads the pickers' nets and charges every cycle of the window without a column
+pick to one cause. It prints the table at the end of the run. The probe drives nothing, and it is
+left out of the sign-off bench because netlists do not have the nets it reads. The pick leads
+the command port by two cycles, so the probe's count of picks matches the port's to within a
+command at each end of the window.
+
+A cycle goes to the first of these causes that holds. The channel-wide ones come first, because
+no list could issue while they hold, and then the list that is nearest to a command decides.
+
+#. Nothing is queued, or only lists whose head is of the other direction.
+#. Turnaround: the phase's direction waits on ``twtr`` or ``trtw``.
+#. No read credit in a read phase.
+#. A list was eligible but the bank-group preference held it back.
+#. Column spacing: the only lists with an open row ready are in the bank group of the previous
+   command (``tccd_l``).
+#. The list's next head is not yet read from the entry store after its request completed.
+#. The list's row is open but ``trcd`` has not passed.
+#. The list's bank is being closed for a refresh or a ``row_wait`` rescue.
+#. The list's bank is closed and ready for its ACT, which is chosen but not yet issued, or waits
+   behind another row command.
+#. The same, but the ACT is held because a row command issued in the previous cycle.
+#. The ACT waits on ``trrd_l``, ``trrd_s`` or ``tfaw``.
+#. The ACT waits on ``trp``, ``trc`` or ``trfcpb``, or on the bank's turn for refresh.
+#. The list's bank is open for another row.
+
+For the cycles charged to ``tccd_l`` the probe also prints the nearest list in another bank
+group, which shows what kept the other groups idle.
+
+Losses and changes
+~~~~~~~~~~~~~~~~~~
+
+All figures in this section are from accounting runs of the workload without a seed, in percent
+of the 80,000-cycle window. At the frozen RTL the losses were these.
+
+=============================  ====  ====  ====  ====  ====  ====  ====  ====
+Frozen RTL (``f16df7a``)       Ch 0  Ch 1  Ch 2  Ch 3  Ch 4  Ch 5  Ch 6  Ch 7
+=============================  ====  ====  ====  ====  ====  ====  ====  ====
+column command                 75.2  74.3  73.7  73.6  74.8  74.6  74.4  74.3
+nothing queued                 0.0   0.0   0.0   0.5   0.0   0.4   0.4   0.0
+turnaround ``twtr``            3.2   3.1   3.1   2.7   2.8   2.8   3.0   3.1
+turnaround ``trtw``            2.3   2.2   2.1   1.8   2.0   2.0   2.1   2.1
+no read credit                 6.6   6.4   6.3   5.9   6.4   6.5   6.3   6.5
+``tccd_l``, one group          8.6   10.0  10.7  12.2  10.0  10.1  10.3  10.5
+row opening, ``trcd``          1.3   1.3   1.5   1.4   1.3   1.3   1.3   1.2
+bank closing                   0.1   0.1   0.0   0.0   0.1   0.1   0.1   0.0
+ACT waits for its slot         0.2   0.2   0.2   0.2   0.2   0.1   0.1   0.2
+ACT waits on ``trp``, ``trc``  2.2   2.0   2.0   1.3   1.9   1.8   1.6   1.7
+bank open for another row      0.4   0.5   0.4   0.4   0.5   0.4   0.4   0.4
+=============================  ====  ====  ====  ====  ====  ====  ====  ====
+
+The causes that the table rules out are these. No cycle was lost to the bank-group preference,
+or to a list's next head, because a list that has just completed a request is in the bank group
+of that command and ``tccd_l`` holds it for that cycle anyway. ``trrd`` and ``tfaw`` cost
+nothing, and the one-in-two-cycles limit on row commands cost at most 0.2% (case W1 of the design
+review). The queues stayed full, so the losses are the scheduler's. We made two changes.
+
+- **Read credits.** The read test now also takes a credit that arrives in the cycle. The loop
+  through the hub is then the hub's delay plus 5 cycles (3 from the pick to the command port,
+  2 from the credit port to the count). With 32 credits returned in order after 16 to 32 cycles,
+  a long read phase still runs dry, and about 5.3% of the cycles remain lost to it.
+- **Write batches.** The reset value of ``wr_high`` rises from 32 to 64, so a write batch is 56
+  writes instead of 24 and the turnarounds take 3.5% of the cycles instead of 5.1%. Over
+  20,000-cycle runs we tried 48, 96 and 128 with ``wr_low`` 8, and 64 with ``wr_low`` 2 and 16,
+  and none did better. The workload runs at the reset values, so this change reaches it.
+
+======================================  =============  ====
+RTL                                     Least channel  Mean
+======================================  =============  ====
+frozen                                  73.6           74.4
+with the read credit change             73.7           75.0
+and ``wr_high`` 64 (commit ``81d5545``) 78.8           79.7
+======================================  =============  ====
+
+With both changes the losses are these.
+
+=============================  ====  ====  ====  ====  ====  ====  ====  ====
+RTL of commit ``81d5545``      Ch 0  Ch 1  Ch 2  Ch 3  Ch 4  Ch 5  Ch 6  Ch 7
+=============================  ====  ====  ====  ====  ====  ====  ====  ====
+column command                 78.8  79.2  79.5  79.8  80.2  80.1  80.0  80.2
+nothing queued                 0.1   0.0   0.0   0.1   0.0   0.0   0.2   0.0
+turnaround ``twtr``            2.1   1.9   2.0   2.0   2.7   2.5   2.0   1.9
+turnaround ``trtw``            1.4   1.2   1.3   1.3   1.8   1.7   1.3   1.3
+no read credit                 5.3   5.0   5.2   5.1   5.7   5.8   5.4   5.3
+``tccd_l``, one group          9.7   10.7  9.9   9.7   7.6   7.3   8.6   9.6
+row opening, ``trcd``          1.0   0.8   0.8   0.7   0.7   0.8   0.8   0.7
+bank closing                   0.1   0.0   0.1   0.1   0.1   0.0   0.1   0.0
+ACT chosen, or slot taken      0.1   0.0   0.0   0.0   0.0   0.1   0.0   0.0
+ACT held by the last row cmd   0.1   0.0   0.0   0.0   0.0   0.1   0.0   0.0
+ACT waits on ``trp``, ``trc``  0.9   0.7   0.8   0.8   0.9   1.3   1.0   0.7
+bank open for another row      0.4   0.2   0.3   0.3   0.3   0.4   0.3   0.2
+=============================  ====  ====  ====  ====  ====  ====  ====  ====
+
+======  ====  ====  ====  ====  ====  ====  ====  ====  ====  =====
+RTL     Seed  Ch 0  Ch 1  Ch 2  Ch 3  Ch 4  Ch 5  Ch 6  Ch 7  Least
+======  ====  ====  ====  ====  ====  ====  ====  ====  ====  =====
+final   none  78.8  79.2  79.5  79.8  80.2  80.1  80.0  80.2  78.8
+final   1     79.6  80.1  81.0  80.5  79.9  80.1  78.6  78.5  78.5
+final   2     80.5  80.8  81.9  81.7  82.0  81.7  81.1  80.1  80.1
+final   3     79.4  79.3  80.6  81.9  81.0  80.3  80.2  80.1  79.3
+======  ====  ====  ====  ====  ====  ====  ====  ====  ====  =====
+
+At the final RTL the three seeds spread 1.6 points, against 0.6 at the frozen RTL, so the
+window of 80,000 cycles is shorter than the one-point test asks for there. We kept it, because
+the workload is held fixed.
+
+The share stays below 85%. The largest loss left is ``tccd_l``, 7 to 11% of the cycles. In those
+cycles the nearest list of another bank group waits mostly on its bank, which is open for another
+row (about 4.4% of the window), and otherwise no list of the phase is queued in another group
+(0.1 to 3.1%), or it waits on ``trp`` and ``trc`` (1.5%) or ``trcd`` (1.3%). The credit loss and
+the turnarounds together take about 9%, and neither depends on the picker.
+
+Two more changes were tried and left out, because neither gave a gain that holds.
+
+- With the bank group's low bit taken from A[0], a stream's lines alternate two bank groups.
+  ``tccd_l`` falls to about 5.5%, but lists double, the 24-entry row-group table fills and rows
+  open twice as often. With ``wr_high`` 64 the least share was 79.4% against 78.8% without it,
+  inside the spread of the seeds, and at ``wr_high`` 32 it was 69.9% against 73.7%.
+- A rule that precharges a bank whose open row holds only lists of the other phase, when a list
+  of the phase waits on it, raised the least share to 84.4% (with the A[0] map and ``wr_high``
+  64). The list-protocol model then finds a request overtaken without bound, because two phases
+  that keep turning pass a bank back and forth unused. Holding the row until it has had a
+  column command satisfies the model, and then the rule gains nothing (78.7% against 79.4%). A
+  hold only on rows opened after such a precharge reached 81.6%, and the model still failed.
+
 Channel scheduler
 -----------------
 
@@ -265,16 +435,18 @@ Column picker
 ~~~~~~~~~~~~~
 
 A list is eligible when its head belongs to the current phase, its row is open and the timers
-permit the command. A read also needs a credit. Among eligible lists the picker favours a bank
-group different from that of the previous column command, and after that the oldest list. It
-empties an open row before moving away from it.
+permit the command. A read also needs a credit, and a credit that arrives in a cycle can be
+spent in that cycle. Among eligible lists the picker favours a bank group different from that
+of the previous column command, and after that the oldest list. It empties an open row before
+moving away from it.
 
 Row picker
 ~~~~~~~~~~
 
 The row picker sends:
 
-- ACT to the closed bank of the list that has waited longest, a list past ``row_wait`` first
+- ACT to the closed bank of the list that has waited longest, a list past ``row_wait`` first,
+  then a list of the current phase
 - PRE to an open bank when nothing is queued for its row and another list needs the bank, when
   its refresh is due, or when a list has passed ``row_wait`` on it
 - REFPB when a refresh is due and its bank is closed
