@@ -283,7 +283,7 @@ review). The queues stayed full, so the losses are the scheduler's. We made two 
 
 - **Read credits.** The read test now also takes a credit that arrives in the cycle. The loop
   through the hub is then the hub's delay plus 5 cycles (3 from the pick to the command port,
-  2 from the credit port to the count). With 32 credits returned in order after 16 to 32 cycles,
+  and 2 from the credit port until the picker can spend the credit). With 32 credits returned in order after 16 to 32 cycles,
   a long read phase still runs dry, and about 5.3% of the cycles remain lost to it.
 - **Write batches.** The reset value of ``wr_high`` rises from 32 to 64, so a write batch is 56
   writes instead of 24 and the turnarounds take 3.5% of the cycles instead of 5.1%. Over
