@@ -218,8 +218,10 @@ frozen  2     74.0  74.6  74.2  73.8  72.5  73.1  72.4  73.1  72.4
 frozen  3     74.4  74.1  73.6  73.7  73.8  74.1  74.1  73.0  73.0
 ======  ====  ====  ====  ====  ====  ====  ====  ====  ====  =====
 
-The run without a seed is the one that sign-off runs (``+test=workload``). ``+seed=N`` reseeds
-the bench's random numbers, and ``+window=N`` shortens the window for quick runs.
+The rows without a seed are runs with the simulator's default seed. Sign-off starts the
+simulator with a seed of its own (``+verilator+seed+1``), so its figure is one more random start:
+72.0% at the frozen RTL (run 8) and 80.6% at commit ``81d5545``. ``+seed=N`` reseeds the bench's
+random numbers, and ``+window=N`` shortens the window for quick runs.
 
 Lost cycles
 ~~~~~~~~~~~

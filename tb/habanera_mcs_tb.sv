@@ -645,7 +645,7 @@ module habanera_mcs_tb;
   endfunction
 
   // WORKLOAD
-  // The window is long enough for three seeds to agree within a point. +window shortens it for
+  // At this window three seeds agreed within a point on the frozen RTL. +window shortens it for
   // quick local runs.
   int workload_window;
 
