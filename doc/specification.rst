@@ -220,8 +220,9 @@ frozen  3     74.4  74.1  73.6  73.7  73.8  74.1  74.1  73.0  73.0
 
 The rows without a seed are runs with the simulator's default seed. Sign-off starts the
 simulator with a seed of its own (``+verilator+seed+1``), so its figure is one more random start:
-72.0% at the frozen RTL (run 8) and 80.6% at commit ``81d5545``. ``+seed=N`` reseeds the bench's
-random numbers, and ``+window=N`` shortens the window for quick runs.
+72.0% at the frozen RTL (run 8, with the 8,000-cycle window of then) and 80.6% at commit
+``81d5545``. ``+seed=N`` reseeds the bench's random numbers, and ``+window=N`` shortens the
+window for quick runs.
 
 Lost cycles
 ~~~~~~~~~~~
