@@ -272,3 +272,151 @@ The work on the sustained workload's column-command share added one case.
        every cycle would need the choice to see the row command issued in the same cycle, which
        lengthens the row-pick loop for no measurable gain.
      - loss table of the workload, specification section Sustained workload
+
+A review of the two changes for the column-command share, the read credit that can be spent in
+the cycle it arrives and the ``wr_high`` reset value of 64, found eight cases. Each was worked
+cycle by cycle through the specification and the interface specification alone, and none has
+been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - ``CREDIT.init`` is 1. A read is picked in cycle t and the count falls to 0. The hub returns
+       its credit 16 cycles after the RD leaves the port, the pulse reaches the picker in cycle
+       t+21, and a second read is picked in that cycle with the count still at 0. The
+       specification allows this, but the interface specification says that a read is never
+       issued with a count of zero and lists "RD only while the read credit count is above
+       zero" among the DRAM command rules without saying where the count is taken. A checker of
+       the partition's count written from the interface specification fails on a correct design.
+       The distance from pick to command port, which sets when a credit can show at the ports,
+       is three cycles in the latency table and in section Losses and changes, and two in
+       section Lost cycles.
+     - medium
+     - State the rule at the ports: the RD commands sent on ``ch<n>_cmd`` never exceed
+       ``CREDIT.init`` plus the ``ch<n>_credit`` pulses taken at least 5 cycles earlier (2 from
+       the credit port to the picker and 3 from the pick to the port). This also bounds the
+       hub's outstanding reads by ``CREDIT.init``. Give the pick-to-port distance as one figure.
+     - open
+   * - C2
+     - Channel 0 has 32 reads outstanding when ``pwr_good`` falls for a few cycles. The channels
+       are reset, software clears ``pwr_fault``, and they restart with 32 credits as soon as
+       about 130 cycles later (an APB write of about 12 ``pclk`` cycles, 64 cycles of
+       ``pwr_good`` and 16 reset edges). The hub must drop its buffers and credits "as after
+       ``mclk_rst_n``", but neither document names a port or signal from which it learns of
+       the fault, and neither bounds how long it may hold a read-data slot. A hub that keeps the
+       old data until its return path takes it sends those credits after the restart. The
+       channel counts them on top of its fresh 32, so it can send a read for which the hub has
+       no slot, and its count exceeds ``CREDIT.init``, a state that neither document covers.
+     - high
+     - The top counts each channel's outstanding reads on the always-on rail, from the RD
+       commands at its command-port register and the pulses at its credit register, and takes
+       pulses into that count while the channel is off. After a fault, ``POWER_UP`` waits until
+       every count is zero. The hub then needs no notice of the fault.
+     - open
+   * - C3
+     - Reset values, so ``wr_high`` 64, ``wr_low`` 8, ``rd_starve`` 256. L2 port 0 sends
+       full-mask writes to channel 0 without a pause, to rows of banks 4, 8 and 12, so that 64 or
+       more writes stay queued while a write phase issues a WR every cycle. During a write phase
+       port 1 sends 100 full-mask reads to bank 1 row 0. After 256 cycles of write phase a read
+       phase starts on starvation, issues its first RD once ``twtr`` has passed, and ends at
+       the high watermark at once, because the writes are still above it. The next write phase
+       again lasts 256 cycles. The reads get about one column command in 270 cycles, so their
+       400 RD commands take about 100,000 cycles against the completion bound of 20,000. The
+       same loop occurs with ``wr_high`` at 32.
+     - high
+     - A read phase started by starvation ignores the high watermark and write age until the
+       reads queued at its start have issued or ``rd_starve`` cycles have passed. Reads then
+       get about half of the cycles while writes stay above ``wr_high``, and the 400 RD
+       commands of the case issue within about 1,900 cycles.
+     - open
+   * - C4
+     - ``ROW_GROUPS`` is 24. Channel 0 is in read phase with 64 full-mask reads queued to bank 0
+       row 0, which take at least 512 cycles at ``tccd_l``. The L2 ports then send two
+       single-sector writes to each of 23 other rows and one write to a 24th row. The table is
+       full, so the last write waits at the head of the input queue, the queue and the channel's
+       crossbar credits fill, and every L2 port whose next request is for channel 0 stops, with
+       its later requests to the other channels behind it. Only 46 writes are queued, below the
+       watermark, and the write phase starts by ``wr_age`` after 512 cycles. At the old value of
+       32 the 32nd write started it, and the first write list to drain freed a table entry.
+       With 23 write lists the watermark of 64 needs 2.8 writes per list on average, so
+       scattered writes start their phases by age alone.
+     - medium
+     - A write phase also starts when an insert waits for a table entry and a write list could
+       issue. It is held like an age start until one write column command has issued.
+     - open
+   * - C5
+     - Software writes 16 to both ``wr_high`` and ``wr_low``, which the register map allows.
+       Reads to bank 0 are always ready and 16 full-mask writes are queued. A write phase
+       started by the watermark ends in its first cycle at the low watermark, before ``trtw``
+       lets a WR out, and the phases alternate. Writes issue only when an age start holds the
+       phase, one WR every 512 cycles, so their 64 WR commands take about 33,000 cycles against
+       the completion bound of 20,000. A ``wr_high`` above 256 is never reached at all.
+     - medium
+     - Give the range of ``PHASE0`` in the register table (``wr_low`` below ``wr_high``, and
+       ``wr_high`` at most 256). Implement the rule the models need, under which a watermark
+       ends a phase only after one column command of its own.
+     - open
+   * - C6
+     - Bank 2 is open for a write row with steady hits and read list A waits on it. Bank 6 is
+       open for a read row with steady hits and write list B waits on it. Both lists pass
+       ``row_wait`` in the same cycle. Bank 2 is precharged at t and bank 6 at t+2, A is
+       activated at t+16 and B at t+18, and A's first RD cannot issue before t+32. From t+18 the
+       rule that the phase follows the rescued list's direction until its first column command
+       asks for a read phase and a write phase at once. Neither document says which holds, and
+       if B's holds, A's new row belongs to a list of the other phase, which the partition does
+       not keep open for it.
+     - medium
+     - Serve rescues one at a time. A second list past ``row_wait`` gets its PRE only after the
+       first rescued list has issued its first column command.
+     - open
+   * - C7
+     - A read is queued at cycle 0 during a read phase but waits 200 cycles for its bank. The
+       high watermark then starts a write phase. By the interface specification (``rd_starve``
+       cycles of write phase while a read is queued) the read phase returns at cycle 456. By
+       section Phase control of the specification (reads have waited the starvation limit) it
+       returns at 256. Write age differs in the same way. A WR of another write restarts the
+       interface's count, but not the age of the oldest write. The ACT goes to "the oldest list"
+       in one document and to "the list that has waited longest" in the other, and a list that
+       has completed 16 requests is last by the first reading and can be first by the second.
+     - medium
+     - Word section Phase control and section Row picker of the specification as the
+       interface specification states the rules, and define which list is oldest for an ACT.
+     - open
+   * - C8
+     - Channel 0 is idle, bank 3 is open on row 5 from an earlier read, and bank 3 is next in
+       turn for refresh. A read to bank 3 row 5 is accepted at edge E, and the refresh falls due
+       at E+1, before the read reaches the table at E+4. Bank 3 has no queued request, so it is
+       precharged at E+2. REFPB follows after ``trp``, the ACT after ``trfcpb`` and the RD
+       after ``trcd``, no earlier than E+86, against the bound of 12 cycles. The bound also
+       leaves open whether a channel whose last WR is still between pick and port counts as
+       idle. If it does, a WR that leaves the port at E+1 holds the RD by ``twtr`` until E+13.
+     - medium
+     - State the conditions of the bound in the interface specification: no refresh of the
+       request's bank owed or falling due before the request reaches the table, and no column
+       command sent in the ``twtr`` cycles before acceptance or still in flight.
+     - open
+
+For the credit spent in its arrival cycle, the count itself held in every case that was worked.
+With ``CREDIT.init`` 1, a read picked on a credit in its arrival cycle leaves the count at 0, and
+its RD reaches the hub 5 cycles after the hub freed the slot. With ``CREDIT.init`` 64 and all 64
+reads outstanding, credits returning one a cycle and reads picked one a cycle never put more than
+64 reads outstanding at the ports. A last credit that comes home in the cycle a drain is tested
+raises ``idle`` a cycle later, and the drain waits for it. A credit in the cycle of
+``mclk_rst_n`` is cleared with the top's credit register, and one during isolation is dropped,
+as specified. Only the wording of C1 and the power fault of C2 fail, and C2 does not depend on
+the change.
+
+For ``wr_high`` 64 with ``wr_low`` 8, a write phase started by the watermark cannot end at the low
+watermark before it issues, because only issued writes leave the queue. A read phase that the
+high watermark ends before its first read needs 56 inserts first, and the starvation phase that
+follows within ``rd_starve`` cycles is held until a read issues, so the read waits at most one
+write phase longer. A list that has waited ``row_wait`` cycles behind a long write batch takes the
+next ACT of its bank ahead of any list of the current phase. These cases passed. The faults of
+the change are C3, C4 and C5.
