@@ -367,9 +367,9 @@ been run yet.
      - Bank 2 is open for a write row with steady hits and read list A waits on it. Bank 6 is
        open for a read row with steady hits and write list B waits on it. Both lists pass
        ``row_wait`` in the same cycle. Bank 2 is precharged at t and bank 6 at t+2, A is
-       activated at t+16 and B at t+18, and A's first RD cannot issue before t+32. From t+18 the
-       rule that the phase follows the rescued list's direction until its first column command
-       asks for a read phase and a write phase at once. Neither document says which holds, and
+       activated at t+16 and B at t+20 (``trrd_s``), and A's first RD cannot issue before t+32.
+       From t+20 the rule that the phase follows the rescued list's direction until its first
+       column command asks for a read phase and a write phase at once. Neither document says which holds, and
        if B's holds, A's new row belongs to a list of the other phase, which the partition does
        not keep open for it.
      - medium
