@@ -169,3 +169,13 @@ run reaches the clock tree and routing.
      - 0
      - 1,828
      - `top on run 7's partition <08-top-second-pass.rst>`_
+   * - 9
+     - ``mcs_channel``
+     - ECO detailed route, stopped
+     - +31.0 (before reroute)
+     - 0
+     - +12.3 (FF, before reroute)
+     - 0
+     - 3,767 after 7 iterations
+     - 4,460
+     - `slew repair on the routed partition <09-partition-slew-eco.rst>`_

@@ -103,9 +103,21 @@ estimated parasitics with no margin, and the ECO stage, which reads the routed p
 repairs slew only when timing fails. Setup after routing was met at both levels only by the ECO
 stage's swap of LVT cells to their SLVT twins, which changes no wire.
 
-## RTL freeze
+## RTL since the freeze
 
-The RTL is frozen at commit `f16df7a`, the last commit that changed a file under `rtl/`. Runs 7
-and 8 were built from it. A later RTL change needs a reason from a report, a review case or a
-failing test, named in its commit.
+The RTL was frozen at commit `f16df7a`, and runs 7 to 10 were built from it. Two changes have
+come since, each with its reason named in its commit:
 
+- The partition's RTL checks wait for a reset held on two edges before they judge (commit
+  `5b68181`). It fixes the final-netlist bench of the top from random start 2. The change touches
+  only assertions and the flops that enable them, but a synthesis of the changed files maps the
+  partition to a different, equivalent netlist, so the next partition run starts from synthesis.
+- A read credit can be spent in the cycle it arrives, and `PHASE0.wr_high` resets to 64 instead
+  of 32 (commits `905fad9` and `33e699b`). They raise the sustained workload's least column share
+  from 72.0% to 80.6% in sign-off's bench, against 85%. The partition grows by 24 synthesized
+  cells. No layout has been built from them yet.
+
+A review of the changed rules by concrete cases (design review cases C1 to C8) found two high
+faults that the changes did not cause and that are not yet fixed: a read phase started by
+starvation can end after one read while writes keep arriving (C3), and a `pwr_good` fault can
+leave the hub holding credits that the restarted channels count again (C2).
