@@ -143,13 +143,15 @@ proc check_partition {} {
     lassign [cell_areas [[$start_db getChip] getBlock]] cells macros
     set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
     set start [expr {100.0 * ($cells + $macros) / $core_area}]
-    # The core height moves in steps of two rows that keep the SRAM pins on tracks, and is
-    # rounded up, so utilization starts at most one step below 52%.
+    # The outline is fixed at 90 x 99.648 um, so utilization may rise with the netlist from the
+    # 52% of run 7. Below one height step under 52% the outline would be larger than needed.
+    set height [um [$die dy]]
+    result "partition outline" [expr {abs($height - 99.648) < 0.01 && $width * $height <= 9000.0}] \
+        "$width x $height um, [format %.0f [expr {$width * $height}]] um2 (90 x 99.648 um, at most 9,000 um2)"
     set core_height [um [$core dy]]
     set lowest [expr {52.0 * $core_height / ($core_height + $height_step)}]
-    result "starting utilization in [file tail $start_file]" [expr {$start <= 52.0 && $start > $lowest}] \
-        "[format %.1f $start]% of the core from cells and SRAMs ([format %.1f $lowest]% to 52%)"
-    result "utilization setting" [expr {$utilization == 0.52}] "$utilization"
+    result "starting utilization in [file tail $start_file]" [expr {$start > $lowest}] \
+        "[format %.1f $start]% of the core from cells and SRAMs (above [format %.1f $lowest]%)"
 
     # SRAMs
     set srams [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else continue }]

@@ -16,16 +16,16 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # CORE HEIGHT
-# Flops are counted at the area of their scan twin, which they become before placement.
+# The outline is fixed, and utilization follows from the netlist. Flops are counted at the area
+# of their scan twin, which they become before placement.
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[scan_twin $master] ne "NULL"} { set master [scan_twin $master] }
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set core_height [expr {$cell_area / $utilization / $die_width}]
-set core_height [format %.3f [expr {ceil($core_height / $height_step) * $height_step}]]
-puts "Synthesized area with scan flops [format %.1f $cell_area] um2, core height $core_height um"
+puts "Synthesized area with scan flops [format %.1f $cell_area] um2, core height $core_height um,\
+    [format %.1f [expr {100.0 * $cell_area / $core_height / $die_width}]]% of the core"
 
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -die_area "0 0 $die_width $die_height" \

@@ -2,10 +2,12 @@ set design mcs_channel
 
 # FLOORPLAN
 set die_width 90.0
-set utilization 0.52
-# The height is a multiple of two rows, so that both core edges carry VSS rails, and of the M4
-# track pitch, so that the pins of an SRAM flush with the top edge land on tracks.
+# The outline was fixed at RTL freeze from 52% of run 7's synthesized cells and both SRAMs,
+# rounded up to a height step, and the die area is held to 9,000 um2. The height is a multiple
+# of two rows, so that both core edges carry VSS rails, and of the M4 track pitch, so that the
+# pins of an SRAM flush with the top edge land on tracks.
 set height_step 4.32
+set core_height 99.360                  ;# 23 height steps
 # The edge rails' vias must lie inside the die. Three M4 pitches keep the core's top edge on tracks.
 set core_margin 0.144
 set sram_master fakeregfile_128x64
