@@ -14,6 +14,26 @@ repair_design_with_test_pins 0 $repair_slew_margin $repair_cap_margin
 repair_tie_fanout [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout [lindex $tie_high 0]/[lindex $tie_high 1]
 
+# HUB OUTPUT DRIVERS
+# Each hub output crosses a partition to its pin on the south edge, where no cell can stand, and
+# the routed wire came out at about 45 ohm/um. In run 10 four BUFx2 drivers of l2_*_req_ready
+# still gave up to 0.43 ns at the pin after the ECO, so every hub output gets a strong driver.
+set block [ord::get_db_block]
+set hub_driver [[ord::get_db] findMaster $hub_output_buffer]
+set resized 0
+foreach bterm [$block getBTerms] {
+    if {![string match {l2_*_req_ready} [$bterm getName]] && ![string match {ch*_cmd*} [$bterm getName]]} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            $inst swapMaster $hub_driver
+            incr resized
+        }
+    }
+}
+puts "Hub output drivers sized to $hub_output_buffer: $resized"
+
 # LEGALIZE
 # The port cells held fixed through global placement may now move to make room for repairs.
 foreach inst [[ord::get_db_block] getInsts] {

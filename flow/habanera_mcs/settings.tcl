@@ -23,6 +23,7 @@ set east_scan_bits {16 17 18 19 20 21 22 23 24 25 26 27 28 29 30 31 35}
 
 # PORT CELLS
 set port_region_depth 5.4               ;# strip of the spine for clamps and command registers
+set hub_output_buffer BUFx12f_ASAP7_75t_L
 
 # POWER GRID
 # Straps by layer for each grid. Offsets are the first strap's centre from the die's west edge or
