@@ -102,19 +102,14 @@ puts $log "Vt swap: $swapped cells to SLVT, $undone undone for hold; setup WNS [
 
 # Sizing and buffering move cells and need new wires, so they run only while a miss is left. Slew
 # and capacitance are repaired against the routed wires with a margin, because each new net is
-# judged on an estimate until the next extraction. A second round repairs what the first round's
-# wires missed.
-define_process_corner -ext_model_index 0 X
-set extracted 0
-for {set round 1} {$round <= $eco_rounds} {incr round} {
-    set setup_now [sta::worst_slack -max]
-    set hold_now [sta::worst_slack -min]
-    set slew_now [sta::max_slew_violation_count]
-    set cap_now [sta::max_capacitance_violation_count]
-    if {$setup_now >= 0 && $hold_now >= 0 && $slew_now == 0 && $cap_now == 0} break
-    puts $log "round $round: setup WNS [format %.1f $setup_now] ps, hold WNS [format %.1f $hold_now] ps,\
-        slew violations $slew_now, capacitance violations $cap_now"
-
+# judged on an estimate until the next extraction. There is one pass: an extraction in this
+# session drops the router's patches, and a second pass on top of it left run 10's database
+# without them.
+set setup_now [sta::worst_slack -max]
+set hold_now [sta::worst_slack -min]
+set slew_now [sta::max_slew_violation_count]
+set cap_now [sta::max_capacitance_violation_count]
+if {$setup_now < 0 || $hold_now < 0 || $slew_now > 0 || $cap_now > 0} {
     # REPAIR
     set pins_before [net_pins $block]
     set cells_before [cell_states $block]
@@ -219,21 +214,15 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         }
     }
     if {![design_is_routed]} { error "nets left unrouted after the ECO" }
-
-    # EXTRACTION
-    extract_parasitics -ext_model_file $rc_rules
-    write_spef $build/9_eco.spef
-    foreach corner {slow fast} { read_spef -corner $corner $build/9_eco.spef }
-    set extracted 1
 }
 
 # RESULT
+# The database is written before the extraction, which would drop the router's patches.
 write_stage 9_eco
-if {!$extracted} {
-    extract_parasitics -ext_model_file $rc_rules
-    write_spef $build/9_eco.spef
-    foreach corner {slow fast} { read_spef -corner $corner $build/9_eco.spef }
-}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rc_rules
+write_spef $build/9_eco.spef
+foreach corner {slow fast} { read_spef -corner $corner $build/9_eco.spef }
 puts $log "after: setup WNS [format %.1f [sta::worst_slack -max]] ps, TNS [format %.1f [sta::total_negative_slack -max]] ps,\
     hold WNS [format %.1f [sta::worst_slack -min]] ps, slew violations [sta::max_slew_violation_count],\
     capacitance violations [sta::max_capacitance_violation_count]"

@@ -131,7 +131,9 @@ for {set channel 0} {$channel < 8} {incr channel} {
     lappend names {*}[bus ch${channel}_cmd 44] ch${channel}_credit
     set low [expr {$channel * $slot_width + $slot_margin}]
     set high [expr {($channel + 1) * $slot_width - $slot_margin}]
-    set m7_straps [list [dict get $spine_straps M7] [dict get $partition_extra_straps M7]]
+    set extra [dict get $partition_extra_straps M7]
+    dict set extra offset [expr {[dict get $extra offset] + $channel_gap / 2}]
+    set m7_straps [list [dict get $spine_straps M7] $extra]
     spread_pins $names $hub_pin_layer [strap_free_tracks $low $high $m7_straps 0.016 0.064] south
 }
 

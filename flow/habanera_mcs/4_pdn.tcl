@@ -157,4 +157,28 @@ set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
 foreach net {VDD VDD_SW VSS} { check_power_grid -net $net }
 
+# SHORTS
+# The grid check follows one net at a time and passed run 10's grid, whose VDD_SW straps overlapped
+# the spine's VDD straps on M7. Straps of different supplies must not touch on M7 to M9.
+set straps {}
+foreach net {VDD VDD_SW VSS} {
+    foreach box [concat {*}[lmap layer {M7 M8 M9} { strap_boxes $net $layer }]] {
+        lappend straps [list $net [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set shorts 0
+foreach layer {M7 M8 M9} {
+    set boxes [lsearch -all -inline -index 1 $straps $layer]
+    for {set i 0} {$i < [llength $boxes]} {incr i} {
+        lassign [lindex $boxes $i] net - x0 y0 x1 y1
+        foreach other [lrange $boxes [expr {$i + 1}] end] {
+            lassign $other other_net - u0 v0 u1 v1
+            if {$net ne $other_net && $x0 < $u1 && $u0 < $x1 && $y0 < $v1 && $v0 < $y1} {
+                if {[incr shorts] <= 5} { puts "short: $net and $other_net on $layer at [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] um" }
+            }
+        }
+    }
+}
+if {$shorts > 0} { error "$shorts places where straps of different supplies overlap" }
+
 write_stage 4_pdn

@@ -49,8 +49,10 @@ set partition_straps {
     M8 {width 1.96 spacing 3.04 pitch 10.0 offset 2.0 nets {VDD_SW VSS}}
     M9 {width 1.46 spacing 1.04 pitch 5.0 offset 10.0 nets {VDD_SW VSS}}
 }
+# The second M7 strap stands on the track that the spine's M7 leaves free, because VDD_SW straps
+# on M7 are bridged across the spine. Run 10 put it on the spine's VDD track and shorted the rails.
 set partition_extra_straps {
-    M7 {width 0.544 spacing 0.0 pitch 10.0 offset 9.728 nets {VDD_SW}}
+    M7 {width 0.544 spacing 0.0 pitch 10.0 offset 4.728 nets {VDD_SW}}
 }
 # Strap gaps bridged after the grids are built: net, layer and the longest gap in um. VDD_SW
 # crosses the spine on M7 in the track that the spine grid leaves for it, and both nets cross

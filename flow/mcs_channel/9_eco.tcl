@@ -8,10 +8,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The flow's routed slack and sign-off's may differ by some picoseconds, so the ECO aims above zero.
 set eco_setup_margin 10
 
-# Placement and global route repaired slew on estimated wires with no margin, and 56 routed pins
-# of the partition and 47 of the top then read over the limit. The ECO repairs them on the routed
-# wires to 15% below the limits.
+# Slew and capacitance that the routed wires still break are repaired to 15% below the limits.
 set eco_slew_margin 15
 set eco_cap_margin 15
-set eco_rounds 2
 source $::env(FLOW_DIR)/common/eco.tcl
