@@ -426,19 +426,19 @@ column.
      - Run
    * - top
      - ``VDD``
-     - 0.456% (2.0%)
-     - 0.57% (2.5%)
-     - 8
+     - 0.46% (2.0%)
+     - 0.58% (2.5%)
+     - 10
    * - top
      - ``VDD_SW``
-     - 2.378% (2.0%), over the limit
-     - 2.97% (2.5%), over the limit
-     - 8
+     - 1.52% (2.0%)
+     - 1.90% (2.5%)
+     - 10
    * - top
      - ``VSS``
-     - 1.669% (2.0%)
-     - 2.09% (2.5%)
-     - 8
+     - 1.33% (2.0%)
+     - 1.66% (2.5%)
+     - 10
    * - partition
      - ``VDD``
      - 0.204% (0.4%)
@@ -451,22 +451,21 @@ column.
      - 7
    * - sum
      - ``VDD`` (top only)
-     - 0.456% (2.4%)
-     - 0.57% (3.0%)
-     - 8
+     - 0.46% (2.4%)
+     - 0.58% (3.0%)
+     - 10
    * - sum
      - ``VDD_SW`` (top ``VDD_SW`` and partition ``VDD``)
-     - 2.582% (2.4%)
-     - 3.23% (3.0%), over the limit
-     - 7 and 8
+     - 1.72% (2.4%)
+     - 2.16% (3.0%)
+     - 7 and 10
    * - sum
      - ``VSS``
-     - 1.885% (2.4%)
-     - 2.36% (3.0%)
-     - 7 and 8
+     - 1.55% (2.4%)
+     - 1.93% (3.0%)
+     - 7 and 10
 
-The switched rail misses its limit at the top, with the worst drop over ``u_chan_0`` at
-(27.5, 54.9) um. That row stands in ``signoff/pending``.
+Run 10's grid meets every limit. Its worst ``VDD_SW`` drop lies over ``u_chan_1``. Run 8's grid, with one fed M9 strap under each ``VDD_SW`` pad, dropped 2.378% on ``VDD_SW``. Run 10's top database has a ``VDD`` to ``VDD_SW`` short on M7 from a misplaced strap, which the flow has fixed since. These figures come from its grid as drawn, and the next run's grid has that strap on a free track.
 
 Test
 ----
@@ -510,17 +509,20 @@ Open items
 
 The block is not signed off. These misses stand in ``signoff/pending`` with their figures:
 
-- Slew: 56 pins over the 0.32 ns limit in the partition (run 7, worst 0.375 ns) and 47 at the
-  top (run 8, worst 0.437 ns, mostly the output buffers ahead of the ports).
-- IR drop on ``VDD_SW`` at the top: 2.378% against 2.0% (run 8), as above.
-- The top's clock slew at TT: 87.1 ps against 60 ps on one of 1,694 clock pins (run 8).
-- The final netlist's testbench fails from one of three random starts, 2 ns in, on an
-  assertion inside partition 4 (run 8). The cause is not known.
-- Flat timing, with both final netlists and every partition copy's parasitics, misses hold by
-  1.3 ps at FF on a path into partition 2, which the top, timed with the partition's Liberty
-  model, puts at +4.7 ps (run 8). An integrator who times with the models alone sees this path
-  6.0 ps too optimistic.
-- The sustained workload reaches a column-command share of 72% against 85% (run 8).
+- Slew: 56 pins over the 0.32 ns limit in the partition (run 7, worst 0.375 ns), and at the top
+  the four ``l2_*_req_ready`` ports (run 10, worst 0.4285 ns at SS).
+- Run 10's top database has a ``VDD`` to ``VDD_SW`` short on M7 and lost router patches, so its
+  routing and LVS checks fail. Both faults are fixed in the flow and wait for the next run.
+- The sustained workload reaches a column-command share of 80.6% against 85% on the current
+  RTL (72% on the RTL of runs 7 to 10), and the review cases C1 to C8 of the changed rules are
+  open.
+- The partition's own sign-off (run 7) failed on slew, so the top's hardened blocks have not
+  passed at their own level.
+
+Flat timing passes at SS and FF in both modes on run 10 (hold from the top into a partition
++22.8 ps). The top's SDC adds 7 ps of hold uncertainty at the partitions' clock pins, because
+the partition's Liberty model carries no derate on its own clock tree. An integrator who times
+with the models alone should keep that uncertainty.
 
 Further limits of the views:
 

@@ -11,7 +11,8 @@ being rewritten by run 9 at the time. A first start was stopped after global rou
 clock tree showed one leaf buffer driving two groups of flops 60 um apart, and the run restarted
 from the clock tree with the leaf split below. The table gives the second start.
 
-IMAGE
+.. image:: img/habanera_mcs_final_10.png
+   :width: 60%
 
 Changes since run 8
 -------------------
@@ -43,7 +44,135 @@ Changes since run 8
 - **Route margin.** Setup fell 24 ps from global route to the routed database in run 8, so the
   top's global-route repair aims at +40 ps instead of +20 ps.
 
-RESULTS
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup SS (ps / ns)
+     - Hold SS (ps)
+     - Setup FF (ps)
+     - Hold FF (ps)
+     - Cells (no taps, fill or partitions)
+   * - placement, ideal clocks
+     - +53.0 / 0
+     -
+     -
+     -
+     - 12,645
+   * - clock tree and repair
+     - +38.0 / 0
+     - +21.8
+     - +349.2
+     - +17.5
+     - 14,880
+   * - global route and repair
+     - +38.1 / 0
+     - +24.6
+     - +335.7
+     - +11.2
+     - 15,058
+   * - detailed route, extracted
+     - +44.6 / 0
+     -
+     -
+     - -7.6 (worst of both)
+     -
+   * - ECO, two rounds, and final, extracted
+     - +46.6 / 0
+     - +21.3
+     - +341.0
+     - +17.2
+     - 15,785
+
+Setup after detailed routing was positive before the ECO stage for the first time (+44.6 ps,
+against -13.8 ps in run 8), so the Vt swap found nothing to do and SLVT stayed at 1.0% of the
+cells. Detailed routing took 2,474 s with no marker left. The hold miss after routing comes from
+the new uncertainty at the partitions' clock pins and the 20 ps margin.
+
+The ECO stage took 4,415 s. Its first round repaired 202 nets against the 15% slew margin (60
+resized, 25 buffers) and added 667 hold buffers, and rerouted 3,421 nets. 11 slew violations
+were left on the extracted wires, so a second round ran (8 resized, 7 buffers, 28 hold buffers,
+330 nets). The flow's count then stood at 4 pins, all ``l2_*_req_ready``. Their BUFx2 drivers
+in the spine face about 110 um of routed wire to the south edge with 4.9 kohm and 34 fF, about
+45 ohm/um, against the 12.5 ohm/um of the platform's M7 estimate, and the resizer did not upsize
+them. No repeater can stand over a partition.
+
+Two faults of this run's flow came out only in sign-off:
+
+- **Short between VDD and VDD_SW.** The partitions' second M7 ``VDD_SW`` strap was given an
+  offset as if from the die's west edge, while the partition grid counts from the partition's
+  corner, so it landed on the spine's ``VDD`` track. Bridged across the spine, it overlapped
+  the spine's ``VDD`` strap. pdngen and the grid check, which follow one net at a time, passed
+  it. The strap now stands on the free track, and the grid stage stops when straps of two
+  supplies overlap on M7 to M9; that check fails on this run's grid at 36 places (commit
+  ``a132d05``).
+- **Router patches lost.** The second ECO round needs extracted wires, and this session's
+  extraction dropped the router's minimum-area patches from the database that the second round
+  then built on. Sign-off's routing check found 13,189 M2 minimum-area markers and more on M3 to
+  M6, and lvs one missing wire. The ECO stage is back to one pass that writes its database before
+  it extracts (commit ``a132d05``).
+
+Sign-off
+--------
+
+``signoff run`` judged the final database in two parts from the run's build folder, all groups
+but mutants and drc on 9 threads (18 minutes) and drc on its own, with ``--record``. Mutants,
+which test the RTL alone, were not run; CI ran them on the same RTL and passed. The top's power
+and IR first read 0 W for the partitions, because this build folder had no sign-off run of the
+partition, and were run again with run 7's partition run linked in. The figures below are from that second run (power 166.1 mW in all).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 8
+     - Run 10
+   * - slack
+     - pass, +11.0 ps setup, +4.7 ps hold at FF
+     - pass (36 of 36), +46.6 ps setup, +16.7 ps hold
+   * - electrical
+     - 47 pins over the slew limit at SS, worst 0.437 ns
+     - 4 pins at SS, 3 at TT, 2 at FF, all ``l2_*_req_ready``, worst 0.4285 ns
+   * - clocks
+     - 87.1 ps of slew at TT on one clock pin
+     - pass; failed only on its stale pending row
+   * - ir, ``VDD_SW``
+     - 2.378%
+     - 1.52%, worst at ``u_chan_1``, pass (failed only on its stale pending row)
+   * - ir, ``VDD`` and ``VSS``
+     - 0.456% and 1.669%
+     - 0.46% and 1.33%
+   * - gatesim
+     - 12 of 24 items failed (random start 2)
+     - pass (24 of 24)
+   * - routing
+     - pass
+     - fail: lost router patches (13,189 M2 minimum-area markers and more), one VDD to VDD_SW short
+   * - lvs
+     - pass
+     - fail: the VDD to VDD_SW short and one wire missing from the GDS
+   * - drc
+     - pass
+     - still running when this record was written
+
+Bench, coverage, equiv, rtl, structure, crossings, sdc, constrained, exceptions, corners,
+parasitics, placement, grid, macros, size and power passed. Levels stays open because the
+partition's own run (run 7) failed on slew, and goals because the workload's column share reads
+72% on this RTL. The power at the top was 6.0 mW besides the partitions.
+
+Project checks on the final databases
+-------------------------------------
+
+- Flat timing passed at SS and FF in both modes. Setup +31.0 ps (inside a partition), hold
+  +12.4 ps (inside a partition). The crossing from the top into a partition, which failed by
+  1.3 ps in run 8, is at +22.8 ps at FF (``chan_req_data[59]`` into ``u_chan_1``).
+- The measures, the floorplan check of the placed top (32 of 32), the four-state reset run and
+  the power-down and power-up run on the final netlists passed. The power run accepted 416
+  requests in three power cycles, with its three phases passing.
+- Scan shift through the 36 chains was still running when this record was written.
 
 Hold at a partition input, flat against the view
 ------------------------------------------------

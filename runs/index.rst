@@ -179,3 +179,13 @@ run reaches the clock tree and routing.
      - 3,767 after 7 iterations
      - 4,460
      - `slew repair on the routed partition <09-partition-slew-eco.rst>`_
+   * - 10
+     - ``habanera_mcs``
+     - ECO and final, sign-off
+     - +46.6
+     - 0
+     - +17.2 (FF)
+     - 0
+     - 0 (router); sign-off routing failed, see record
+     - 1,994
+     - `top with the new VDD_SW grid, slew margins and split clock leaves <10-top-grid-slew-clock.rst>`_

@@ -2,19 +2,19 @@ name,figure,value
 habanera_mcs,bench_bankgroup_col_pct,94.4
 habanera_mcs,bench_col_util_min_pct,72
 habanera_mcs,bench_idle_latency_cycles,7
-habanera_mcs,cell_area_um2,1828.07
+habanera_mcs,cell_area_um2,1993.77
 habanera_mcs,core_area_um2,95725
 habanera_mcs,die_area_um2,99718.4
 habanera_mcs,excepted_endpoints,1418
 habanera_mcs,exceptions,16
-habanera_mcs,hold_slack_ns,0.004708
+habanera_mcs,hold_slack_ns,0.01674
 habanera_mcs,max_delays_ns,1.1428
 habanera_mcs,period_ns,1.1428
-habanera_mcs,power_mw,166.057
-habanera_mcs,setup_slack_ns,0.011026
+habanera_mcs,power_mw,166.063
+habanera_mcs,setup_slack_ns,0.046554
 habanera_mcs,synth_cells,10348
 habanera_mcs,timed_endpoints,10732
-habanera_mcs,wire_length_um,334620
+habanera_mcs,wire_length_um,336755
 mcs_channel,bench_bankgroup_col_pct,94.4
 mcs_channel,bench_col_util_min_pct,72
 mcs_channel,bench_idle_latency_cycles,7

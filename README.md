@@ -6,25 +6,28 @@ bank and row, and issues one row and one column command per channel per cycle at
 built in ASAP7 as an always-on top (`habanera_mcs`) and eight copies of a channel scheduler
 partition (`mcs_channel`) on a switched supply, with 16 SRAM macros.
 
-![Top level, final database of run 8](runs/img/habanera_mcs_final_8.png)
+![Top level, final database of run 10](runs/img/habanera_mcs_final_10.png)
 
-The design is **not signed off**. The table
-gives the targets against the latest measured results and the run that measured each.
+The design is **not signed off**. The table gives the targets against the latest measured
+results and the run that measured each. Runs 7 and 10 are the latest databases of the partition
+and the top.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| `mclk` | 875 MHz at SS, 0.63 V, 100 C, 5% OCV | partition +31.0 ps (sign-off); top +11.0 ps (sign-off), and +11.0 ps in flat timing | [run 7](runs/07-partition-grid-and-vt-eco.rst), [run 8](runs/08-top-second-pass.rst) |
-| Hold at SS and FF | no negative slack | partition +17.3 ps (SS), +12.3 ps (FF), sign-off; top +13.8 ps (SS), +4.7 ps (FF), sign-off; flat timing -1.3 ps at FF on a path into a partition | [run 7](runs/07-partition-grid-and-vt-eco.rst), [run 8](runs/08-top-second-pass.rst) |
-| Routing and DRC | no overflow, no DRC marker, kit DRC clean | partition clean in sign-off (routing, drc, lvs); top clean in sign-off (routing, drc, lvs) | [run 7](runs/07-partition-grid-and-vt-eco.rst), [run 8](runs/08-top-second-pass.rst) |
-| Slew | at most 0.32 ns | partition 56 pins over at SS, worst 0.375 ns (sign-off); top 47 pins over at SS, worst 0.437 ns (sign-off) | [run 7](runs/07-partition-grid-and-vt-eco.rst), [run 8](runs/08-top-second-pass.rst) |
-| Column-command share, sustained workload | at least 85% | 72 (least channel) | sign-off bench, run 7 |
-| L2 port to command port, idle channel, row open | at most 12 cycles | 7 | sign-off bench, run 7 |
+| `mclk` | 875 MHz at SS, 0.63 V, 100 C, 5% OCV | partition +31.0 ps (sign-off); top +46.6 ps (sign-off), +31.0 ps in flat timing | [run 7](runs/07-partition-grid-and-vt-eco.rst), [run 10](runs/10-top-grid-slew-clock.rst) |
+| Hold at SS and FF | no negative slack | partition +17.3 ps (SS), +12.3 ps (FF), sign-off; top +16.7 ps (sign-off); flat timing +12.4 ps, and +22.8 ps from the top into a partition | [run 7](runs/07-partition-grid-and-vt-eco.rst), [run 10](runs/10-top-grid-slew-clock.rst) |
+| Routing, DRC and LVS | no overflow, no DRC marker, kit DRC clean, LVS clean | partition clean (run 7); top run 10 failed routing and lvs on two flow faults fixed since (commit `a132d05`), kit DRC of run 10 not finished when this was written | [run 7](runs/07-partition-grid-and-vt-eco.rst), [run 10](runs/10-top-grid-slew-clock.rst) |
+| Slew | at most 0.32 ns | partition 56 pins over at SS, worst 0.375 ns (run 7); top 4 pins at SS, all `l2_*_req_ready`, worst 0.4285 ns (run 10) | [run 7](runs/07-partition-grid-and-vt-eco.rst), [run 10](runs/10-top-grid-slew-clock.rst) |
+| Clock slew | at most 60 ps at TT | partition pass (run 7); top pass (run 10) | [run 10](runs/10-top-grid-slew-clock.rst) |
+| Column-command share, sustained workload | at least 85% | 80.6% (least channel, sign-off bench at commit `02c00c3`); 72% at the RTL of runs 7 to 10 | sign-off bench |
+| L2 port to command port, idle channel, row open | at most 12 cycles | 7 | sign-off bench |
+| Die area | partition at most 9,000 um2, top at most 100,000 um2 | 8,968 um2 (90 x 99.648 um); 99,718 um2 (400 x 249.296 um) | [run 7](runs/07-partition-grid-and-vt-eco.rst), [run 10](runs/10-top-grid-slew-clock.rst) |
 | Partition size | 35,526 placed cells, planned from run 7 | 35,526 placed cells, 32,031 synthesized | [run 7](runs/07-partition-grid-and-vt-eco.rst) |
-| Top size | 13,689 placed cells, planned from run 8 | 13,689 placed cells (no taps, fill or partitions) | [run 8](runs/08-top-second-pass.rst) |
-| Static IR drop | 2.0% top, 0.4% partition at the workload's power | partition 0.22% (sign-off); top VDD_SW 2.38%, VDD and VSS within the limit (sign-off) | [run 7](runs/07-partition-grid-and-vt-eco.rst), [run 8](runs/08-top-second-pass.rst) |
-| Power | | partition 20.0 mW on the workload (sign-off); top 166.1 mW, of which 160.0 mW are the partitions (sign-off) | [run 7](runs/07-partition-grid-and-vt-eco.rst), [run 8](runs/08-top-second-pass.rst) |
-| SLVT share | at most 32% of cells | partition 0.8%; top 0.6% | [run 7](runs/07-partition-grid-and-vt-eco.rst), [run 8](runs/08-top-second-pass.rst) |
-| Bench | every run passes; 90% line and branch coverage; 26 of 30 mutants | 12 runs pass; 100% lines and branches at both levels; partition 30 of 30 (sign-off, run 7); top 27 of 30 (sign-off, run 8) | [run 7](runs/07-partition-grid-and-vt-eco.rst), [run 8](runs/08-top-second-pass.rst) |
+| Top size | 13,689 placed cells, planned from run 8 | 15,785 placed cells (no taps, fill or partitions), of which about 2,100 more hold buffers than run 8 | [run 10](runs/10-top-grid-slew-clock.rst) |
+| Static IR drop | 2.0% top, 0.4% partition at the workload's power | partition 0.22% (run 7); top VDD_SW 1.52%, VDD 0.46%, VSS 1.33% (run 10) | [run 7](runs/07-partition-grid-and-vt-eco.rst), [run 10](runs/10-top-grid-slew-clock.rst) |
+| Power | | partition 20.0 mW on the workload (run 7); top 6.0 mW besides the partitions (run 10) | [run 7](runs/07-partition-grid-and-vt-eco.rst), [run 10](runs/10-top-grid-slew-clock.rst) |
+| SLVT share | at most 32% of cells | partition 0.8%; top 1.0% | [run 7](runs/07-partition-grid-and-vt-eco.rst), [run 10](runs/10-top-grid-slew-clock.rst) |
+| Bench | every run passes; 90% line and branch coverage; 26 of 30 mutants | 16 runs pass at the top and 15 at the partition; 100% lines and branches at both levels; partition 30 of 30, top 27 of 30 (sign-off and CI at commit `02c00c3`) | sign-off bench |
 
 ## Layout of the repository
 
@@ -86,22 +89,22 @@ Other targets:
 
 ## Open items
 
-Every known miss stands in `signoff/pending` with its figure. Runs 7 and 8 are the first full pass
-of both levels with the committed flow: synthesis to GDS and views, a whole `signoff run --record`
-at each level, and the project's own checks. The partition's run passed 26 checks and failed
-only slew on 56 routed pins (worst 0.375 ns against 0.32 ns). The top's run failed slew on 47
-pins, mostly the output buffers ahead of its ports (worst 0.437 ns), and the final netlist's
-bench from one of its three random starts. That miss was in the partition's RTL checks, which a
-one-edge reset at the start of simulation had enabled over a free-slot bitmap that no reset had
-reached. The checks now wait for a reset held on two edges, and the gatesim check alone, rerun
-on run 8's netlists, passes 24 of 24 items. Flat timing misses hold by 1.3 ps at FF on a path into a partition that the top, timed with the partition's view, puts at +4.7 ps, the top's switched rail drops 2.38% against 2.0%, and one clock pin at the top sees 87 ps of slew against 60 ps at TT.
-The sustained workload's column share is 72% against 85%. The planned sizes are now those
-measured in runs 7 and 8, since the first estimate of 24,000 cells per partition was far too low.
+Every known miss stands in `signoff/pending` with its figure. Run 10 rebuilt the top on run 7's
+partition and fixed four of run 8's misses: the switched rail's drop (2.38% to 1.52%), the clock slew at
+one pin (a leaf that the tree builder had spread over 92 um), the hold miss in flat timing (the
+partition's views carried no derate on their own tree), and the final-netlist bench from a random
+start (an RTL check enabled too early). Its output slew fell from 47 pins to the four
+`l2_*_req_ready` pins, whose BUFx2 drivers face about 110 um of wire that no repeater can break.
+Placement now gives every hub output a BUFx12f driver (commit `869021b`), which no run has
+tested yet. Run 10 also showed two faults of its own flow, a short between `VDD` and `VDD_SW`
+in the new grid and router patches lost between two ECO rounds, so its routing and lvs checks
+failed; both are fixed in the flow (commit `a132d05`) but not rerun.
 
-Both slew misses most likely have one cause in the flow, not yet tested by a run: placement and global route repair slew on
-estimated parasitics with no margin, and the ECO stage, which reads the routed parasitics,
-repairs slew only when timing fails. Setup after routing was met at both levels only by the ECO
-stage's swap of LVT cells to their SLVT twins, which changes no wire.
+The partition still misses slew on 56 routed pins (run 7). Repairing them on the routed
+database (run 9) mended every net, but the full reroute that it costs did not converge and was
+stopped. The partition's flow now repairs with a 15% margin before routing and builds larger,
+tighter clock clusters (commit `45cada7`), not yet run. Because the RTL has changed since (below),
+both levels need a full run from synthesis, and that run is the next step toward sign-off.
 
 ## RTL since the freeze
 
