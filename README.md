@@ -114,7 +114,7 @@ come since, each with its reason named in its commit:
 - The partition's RTL checks wait for a reset held on two edges before they judge (commit
   `5b68181`). It fixes the final-netlist bench of the top from random start 2. The change touches
   only assertions and the flops that enable them, but a synthesis of the changed files maps the
-  partition to a different, equivalent netlist, so the next partition run starts from synthesis.
+  partition to a different netlist, so the next partition run starts from synthesis.
 - A read credit can be spent in the cycle it arrives, and `PHASE0.wr_high` resets to 64 instead
   of 32 (commits `905fad9` and `33e699b`). They raise the sustained workload's least column share
   from 72.0% to 80.6% in sign-off's bench, against 85%. The partition grows by 24 synthesized
