@@ -172,7 +172,7 @@ Project checks on the final databases
 - The measures, the floorplan check of the placed top (32 of 32), the four-state reset run and
   the power-down and power-up run on the final netlists passed. The power run accepted 416
   requests in three power cycles, with its three phases passing.
-- Scan shift through the 36 chains was still running when this record was written.
+- Scan shift passed through the 36 chains of the top and its partitions (1,930 shift cycles, longest chain 949).
 
 Hold at a partition input, flat against the view
 ------------------------------------------------
