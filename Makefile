@@ -223,18 +223,34 @@ handoff-check:
 	scripts/handoff/run.sh check
 
 # SIGN-OFF
-# Rebuilds both levels to GDS and runs every check, partition first. The top runs even when the
-# partition fails, so that one run shows the faults of both.
-# Sign-off of both levels, then the project's own checks on the same databases. Every step runs
-# even after a failure, and the target fails if any did.
+# Rebuilds both levels to GDS, runs the sign-off command at both levels, every project check on
+# the same databases, and builds the hand-off views. The partition's sign-off starts once its final
+# database exists, beside the top's flow under make -j2. The top's sign-off runs even when the
+# partition's fails, so that one run shows the faults of both, and every step runs after a failure;
+# the target fails if any did. SIGNOFF_ARGS passes options such as --record or --release.
 PROJECT_CHECKS := floorplan-check floorplan-check-top scan-sim reset-xsim power-xsim reset-xsim-final \
 	power-xsim-final flat-timing measures
+CHAN_SIGNOFF_JOBS ?= $(NUM_CORES)
+TOP_SIGNOFF_JOBS ?= $(NUM_CORES)
+SIGNOFF_ARGS ?=
+.PHONY: signoff-chan signoff-top
 
-signoff: chan-final top-final
+signoff-chan: chan-final
+	@mkdir -p build/signoff; rm -f build/signoff/mcs_channel.status; \
+	signoff run signoff/mcs_channel.toml -j $(CHAN_SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/mcs_channel; \
+	echo $$? > build/signoff/mcs_channel.status
+
+signoff-top: top-final signoff-chan
+	@mkdir -p build/signoff; rm -f build/signoff/habanera_mcs.status; \
+	signoff run signoff/habanera_mcs.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/habanera_mcs; \
+	echo $$? > build/signoff/habanera_mcs.status
+
+signoff: signoff-chan signoff-top
 	@failed=""; \
-	signoff run signoff/mcs_channel.toml -j $(NUM_CORES) --out build/signoff/mcs_channel || failed="$$failed mcs_channel"; \
-	signoff run signoff/habanera_mcs.toml -j $(NUM_CORES) --out build/signoff/habanera_mcs || failed="$$failed habanera_mcs"; \
-	for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	for level in mcs_channel habanera_mcs; do \
+		[ "$$(cat build/signoff/$$level.status 2>/dev/null)" = 0 ] || failed="$$failed $$level"; \
+	done; \
+	for check in $(PROJECT_CHECKS) handoff; do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # The bump map is data that sign-off reads too, so it is kept in the flow's own folder. This target
