@@ -189,3 +189,6 @@ run reaches the clock tree and routing.
      - 0 (router); sign-off routing failed, see record
      - 1,994
      - `top with the new VDD_SW grid, slew margins and split clock leaves <10-top-grid-slew-clock.rst>`_
+
+Bench runs that decided an RTL change are recorded apart from the flow runs:
+`column-command share, three attempts <column-share.rst>`_.
