@@ -259,6 +259,18 @@ signoff: signoff-chan signoff-top
 bump-map: $(TOP)/2_floorplan.odb
 	$(call openroad,habanera_mcs,bump_map)
 
+# IR DROP MAPS
+# One picture of the static drop of each top-level rail, drawn from a finished sign-off run of the
+# top, whose folder is only read. The map's worst drop must equal sign-off's figure for that rail.
+# IR_SIGNOFF names another sign-off folder, IR_RUN the run for the titles and file names, and
+# IR_EDIT (FILE=SCRIPT) takes a broken case in tests/cases.
+IR_SIGNOFF ?= build/signoff/habanera_mcs
+IR_OUT ?= build/ir_maps
+.PHONY: ir-maps
+ir-maps:
+	$(PYTHON_EXE) scripts/ir_maps/draw.py --signoff $(IR_SIGNOFF) --out $(IR_OUT) \
+		$(if $(IR_RUN),--run $(IR_RUN)) $(if $(IR_NETS),--nets $(IR_NETS)) $(foreach edit,$(IR_EDIT),--edit $(edit))
+
 # CHECKS
 # The test target is what CI runs. The Murphi models run outside CI.
 test:
