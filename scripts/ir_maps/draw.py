@@ -553,6 +553,8 @@ def source(relative, args):
 
 
 def prepare(net, args):
+    for kind in ("current.csv", "voltage.csv"):
+        need(source(f"ir/{net}.{kind}", args))
     report = read_report(source("report.json", args), net)
     volts, watts, ohms, sources = read_deck(source(f"ir/{net}.tcl", args))
     feeds = read_bumps(args.bumps, net)
