@@ -467,6 +467,19 @@ column.
 
 Run 10's grid meets every limit. Its worst ``VDD_SW`` drop lies over ``u_chan_1``. Run 8's grid, with one fed M9 strap under each ``VDD_SW`` pad, dropped 2.378% on ``VDD_SW``. Run 10's top database has a ``VDD`` to ``VDD_SW`` short on M7 from a misplaced strap, which the flow has fixed since. These figures come from its grid as drawn, and the next run's grid has that strap on a free track.
 
+We draw a drop map of each rail from the top's sign-off folder with ``make ir-maps``
+(``IR_SIGNOFF`` names the folder and ``IR_RUN`` the run). The maps of run 10 are
+``runs/img/ir_VDD_run10.png``, ``runs/img/ir_VDD_SW_run10.png`` and ``runs/img/ir_VSS_run10.png``.
+Sign-off's voltage file lists each partition as a single terminal, so the maps show the drop at
+every node of the top's grid instead. OpenROAD rebuilds the grid's resistor network from the final
+database with sign-off's feed points, loads and layer resistances (``write_pg_spice``). The drop at
+each node is then the least sum of current times resistance over a path of segments back to a feed
+point, with sign-off's own segment currents, because current only flows towards higher drop. A map
+is drawn only when its worst drop equals sign-off's figure for the rail within 0.01 mV and every
+terminal of sign-off's voltage file agrees with it as closely. In run 10 the worst drops were
+3.253 mV on ``VDD``, 10.670 mV on ``VDD_SW`` (in ``u_chan_1``) and 9.291 mV on ``VSS`` (in
+``u_chan_0``), each within 0.001 mV of sign-off's figure.
+
 Test
 ----
 

@@ -81,6 +81,7 @@ Other targets:
 | `make reset-xsim-final`, `make power-xsim-final` | the four-state reset and power-down simulations on the final netlists |
 | `make scan-sim`, `make reset-xsim`, `make power-xsim` | scan shift through every chain, four-state reset and power-down simulations |
 | `make floorplan-check-top` | the floorplan check of the placed top (bump columns, hub pin order) |
+| `make ir-maps` | a drop map of each top-level rail from the top's sign-off folder, held to sign-off's worst figures (`IR_SIGNOFF`, `IR_RUN`) |
 | `make model` | the two Murphi models (outside CI) |
 | `make clean` | removes the build folders |
 
