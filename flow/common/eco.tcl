@@ -100,6 +100,42 @@ set hold_swapped [sta::worst_slack -min]
 puts $log "Vt swap: $swapped cells to SLVT, $undone undone for hold; setup WNS [format %.1f $setup_swapped] ps,\
     TNS [format %.1f [sta::total_negative_slack -max]] ps, hold WNS [format %.1f $hold_swapped] ps"
 
+# SLEW VT SWAP
+# The driver of a net over the slew limit takes its SLVT twin, which needs no new wire. A swap
+# that leaves a path under the hold floor goes back.
+proc slew_driver_swap {hold_floor} {
+    set db [ord::get_db]
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set drivers {}
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} continue
+        set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin]]]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { dict set drivers [[$iterm getInst] getName] [$iterm getInst] }
+        }
+    }
+    set swapped 0
+    dict for {name inst} $drivers {
+        if {![regsub {_ASAP7_75t_L$} [[$inst getMaster] getName] {_ASAP7_75t_SL} twin]} continue
+        set low [$inst getMaster]
+        $inst swapMaster [$db findMaster $twin]
+        if {[sta::worst_slack -min] < $hold_floor} {
+            $inst swapMaster $low
+            continue
+        }
+        incr swapped
+    }
+    return [list [dict size $drivers] $swapped]
+}
+
+if {[sta::max_slew_violation_count] > 0} {
+    lassign [slew_driver_swap [expr {min($hold_margin, [sta::worst_slack -min])}]] drivers swapped
+    puts $log "slew Vt swap: $swapped of $drivers drivers to SLVT, [sta::max_slew_violation_count] slew violations left,\
+        setup WNS [format %.1f [sta::worst_slack -max]] ps, hold WNS [format %.1f [sta::worst_slack -min]] ps"
+}
+
 # Sizing and buffering move cells and need new wires, so they run only while a miss is left. Slew
 # and capacitance are repaired against the routed wires with a margin, because each new net is
 # judged on an estimate until the next extraction. There is one pass: an extraction in this
@@ -109,7 +145,10 @@ set setup_now [sta::worst_slack -max]
 set hold_now [sta::worst_slack -min]
 set slew_now [sta::max_slew_violation_count]
 set cap_now [sta::max_capacitance_violation_count]
-if {$setup_now < 0 || $hold_now < 0 || $slew_now > 0 || $cap_now > 0} {
+if {($setup_now < 0 || $hold_now < 0 || $slew_now > 0 || $cap_now > 0) && !$eco_reroute} {
+    puts $log "left without repair, since this level's ECO reroutes nothing: setup WNS [format %.1f $setup_now] ps,\
+        hold WNS [format %.1f $hold_now] ps, slew violations $slew_now, capacitance violations $cap_now"
+} elseif {$setup_now < 0 || $hold_now < 0 || $slew_now > 0 || $cap_now > 0} {
     # REPAIR
     set pins_before [net_pins $block]
     set cells_before [cell_states $block]

@@ -11,4 +11,5 @@ set eco_setup_margin 10
 # Slew and capacitance that the routed wires still break are repaired to 15% below the limits.
 set eco_slew_margin 15
 set eco_cap_margin 15
+set eco_reroute 1
 source $::env(FLOW_DIR)/common/eco.tcl

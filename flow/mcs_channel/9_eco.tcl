@@ -11,4 +11,7 @@ set eco_setup_margin 10
 # Slew and capacitance that the routed wires still break are repaired to 15% below the limits.
 set eco_slew_margin 15
 set eco_cap_margin 15
+# No new wires here. On this partition an ECO detailed route rips up every net, and in run 9 it
+# stood at 3,767 markers after seven iterations and 2 h 25 min. What the swaps leave is reported.
+set eco_reroute 0
 source $::env(FLOW_DIR)/common/eco.tcl
