@@ -74,7 +74,7 @@ Other targets:
 | `make chan-final`, `make top-final` | one level through routing, the ECO stage on the routed database, and its final database, GDS, SPEF and views |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, copied from the final results without rebuilding any stage, with the constraints resolved for the integrator's timer, then checked |
 | `make handoff-check` | the hand-off checks alone: views and their top names, SDC read in sta against the netlist, UPF against the netlist (`CHECKS=views` for the quick one) |
-| `make -j2 signoff` | both levels built, `signoff run` on the partition (beside the top's flow) and on the top, the project's own checks below, then `make handoff`; `SIGNOFF_ARGS` passes `--record` or `--release`, `CHAN_SIGNOFF_JOBS` and `TOP_SIGNOFF_JOBS` set each level's cores |
+| `make -j2 signoff` | both levels built, `signoff run` on the partition (beside the top's flow) and on the top, the project's own checks below, then `make handoff`; `SIGNOFF_ARGS` passes `--record`, or `--release` once the figures it compares are recorded (the command refuses both together), `CHAN_SIGNOFF_JOBS` and `TOP_SIGNOFF_JOBS` set each level's cores |
 | `make flat-timing` | setup and hold across the hierarchy in sta, both final netlists with every partition copy's parasitics, at SS and FF in both modes |
 | `make measures` | placed instances, SLVT share, utilization, clock latency and skew, and the partition's pin order, from both final databases |
 | `make size` | the size tables of the specification: cells by unit from a synthesis that keeps the unit boundaries, and placed cells by origin at every stage |
