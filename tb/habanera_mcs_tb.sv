@@ -2641,6 +2641,894 @@ module habanera_mcs_tb;
     end
   endtask
 
+  // DESIGN REVIEW CASES C1 TO C8
+  // Each review_c<k> test sets up the concrete case of design review case C<k> and checks the
+  // outcome that the interface specification, or the case's fix, asks for at the ports. A case
+  // whose fault is still open fails here, and tests/review_expected.txt lists it so.
+  bit review_writes_on;
+
+  task automatic review_write_stream(int port, int channel, int first_bank, int banks, int stride, int row, int backlog);
+    int k = 0;
+    int tag;
+    while (review_writes_on) begin
+      if (u_l2.waiting(port) < 3 && (backlog == 0 || u_sb.pending_on(channel) < backlog)) begin
+        send(port, 1'b1, 4'hF, channel, first_bank + stride * (k % banks), row, (k / banks) % 16, tag);
+        k++;
+      end
+      @(negedge mclk);
+    end
+  endtask
+
+  // Hits to one row of one bank on every channel in turn, from one port
+  task automatic review_spread_stream(int port, bit write, int bank, int row);
+    int k = 0;
+    int tag;
+    while (review_writes_on) begin
+      if (u_l2.waiting(port) < 3) begin
+        send(port, write, 4'hF, k % NUM_CHANNELS, bank, row, (k / NUM_CHANNELS) % 16, tag);
+        k++;
+      end
+      @(negedge mclk);
+    end
+  endtask
+
+  function automatic longint wr_count(int n);
+    return col_count[n] - read_count[n];
+  endfunction
+
+  // Acceptance and completion of requests under test, kept before the scoreboard gives their tags
+  // to new requests. A tag returns after the channel's other 1023, so one call every 16 cycles is
+  // enough while other traffic runs.
+  int track_tags [$];
+  longint track_taken [$];
+  longint track_done [$];
+
+  task automatic track_start();
+    track_tags.delete();
+    track_taken.delete();
+    track_done.delete();
+  endtask
+
+  task automatic track_add(int tag);
+    track_tags.push_back(tag);
+    track_taken.push_back(-1);
+    track_done.push_back(-1);
+  endtask
+
+  function automatic int track_update(int n);
+    int done = 0;
+    foreach (track_tags[k]) begin
+      if (track_taken[k] < 0 && u_sb.acceptance(n, track_tags[k]) >= 0) track_taken[k] = u_sb.acceptance(n, track_tags[k]);
+      if (track_taken[k] >= 0 && track_done[k] < 0 && u_sb.completion(n, track_tags[k]) >= 0) begin
+        track_done[k] = u_sb.completion(n, track_tags[k]);
+      end
+      if (track_done[k] >= 0) done++;
+    end
+    return done;
+  endfunction
+
+  function automatic int track_accepted();
+    int count = 0;
+    foreach (track_taken[k]) if (track_taken[k] >= 0) count++;
+    return count;
+  endfunction
+
+  function automatic int track_in_bound();
+    int count = 0;
+    foreach (track_done[k]) if (track_done[k] >= 0 && track_done[k] - track_taken[k] <= COMPLETION_LIMIT) count++;
+    return count;
+  endfunction
+
+  function automatic longint track_last_done();
+    longint last = -1;
+    foreach (track_done[k]) if (track_done[k] > last) last = track_done[k];
+    return last;
+  endfunction
+
+  // READ CREDITS AT THE PORTS
+  // Sampled just after the rising edge. A command is counted in the cycle that the edge starts and
+  // a credit pulse in the cycle that the edge ends, which is when each is on its port. The
+  // interface's rule is checked with the pulses of earlier cycles, and the port rule of the case's
+  // fix with the pulses of CREDIT_LOOP or more cycles before.
+  localparam int CREDIT_LOOP = 5;
+  bit port_credit_on;
+  int port_credit_init;
+  longint port_pulses [8][$];
+  longint port_reads [8];
+  longint port_read_total;
+  longint port_closest;
+  int port_on_arrival;                  // RD on a pulse exactly CREDIT_LOOP cycles before, with no other credit
+  int port_beyond_count;
+  int port_beyond_loop;
+
+  function automatic int pulses_by(int n, longint last_cycle);
+    int count = 0;
+    foreach (port_pulses[n][k]) if (port_pulses[n][k] <= last_cycle) count++;
+    return count;
+  endfunction
+
+  always @(posedge mclk) begin
+    if (port_credit_on) begin
+      #0.1;
+      for (int n = 0; n < NUM_CHANNELS; n++) begin
+        command_t c;
+        longint sent;
+        longint available;
+        longint distance;
+        c = command_t'(ch_cmd[n]);
+        if (ch_credit[n]) port_pulses[n].push_back(cycle - 1);
+        if (c.col_valid && !c.col_write) begin
+          sent = port_reads[n];
+          available = port_credit_init + port_pulses[n].size() - sent;
+          if (available <= 0) begin
+            port_beyond_count++;
+            fail("review_c1", $sformatf("channel %0d RD %0d with a read credit count of %0d at the ports", n, sent, available));
+          end
+          if (sent + 1 > port_credit_init + pulses_by(n, cycle - CREDIT_LOOP)) begin
+            port_beyond_loop++;
+            fail("review_c1", $sformatf("channel %0d RD %0d beyond CREDIT.init %0d and the %0d pulses %0d or more cycles before",
+                 n, sent, port_credit_init, pulses_by(n, cycle - CREDIT_LOOP), CREDIT_LOOP));
+          end
+          if (sent >= port_credit_init) begin
+            distance = cycle - port_pulses[n][sent - port_credit_init];
+            if (distance < port_closest) port_closest = distance;
+            if (distance == CREDIT_LOOP && port_credit_init + pulses_by(n, cycle - CREDIT_LOOP - 1) - sent <= 0) port_on_arrival++;
+          end
+          port_reads[n]++;
+          port_read_total++;
+        end
+      end
+    end
+  end
+
+  task automatic watch_port_credits(int init);
+    for (int n = 0; n < NUM_CHANNELS; n++) begin
+      port_pulses[n].delete();
+      port_reads[n] = 0;
+    end
+    port_credit_init = init;
+    port_credit_on = 1'b1;
+  endtask
+
+  // C1: CREDIT.init of 1 with the hub's credit 16 cycles after each RD, then CREDIT.init of 64
+  // with all credits held and returned one a cycle while reads wait in four bank groups
+  task automatic review_c1();
+    timing_t t = quick_start();
+    int tag;
+    bit ready;
+    port_read_total = 0;
+    port_closest = 1000;
+    port_on_arrival = 0;
+    port_beyond_count = 0;
+    port_beyond_loop = 0;
+    t.credit_init = 1;
+    configure(t);
+    power_up();
+    u_hub.set_delay(16, 16);
+    watch_port_credits(t.credit_init);
+    for (int k = 0; k < 12; k++) begin
+      for (int n = 0; n < NUM_CHANNELS; n++) send(n % 4, 1'b0, 4'hF, n, n, 10, k, tag);
+    end
+    wait_idle(20000);
+    wait_cycles(40);
+    port_credit_on = 1'b0;
+    $display("CREDIT.init 1: a credit 16 cycles after each RD, so RD %0d cycles apart at the closest", 16 + port_closest);
+
+    power_down();
+    t.credit_init = 64;
+    configure(t);
+    power_up();
+    u_hub.set_delay(16, 32);
+    watch_port_credits(t.credit_init);
+    for (int n = 0; n < NUM_CHANNELS; n++) u_hub.set_hold(n, 1'b1);
+    for (int k = 0; k < 24; k++) begin
+      for (int n = 0; n < NUM_CHANNELS; n++) send(n % 4, 1'b0, 4'hF, n, 4 * (k % 4), 11, k / 4, tag);
+    end
+    ready = 1'b0;
+    for (int k = 0; k < 2000 && !ready; k++) begin
+      @(negedge mclk);
+      ready = 1'b1;
+      for (int n = 0; n < NUM_CHANNELS; n++) ready &= u_hub.in_use(n) == t.credit_init;
+    end
+    if (!ready) fail("review_c1", "the 64 read credits of every channel were not all in use");
+    wait_cycles(20);
+    for (int n = 0; n < NUM_CHANNELS; n++) u_hub.set_hold(n, 1'b0);
+    wait_idle(20000);
+    wait_cycles(40);
+    port_credit_on = 1'b0;
+    if (port_read_total != NUM_CHANNELS * (12 + 24) * 4) begin
+      fail("review_c1", $sformatf("%0d RD checked, %0d sent for", port_read_total, NUM_CHANNELS * (12 + 24) * 4));
+    end
+    $display("FIGURE c1_rd_checked %0d", port_read_total);
+    $display("FIGURE c1_credit_to_rd_cycles %0d", port_closest);
+    $display("FIGURE c1_rd_on_arrival_credit %0d", port_on_arrival);
+    $display("FIGURE c1_rd_beyond_count %0d", port_beyond_count);
+    $display("FIGURE c1_rd_beyond_loop %0d", port_beyond_loop);
+    power_down();
+    configure(quick_start());
+    power_up();
+  endtask
+
+  // C2: 32 reads of channel 0 outstanding when pwr_good drops for a few cycles. The hub learns
+  // nothing of the fault, keeps the 32 slots and returns their credits STALE_HOLD cycles after
+  // the fall. Software clears pwr_fault at once and reads wait at the ports for the restart.
+  task automatic review_c2();
+    localparam int CHANNEL = 0;
+    localparam int STALE_HOLD = 400;
+    timing_t t = quick_start();
+    longint fault_cycle;
+    longint restart_cycle = -1;
+    logic [31:0] status;
+    int srx_before;
+    int tag;
+    configure(t);
+    power_up();
+    u_hub.set_delay(16, 32);
+    u_hub.set_hold(CHANNEL, 1'b1);
+    for (int k = 0; k < 40; k++) send(k % 4, 1'b0, 4'b0001, CHANNEL, k % 16, 5, k / 16, tag);
+    for (int k = 0; k < 2000 && u_hub.in_use(CHANNEL) < t.credit_init; k++) @(negedge mclk);
+    if (u_hub.in_use(CHANNEL) != t.credit_init) begin
+      fail("review_c2", $sformatf("%0d of %0d read credits in use before the fault", u_hub.in_use(CHANNEL), t.credit_init));
+    end
+    wait_cycles(20);
+
+    // Supply fault
+    u_hub.keep_slots(CHANNEL, 1'b1);
+    regulator_on_delay = 4;
+    srx_before = srx_seen;
+    @(negedge mclk);
+    #0.2;
+    supply_fault = 1'b1;
+    pwr_good = 1'b0;
+    fault_cycle = cycle;
+    wait_cycles(ISOLATION_DELAY + 2);
+    supply_fault = 1'b0;
+    u_sb.lose_all(1'b1);
+    for (int n = 0; n < NUM_CHANNELS; n++) if (n != CHANNEL) u_hub.flush(n);
+    ready_forbidden = 1'b1;
+    fork
+      begin
+        while (cycle < fault_cycle + STALE_HOLD) @(negedge mclk);
+        u_hub.set_hold(CHANNEL, 1'b0);
+      end
+      begin
+        while (srx_seen == srx_before && cycle < fault_cycle + 8000) @(negedge mclk);
+        restart_cycle = cycle;
+      end
+    join_none
+
+    // Restart
+    reg_write(REG_STATUS, 32'h0000_0008);
+    u_hub.peak[CHANNEL] = 0;
+    u_hub.overdrawn[CHANNEL] = 0;
+    for (int k = 0; k < 40; k++) send(k % 4, 1'b0, 4'b0001, CHANNEL, k % 16, 6, k / 16, tag);
+    power_up();
+    wait_idle(20000);
+    wait_cycles(100);
+    reg_read(REG_STATUS, status);
+    if (!status[16 + CHANNEL]) begin
+      fail("review_c2", $sformatf("channel %0d not idle with every read complete and %0d read credits in use at the hub (STATUS %h)",
+           CHANNEL, u_hub.in_use(CHANNEL), status));
+    end
+    regulator_on_delay = 40;
+    u_hub.keep_slots(CHANNEL, 1'b0);
+    $display("FIGURE c2_restart_cycles %0d", restart_cycle - fault_cycle);
+    $display("FIGURE c2_hub_slots_peak %0d", u_hub.peak[CHANNEL]);
+    $display("FIGURE c2_rd_beyond_slots %0d", u_hub.overdrawn[CHANNEL]);
+  endtask
+
+  // C3: reset watermarks, full-mask writes to banks 4, 8 and 12 of channel 0 from port 0 without
+  // a pause, and 100 full-mask reads to bank 1 row 0 from port 1 sent during a write phase. The
+  // writes go on until every read is complete or the oldest read left has reached the completion
+  // bound.
+  task automatic review_c3();
+    localparam int READS = 100;
+    timing_t t = quick_start();
+    int tag;
+    int done;
+    int in_bound;
+    longint first_taken;
+    longint last_taken;
+    longint start_reads;
+    longint reads_by_bound;
+    bit writing;
+    configure(t);
+    power_up();
+    review_writes_on = 1'b1;
+    fork
+      review_write_stream(0, 0, 4, 3, 4, 30, 0);
+    join_none
+
+    // A write phase with the queue above the high watermark
+    writing = 1'b0;
+    for (int k = 0; k < 5000 && !writing; k++) begin
+      command_t c;
+      @(negedge mclk);
+      c = command_t'(ch_cmd[0]);
+      writing = c.col_valid && c.col_write && u_sb.pending_on(0) >= t.wr_high + 16;
+    end
+    if (!writing) fail("review_c3", "no write phase with the queue above wr_high");
+    start_reads = read_count[0];
+    track_start();
+    for (int k = 0; k < READS; k++) begin
+      send(1, 1'b0, 4'hF, 0, 1, 0, k % 16, tag);
+      track_add(tag);
+    end
+    for (int k = 0; k < 10000 && track_accepted() < READS; k++) begin
+      wait_cycles(16);
+      void'(track_update(0));
+    end
+    first_taken = track_taken[0];
+    last_taken = track_taken[READS - 1];
+
+    // Writes keep coming
+    done = 0;
+    while (done < READS && cycle <= last_taken + COMPLETION_LIMIT) begin
+      wait_cycles(16);
+      done = track_update(0);
+    end
+    reads_by_bound = read_count[0] - start_reads;
+    review_writes_on = 1'b0;
+    wait_idle(30000);
+    void'(track_update(0));
+
+    in_bound = track_in_bound();
+    $display("%0d reads taken in %0d cycles, %0d RD sent while the writes went on", READS, last_taken - first_taken, reads_by_bound);
+    $display("FIGURE c3_reads_in_bound %0d", in_bound);
+    $display("FIGURE c3_rd_while_writing %0d", reads_by_bound);
+    $display("FIGURE c3_read_cycles %0d", track_last_done() - first_taken);
+    if (in_bound != READS) begin
+      fail("review_c3", $sformatf("%0d of %0d reads complete within %0d cycles under steady writes, %0d RD of %0d issued before the writes stopped",
+           in_bound, READS, COMPLETION_LIMIT, reads_by_bound, 4 * READS));
+    end
+  endtask
+
+  // C4: 64 full-mask reads to bank 0 row 0 of channel 0 in read phase, then from the four ports
+  // two single-sector writes to each of 23 other rows and one write to a 24th, which finds the
+  // row-group table full. Sixteen reads to the read list follow, which fill the input queue of
+  // channel 0, and behind them one read per port to channels 1 to 4.
+  task automatic review_c4();
+    timing_t t = quick_start();
+    int tag;
+    int write_tags [47];
+    int probe_tags [4];
+    longint pushed;
+    longint bound;
+    longint worst_probe;
+    longint worst_write;
+    bit reading;
+    bit done;
+    t.trefipb = 1023;
+    configure(t);
+    power_up();
+    for (int k = 0; k < 64; k++) send(k % 4, 1'b0, 4'hF, 0, 0, 0, k % 16, tag);
+    reading = 1'b0;
+    for (int k = 0; k < 2000 && !reading; k++) begin
+      command_t c;
+      @(negedge mclk);
+      c = command_t'(ch_cmd[0]);
+      reading = c.col_valid && !c.col_write && u_l2.waiting_total() == 0;
+    end
+    if (!reading) fail("review_c4", "64 reads not queued in a read phase");
+
+    pushed = cycle;
+    for (int r = 0; r < 23; r++) begin
+      for (int j = 0; j < 2; j++) send((2 * r + j) % 4, 1'b1, 4'b0001, 0, 1 + r % 15, 200 + r, j, write_tags[2 * r + j]);
+    end
+    send(46 % 4, 1'b1, 4'b0001, 0, 1 + 23 % 15, 223, 0, write_tags[46]);
+    for (int k = 0; k < 16; k++) send((47 + k) % 4, 1'b0, 4'b0001, 0, 0, 0, k, tag);
+    for (int p = 0; p < NUM_PORTS; p++) send(p, 1'b0, 4'hF, 1 + p, p, 10, 0, probe_tags[p]);
+
+    bound = 2 * LATENCY_LIMIT + t.trtw + t.trp + 2 * t.trcd + t.trfcpb + 64;
+    done = 1'b0;
+    while (!done && cycle < pushed + t.wr_age + 1000) begin
+      @(negedge mclk);
+      done = 1'b1;
+      for (int p = 0; p < NUM_PORTS; p++) done &= u_sb.completion(1 + p, probe_tags[p]) >= 0;
+    end
+    wait_idle(20000);
+    worst_probe = 0;
+    worst_write = 0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      longint finished = u_sb.completion(1 + p, probe_tags[p]);
+      longint wait_time = (finished < 0) ? cycle - pushed : finished - pushed;
+      if (wait_time > worst_probe) worst_probe = wait_time;
+    end
+    for (int k = 0; k < 47; k++) begin
+      if (u_sb.acceptance(0, write_tags[k]) - pushed > worst_write) worst_write = u_sb.acceptance(0, write_tags[k]) - pushed;
+    end
+    $display("FIGURE c4_other_channel_cycles %0d", worst_probe);
+    $display("FIGURE c4_last_write_accepted_cycles %0d", worst_write);
+    if (worst_probe > bound) begin
+      fail("review_c4", $sformatf("reads to channels 1 to 4 behind writes to the full table of channel 0 took %0d cycles, bound %0d",
+           worst_probe, bound));
+    end
+  endtask
+
+  // C5: wr_high and wr_low both 16, reads always ready on banks 0 to 3 of channel 0, and 16
+  // full-mask writes to bank 8. review_c5_24 repeats it with 24 for both and 24 writes.
+  task automatic review_c5(int level);
+    timing_t t = quick_start();
+    int tag;
+    int done;
+    int in_bound;
+    longint first_taken;
+    longint last_taken;
+    longint start_writes;
+    longint writes_by_bound;
+    t.trefipb = 1023;
+    t.wr_high = level;
+    t.wr_low = level;
+    configure(t);
+    power_up();
+    start_hits(0, 0, 0, 4, 10);
+    wait_cycles(300);
+    start_writes = wr_count(0);
+    track_start();
+    for (int k = 0; k < level; k++) begin
+      send(1, 1'b1, 4'hF, 0, 8, 50, k, tag);
+      track_add(tag);
+    end
+    for (int k = 0; k < 5000 && track_accepted() < level; k++) begin
+      wait_cycles(16);
+      void'(track_update(0));
+    end
+    first_taken = track_taken[0];
+    last_taken = track_taken[level - 1];
+
+    // Reads stay ready
+    done = 0;
+    while (done < level && cycle <= last_taken + COMPLETION_LIMIT) begin
+      wait_cycles(16);
+      done = track_update(0);
+    end
+    writes_by_bound = wr_count(0) - start_writes;
+    stop_hits();
+    wait_idle(20000);
+    void'(track_update(0));
+
+    in_bound = track_in_bound();
+    $display("FIGURE c5_writes_in_bound %0d", in_bound);
+    $display("FIGURE c5_wr_while_reading %0d", writes_by_bound);
+    $display("FIGURE c5_write_cycles %0d", track_last_done() - first_taken);
+    if (in_bound != level) begin
+      fail("review_c5", $sformatf("%0d of %0d writes complete within %0d cycles with wr_high = wr_low = %0d, %0d WR of %0d issued while reads were ready",
+           in_bound, level, COMPLETION_LIMIT, level, writes_by_bound, 4 * level));
+    end
+  endtask
+
+  // C6: steady write hits keep bank 2 open and steady read hits keep bank 6 open on every
+  // channel. A read to another row of bank 2 and a write to another row of bank 6 are sent
+  // together, so both wait row_wait and are rescued at about the same time. Each must issue
+  // within the bound of two rescues served one after the other, and neither row that is opened
+  // for them may close before its first column command.
+  localparam int RESCUE_READ_BANK = 2;
+  localparam int RESCUE_WRITE_BANK = 6;
+  bit rescue_on;
+  logic [13:0] rescue_row [2];
+  longint rescue_act [8][2];
+  longint rescue_close [8][2];
+  bit rescue_used [8][2];
+  int rescue_unused_closes;
+
+  always @(negedge mclk) begin
+    if (rescue_on) begin
+      for (int n = 0; n < NUM_CHANNELS; n++) begin
+        command_t c;
+        int bank;
+        c = command_t'(ch_cmd[n]);
+        for (int side = 0; side < 2; side++) begin
+          bank = side ? RESCUE_WRITE_BANK : RESCUE_READ_BANK;
+          if (c.col_valid && int'(c.col_bank) == bank && rescue_act[n][side] >= 0) rescue_used[n][side] = 1'b1;
+          if (c.row_valid && (c.row_op == OP_PREA || (c.row_op == OP_PRE && int'(c.row_bank) == bank))) begin
+            if (rescue_close[n][side] < 0) rescue_close[n][side] = cycle;
+            if (rescue_act[n][side] >= 0 && !rescue_used[n][side]) begin
+              rescue_unused_closes++;
+              fail("review_c6", $sformatf("channel %0d closed bank %0d %0d cycles after the ACT of row %0d, before its first column command",
+                   n, bank, cycle - rescue_act[n][side], rescue_row[side]));
+            end
+          end
+          if (c.row_valid && c.row_op == OP_ACT && int'(c.row_bank) == bank && c.row_addr == rescue_row[side]) begin
+            rescue_act[n][side] = cycle;
+            rescue_used[n][side] = 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  task automatic review_c6();
+    timing_t t = quick_start();
+    t.trefipb = 1023;
+    t.row_wait = 200;
+    rescue_pair(t, "");
+    t.row_wait = 1;
+    rescue_pair(t, "_1");
+
+    // A tRCD longer than tRP lets the second rescued row open before the first list has issued
+    t.trcd = 40;
+    t.tras = 56;
+    t.trc = 72;
+    rescue_pair(t, "_1_trcd40");
+  endtask
+
+  task automatic rescue_pair(timing_t t, string round);
+    int tags [8][2];
+    longint bound;
+    longint worst [2];
+    bit done;
+    if (round != "") power_down();
+    configure(t);
+    power_up();
+    review_writes_on = 1'b1;
+    fork
+      review_spread_stream(0, 1'b1, RESCUE_READ_BANK, 40);
+      review_spread_stream(1, 1'b0, RESCUE_WRITE_BANK, 50);
+    join_none
+    wait_cycles(800);
+    for (int n = 0; n < NUM_CHANNELS; n++) begin
+      if (!u_sb.is_open(n, RESCUE_READ_BANK, 40) || !u_sb.is_open(n, RESCUE_WRITE_BANK, 50)) begin
+        fail("review_c6", $sformatf("channel %0d does not hold both hit rows open", n));
+      end
+      for (int side = 0; side < 2; side++) begin
+        rescue_act[n][side] = -1;
+        rescue_close[n][side] = -1;
+        rescue_used[n][side] = 1'b1;
+      end
+      for (int b = 0; b < NUM_BANKS; b++) row_churn[n][b] = 0;
+    end
+    rescue_row[0] = 14'd41;
+    rescue_row[1] = 14'd51;
+    rescue_unused_closes = 0;
+    rescue_on = 1'b1;
+    churn_check_on = 1'b1;
+    for (int n = 0; n < NUM_CHANNELS; n++) begin
+      send(2, 1'b0, 4'b0001, n, RESCUE_READ_BANK, rescue_row[0], 0, tags[n][0]);
+      send(3, 1'b1, 4'b0001, n, RESCUE_WRITE_BANK, rescue_row[1], 0, tags[n][1]);
+    end
+
+    bound = cfg.row_wait + 2 * LATENCY_LIMIT + 32 + 2 * (t.twr + t.trp + t.trcd + t.twtr) + t.tras + 64;
+    done = 1'b0;
+    for (int k = 0; k < bound + 1000 && !done; k++) begin
+      @(negedge mclk);
+      done = 1'b1;
+      for (int n = 0; n < NUM_CHANNELS; n++) begin
+        for (int side = 0; side < 2; side++) done &= u_sb.first_issue(n, tags[n][side]) >= 0;
+      end
+    end
+    for (int side = 0; side < 2; side++) worst[side] = 0;
+    for (int n = 0; n < NUM_CHANNELS; n++) begin
+      for (int side = 0; side < 2; side++) begin
+        string kind = side ? "write" : "read";
+        longint taken = u_sb.acceptance(n, tags[n][side]);
+        longint first = u_sb.first_issue(n, tags[n][side]);
+        longint waited = (first < 0) ? cycle - taken : first - taken;
+        if (waited > worst[side]) worst[side] = waited;
+        if (n == 0) begin
+          $display("row_wait %0d tRCD %0d, channel 0 %s list: taken at %0d, then bank closed +%0d, ACT +%0d, first column command +%0d",
+                   cfg.row_wait, t.trcd, kind, taken, rescue_close[n][side] - taken, rescue_act[n][side] - taken, first - taken);
+        end
+        if (rescue_close[n][side] >= 0 && rescue_close[n][side] - taken < cfg.row_wait) begin
+          fail("review_c6", $sformatf("channel %0d bank %0d closed %0d cycles after the %s list was taken, before row_wait, so the case was not set up",
+               n, side ? RESCUE_WRITE_BANK : RESCUE_READ_BANK, rescue_close[n][side] - taken, kind));
+        end
+        if (first < 0 || waited > bound) begin
+          fail("review_c6", $sformatf("channel %0d %s list rescued with the other not issued within %0d cycles (%0d) at row_wait %0d tRCD %0d",
+               n, kind, bound, waited, cfg.row_wait, t.trcd));
+        end
+      end
+    end
+    review_writes_on = 1'b0;
+    wait_cycles(2);
+    wait_idle(20000);
+    rescue_on = 1'b0;
+    churn_check_on = 1'b0;
+    $display("FIGURE c6_read_list_cycles%s %0d", round, worst[0]);
+    $display("FIGURE c6_write_list_cycles%s %0d", round, worst[1]);
+    $display("FIGURE c6_rows_closed_unused%s %0d", round, rescue_unused_closes);
+  endtask
+
+  // C7: the starvation and age limits and the oldest list as the interface specification states
+  // them. A read that waits for its bank from cycle 0 meets a write phase started by the high
+  // watermark about 200 cycles later. The write phase must last rd_starve cycles, not end when the
+  // read is rd_starve cycles old. Then a write that waits for its bank from cycle 0 meets a write
+  // phase started by the high watermark about 50 cycles later. The next write phase on age must
+  // come wr_age cycles after that phase's last WR, not when the waiting write is wr_age cycles old.
+  task automatic review_c7();
+    timing_t t = quick_start();
+    int read_tag;
+    int write_tag;
+    int tag;
+    longint taken;
+    longint first_wr;
+    longint first_rd;
+    longint last_wr;
+    longint age_wr;
+    longint tolerance;
+    t.trefipb = 1023;
+    t.row_wait = 1023;
+    configure(t);
+    power_up();
+    tolerance = t.trtw + t.twtr + 16;
+
+    // Starvation limit
+    hits_backlog = 24;
+    start_pair_hits(0, 0, 1, 1, 10, 1'b0);
+    wait_cycles(300);
+    send(1, 1'b0, 4'b0001, 0, 0, 11, 0, read_tag);
+    while (u_sb.acceptance(0, read_tag) < 0 && cycle < 20000) @(negedge mclk);
+    taken = u_sb.acceptance(0, read_tag);
+    while (cycle < taken + 140) @(negedge mclk);
+    review_writes_on = 1'b1;
+    fork
+      review_write_stream(2, 0, 8, 2, 4, 60, 96);
+      review_write_stream(3, 0, 8, 2, 4, 60, 96);
+    join_none
+    first_wr = -1;
+    first_rd = -1;
+    while (first_rd < 0 && cycle < taken + 3000) begin
+      command_t c;
+      @(negedge mclk);
+      c = command_t'(ch_cmd[0]);
+      if (c.col_valid && c.col_write && first_wr < 0) first_wr = cycle;
+      if (c.col_valid && !c.col_write && first_wr >= 0) first_rd = cycle;
+    end
+    review_writes_on = 1'b0;
+    stop_hits();
+    wait_idle(20000);
+    hits_backlog = 0;
+    $display("FIGURE c7_read_age_at_write_phase %0d", first_wr - taken);
+    $display("FIGURE c7_write_phase_cycles %0d", first_rd - first_wr);
+    if (first_wr < 0 || first_rd < 0 || first_rd - first_wr < t.rd_starve - tolerance || first_rd - first_wr > t.rd_starve + tolerance) begin
+      fail("review_c7", $sformatf("write phase with a read queued lasted %0d cycles from its first WR to the next RD, read %0d cycles old at its start, rd_starve %0d",
+           first_rd - first_wr, first_wr - taken, t.rd_starve));
+    end
+
+    // Age limit
+    hits_backlog = 32;
+    start_pair_hits(0, 0, 4, 1, 12, 1'b0);
+    wait_cycles(300);
+    send(1, 1'b1, 4'b0001, 0, 1, 21, 0, write_tag);
+    while (u_sb.acceptance(0, write_tag) < 0 && cycle < 40000) @(negedge mclk);
+    taken = u_sb.acceptance(0, write_tag);
+    while (cycle < taken + 50) @(negedge mclk);
+    for (int k = 0; k < t.wr_high; k++) send(2 + k % 2, 1'b1, 4'hF, 0, 8 + 4 * (k % 2), 61, (k / 2) % 16, tag);
+    first_wr = -1;
+    first_rd = -1;
+    last_wr = -1;
+    age_wr = -1;
+    while (age_wr < 0 && cycle < taken + 3000) begin
+      command_t c;
+      @(negedge mclk);
+      c = command_t'(ch_cmd[0]);
+      if (c.col_valid && c.col_write) begin
+        if (first_wr < 0) first_wr = cycle;
+        else if (first_rd >= 0) age_wr = cycle;
+        if (first_rd < 0) last_wr = cycle;
+      end
+      if (c.col_valid && !c.col_write && first_wr >= 0 && first_rd < 0) first_rd = cycle;
+    end
+    stop_hits();
+    wait_idle(20000);
+    hits_backlog = 0;
+    $display("FIGURE c7_write_age_at_last_wr %0d", last_wr - taken);
+    $display("FIGURE c7_age_phase_after_last_wr %0d", age_wr - last_wr);
+    if (last_wr < 0 || age_wr < 0 || age_wr - last_wr < t.wr_age - tolerance || age_wr - last_wr > t.wr_age + tolerance) begin
+      fail("review_c7", $sformatf("write phase on age came %0d cycles after the last WR of the phase before, the waiting write %0d cycles old at that WR, wr_age %0d",
+           age_wr - last_wr, last_wr - taken, t.wr_age));
+    end
+    oldest_for_act();
+  endtask
+
+  // List L of 20 single-sector reads to bank 1 of channel 0 sends 15 RD on 15 read credits and
+  // waits for more with its row open. A read to another row of bank 1 then makes list M, one
+  // credit returns, and L completes its 16th request, so by the interface specification L moves
+  // behind M. L's refresh, at a postponement limit of 1, closes the bank while both wait. L is
+  // older by creation, and M is then the oldest list and must take the bank's next ACT.
+  task automatic oldest_for_act();
+    timing_t t = quick_start();
+    int tag;
+    longint start;
+    longint closed;
+    bit seen;
+    logic [13:0] row;
+    t.trefipb = 200;
+    t.ref_postpone = 1;
+    t.row_wait = 1023;
+    t.credit_init = 15;
+    power_down();
+    configure(t);
+    power_up();
+    u_hub.set_delay(16, 32);
+    start = cycle;
+    while (!(refpb_time[0] > start && refpb_bank[0] == 15) && cycle < start + 5000) @(negedge mclk);
+    u_hub.set_hold(0, 1'b1);
+    start = read_count[0];
+    closed = close_seen[0][1];
+    for (int k = 0; k < 20; k++) send(0, 1'b0, 4'b0001, 0, 1, 5, k % 16, tag);
+    for (int k = 0; k < 1000 && read_count[0] - start < t.credit_init; k++) @(negedge mclk);
+    wait_cycles(20);
+    send(1, 1'b0, 4'b0001, 0, 1, 7, 0, tag);
+    wait_cycles(20);
+    u_hub.set_hold(0, 1'b0);
+    @(negedge mclk);
+    u_hub.set_hold(0, 1'b1);
+    wait_cycles(20);
+    if (read_count[0] - start != 16 || !u_sb.is_open(0, 1, 5) || close_seen[0][1] != closed) begin
+      fail("review_c7", $sformatf("list L sent %0d RD, not 16, before its bank closed", read_count[0] - start));
+    end
+    for (int k = 0; k < 2000 && close_seen[0][1] == closed; k++) @(negedge mclk);
+    act_log[0].delete();
+    act_log_on = 1'b1;
+    u_hub.set_hold(0, 1'b0);
+    seen = 1'b0;
+    for (int k = 0; k < 1000 && !seen; k++) begin
+      @(negedge mclk);
+      foreach (act_log[0][j]) begin
+        if (!seen && act_log[0][j][17:14] == 4'd1) begin
+          seen = 1'b1;
+          row = act_log[0][j][13:0];
+        end
+      end
+    end
+    act_log_on = 1'b0;
+    wait_idle(5000);
+    $display("FIGURE c7_act_row_after_refresh %0d", seen ? int'(row) : -1);
+    if (!seen || row != 14'd7) begin
+      fail("review_c7", $sformatf("ACT after the refresh of bank 1 went to row %0d, not to row 7 of list M", seen ? int'(row) : -1));
+    end
+    power_down();
+    configure(quick_start());
+    power_up();
+  endtask
+
+  // C8: the idle latency bound under a refresh that falls due, and with a WR just sent
+  // The bank that is next in refresh turn has its row opened by an earlier read, and a read to
+  // that row reaches the port 0 to 15 cycles before the refresh is due, one offset per channel
+  // and round. The due time is taken from an earlier REFPB that was sent on time, to a bank that
+  // had been closed long before.
+  longint refpb_time [8];
+  int refpb_bank [8];
+  bit refpb_on_time [8];
+  longint close_seen [8][16];
+
+  always @(negedge mclk) begin
+    for (int n = 0; n < NUM_CHANNELS; n++) begin
+      command_t c;
+      c = command_t'(ch_cmd[n]);
+      if (c.row_valid && c.row_op == OP_PRE) close_seen[n][c.row_bank] = cycle;
+      if (c.row_valid && (c.row_op == OP_PREA || c.row_op == OP_SRX)) for (int b = 0; b < NUM_BANKS; b++) close_seen[n][b] = cycle;
+      if (c.row_valid && c.row_op == OP_REFPB) begin
+        refpb_time[n] = cycle;
+        refpb_bank[n] = int'(c.row_bank);
+        refpb_on_time[n] = cycle - close_seen[n][c.row_bank] > 64;
+      end
+    end
+  end
+
+  // The earlier request's last column command was sent no later than the edge that took this one
+  function automatic bit idle_when_taken(int n, int tag, int earlier_tag);
+    longint taken = u_sb.acceptance(n, tag);
+    return u_sb.completion(n, earlier_tag) >= 0 && u_sb.completion(n, earlier_tag) <= taken;
+  endfunction
+
+  task automatic review_c8();
+    timing_t t = quick_start();
+    int open_tags [8];
+    int tags [8];
+    longint base [8];
+    int due_bank [8];
+    bit found [8];
+    int worst_refresh = 0;
+    int worst_turnaround = 0;
+    int judged = 0;
+    configure(t);
+    power_up();
+
+    for (int round = 0; round < 2; round++) begin
+      longint after;
+      longint starts [$];
+      int order [$];
+      int left;
+      after = cycle;
+      left = NUM_CHANNELS;
+      for (int n = 0; n < NUM_CHANNELS; n++) found[n] = 1'b0;
+      while (left > 0 && cycle < after + 4000) begin
+        @(negedge mclk);
+        for (int n = 0; n < NUM_CHANNELS; n++) begin
+          if (!found[n] && refpb_time[n] > after && refpb_on_time[n]) begin
+            found[n] = 1'b1;
+            left--;
+            base[n] = refpb_time[n];
+            due_bank[n] = (refpb_bank[n] + 1) % NUM_BANKS;
+            send(n % 4, 1'b0, 4'b0001, n, due_bank[n], 5, 0, open_tags[n]);
+          end
+        end
+      end
+      if (left > 0) fail("review_c8", "no REFPB sent on time on every channel");
+
+      // Reads to the open row, in order of their start
+      for (int n = 0; n < NUM_CHANNELS; n++) begin
+        int offset = 8 * round + n;
+        int k = 0;
+        longint start = base[n] + t.trefipb - offset - 1;
+        while (k < starts.size() && starts[k] <= start) k++;
+        starts.insert(k, start);
+        order.insert(k, n);
+      end
+      foreach (order[k]) begin
+        int n = order[k];
+        send_at(n % 4, 1'b0, 4'b0001, n, due_bank[n], 5, 1, starts[k], tags[n]);
+      end
+      wait_idle(3000);
+      for (int n = 0; n < NUM_CHANNELS; n++) begin
+        longint taken = u_sb.acceptance(n, tags[n]);
+        int latency = int'(u_sb.first_issue(n, tags[n]) - taken);
+        int ahead = int'(base[n] + t.trefipb - taken);
+        bit judge = u_sb.open_at_acceptance(n, tags[n]) && idle_when_taken(n, tags[n], open_tags[n]);
+        string note = judge ? "" : ", row closed or channel busy, not judged";
+        $display("channel %0d: REFPB slot of bank %0d %0d cycles after the read was taken, latency %0d%s", n, due_bank[n], ahead,
+                 latency, note);
+        if (!judge) continue;
+        judged++;
+        if (latency > worst_refresh) worst_refresh = latency;
+        if (latency > LATENCY_LIMIT) begin
+          fail("review_c8", $sformatf("read to the open row of bank %0d on idle channel %0d took %0d cycles with the bank's REFPB slot %0d cycles after acceptance",
+               due_bank[n], n, latency, ahead));
+        end
+      end
+    end
+    if (judged < 8) fail("review_c8", $sformatf("only %0d of 16 reads met the conditions of the bound", judged));
+
+    // WR sent just before a read to another open bank is taken
+    power_down();
+    t.trefipb = 1023;
+    configure(t);
+    power_up();
+    for (int n = 0; n < NUM_CHANNELS; n++) begin
+      send(n % 4, 1'b0, 4'b0001, n, 1, 7, 0, open_tags[n]);
+      send(n % 4, 1'b0, 4'b0001, n, 9, 7, 0, open_tags[n]);
+    end
+    wait_idle(2000);
+    wait_cycles(40);
+    judged = 0;
+    for (int round = 0; round < 2; round++) begin
+      longint now;
+      int write_tags [8];
+      now = cycle;
+      for (int half = 0; half < 2; half++) begin
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          int n = p + 4 * half;
+          longint start = now + 8 + 40 * half;
+          send_at(p, 1'b1, 4'b0001, n, 1, 7, 1 + round, start, write_tags[n]);
+          send_at(p, 1'b0, 4'b0001, n, 9, 7, 1 + round, start + 1 + 2 * n + round, tags[n]);
+        end
+      end
+      wait_idle(2000);
+      for (int n = 0; n < NUM_CHANNELS; n++) begin
+        longint taken = u_sb.acceptance(n, tags[n]);
+        int latency = int'(u_sb.first_issue(n, tags[n]) - taken);
+        int write_lead = int'(taken - u_sb.completion(n, write_tags[n]));
+        bit judge = u_sb.open_at_acceptance(n, tags[n]) && idle_when_taken(n, tags[n], write_tags[n]);
+        string note = judge ? "" : ", channel busy, not judged";
+        $display("channel %0d: WR %0d cycles before the read was taken, latency %0d%s", n, write_lead, latency, note);
+        if (!judge) continue;
+        judged++;
+        if (latency > worst_turnaround) worst_turnaround = latency;
+        if (latency > LATENCY_LIMIT) begin
+          fail("review_c8", $sformatf("read to the open row of bank 9 on idle channel %0d took %0d cycles with a WR sent %0d cycles before acceptance",
+               n, latency, write_lead));
+        end
+      end
+    end
+    if (judged < 6) fail("review_c8", $sformatf("only %0d of 16 reads after a WR met the conditions of the bound", judged));
+    $display("FIGURE c8_refresh_latency_cycles %0d", worst_refresh);
+    $display("FIGURE c8_turnaround_latency_cycles %0d", worst_turnaround);
+    power_down();
+    configure(quick_start());
+    power_up();
+  endtask
+
   // RUN CONTROL
   string test_name;
   int seed;
@@ -2697,6 +3585,9 @@ module habanera_mcs_tb;
     oldest_check_on = 1'b0;
     churn_check_on = 1'b0;
     chain_on = 1'b0;
+    review_writes_on = 1'b0;
+    port_credit_on = 1'b0;
+    rescue_on = 1'b0;
     rotation_on = 1'b0;
     off_req_rises = 0;
     good_before = 1'b0;
@@ -2712,6 +3603,7 @@ module habanera_mcs_tb;
       hits_on[p] = 1'b0;
     end
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (test_name.substr(0, 5) == "review") error_limit = 300;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     if (!$value$plusargs("window=%d", workload_window)) workload_window = 80000;
     case (test_name)
@@ -2720,6 +3612,8 @@ module habanera_mcs_tb;
       "lists", "phase": watchdog_cycles = 40000;
       "credits", "regs": watchdog_cycles = 30000;
       "workload": watchdog_cycles = 22000 + workload_window;
+      "review_c3", "review_c5", "review_c5_24": watchdog_cycles = 80000;
+      "review_c1", "review_c2", "review_c4", "review_c6", "review_c7", "review_c8": watchdog_cycles = 40000;
       default: watchdog_cycles = 20000;
     endcase
 
@@ -2738,6 +3632,15 @@ module habanera_mcs_tb;
       "ordering": test_ordering();
       "credits": test_credits();
       "row_wait_zero": test_row_wait_zero();
+      "review_c1": review_c1();
+      "review_c2": review_c2();
+      "review_c3": review_c3();
+      "review_c4": review_c4();
+      "review_c5": review_c5(16);
+      "review_c5_24": review_c5(24);
+      "review_c6": review_c6();
+      "review_c7": review_c7();
+      "review_c8": review_c8();
       default: fail("bench", {"unknown test ", test_name});
     endcase
 

@@ -21,6 +21,9 @@ module mcs_hub_model (
   longint empty_cycles [NUM_CHANNELS];  // cycles with every buffer slot in use
   int next_capacity;
   int stray [NUM_CHANNELS];             // pulses to send while the channel is off
+  bit keep [NUM_CHANNELS];              // slots survive the next SRX
+  int peak [NUM_CHANNELS];              // most slots in use at once
+  int overdrawn [NUM_CHANNELS];         // RD with every slot in use
 
   initial begin
     credit = '0;
@@ -35,6 +38,9 @@ module mcs_hub_model (
       credits_returned[n] = 0;
       empty_cycles[n] = 0;
       stray[n] = 0;
+      keep[n] = 1'b0;
+      peak[n] = 0;
+      overdrawn[n] = 0;
       release_queue[n].delete();
     end
   end
@@ -60,6 +66,11 @@ module mcs_hub_model (
   task automatic set_delay(int low, int high);
     delay_min = low;
     delay_max = high;
+  endtask
+
+  // A hub that learns nothing of a power fault keeps its slots and returns their credits later
+  task automatic keep_slots(int channel, bit value);
+    keep[channel] = value;
   endtask
 
   // Pulses while the channel is off
@@ -89,6 +100,8 @@ module mcs_hub_model (
       end
       if (c.col_valid && !c.col_write) begin
         outstanding[n]++;
+        if (outstanding[n] > peak[n]) peak[n] = outstanding[n];
+        if (active[n] && outstanding[n] > capacity[n]) overdrawn[n]++;
         if (!active[n] || outstanding[n] > capacity[n]) begin
           fail($sformatf("hub %0d", n), $sformatf("RD with no read credit (%0d of %0d buffer slots in use)",
                outstanding[n], capacity[n]));
@@ -98,8 +111,10 @@ module mcs_hub_model (
       if (active[n] && outstanding[n] >= capacity[n]) empty_cycles[n]++;
       if (c.row_valid && c.row_op == OP_SRX) begin
         capacity[n] = next_capacity;
-        outstanding[n] = 0;
-        release_queue[n].delete();
+        if (!keep[n]) begin
+          outstanding[n] = 0;
+          release_queue[n].delete();
+        end
         active[n] = 1'b1;
       end
       if (c.row_valid && c.row_op == OP_SRE && outstanding[n] != 0) begin

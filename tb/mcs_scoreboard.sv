@@ -126,6 +126,10 @@ module mcs_scoreboard (
     return slot[channel][tag].open_at_accept && slot[channel][tag].stayed_open;
   endfunction
 
+  function automatic bit open_at_acceptance(int channel, int tag);
+    return slot[channel][tag].open_at_accept;
+  endfunction
+
   function automatic bit is_open(int channel, int bank, int row);
     return bank_open[channel][bank] && bank_row[channel][bank] == 14'(row);
   endfunction
