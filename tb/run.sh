@@ -40,13 +40,19 @@ if [ -n "$LOSSES" ]; then
 fi
 
 # BROKEN CASES
-# RTL_EDIT names a sed script from tests/cases, which is applied to a copy of the RTL in $out.
+# RTL_EDIT names a sed script from tests/cases, which is applied to a copy of the RTL in $out. A
+# copy is replaced only when its text changes, so that runs in parallel do not rebuild.
 if [ -n "$RTL_EDIT" ]; then
   edited=""
   copy=""
   for file in $rtl; do
     mkdir -p $out/edit/$(dirname $file)
-    sed -f $RTL_EDIT $file > $out/edit/$file
+    sed -f $RTL_EDIT $file > $out/edit/$file.new
+    if cmp -s $out/edit/$file.new $out/edit/$file; then
+      rm $out/edit/$file.new
+    else
+      mv $out/edit/$file.new $out/edit/$file
+    fi
     cmp -s $file $out/edit/$file || edited="$edited $file"
     copy="$copy $out/edit/$file"
   done
@@ -59,21 +65,29 @@ if [ -n "$RTL_EDIT" ]; then
 fi
 
 # BUILD
+# TB_OPT sets the C++ optimization, for example -O0, which builds the bench about seven times
+# faster and runs it about three times slower. Give such a build its own TB_OUT.
+opt=${TB_OPT:--Os}
 binary=$out/obj/Vhabanera_mcs_tb
 if [ ! -x $binary ] || [ -n "$(find $rtl $bench -newer $binary)" ]; then
   verilator --binary --timing -j ${TB_JOBS:-3} --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    --top-module habanera_mcs_tb -Mdir $out/obj \
+    --top-module habanera_mcs_tb -Mdir $out/obj -MAKEFLAGS "OPT_FAST=$opt OPT_GLOBAL=$opt" \
     $rtl $out/kit_cells.v -v $kit/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $kit/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
     $bench > $out/build.log 2>&1 || { tail -n 40 $out/build.log; exit 1; }
 fi
 
 # RUNS
-# PLUSARGS adds to every run, for example +seed=2 or +window=8000.
+# PLUSARGS adds to every run, for example +seed=2 or +window=8000. TB_TIMEOUT stops a run after
+# that many seconds, and its log then ends without a verdict.
 # The sign-off runs come first. A test that is an open item in signoff/pending is marked so.
 tests=${*:-workload latency phase lists refresh bankgroups power mclk_reset pclk_reset regs ordering credits row_wait_zero}
 for test in $tests; do
   start=$(date +%s.%N)
-  $binary +test=$test $PLUSARGS +period_ns=1.1428 > $out/$test.log 2>&1 || true
+  status=0
+  timeout ${TB_TIMEOUT:-0} $binary +test=$test $PLUSARGS +period_ns=1.1428 > $out/$test.log 2>&1 || status=$?
+  if [ $status -eq 124 ]; then
+    echo "TIMEOUT after $TB_TIMEOUT s" >> $out/$test.log
+  fi
   end=$(date +%s.%N)
   verdict=$(grep -v '^- ' $out/$test.log | tail -n 1)
   open=$(grep -q "^bench_$test " signoff/pending && echo "(open item)" || true)
