@@ -16,7 +16,7 @@ COMMON := flow/common/platform.tcl flow/common/open.tcl
 .PHONY: synth floorplan place final handoff signoff clean FORCE
 .PHONY: chan-synth chan-floorplan chan-global-place chan-place chan-cts chan-route chan-final chan-views
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-views
-.PHONY: test model sram-model floorplan-check floorplan-check-top bump-map
+.PHONY: test model sram-model review-tests floorplan-check floorplan-check-top bump-map
 
 synth: chan-synth top-synth
 floorplan: chan-floorplan top-floorplan
@@ -269,6 +269,11 @@ model:
 
 sram-model:
 	$(MAKE) -C tests/sram_model
+
+# The bench tests of design review cases C1 to C8, each held to its outcome in
+# tests/review_expected.txt. EXPECTED_EDIT and RTL_EDIT take the broken cases in tests/cases.
+review-tests:
+	scripts/review/run.sh
 
 floorplan-check: $(CHAN)/5_global_place.odb
 	LEVEL=mcs_channel ODB=$(CHAN)/5_global_place.odb $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl

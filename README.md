@@ -61,6 +61,8 @@ The test command is `make test`. It runs, as CI does:
 - `signoff run --only lock,design,bench,coverage,mutants` at the top and
   `lock,design,bench,coverage` at the partition,
 - the SRAM model's directed test,
+- the bench tests of the design review's cases C1 to C8 against their listed outcomes
+  (`make review-tests`, see the design review),
 - the partition's flow through global placement, which stops on an unconstrained endpoint, a
   constraint that matches nothing, an illegal macro or an unconnected supply pin,
 - the floorplan check (`scripts/check_floorplan.tcl`) on that database,
