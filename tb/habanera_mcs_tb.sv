@@ -2645,12 +2645,12 @@ module habanera_mcs_tb;
   // Each review_c<k> test sets up the concrete case of design review case C<k> and checks the
   // outcome that the interface specification, or the case's fix, asks for at the ports. A case
   // whose fault is still open fails here, and tests/review_expected.txt lists it so.
-  bit review_writes_on;
+  bit review_streams_on;
 
   task automatic review_write_stream(int port, int channel, int first_bank, int banks, int stride, int row, int backlog);
     int k = 0;
     int tag;
-    while (review_writes_on) begin
+    while (review_streams_on) begin
       if (u_l2.waiting(port) < 3 && (backlog == 0 || u_sb.pending_on(channel) < backlog)) begin
         send(port, 1'b1, 4'hF, channel, first_bank + stride * (k % banks), row, (k / banks) % 16, tag);
         k++;
@@ -2663,7 +2663,7 @@ module habanera_mcs_tb;
   task automatic review_spread_stream(int port, bit write, int bank, int row);
     int k = 0;
     int tag;
-    while (review_writes_on) begin
+    while (review_streams_on) begin
       if (u_l2.waiting(port) < 3) begin
         send(port, write, 4'hF, k % NUM_CHANNELS, bank, row, (k / NUM_CHANNELS) % 16, tag);
         k++;
@@ -2677,8 +2677,8 @@ module habanera_mcs_tb;
   endfunction
 
   // Acceptance and completion of requests under test, kept before the scoreboard gives their tags
-  // to new requests. A tag returns after the channel's other 1023, so one call every 16 cycles is
-  // enough while other traffic runs.
+  // to new requests. A tag is given out again only after the channel's other 1023 tags, so one
+  // update every 16 cycles is enough while other traffic runs.
   int track_tags [$];
   longint track_taken [$];
   longint track_done [$];
@@ -2762,12 +2762,16 @@ module habanera_mcs_tb;
           available = port_credit_init + port_pulses[n].size() - sent;
           if (available <= 0) begin
             port_beyond_count++;
-            fail("review_c1", $sformatf("channel %0d RD %0d with a read credit count of %0d at the ports", n, sent, available));
+            if (port_beyond_count <= 4) begin
+              fail("review_c1", $sformatf("channel %0d RD %0d with a read credit count of %0d at the ports", n, sent, available));
+            end
           end
           if (sent + 1 > port_credit_init + pulses_by(n, cycle - CREDIT_LOOP)) begin
             port_beyond_loop++;
-            fail("review_c1", $sformatf("channel %0d RD %0d beyond CREDIT.init %0d and the %0d pulses %0d or more cycles before",
-                 n, sent, port_credit_init, pulses_by(n, cycle - CREDIT_LOOP), CREDIT_LOOP));
+            if (port_beyond_loop <= 4) begin
+              fail("review_c1", $sformatf("channel %0d RD %0d beyond CREDIT.init %0d and the %0d pulses %0d or more cycles before",
+                   n, sent, port_credit_init, pulses_by(n, cycle - CREDIT_LOOP), CREDIT_LOOP));
+            end
           end
           if (sent >= port_credit_init) begin
             distance = cycle - port_pulses[n][sent - port_credit_init];
@@ -2844,6 +2848,10 @@ module habanera_mcs_tb;
     $display("FIGURE c1_rd_on_arrival_credit %0d", port_on_arrival);
     $display("FIGURE c1_rd_beyond_count %0d", port_beyond_count);
     $display("FIGURE c1_rd_beyond_loop %0d", port_beyond_loop);
+    if (port_beyond_count + port_beyond_loop > 8) begin
+      fail("review_c1", $sformatf("%0d RD beyond the count at the ports and %0d beyond the pulses %0d or more cycles before, first ones above",
+           port_beyond_count, port_beyond_loop, CREDIT_LOOP));
+    end
     power_down();
     configure(quick_start());
     power_up();
@@ -2934,7 +2942,7 @@ module habanera_mcs_tb;
     bit writing;
     configure(t);
     power_up();
-    review_writes_on = 1'b1;
+    review_streams_on = 1'b1;
     fork
       review_write_stream(0, 0, 4, 3, 4, 30, 0);
     join_none
@@ -2968,7 +2976,7 @@ module habanera_mcs_tb;
       done = track_update(0);
     end
     reads_by_bound = read_count[0] - start_reads;
-    review_writes_on = 1'b0;
+    review_streams_on = 1'b0;
     wait_idle(30000);
     void'(track_update(0));
 
@@ -3160,7 +3168,7 @@ module habanera_mcs_tb;
     if (round != "") power_down();
     configure(t);
     power_up();
-    review_writes_on = 1'b1;
+    review_streams_on = 1'b1;
     fork
       review_spread_stream(0, 1'b1, RESCUE_READ_BANK, 40);
       review_spread_stream(1, 1'b0, RESCUE_WRITE_BANK, 50);
@@ -3218,7 +3226,7 @@ module habanera_mcs_tb;
         end
       end
     end
-    review_writes_on = 1'b0;
+    review_streams_on = 1'b0;
     wait_cycles(2);
     wait_idle(20000);
     rescue_on = 1'b0;
@@ -3259,7 +3267,7 @@ module habanera_mcs_tb;
     while (u_sb.acceptance(0, read_tag) < 0 && cycle < 20000) @(negedge mclk);
     taken = u_sb.acceptance(0, read_tag);
     while (cycle < taken + 140) @(negedge mclk);
-    review_writes_on = 1'b1;
+    review_streams_on = 1'b1;
     fork
       review_write_stream(2, 0, 8, 2, 4, 60, 96);
       review_write_stream(3, 0, 8, 2, 4, 60, 96);
@@ -3273,7 +3281,7 @@ module habanera_mcs_tb;
       if (c.col_valid && c.col_write && first_wr < 0) first_wr = cycle;
       if (c.col_valid && !c.col_write && first_wr >= 0) first_rd = cycle;
     end
-    review_writes_on = 1'b0;
+    review_streams_on = 1'b0;
     stop_hits();
     wait_idle(20000);
     hits_backlog = 0;
@@ -3585,7 +3593,7 @@ module habanera_mcs_tb;
     oldest_check_on = 1'b0;
     churn_check_on = 1'b0;
     chain_on = 1'b0;
-    review_writes_on = 1'b0;
+    review_streams_on = 1'b0;
     port_credit_on = 1'b0;
     rescue_on = 1'b0;
     rotation_on = 1'b0;
