@@ -47,11 +47,11 @@ if [ -n "$RTL_EDIT" ]; then
   copy=""
   for file in $rtl; do
     mkdir -p $out/edit/$(dirname $file)
-    sed -f $RTL_EDIT $file > $out/edit/$file.new
-    if cmp -s $out/edit/$file.new $out/edit/$file; then
-      rm $out/edit/$file.new
+    sed -f $RTL_EDIT $file > $out/edit/$file.$$
+    if cmp -s $out/edit/$file.$$ $out/edit/$file; then
+      rm $out/edit/$file.$$
     else
-      mv $out/edit/$file.new $out/edit/$file
+      mv $out/edit/$file.$$ $out/edit/$file
     fi
     cmp -s $file $out/edit/$file || edited="$edited $file"
     copy="$copy $out/edit/$file"
