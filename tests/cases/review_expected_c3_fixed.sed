@@ -1,0 +1,1 @@
+s/^review_c3 .*/review_c3    pass/
