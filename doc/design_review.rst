@@ -275,8 +275,11 @@ The work on the sustained workload's column-command share added one case.
 
 A review of the two changes for the column-command share, the read credit that can be spent in
 the cycle it arrives and the ``wr_high`` reset value of 64, found eight cases. Each was worked
-cycle by cycle through the specification and the interface specification alone, and none has
-been run yet.
+cycle by cycle through the specification and the interface specification alone. Each now has a
+bench test in ``tb/run.sh`` that sets up the case at the ports and checks the outcome that its fix
+asks for, and the figures below are from runs on the RTL of commit ``02c00c3``.
+``make review-tests`` runs the tests and passes only while every outcome is the one listed in
+``tests/review_expected.txt``, where a case whose fault is open is listed as failing.
 
 .. list-table::
    :header-rows: 1
@@ -303,7 +306,13 @@ been run yet.
        ``CREDIT.init`` plus the ``ch<n>_credit`` pulses taken at least 5 cycles earlier (2 from
        the credit port to the picker and 3 from the pick to the port). This also bounds the
        hub's outstanding reads by ``CREDIT.init``. Give the pick-to-port distance as one figure.
-     - open
+     - bench test ``review_c1``, a check at the ports of the interface's rule and of the rule
+       that the fix proposes, with ``CREDIT.init`` 1 and a credit 16 cycles after each RD, then
+       64 credits held and returned one a cycle. It passes: none of 1,152 RD went beyond either
+       count. The nearest credit came 5 cycles before the RD that spent it, so RD were 21 cycles
+       apart at ``CREDIT.init`` 1, and 609 RD spent a credit exactly that close with no other to
+       hand. Each of those is a read at a count of zero if the count is taken at the pick before
+       the arriving credit. The wording is still open.
    * - C2
      - Channel 0 has 32 reads outstanding when ``pwr_good`` falls for a few cycles. The channels
        are reset, software clears ``pwr_fault``, and they restart with 32 credits as soon as
@@ -319,7 +328,10 @@ been run yet.
        commands at its command-port register and the pulses at its credit register, and takes
        pulses into that count while the channel is off. After a fault, ``POWER_UP`` waits until
        every count is zero. The hub then needs no notice of the fault.
-     - open
+     - bench test ``review_c2``, with a hub that keeps its 32 slots through the fault and
+       returns their credits 400 cycles after it. It fails while the fault is open: the channels
+       restarted 105 cycles after ``pwr_good`` fell, channel 0 sent 40 RD with every hub slot in
+       use (64 slots wanted at the peak), and with all its reads done it did not report ``idle``.
    * - C3
      - Reset values, so ``wr_high`` 64, ``wr_low`` 8, ``rd_starve`` 256. L2 port 0 sends
        full-mask writes to channel 0 without a pause, to rows of banks 4, 8 and 12, so that 64 or
@@ -335,7 +347,10 @@ been run yet.
        reads queued at its start have issued or ``rd_starve`` cycles have passed. Reads then
        get about half of the cycles while writes stay above ``wr_high``, and the 400 RD
        commands of the case issue within about 1,900 cycles.
-     - open
+     - bench test ``review_c3``. It fails while the fault is open. With the writes going on, 146
+       of the 400 RD issued in about 20,200 cycles, one in about 140 cycles rather than one in
+       270 as worked, and 36 of the 100 reads completed within the bound. The others completed
+       once the writes stopped, the last 21,442 cycles after the first read was taken.
    * - C4
      - ``ROW_GROUPS`` is 24. Channel 0 is in read phase with 64 full-mask reads queued to bank 0
        row 0, which take at least 512 cycles at ``tccd_l``. The L2 ports then send two
@@ -350,7 +365,11 @@ been run yet.
      - medium
      - A write phase also starts when an insert waits for a table entry and a write list could
        issue. It is held like an age start until one write column command has issued.
-     - open
+     - bench test ``review_c4``, which sends 16 more reads to channel 0 behind the blocked write,
+       so that its input queue and crossbar credits fill. It fails while the fault is open: reads
+       to channels 1 to 4 queued behind them at the ports took 526 cycles, against a bound of 196
+       that allows the turnaround into a write phase, a precharge, two activates, a refresh and
+       the port latencies.
    * - C5
      - Software writes 16 to both ``wr_high`` and ``wr_low``, which the register map allows.
        Reads to bank 0 are always ready and 16 full-mask writes are queued. A write phase
@@ -362,7 +381,13 @@ been run yet.
      - Give the range of ``PHASE0`` in the register table (``wr_low`` below ``wr_high``, and
        ``wr_high`` at most 256). Implement the rule the models need, under which a watermark
        ends a phase only after one column command of its own.
-     - open
+     - bench test ``review_c5``. It passes: the 64 WR of the case completed within 16,184 cycles
+       of acceptance, inside the bound, so the case's figure of about 33,000 cycles is wrong.
+       After the first four WR the writes went out in pairs 524 cycles apart (command trace of
+       the test), which fits two WR for each phase started by age rather than one.
+       ``review_c5_24`` is the same case with both watermarks at 24 and 24 writes (96 WR), and it
+       fails while the fault is open: 19 of the 24 writes completed within the bound, the last
+       after 22,576 cycles.
    * - C6
      - Bank 2 is open for a write row with steady hits and read list A waits on it. Bank 6 is
        open for a read row with steady hits and write list B waits on it. Both lists pass
@@ -375,7 +400,13 @@ been run yet.
      - medium
      - Serve rescues one at a time. A second list past ``row_wait`` gets its PRE only after the
        first rescued list has issued its first column command.
-     - open
+     - bench test ``review_c6``, in three rounds on every channel: ``row_wait`` 200, ``row_wait``
+       1, and ``row_wait`` 1 with ``trcd`` 40, which lets the second row open before the first
+       rescued list can issue. It passes. The partition did not precharge both banks together. On
+       channel 0 the second bank closed 17 to 19 cycles after the first, every list issued its
+       first column command within 87 cycles of acceptance (260 at ``row_wait`` 200), and no row
+       opened for a rescued list closed before its first column command. The failing sequence of
+       the case did not occur, and neither document yet says which rescue the phase follows.
    * - C7
      - A read is queued at cycle 0 during a read phase but waits 200 cycles for its bank. The
        high watermark then starts a write phase. By the interface specification (``rd_starve``
@@ -388,7 +419,14 @@ been run yet.
      - medium
      - Word section Phase control and section Row picker of the specification as the
        interface specification states the rules, and define which list is oldest for an ACT.
-     - open
+     - bench test ``review_c7``, the three rules as the interface specification states them. It
+       passes. A write phase that began with a read 219 cycles old lasted 262 cycles from its
+       first WR to the next RD, so ``rd_starve`` counted write-phase cycles and not the read's
+       age. The first WR of a phase on write age came 522 cycles after the last WR of the phase
+       before, when the waiting write was 359 cycles old, so each WR restarts the count. A list
+       made before an older list completed its 16th request took the bank's next ACT after a
+       refresh. The RTL follows the interface specification, and the wording of the
+       specification is still open.
    * - C8
      - Channel 0 is idle, bank 3 is open on row 5 from an earlier read, and bank 3 is next in
        turn for refresh. A read to bank 3 row 5 is accepted at edge E, and the refresh falls due
@@ -401,7 +439,12 @@ been run yet.
      - State the conditions of the bound in the interface specification: no refresh of the
        request's bank owed or falling due before the request reaches the table, and no column
        command sent in the ``twtr`` cycles before acceptance or still in flight.
-     - open
+     - bench test ``review_c8``, which holds the bound as the interface specification states it
+       now. It fails while the case is open. A read to the open row of a bank whose REFPB was due
+       at the port 1 to 7 cycles after acceptance (the previous bank's REFPB plus ``trefipb``)
+       took 87 to 93 cycles, and 7 cycles when it was due 8 to 15 cycles after. After a WR sent
+       no later than the cycle in which the read was taken, the read took at most 12 cycles. A WR
+       sent 1 to 6 cycles later delayed it to 13 to 18 cycles, with the channel busy at the ports.
 
 For the credit spent in its arrival cycle, the count itself held in every case that was worked.
 With ``CREDIT.init`` 1, a read picked on a credit in its arrival cycle leaves the count at 0, and

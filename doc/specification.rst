@@ -900,6 +900,13 @@ DRAM protocol checker, and a scoreboard tracks each sector. The sustained worklo
 ``col_util_min_pct`` and provides the switching activity for power. Each finding of the design
 review names the run or check that covers it.
 
+The cases C1 to C8 of the design review each have a bench test of their own, ``review_c1`` to
+``review_c8`` and ``review_c5_24``, outside the sign-off runs. ``make review-tests`` runs them
+and holds each to the outcome listed in ``tests/review_expected.txt``. A case whose fault is
+still open is listed as failing, with the errors it may print, so the target fails when such a
+case starts to pass, when a passing case fails, and when a run ends without its verdict. It is a
+step of CI.
+
 Both levels are signed off in ``func`` and ``shift``. Project scripts add a scan shift
 simulation of all chains, a four-state simulation of the control outputs after reset, flat
 timing across the two levels and the floorplan check. Power-down and power-up are also simulated
