@@ -4,7 +4,7 @@
 # A line gives the test, pass or fail, and for a fail an extended regular expression that every
 # ERROR line of the run must match. EXPECTED names another list, EXPECTED_EDIT a sed script applied
 # to a copy of it, and RTL_EDIT a sed script applied to a copy of the RTL (the broken cases under
-# tests/cases). TB_JOBS sets the threads of the build and the runs in parallel.
+# tests/cases). TB_JOBS sets the threads of the build and how many runs go in parallel.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 expected=${EXPECTED:-tests/review_expected.txt}
@@ -15,6 +15,7 @@ fi
 jobs=${TB_JOBS:-2}
 export TB_OUT=$out TB_JOBS=$jobs TB_OPT=${TB_OPT:--O0} TB_TIMEOUT=${TB_TIMEOUT:-600}
 mkdir -p "$out"
+[ -f "$expected" ] || { echo "review tests FAIL: $expected is missing"; exit 1; }
 
 if [ -n "${EXPECTED_EDIT:-}" ]; then
     sed -f "$EXPECTED_EDIT" "$expected" > "$out/expected.txt"
@@ -24,7 +25,6 @@ if [ -n "${EXPECTED_EDIT:-}" ]; then
     fi
     expected=$out/expected.txt
 fi
-[ -f "$expected" ] || { echo "review tests FAIL: $expected is missing"; exit 1; }
 tests=($(awk 'NF { print $1 }' "$expected"))
 [ ${#tests[@]} -gt 0 ] || { echo "review tests FAIL: $expected lists no test"; exit 1; }
 
