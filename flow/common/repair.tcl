@@ -1,6 +1,8 @@
 # Electrical, setup and then hold repair at every loaded corner, with SLVT cells allowed. The SLVT
-# share is then brought back under its limit. The caller legalizes.
-proc repair_timing_corners {hold_margin {setup_margin 0}} {
+# share is then brought back under its limit. The caller legalizes. The slew and capacitance
+# margins are those of the stage's own electrical repair, so that a net that an earlier round of
+# moves and legalization has lengthened is judged against the same margin and not the bare limit.
+proc repair_timing_corners {hold_margin {setup_margin 0} {slew_margin 0} {cap_margin 0}} {
     global dont_use slvt_cells slvt_share_limit
     unset_dont_use [get_lib_cells */$slvt_cells]
     set_dont_use $dont_use
@@ -8,7 +10,7 @@ proc repair_timing_corners {hold_margin {setup_margin 0}} {
     # An SLVT cell leaks 6.4 times its LVT twin, and the default limit of 4 would bar it.
     set_opt_config -limit_sizing_leakage 8
 
-    repair_design_with_test_pins
+    repair_design_with_test_pins 0 $slew_margin $cap_margin
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
     repair_timing -hold -hold_margin $hold_margin
     limit_slvt_share $slvt_share_limit

@@ -240,7 +240,7 @@ foreach corner {slow fast} {
     puts "Before repair at $corner: setup WNS [sta::worst_slack -corner $corner -max] ps,\
         hold WNS [sta::worst_slack -corner $corner -min] ps"
 }
-repair_timing_corners $hold_margin
+repair_timing_corners $hold_margin 0 $repair_slew_margin $repair_cap_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -19,7 +19,7 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/8_conges
 # Slew and capacitance first with a margin below the limits, on the routed lengths.
 estimate_parasitics -global_routing
 repair_design_with_test_pins 0 $repair_slew_margin $repair_cap_margin
-repair_timing_corners $hold_margin $route_setup_margin
+repair_timing_corners $hold_margin $route_setup_margin $repair_slew_margin $repair_cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_congestion_repair.rpt -verbose

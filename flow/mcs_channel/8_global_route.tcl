@@ -21,7 +21,7 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/8_conges
 estimate_parasitics -global_routing
 repair_design_with_test_pins 0 $repair_slew_margin $repair_cap_margin
 foreach round {1 2} setup_margin [list 0 $route_setup_margin] {
-    repair_timing_corners $hold_margin $setup_margin
+    repair_timing_corners $hold_margin $setup_margin $repair_slew_margin $repair_cap_margin
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/8_congestion_repair_$round.rpt -verbose
