@@ -189,6 +189,36 @@ run reaches the clock tree and routing.
      - 0 (router); sign-off routing failed, see record
      - 1,994
      - `top with the new VDD_SW grid, slew margins and split clock leaves <10-top-grid-slew-clock.rst>`_
+   * - 11
+     - ``mcs_channel``
+     - global route
+     - +41.8
+     - 0
+     - +15.0 (FF)
+     - 0
+     -
+     -
+     - `both levels from synthesis <11-both-levels-from-synthesis.rst>`_
+   * - 11
+     - ``mcs_channel``
+     - ECO and final, sign-off
+     - +16.1
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0
+     -
+     - `both levels from synthesis <11-both-levels-from-synthesis.rst>`_
+   * - 11
+     - ``habanera_mcs``
+     - ECO detailed route, stopped
+     - +34.1 (routed, before ECO)
+     - 0
+     - -17.6 (routed, before ECO)
+     - 0
+     - 6,668 in iteration 0 of the ECO's reroute
+     -
+     - `both levels from synthesis <11-both-levels-from-synthesis.rst>`_
 
 Bench runs that decided an RTL change are recorded apart from the flow runs:
 `column-command share, three attempts <column-share.rst>`_.
