@@ -3568,6 +3568,36 @@ module habanera_mcs_tb;
     wait_cycles(4);
   endtask
 
+  // TEST DISPATCH
+  // Each test starts from an initial block of its own. Verilator inlines every task into the block
+  // that calls it, and one block calling all tests became a C++ function that took about an hour
+  // to compile.
+  logic test_running = 1'b0;
+  logic test_done = 1'b0;
+
+  initial begin wait (test_running); if (test_name == "workload") begin test_workload(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "latency") begin test_latency(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "phase") begin test_phase(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "lists") begin test_lists(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "refresh") begin test_refresh(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "bankgroups") begin test_bankgroups(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "power") begin test_power(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "mclk_reset") begin test_mclk_reset(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "pclk_reset") begin test_pclk_reset(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "regs") begin test_regs(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "ordering") begin test_ordering(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "credits") begin test_credits(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "row_wait_zero") begin test_row_wait_zero(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "review_c1") begin review_c1(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "review_c2") begin review_c2(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "review_c3") begin review_c3(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "review_c4") begin review_c4(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "review_c5") begin review_c5(16); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "review_c5_24") begin review_c5(24); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "review_c6") begin review_c6(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "review_c7") begin review_c7(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "review_c8") begin review_c8(); test_done = 1'b1; end end
+
   initial begin
     cycle = 0;
     error_count = 0;
@@ -3626,31 +3656,15 @@ module habanera_mcs_tb;
     endcase
 
     start_bench();
-    case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "phase": test_phase();
-      "lists": test_lists();
-      "refresh": test_refresh();
-      "bankgroups": test_bankgroups();
-      "power": test_power();
-      "mclk_reset": test_mclk_reset();
-      "pclk_reset": test_pclk_reset();
-      "regs": test_regs();
-      "ordering": test_ordering();
-      "credits": test_credits();
-      "row_wait_zero": test_row_wait_zero();
-      "review_c1": review_c1();
-      "review_c2": review_c2();
-      "review_c3": review_c3();
-      "review_c4": review_c4();
-      "review_c5": review_c5(16);
-      "review_c5_24": review_c5(24);
-      "review_c6": review_c6();
-      "review_c7": review_c7();
-      "review_c8": review_c8();
-      default: fail("bench", {"unknown test ", test_name});
-    endcase
+    if (!(test_name inside {
+      "workload", "latency", "phase", "lists", "refresh", "bankgroups", "power", "mclk_reset",
+      "pclk_reset", "regs", "ordering", "credits", "row_wait_zero", "review_c1", "review_c2",
+      "review_c3", "review_c4", "review_c5", "review_c5_24", "review_c6", "review_c7", "review_c8"}))
+      fail("bench", {"unknown test ", test_name});
+    else begin
+      test_running = 1'b1;
+      wait (test_done);
+    end
 
     wait_idle(20000);
     wait_cycles(100);
