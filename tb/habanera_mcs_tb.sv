@@ -1614,6 +1614,138 @@ module habanera_mcs_tb;
     short_row_wait(0);
   endtask
 
+  // REQUEST BACKLOG
+  // One port keeps a channel's accepted requests at a set count, so the lists stay long without
+  // filling the queue and locking out the other ports.
+  bit backlog_on;
+
+  task automatic backlog_port(int port, int channel, bit write, int first_bank, int bank_step, int banks, int row,
+                              int limit);
+    int k = 0;
+    int tag;
+    while (backlog_on) begin
+      if (u_l2.waiting(port) < 3 && u_sb.pending_on(channel) < limit) begin
+        send(port, write, 4'hF, channel, first_bank + bank_step * (k % banks), row, (k / banks) % 16, tag);
+        k++;
+      end
+      @(negedge mclk);
+    end
+  endtask
+
+  task automatic start_backlog(int port, int channel, bit write, int first_bank, int bank_step, int banks, int row,
+                               int limit);
+    backlog_on = 1'b1;
+    fork
+      backlog_port(port, channel, write, first_bank, bank_step, banks, row, limit);
+    join_none
+  endtask
+
+  task automatic stop_backlog();
+    backlog_on = 1'b0;
+    wait_cycles(2);
+  endtask
+
+  // Wait for every request of a list of tags, up to a limit, and give the cycles from the first
+  // acceptance to the last completion.
+  task automatic wait_tags(int channel, int tags [], longint limit, output longint span, output int left);
+    longint first = -1;
+    longint last = -1;
+    longint stop = cycle + limit;
+    do begin
+      wait_cycles(1);
+      left = 0;
+      foreach (tags[k]) if (u_sb.completion(channel, tags[k]) < 0) left++;
+    end while (left > 0 && cycle < stop);
+    foreach (tags[k]) begin
+      longint taken = u_sb.acceptance(channel, tags[k]);
+      longint done = u_sb.completion(channel, tags[k]);
+      if (taken >= 0 && (first < 0 || taken < first)) first = taken;
+      if (done > last) last = done;
+    end
+    span = last - first;
+  endtask
+
+  // STARVED READS
+  // Design review case C3, at the reset values. Port 0 keeps channel 0 far above the high
+  // watermark with full-mask writes to banks 4, 8 and 12, one in each of three bank groups, which
+  // a write phase serves at one WR a cycle. During a write phase port 1 sends 100 full-mask reads
+  // to bank 1 row 0, so a read phase starts only on read starvation. The bound gives each pair of
+  // phases 2 * rd_starve cycles and two turnarounds, and counts one RD per tccd_l in the part of
+  // each read phase after twtr.
+  localparam int STARVED_READS = 100;
+
+  task automatic test_starved_reads();
+    timing_t t = reset_timing();
+    int tags [] = new [STARVED_READS];
+    int least_writes = NUM_TAGS;
+    int read_phases;
+    longint limit;
+    longint bound;
+    longint span;
+    int left;
+    configure(t);
+    power_up();
+    start_backlog(0, 0, 1'b1, 4, 4, 3, 20, 200);
+    while (!(ch_cmd[0][21] && ch_cmd[0][20]) || u_sb.pending_on(0) < 2 * t.wr_high) wait_cycles(1);
+    wait_cycles(50);
+    for (int k = 0; k < STARVED_READS; k++) send(1, 1'b0, 4'hF, 0, 1, 0, k % 16, tags[k]);
+
+    read_phases = (4 * STARVED_READS * t.tccd_l + t.rd_starve - t.twtr - 1) / (t.rd_starve - t.twtr);
+    bound = read_phases * (2 * t.rd_starve + t.twtr + t.trtw) + t.rd_starve + t.trp + t.trcd + t.trfcpb
+            + 2 * LATENCY_LIMIT;
+    limit = cycle + 6 * COMPLETION_LIMIT;
+    while (cycle < limit) begin
+      int reads_left = 0;
+      wait_cycles(1);
+      foreach (tags[k]) if (u_sb.completion(0, tags[k]) < 0) reads_left++;
+      if (reads_left == 0) break;
+      if (u_sb.acceptance(0, tags[STARVED_READS - 1]) >= 0 && u_sb.pending_on(0) - reads_left < least_writes) begin
+        least_writes = u_sb.pending_on(0) - reads_left;
+      end
+    end
+    wait_tags(0, tags, 1, span, left);
+    $display("%0d reads (%0d RD) to one row took %0d cycles under a write backlog of at least %0d, bound %0d",
+             STARVED_READS - left, 4 * (STARVED_READS - left), span, least_writes, bound);
+    if (left > 0) fail("phase", $sformatf("%0d of %0d starved reads not issued", left, STARVED_READS));
+    else if (span > bound) fail("phase", $sformatf("starved reads took %0d cycles, bound %0d", span, bound));
+    if (least_writes < t.wr_high + 16) begin
+      fail("phase", $sformatf("write backlog fell to %0d, too few to hold the high watermark", least_writes));
+    end
+    stop_backlog();
+    wait_idle(20000);
+    $display("FIGURE starved_reads_cycles %0d", span);
+  endtask
+
+  // EQUAL WATERMARKS
+  // Design review case C5. Both watermarks are 16, and reads to bank 0 of channel 0 are always
+  // ready. Sixteen full-mask writes to bank 8 must issue their 64 WR within a bound of one
+  // wr_age, the WR themselves at tccd_l, and a phase turn for each of the first request's four
+  // sectors.
+  task automatic test_equal_watermarks();
+    timing_t t = reset_timing();
+    int tags [] = new [16];
+    longint bound;
+    longint span;
+    int left;
+    t.wr_high = 16;
+    t.wr_low = 16;
+    configure(t);
+    power_up();
+    start_backlog(0, 0, 1'b0, 0, 0, 1, 30, 24);
+    wait_cycles(300);
+    for (int k = 0; k < 16; k++) send(2, 1'b1, 4'hF, 0, 8, 40, k, tags[k]);
+
+    bound = t.wr_age + 64 * t.tccd_l + 4 * (t.trtw + t.twtr + 8) + t.trp + t.trcd + t.trfcpb + 2 * LATENCY_LIMIT;
+    wait_tags(0, tags, 3 * COMPLETION_LIMIT, span, left);
+    $display("%0d writes (%0d WR) with both watermarks at 16 took %0d cycles, bound %0d", 16 - left, 4 * (16 - left),
+             span, bound);
+    if (left > 0) fail("phase", $sformatf("%0d of 16 writes not issued", left));
+    else if (span > bound) fail("phase", $sformatf("writes with equal watermarks took %0d cycles, bound %0d", span, bound));
+    stop_backlog();
+    wait_idle(20000);
+    $display("FIGURE equal_watermarks_cycles %0d", span);
+  endtask
+
   // ROW WAIT ON EVERY TABLE ENTRY
   // A new list takes the lowest free entry of the row-group table. Reads to other rows of a bank
   // held open by hits stay queued for at least row_wait, so in each round the waiting list that
@@ -2675,7 +2807,7 @@ module habanera_mcs_tb;
   initial begin
     cycle = 0;
     error_count = 0;
-    error_limit = 10;
+    if (!$value$plusargs("error_limit=%d", error_limit)) error_limit = 10;
     cfg = reset_timing();
     map = '0;
     account_window = 1'b0;
@@ -2707,6 +2839,7 @@ module habanera_mcs_tb;
     traffic_partial_pct = 15;
     traffic_channels = 8'hFF;
     hits_backlog = 0;
+    backlog_on = 1'b0;
     for (int p = 0; p < NUM_PORTS; p++) begin
       traffic_on[p] = 1'b0;
       hits_on[p] = 1'b0;
@@ -2719,6 +2852,8 @@ module habanera_mcs_tb;
       "ordering", "refresh", "bankgroups": watchdog_cycles = 80000;
       "lists", "phase": watchdog_cycles = 40000;
       "credits", "regs": watchdog_cycles = 30000;
+      "starved_reads": watchdog_cycles = 140000;
+      "equal_watermarks": watchdog_cycles = 70000;
       "workload": watchdog_cycles = 22000 + workload_window;
       default: watchdog_cycles = 20000;
     endcase
@@ -2738,6 +2873,8 @@ module habanera_mcs_tb;
       "ordering": test_ordering();
       "credits": test_credits();
       "row_wait_zero": test_row_wait_zero();
+      "starved_reads": test_starved_reads();
+      "equal_watermarks": test_equal_watermarks();
       default: fail("bench", {"unknown test ", test_name});
     endcase
 
