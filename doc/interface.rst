@@ -267,7 +267,7 @@ GDDR6 timings at 875 MHz and are safe defaults.
      - 4:0 ``trtw``, 8; 17:8 ``trefipb``, 104; 23:20 ``ref_postpone``, 4
    * - 0x020
      - ``PHASE0``
-     - 8:0 ``wr_high``, 64; 24:16 ``wr_low``, 8
+     - 8:0 ``wr_high``, 64 (1 to 256); 24:16 ``wr_low``, 8 (0 to ``wr_high`` - 1)
    * - 0x024
      - ``PHASE1``
      - 9:0 ``wr_age``, 512; 25:16 ``rd_starve``, 256
@@ -292,6 +292,13 @@ GDDR6 timings at 875 MHz and are safe defaults.
    * - 0x048
      - ``MAP_CTRL``
      - 0: ``bank_xor``, 0
+
+``PHASE0`` values outside their ranges are stored as written, and the channel compares the
+queued writes with them as they are. A ``wr_high`` above 256 is never reached, so write phases
+then start only by ``wr_age`` or when no read could issue. With ``wr_low`` at or above
+``wr_high`` a write phase started by the high watermark ends after its first write column
+command, and the phases turn after every column command while ``wr_high`` or more writes are
+queued.
 
 Timing, phase and credit registers are sampled by each channel while it is in reset and
 starting up, and are then held until its next reset, so a write takes effect at the next
@@ -404,10 +411,14 @@ The channel works in read or write phase, and issues column commands only of its
 - The write phase starts when ``wr_high`` or more writes are queued, or when writes have been
   queued for ``wr_age`` cycles without a write column command.
 - It ends when at most ``wr_low`` writes are queued, or after ``rd_starve`` cycles of write
-  phase while a read is queued. A write phase started by age does not end at the low
-  watermark until a write column command has issued.
-- A read phase started by read starvation does not end at the high watermark or by write age
-  until a read column command has issued.
+  phase while a read is queued.
+- A phase ends at a watermark, by ``wr_age`` or by ``rd_starve`` only after it has issued a
+  column command of its own direction.
+- A write phase started by ``wr_age`` does not end at the low watermark until as many write
+  requests have completed as were queued when it started.
+- A read phase started by ``rd_starve`` does not end at the high watermark or by ``wr_age``
+  until as many read requests have completed as were queued when it started, or until it has
+  lasted ``rd_starve`` cycles.
 - Either phase also ends when it has no list that could issue and the other phase has one.
   For this rule a list could issue if its head matches the phase and its row is open or its
   bank could be opened; column timers do not count, so a turnaround wait never ends a phase.

@@ -527,15 +527,31 @@ Phase control
 Column commands go out in read phases and write phases. Writes take over when their count
 reaches the high watermark or the oldest write reaches its age limit. Reads take over again
 once writes fall to the low watermark, or once reads have waited the starvation limit. The
-watermarks set only how long a batch is. Three further rules ensure that all requests issue:
+watermarks set only how long a batch is. A phase that a limit starts serves a batch of its own,
+made of the requests of its direction queued when it starts. Further rules ensure that all
+requests issue:
 
+- A watermark or a limit ends a phase only after the phase has issued a column command.
+  Otherwise the turnaround can use up a phase before its first command, and with both
+  watermarks equal a write phase ends in its first cycle (design review case C5).
+- A write phase started by write age runs past the low watermark until as many writes have
+  completed as were queued when it started. Read starvation still ends it. Without the batch,
+  writes at or below the low watermark go out one column command per age limit while reads are
+  ready.
+- A read phase started by read starvation ignores the high watermark and write age until as many
+  reads have completed as were queued when it started, or until it has lasted ``rd_starve``
+  cycles. Otherwise writes that stay above the high watermark take the phase back after one
+  read, and the reads get one column command in about 270 cycles (case C3).
 - A phase with no list that could issue gives way to the other phase when that one has such a
   list. Column timers are ignored in this test, so a read-to-write turnaround cannot end a write
   phase.
-- A write phase that began on age keeps going past the low watermark until one write has gone
-  out.
 - A list kept waiting ``row_wait`` cycles by another open row of its bank has that row closed,
   and it receives the bank's next activate.
+
+A batch counts completed requests of its direction from any list, not the requests it started
+with. That takes one counter instead of a flag in every entry. A read batch also ends after
+``rd_starve`` cycles, and read starvation ends a write batch while reads wait. Neither batch can
+therefore hold off the other direction for much longer than ``rd_starve`` cycles.
 
 The interface specification, section Scheduling, states these rules in full.
 
@@ -878,10 +894,9 @@ their state in the RTL.
 
 - A phase can be ended by a watermark or a limit before it has issued anything, because the
   turnaround still blocks its first command. The models need the rule that a phase ends by a
-  watermark, ``wr_age`` or ``rd_starve`` only after one column command of its own. The RTL holds
-  a write phase started by age and a read phase started by starvation until their first command
-  (the phase run checks the starved read); the general rule for a phase started by a watermark is
-  not in the RTL yet.
+  watermark, ``wr_age`` or ``rd_starve`` only after one column command of its own. The RTL has
+  held every phase to this rule since design review case C5 (bench test
+  ``equal_watermarks``), and the phase run checks the starved read.
 - With a very short ``row_wait`` (1 in the model) a bank can alternate between activate and
   precharge for two waiting lists without a column command. The models need ``row_wait`` to
   count only once the open row has issued a column command since its activate. The RTL keeps a
