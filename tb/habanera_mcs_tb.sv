@@ -1645,23 +1645,27 @@ module habanera_mcs_tb;
     wait_cycles(2);
   endtask
 
-  // Wait for every request of a list of tags, up to a limit, and give the cycles from the first
-  // acceptance to the last completion.
-  task automatic wait_tags(int channel, int tags [], longint limit, output longint span, output int left);
-    longint first = -1;
+  // Wait for every request of a list of tags from one port, up to a limit. Give the cycles from
+  // the first acceptance to the last completion, and the fewest other requests of the channel
+  // accepted and not complete once all the tags were in. The first acceptance is taken as it
+  // happens, because the scoreboard moves the acceptance of a request past the completion bound.
+  task automatic wait_tags(int channel, int tags [], longint limit, output longint span, output int left,
+                           output int least_others);
+    longint first;
     longint last = -1;
     longint stop = cycle + limit;
+    least_others = NUM_TAGS;
+    while (u_sb.acceptance(channel, tags[0]) < 0 && cycle < stop) wait_cycles(1);
+    first = u_sb.acceptance(channel, tags[0]);
     do begin
       wait_cycles(1);
       left = 0;
       foreach (tags[k]) if (u_sb.completion(channel, tags[k]) < 0) left++;
+      if (u_sb.acceptance(channel, tags[tags.size() - 1]) >= 0 && u_sb.pending_on(channel) - left < least_others) begin
+        least_others = u_sb.pending_on(channel) - left;
+      end
     end while (left > 0 && cycle < stop);
-    foreach (tags[k]) begin
-      longint taken = u_sb.acceptance(channel, tags[k]);
-      longint done = u_sb.completion(channel, tags[k]);
-      if (taken >= 0 && (first < 0 || taken < first)) first = taken;
-      if (done > last) last = done;
-    end
+    foreach (tags[k]) if (u_sb.completion(channel, tags[k]) > last) last = u_sb.completion(channel, tags[k]);
     span = last - first;
   endtask
 
@@ -1677,9 +1681,8 @@ module habanera_mcs_tb;
   task automatic test_starved_reads();
     timing_t t = reset_timing();
     int tags [] = new [STARVED_READS];
-    int least_writes = NUM_TAGS;
+    int least_writes;
     int read_phases;
-    longint limit;
     longint bound;
     longint span;
     int left;
@@ -1693,17 +1696,7 @@ module habanera_mcs_tb;
     read_phases = (4 * STARVED_READS * t.tccd_l + t.rd_starve - t.twtr - 1) / (t.rd_starve - t.twtr);
     bound = read_phases * (2 * t.rd_starve + t.twtr + t.trtw) + t.rd_starve + t.trp + t.trcd + t.trfcpb
             + 2 * LATENCY_LIMIT;
-    limit = cycle + 6 * COMPLETION_LIMIT;
-    while (cycle < limit) begin
-      int reads_left = 0;
-      wait_cycles(1);
-      foreach (tags[k]) if (u_sb.completion(0, tags[k]) < 0) reads_left++;
-      if (reads_left == 0) break;
-      if (u_sb.acceptance(0, tags[STARVED_READS - 1]) >= 0 && u_sb.pending_on(0) - reads_left < least_writes) begin
-        least_writes = u_sb.pending_on(0) - reads_left;
-      end
-    end
-    wait_tags(0, tags, 1, span, left);
+    wait_tags(0, tags, 6 * COMPLETION_LIMIT, span, left, least_writes);
     $display("%0d reads (%0d RD) to one row took %0d cycles under a write backlog of at least %0d, bound %0d",
              STARVED_READS - left, 4 * (STARVED_READS - left), span, least_writes, bound);
     if (left > 0) fail("phase", $sformatf("%0d of %0d starved reads not issued", left, STARVED_READS));
@@ -1727,20 +1720,22 @@ module habanera_mcs_tb;
     longint bound;
     longint span;
     int left;
+    int least_reads;
     t.wr_high = 16;
     t.wr_low = 16;
     configure(t);
     power_up();
-    start_backlog(0, 0, 1'b0, 0, 0, 1, 30, 24);
+    start_backlog(0, 0, 1'b0, 0, 0, 1, 30, 40);
     wait_cycles(300);
     for (int k = 0; k < 16; k++) send(2, 1'b1, 4'hF, 0, 8, 40, k, tags[k]);
 
     bound = t.wr_age + 64 * t.tccd_l + 4 * (t.trtw + t.twtr + 8) + t.trp + t.trcd + t.trfcpb + 2 * LATENCY_LIMIT;
-    wait_tags(0, tags, 3 * COMPLETION_LIMIT, span, left);
-    $display("%0d writes (%0d WR) with both watermarks at 16 took %0d cycles, bound %0d", 16 - left, 4 * (16 - left),
-             span, bound);
+    wait_tags(0, tags, 3 * COMPLETION_LIMIT, span, left, least_reads);
+    $display("%0d writes (%0d WR) with both watermarks at 16 took %0d cycles with at least %0d reads queued, bound %0d",
+             16 - left, 4 * (16 - left), span, least_reads, bound);
     if (left > 0) fail("phase", $sformatf("%0d of 16 writes not issued", left));
     else if (span > bound) fail("phase", $sformatf("writes with equal watermarks took %0d cycles, bound %0d", span, bound));
+    if (least_reads < 4) fail("phase", $sformatf("read backlog fell to %0d, too few to keep reads ready", least_reads));
     stop_backlog();
     wait_idle(20000);
     $display("FIGURE equal_watermarks_cycles %0d", span);
