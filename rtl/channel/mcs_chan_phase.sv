@@ -22,12 +22,15 @@ module mcs_chan_phase (
 );
 
   logic       phase_q;
+  logic       last_phase_q;
   logic [8:0] writes_q;
   logic [8:0] reads_q;
   logic [9:0] age_q;
   logic [9:0] starve_q;
-  logic       age_hold_q;
-  logic       starve_hold_q;
+  logic       issued_q;     // the phase has picked a column command
+  logic [8:0] batch_q;      // requests still to complete in a limit's batch
+  logic       batch_hold;
+  logic       batch_done;
   logic       read_pick_q;
   logic       write_done;
   logic       read_request_done;
@@ -39,6 +42,7 @@ module mcs_chan_phase (
   logic       starve_expired;
   logic       to_write;
   logic       to_read;
+  logic       turned;       // first cycle of a new phase
 
   // QUEUED REQUESTS
   // A request leaves the count one cycle after its last sector is picked,
@@ -89,8 +93,10 @@ module mcs_chan_phase (
   assign age_expired = writes_q != 9'd0 && age_q >= cfg_wr_age;
 
   // READ STARVATION
+  // The count restarts with every phase. In a write phase it is the
+  // starvation limit, and in a read phase it bounds a starvation batch.
   always_ff @(posedge clk) begin
-    if (reset || !phase_q || reads_q == 9'd0)
+    if (reset || turned || reads_q == 9'd0)
       starve_q <= 10'd0;
     else if (starve_q != 10'h3FF)
       starve_q <= starve_q + 10'd1;
@@ -103,36 +109,58 @@ module mcs_chan_phase (
   // the low watermark from ending a write phase that no read can use, which
   // would only bring it straight back. A starved list that has been given
   // its row turns the phase to its direction and holds it there until it
-  // issues. A phase forced by write age or read starvation is held until
-  // one command of its direction has issued, because the turnaround delays
-  // that command and the other phase's watermark would otherwise end the
-  // phase first.
+  // issues.
+  // A watermark or limit ends a phase only after the phase has picked a
+  // command, because the turnaround delays that command and the other
+  // phase's watermark could otherwise end the phase first. A phase started
+  // by write age or read starvation also serves a batch of as many requests
+  // as its direction had queued, so writes held above the high watermark
+  // cannot take a starved read phase back after one read.
+  assign batch_hold = batch_q != 9'd0;
+  assign batch_done = phase_q ? write_request_done : read_request_done;
+
   assign to_write = could_write && !rescue_read
-                    && (((writes_q >= cfg_wr_high || age_expired) && !starve_hold_q) || !could_read || rescue_write);
+                    && (((writes_q >= cfg_wr_high || age_expired) && issued_q && !batch_hold) || !could_read || rescue_write);
   assign to_read = could_read && !rescue_write
-                   && ((writes_q <= cfg_wr_low && !age_hold_q) || starve_expired || !could_write || rescue_read);
+                   && ((((writes_q <= cfg_wr_low && !batch_hold) || starve_expired) && issued_q) || !could_write || rescue_read);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       phase_q <= 1'b0;
-      age_hold_q <= 1'b0;
-      starve_hold_q <= 1'b0;
+      issued_q <= 1'b0;
     end else if (run) begin
-      if (!phase_q && to_write) begin
-        phase_q <= 1'b1;
-        age_hold_q <= age_expired;
-        starve_hold_q <= 1'b0;
-      end else if (phase_q && to_read) begin
-        phase_q <= 1'b0;
-        age_hold_q <= 1'b0;
-        starve_hold_q <= starve_expired;
-      end else begin
-        if (write_done)
-          age_hold_q <= 1'b0;
-        if (read_pick_q)
-          starve_hold_q <= 1'b0;
+      if (phase_q ? to_read : to_write) begin
+        phase_q <= !phase_q;
+        issued_q <= 1'b0;
+      end else if (phase_q ? write_done : read_pick_q) begin
+        issued_q <= 1'b1;
       end
     end
+  end
+
+  // The starvation count and the batch restart a cycle after the turn, which
+  // keeps the phase decision off their enables. Until the new phase has
+  // picked a command, neither can end it.
+  always_ff @(posedge clk) begin
+    if (reset)
+      last_phase_q <= 1'b0;
+    else
+      last_phase_q <= phase_q;
+  end
+
+  assign turned = phase_q != last_phase_q;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      batch_q <= 9'd0;
+    else if (turned && phase_q)
+      batch_q <= age_expired ? writes_q : 9'd0;
+    else if (turned)
+      batch_q <= starve_expired ? reads_q : 9'd0;
+    else if (!phase_q && starve_expired)
+      batch_q <= 9'd0;
+    else if (batch_hold && batch_done)
+      batch_q <= batch_q - 9'd1;
   end
 
   assign write_phase = phase_q;
