@@ -156,6 +156,7 @@ var
   -- pickers and phase control
   phase : direction;
   issued : boolean;                 -- a column command in this phase
+  batch : entry_count;              -- requests of a limit's batch still to issue
   age_count : 0..WR_AGE;
   starve_count : 0..RD_STARVE;
   wait_count : array [group_id] of 0..ROW_WAIT;
@@ -573,6 +574,7 @@ var
   reads : entry_count;
   changed : boolean;
   held : boolean;
+  batched : boolean;
   escape : boolean;
   chosen : group_slot;
   row_command : boolean;
@@ -585,32 +587,45 @@ begin
   -- phase
   -- A phase ends by a watermark or a limit only once it has issued, because
   -- a turnaround can otherwise use up a phase as short as the limits allow.
-  -- The escape rule ends a phase at any time.
+  -- A phase started by a limit also serves the requests of its direction
+  -- queued at its start, a read batch for at most RD_STARVE cycles. The
+  -- escape rule ends a phase at any time.
   changed := false;
   held := !issued & MUTATION != 4;
+  batched := batch > 0;
   if phase = READ then
     escape := !could_issue(READ) & could_issue(WRITE);
     cover "read phase held until it issues" held & writes >= WR_HIGH;
     cover "read phase escapes" escape;
-    if !held & (writes >= WR_HIGH | age_count = WR_AGE) then
+    cover "read batch holds off the high watermark" !held & batched & writes >= WR_HIGH;
+    if !held & !batched & (writes >= WR_HIGH | age_count = WR_AGE) then
       cover "write phase started by age" writes < WR_HIGH;
       phase := WRITE;
       changed := true;
     elsif escape & MUTATION != 3 then
       phase := WRITE;
       changed := true;
+    elsif batch > 0 & starve_count = RD_STARVE then
+      batch := 0;
+    end;
+    if changed then
+      batch := (age_count = WR_AGE) ? writes : 0;
     end;
   else
     escape := !could_issue(WRITE) & could_issue(READ);
     cover "write phase held until it issues" held & writes <= WR_LOW;
     cover "write phase escapes" escape;
-    if !held & (starve_count = RD_STARVE | writes <= WR_LOW) then
+    cover "write batch holds off the low watermark" !held & batched & writes <= WR_LOW;
+    if !held & (starve_count = RD_STARVE | (!batched & writes <= WR_LOW)) then
       cover "write phase ended by read starvation" writes > WR_LOW;
       phase := READ;
       changed := true;
     elsif escape & MUTATION != 3 then
       phase := READ;
       changed := true;
+    end;
+    if changed then
+      batch := (starve_count = RD_STARVE) ? reads : 0;
     end;
   end;
   if changed then
@@ -692,7 +707,8 @@ begin
   elsif age_count < WR_AGE then
     age_count := age_count + 1;
   end;
-  if phase = READ | reads = 0 then
+  -- A read phase needs the count only for its batch.
+  if reads = 0 | (phase = READ & batch = 0) then
     starve_count := 0;
   elsif starve_count < RD_STARVE then
     starve_count := starve_count + 1;
@@ -706,6 +722,10 @@ begin
   end;
   if turnaround > 0 then
     turnaround := turnaround - 1;
+  end;
+  -- The last direction counts only inside the turnaround.
+  if turnaround = 0 then
+    last_dir := READ;
   end;
 
   if !chosen.valid & (row_command | changed) then
@@ -767,6 +787,9 @@ begin
     age_count := 0;
   end;
   issued := true;
+  if batch > 0 then
+    batch := batch - 1;
+  end;
   banks[bank].served := true;
   last_dir := word.dir;
   last_bank := bank;
@@ -813,6 +836,7 @@ begin
   unlink_channel.valid := false;
   phase := READ;
   issued := false;
+  batch := 0;
   age_count := 0;
   starve_count := 0;
   undefine reserved;
