@@ -206,7 +206,7 @@ Model checking of the list protocol added three cases after the review.
        issue. A write behind the read in its list then waits too.
      - high
      - A phase forced by age or starvation is held until its first column command. The general
-       rule, for every watermark end, is not in the RTL yet.
+       rule, for every watermark end, came into the RTL with case C5.
      - list-protocol model (mutant 4); bench run phase
    * - M2
      - With ``row_wait`` of 1, two lists on one bank close each other's rows before either
@@ -275,8 +275,9 @@ The work on the sustained workload's column-command share added one case.
 
 A review of the two changes for the column-command share, the read credit that can be spent in
 the cycle it arrives and the ``wr_high`` reset value of 64, found eight cases. Each was worked
-cycle by cycle through the specification and the interface specification alone, and none has
-been run yet.
+cycle by cycle through the specification and the interface specification alone, and none had
+been run when the table was written. C3 and C5 were fixed after the release of the frozen RTL,
+and each has a bench test that shows the case before and after.
 
 .. list-table::
    :header-rows: 1
@@ -331,11 +332,14 @@ been run yet.
        400 RD commands take about 100,000 cycles against the completion bound of 20,000. The
        same loop occurs with ``wr_high`` at 32.
      - high
-     - A read phase started by starvation ignores the high watermark and write age until the
-       reads queued at its start have issued or ``rd_starve`` cycles have passed. Reads then
-       get about half of the cycles while writes stay above ``wr_high``, and the 400 RD
-       commands of the case issue within about 1,900 cycles.
-     - open
+     - Fixed as proposed (commit ``16660d1``). A read phase started by starvation ignores the
+       high watermark and write age until as many reads have completed as were queued at its
+       start, or until it has lasted ``rd_starve`` cycles. The reads now take one phase of up to
+       ``rd_starve`` cycles in each two while the writes stay above ``wr_high``.
+     - bench test ``starved_reads`` (``tb/run.sh``), the case as written: the 400 RD took 1,880
+       cycles against a bound of 2,492 from the phase rules. Before the fix they took 55,509
+       cycles, two RD per read phase, and 89 reads passed the completion bound (a run with
+       ``+error_limit`` raised, so that it could finish).
    * - C4
      - ``ROW_GROUPS`` is 24. Channel 0 is in read phase with 64 full-mask reads queued to bank 0
        row 0, which take at least 512 cycles at ``tccd_l``. The L2 ports then send two
@@ -359,10 +363,16 @@ been run yet.
        phase, one WR every 512 cycles, so their 64 WR commands take about 33,000 cycles against
        the completion bound of 20,000. A ``wr_high`` above 256 is never reached at all.
      - medium
-     - Give the range of ``PHASE0`` in the register table (``wr_low`` below ``wr_high``, and
-       ``wr_high`` at most 256). Implement the rule the models need, under which a watermark
-       ends a phase only after one column command of its own.
-     - open
+     - The register table of the interface specification gives the range of ``PHASE0``
+       (``wr_high`` 1 to 256, ``wr_low`` below it) and what the channel does outside it. Every
+       phase now ends at a watermark or limit only after a column command of its own (commit
+       ``16660d1``). In a bench build with that rule alone the case still took 15,851 cycles,
+       because the writes below the high watermark went out two WR per age start. A write phase
+       started by age therefore also serves as many writes as were queued at its start.
+     - bench test ``equal_watermarks`` (``tb/run.sh``): the 64 WR took 694 cycles against a
+       bound of 860. Before the fix they took 15,849 cycles. That is half the estimate above,
+       because each age start let two WR out, and inside the completion bound of 20,000, so
+       only the test's own bound fails it.
    * - C6
      - Bank 2 is open for a write row with steady hits and read list A waits on it. Bank 6 is
        open for a read row with steady hits and write list B waits on it. Both lists pass

@@ -325,9 +325,9 @@ frozen  3     74.4  74.1  73.6  73.7  73.8  74.1  74.1  73.0  73.0
 
 The rows without a seed are runs with the simulator's default seed. Sign-off starts the
 simulator with a seed of its own (``+verilator+seed+1``), so its figure is one more random start:
-72.0% at the frozen RTL (run 8, with the 8,000-cycle window of then) and 80.6% at commit
-``81d5545``. ``+seed=N`` reseeds the bench's random numbers, and ``+window=N`` shortens the
-window for quick runs.
+72.0% at the frozen RTL (run 8, with the 8,000-cycle window of then), 80.6% at commit
+``81d5545`` and 80.3% at commit ``16660d1``. ``+seed=N`` reseeds the bench's random numbers, and
+``+window=N`` shortens the window for quick runs.
 
 Lost cycles
 ~~~~~~~~~~~
@@ -438,6 +438,20 @@ At the final RTL the three seeds spread 1.6 points, against 0.6 at the frozen RT
 window of 80,000 cycles is shorter than the one-point test asks for there. We kept it, because
 the workload is held fixed.
 
+The phase batches of design review cases C3 and C5 (commit ``16660d1``, section Phase control)
+change the share by less than the spread of the seeds. Over the default seed and seeds 1 to 3
+the least share rose from 79.2% to 80.0% on average, and sign-off's own start gave 80.3%
+against 80.6%.
+
+======  ====  ====  ====  ====  ====  ====  ====  ====  ====  =====
+RTL     Seed  Ch 0  Ch 1  Ch 2  Ch 3  Ch 4  Ch 5  Ch 6  Ch 7  Least
+======  ====  ====  ====  ====  ====  ====  ====  ====  ====  =====
+batch   none  81.7  82.0  81.4  79.9  79.9  80.3  81.3  80.9  79.9
+batch   1     82.1  81.6  81.6  80.2  81.4  80.9  80.6  80.6  80.2
+batch   2     80.1  80.2  80.5  81.0  80.0  80.6  80.2  80.4  80.0
+batch   3     79.8  80.0  80.7  81.6  80.9  81.1  80.5  80.2  79.8
+======  ====  ====  ====  ====  ====  ====  ====  ====  ====  =====
+
 The share stays below 85%. The largest loss left is ``tccd_l``, 7 to 11% of the cycles. In those
 cycles the nearest list of another bank group waits mostly on its bank, which is open for another
 row (about 4.4% of the window), and otherwise no list of the phase is queued in another group
@@ -536,12 +550,12 @@ requests issue:
   watermarks equal a write phase ends in its first cycle (design review case C5).
 - A write phase started by write age runs past the low watermark until as many writes have
   completed as were queued when it started. Read starvation still ends it. Without the batch,
-  writes at or below the low watermark go out one column command per age limit while reads are
+  writes at or below the low watermark go out two column commands per age limit while reads are
   ready.
 - A read phase started by read starvation ignores the high watermark and write age until as many
   reads have completed as were queued when it started, or until it has lasted ``rd_starve``
-  cycles. Otherwise writes that stay above the high watermark take the phase back after one
-  read, and the reads get one column command in about 270 cycles (case C3).
+  cycles. Otherwise writes that stay above the high watermark take the phase back after its
+  first read, and the reads get two column commands in about 270 cycles (case C3).
 - A phase with no list that could issue gives way to the other phase when that one has such a
   list. Column timers are ignored in this test, so a read-to-write turnaround cannot end a write
   phase.

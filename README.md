@@ -19,7 +19,7 @@ and the top.
 | Routing, DRC and LVS | no overflow, no DRC marker, kit DRC clean, LVS clean | partition clean (run 7); top run 10 failed routing and lvs on two flow faults fixed since (commit `a132d05`), kit DRC of run 10 not finished when this was written | [run 7](runs/07-partition-grid-and-vt-eco.rst), [run 10](runs/10-top-grid-slew-clock.rst) |
 | Slew | at most 0.32 ns | partition 56 pins over at SS, worst 0.375 ns (run 7); top 4 pins at SS, all `l2_*_req_ready`, worst 0.4285 ns (run 10) | [run 7](runs/07-partition-grid-and-vt-eco.rst), [run 10](runs/10-top-grid-slew-clock.rst) |
 | Clock slew | at most 60 ps at TT | partition pass (run 7); top pass (run 10) | [run 10](runs/10-top-grid-slew-clock.rst) |
-| Column-command share, sustained workload | at least 85% | 80.6% (least channel, sign-off bench at commit `02c00c3`); 72% at the RTL of runs 7 to 10 | sign-off bench |
+| Column-command share, sustained workload | at least 85% | 80.3% (least channel, sign-off bench at commit `16660d1`; 80.6% at commit `02c00c3`); 72% at the RTL of runs 7 to 10 | sign-off bench |
 | L2 port to command port, idle channel, row open | at most 12 cycles | 7 | sign-off bench |
 | Die area | partition at most 9,000 um2, top at most 100,000 um2 | 8,968 um2 (90 x 99.648 um); 99,718 um2 (400 x 249.296 um) | [run 7](runs/07-partition-grid-and-vt-eco.rst), [run 10](runs/10-top-grid-slew-clock.rst) |
 | Partition size | 35,526 placed cells, planned from run 7 | 35,526 placed cells, 32,031 synthesized | [run 7](runs/07-partition-grid-and-vt-eco.rst) |
@@ -27,7 +27,7 @@ and the top.
 | Static IR drop | 2.0% top, 0.4% partition at the workload's power | partition 0.22% (run 7); top VDD_SW 1.52%, VDD 0.46%, VSS 1.33% (run 10) | [run 7](runs/07-partition-grid-and-vt-eco.rst), [run 10](runs/10-top-grid-slew-clock.rst) |
 | Power | | partition 20.0 mW on the workload (run 7); top 6.0 mW besides the partitions (run 10) | [run 7](runs/07-partition-grid-and-vt-eco.rst), [run 10](runs/10-top-grid-slew-clock.rst) |
 | SLVT share | at most 32% of cells | partition 0.8%; top 1.0% | [run 7](runs/07-partition-grid-and-vt-eco.rst), [run 10](runs/10-top-grid-slew-clock.rst) |
-| Bench | every run passes; 90% line and branch coverage; 26 of 30 mutants | 16 runs pass at the top and 15 at the partition; 100% lines and branches at both levels; partition 30 of 30, top 27 of 30 (sign-off and CI at commit `02c00c3`) | sign-off bench |
+| Bench | every run passes; 90% line and branch coverage; 26 of 30 mutants | 16 runs pass at the top and 15 at the partition; 100% lines and branches at both levels; partition 30 of 30, top 27 of 30 (sign-off and CI at commit `02c00c3`; the top's bench, coverage and mutants and the partition's coverage again at commit `16660d1`, with the same results) | sign-off bench |
 
 ## Layout of the repository
 
@@ -108,7 +108,7 @@ both levels need a full run from synthesis, and that run is the next step toward
 
 ## RTL since the freeze
 
-The RTL was frozen at commit `f16df7a`, and runs 7 to 10 were built from it. Two changes have
+The RTL was frozen at commit `f16df7a`, and runs 7 to 10 were built from it. Three changes have
 come since, each with its reason named in its commit:
 
 - The partition's RTL checks wait for a reset held on two edges before they judge (commit
@@ -119,8 +119,15 @@ come since, each with its reason named in its commit:
   of 32 (commits `905fad9` and `33e699b`). They raise the sustained workload's least column share
   from 72.0% to 80.6% in sign-off's bench, against 85%. The partition grows by 24 synthesized
   cells. No layout has been built from them yet.
+- A phase ends at a watermark or limit only after its own first column command, and a phase
+  started by write age or read starvation serves the requests of its direction queued at its
+  start (commit `16660d1`, design review cases C3 and C5). A read phase started by starvation
+  could end after its first read while writes kept arriving, and with both watermarks equal a
+  write phase ended in its first cycle. Sign-off's bench gives 80.3% for the least column share.
+  A synthesis of the phase module alone gives 589 cells against 440 (54 flops against 45). No
+  layout has been built from it yet.
 
 A review of the changed rules by concrete cases (design review cases C1 to C8) found two high
-faults that the changes did not cause and that are not yet fixed: a read phase started by
-starvation can end after one read while writes keep arriving (C3), and a `pwr_good` fault can
-leave the hub holding credits that the restarted channels count again (C2).
+faults that the changes did not cause: a read phase started by starvation could end after one
+read while writes keep arriving (C3, fixed above), and a `pwr_good` fault can leave the hub
+holding credits that the restarted channels count again (C2, not yet fixed).
