@@ -206,7 +206,7 @@ Model checking of the list protocol added three cases after the review.
        issue. A write behind the read in its list then waits too.
      - high
      - A phase forced by age or starvation is held until its first column command. The general
-       rule, for every watermark end, is not in the RTL yet.
+       rule, for every watermark end, came into the RTL with case C5.
      - list-protocol model (mutant 4); bench run phase
    * - M2
      - With ``row_wait`` of 1, two lists on one bank close each other's rows before either
@@ -277,9 +277,11 @@ A review of the two changes for the column-command share, the read credit that c
 the cycle it arrives and the ``wr_high`` reset value of 64, found eight cases. Each was worked
 cycle by cycle through the specification and the interface specification alone. Each now has a
 bench test in ``tb/run.sh`` that sets up the case at the ports and checks the outcome that its fix
-asks for, and the figures below are from runs on the RTL of commit ``02c00c3``.
-``make review-tests`` runs the tests and passes only while every outcome is the one listed in
-``tests/review_expected.txt``, where a case whose fault is open is listed as failing.
+asks for. The figures below are from runs on the RTL of commit ``02c00c3`` unless they name
+another commit. C3 and C5 were fixed after the release of the frozen RTL (commit ``16660d1``),
+and each also has a directed test that shows the case before and after the fix.
+``make review-tests`` runs the review tests and passes only while every outcome is the one listed
+in ``tests/review_expected.txt``, where a case whose fault is open is listed as failing.
 
 .. list-table::
    :header-rows: 1
@@ -343,14 +345,16 @@ asks for, and the figures below are from runs on the RTL of commit ``02c00c3``.
        400 RD commands take about 100,000 cycles against the completion bound of 20,000. The
        same loop occurs with ``wr_high`` at 32.
      - high
-     - A read phase started by starvation ignores the high watermark and write age until the
-       reads queued at its start have issued or ``rd_starve`` cycles have passed. Reads then
-       get about half of the cycles while writes stay above ``wr_high``, and the 400 RD
-       commands of the case issue within about 1,900 cycles.
-     - bench test ``review_c3``. It fails while the fault is open. With the writes going on, 146
-       of the 400 RD issued in about 20,200 cycles, one in about 140 cycles rather than one in
-       270 as worked, and 36 of the 100 reads completed within the bound. The others completed
-       once the writes stopped, the last 21,442 cycles after the first read was taken.
+     - Fixed as proposed (commit ``16660d1``). A read phase started by starvation ignores the
+       high watermark and write age until as many reads have completed as were queued at its
+       start, or until it has lasted ``rd_starve`` cycles. The reads now take one phase of up to
+       ``rd_starve`` cycles in each two while the writes stay above ``wr_high``.
+     - bench test ``starved_reads`` (``tb/run.sh``), the case as written: the 400 RD took 1,880
+       cycles against a bound of 2,492 from the phase rules. Before the fix they took 55,509
+       cycles, two RD per read phase, and 89 reads passed the completion bound (a run with
+       ``+error_limit`` raised, so that it could finish). Bench test ``review_c3`` failed on
+       commit ``02c00c3``: with the writes going on, 146 of the 400 RD issued in about 20,200
+       cycles and 36 of the 100 reads completed within the bound.
    * - C4
      - ``ROW_GROUPS`` is 24. Channel 0 is in read phase with 64 full-mask reads queued to bank 0
        row 0, which take at least 512 cycles at ``tccd_l``. The L2 ports then send two
@@ -378,16 +382,19 @@ asks for, and the figures below are from runs on the RTL of commit ``02c00c3``.
        phase, one WR every 512 cycles, so their 64 WR commands take about 33,000 cycles against
        the completion bound of 20,000. A ``wr_high`` above 256 is never reached at all.
      - medium
-     - Give the range of ``PHASE0`` in the register table (``wr_low`` below ``wr_high``, and
-       ``wr_high`` at most 256). Implement the rule the models need, under which a watermark
-       ends a phase only after one column command of its own.
-     - bench test ``review_c5``. It passes: the 64 WR of the case completed within 16,184 cycles
-       of acceptance, inside the bound, so the case's figure of about 33,000 cycles is wrong.
-       After the first four WR the writes went out in pairs 524 cycles apart (command trace of
-       the test), which fits two WR for each phase started by age rather than one.
-       ``review_c5_24`` is the same case with both watermarks at 24 and 24 writes (96 WR), and it
-       fails while the fault is open: 19 of the 24 writes completed within the bound, the last
-       after 22,576 cycles.
+     - The register table of the interface specification gives the range of ``PHASE0``
+       (``wr_high`` 1 to 256, ``wr_low`` below it) and what the channel does outside it. Every
+       phase now ends at a watermark or limit only after a column command of its own (commit
+       ``16660d1``). In a bench build with that rule alone the case still took 15,851 cycles,
+       because the writes below the high watermark went out two WR per age start. A write phase
+       started by age therefore also serves as many writes as were queued at its start.
+     - bench test ``equal_watermarks`` (``tb/run.sh``): the 64 WR took 694 cycles against a
+       bound of 860. Before the fix they took 15,849 cycles. That is half the estimate above,
+       because each age start let two WR out, and inside the completion bound of 20,000, so
+       only the test's own bound fails it. Bench test ``review_c5`` passed on commit
+       ``02c00c3`` (16,184 cycles, inside the completion bound), and ``review_c5_24``, the same
+       case with both watermarks at 24 and 24 writes, failed there with 19 of the 24 writes
+       completed within the bound.
    * - C6
      - Bank 2 is open for a write row with steady hits and read list A waits on it. Bank 6 is
        open for a read row with steady hits and write list B waits on it. Both lists pass

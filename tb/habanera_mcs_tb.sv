@@ -1614,6 +1614,133 @@ module habanera_mcs_tb;
     short_row_wait(0);
   endtask
 
+  // REQUEST BACKLOG
+  // One port keeps a channel's accepted requests at a set count, so the lists stay long without
+  // filling the queue and locking out the other ports.
+  bit backlog_on;
+
+  task automatic backlog_port(int port, int channel, bit write, int first_bank, int bank_step, int banks, int row,
+                              int limit);
+    int k = 0;
+    int tag;
+    while (backlog_on) begin
+      if (u_l2.waiting(port) < 3 && u_sb.pending_on(channel) < limit) begin
+        send(port, write, 4'hF, channel, first_bank + bank_step * (k % banks), row, (k / banks) % 16, tag);
+        k++;
+      end
+      @(negedge mclk);
+    end
+  endtask
+
+  task automatic start_backlog(int port, int channel, bit write, int first_bank, int bank_step, int banks, int row,
+                               int limit);
+    backlog_on = 1'b1;
+    fork
+      backlog_port(port, channel, write, first_bank, bank_step, banks, row, limit);
+    join_none
+  endtask
+
+  task automatic stop_backlog();
+    backlog_on = 1'b0;
+    wait_cycles(2);
+  endtask
+
+  // Wait for every request of a list of tags from one port, up to a limit. Give the cycles from
+  // the first acceptance to the last completion, and the fewest other requests of the channel
+  // accepted and not complete once all the tags were in. The first acceptance is taken as it
+  // happens, because the scoreboard moves the acceptance of a request past the completion bound.
+  task automatic wait_tags(int channel, int tags [], longint limit, output longint span, output int left,
+                           output int least_others);
+    longint first;
+    longint last = -1;
+    longint stop = cycle + limit;
+    least_others = NUM_TAGS;
+    while (u_sb.acceptance(channel, tags[0]) < 0 && cycle < stop) wait_cycles(1);
+    first = u_sb.acceptance(channel, tags[0]);
+    do begin
+      wait_cycles(1);
+      left = 0;
+      foreach (tags[k]) if (u_sb.completion(channel, tags[k]) < 0) left++;
+      if (u_sb.acceptance(channel, tags[tags.size() - 1]) >= 0 && u_sb.pending_on(channel) - left < least_others) begin
+        least_others = u_sb.pending_on(channel) - left;
+      end
+    end while (left > 0 && cycle < stop);
+    foreach (tags[k]) if (u_sb.completion(channel, tags[k]) > last) last = u_sb.completion(channel, tags[k]);
+    span = last - first;
+  endtask
+
+  // STARVED READS
+  // Design review case C3, at the reset values. Port 0 keeps channel 0 far above the high
+  // watermark with full-mask writes to banks 4, 8 and 12, one in each of three bank groups, which
+  // a write phase serves at one WR a cycle. During a write phase port 1 sends 100 full-mask reads
+  // to bank 1 row 0, so a read phase starts only on read starvation. The bound gives each pair of
+  // phases 2 * rd_starve cycles and two turnarounds, and counts one RD per tccd_l in the part of
+  // each read phase after twtr.
+  localparam int STARVED_READS = 100;
+
+  task automatic test_starved_reads();
+    timing_t t = reset_timing();
+    int tags [] = new [STARVED_READS];
+    int least_writes;
+    int read_phases;
+    longint bound;
+    longint span;
+    int left;
+    configure(t);
+    power_up();
+    start_backlog(0, 0, 1'b1, 4, 4, 3, 20, 200);
+    while (!(ch_cmd[0][21] && ch_cmd[0][20]) || u_sb.pending_on(0) < 2 * t.wr_high) wait_cycles(1);
+    wait_cycles(50);
+    for (int k = 0; k < STARVED_READS; k++) send(1, 1'b0, 4'hF, 0, 1, 0, k % 16, tags[k]);
+
+    read_phases = (4 * STARVED_READS * t.tccd_l + t.rd_starve - t.twtr - 1) / (t.rd_starve - t.twtr);
+    bound = read_phases * (2 * t.rd_starve + t.twtr + t.trtw) + t.rd_starve + t.trp + t.trcd + t.trfcpb
+            + 2 * LATENCY_LIMIT;
+    wait_tags(0, tags, 6 * COMPLETION_LIMIT, span, left, least_writes);
+    $display("%0d reads (%0d RD) to one row took %0d cycles under a write backlog of at least %0d, bound %0d",
+             STARVED_READS - left, 4 * (STARVED_READS - left), span, least_writes, bound);
+    if (left > 0) fail("phase", $sformatf("%0d of %0d starved reads not issued", left, STARVED_READS));
+    else if (span > bound) fail("phase", $sformatf("starved reads took %0d cycles, bound %0d", span, bound));
+    if (least_writes < t.wr_high + 16) begin
+      fail("phase", $sformatf("write backlog fell to %0d, too few to hold the high watermark", least_writes));
+    end
+    stop_backlog();
+    wait_idle(20000);
+    $display("FIGURE starved_reads_cycles %0d", span);
+  endtask
+
+  // EQUAL WATERMARKS
+  // Design review case C5. Both watermarks are 16, and reads to bank 0 of channel 0 are always
+  // ready. Sixteen full-mask writes to bank 8 must issue their 64 WR within a bound of one
+  // wr_age, the WR themselves at tccd_l, and a phase turn for each of the first request's four
+  // sectors.
+  task automatic test_equal_watermarks();
+    timing_t t = reset_timing();
+    int tags [] = new [16];
+    longint bound;
+    longint span;
+    int left;
+    int least_reads;
+    t.wr_high = 16;
+    t.wr_low = 16;
+    configure(t);
+    power_up();
+    start_backlog(0, 0, 1'b0, 0, 0, 1, 30, 40);
+    wait_cycles(300);
+    for (int k = 0; k < 16; k++) send(2, 1'b1, 4'hF, 0, 8, 40, k, tags[k]);
+
+    bound = t.wr_age + 64 * t.tccd_l + 4 * (t.trtw + t.twtr + 8) + t.trp + t.trcd + t.trfcpb + 2 * LATENCY_LIMIT;
+    wait_tags(0, tags, 3 * COMPLETION_LIMIT, span, left, least_reads);
+    $display("%0d writes (%0d WR) with both watermarks at 16 took %0d cycles with at least %0d reads queued, bound %0d",
+             16 - left, 4 * (16 - left), span, least_reads, bound);
+    if (left > 0) fail("phase", $sformatf("%0d of 16 writes not issued", left));
+    else if (span > bound) fail("phase", $sformatf("writes with equal watermarks took %0d cycles, bound %0d", span, bound));
+    if (least_reads < 4) fail("phase", $sformatf("read backlog fell to %0d, too few to keep reads ready", least_reads));
+    stop_backlog();
+    wait_idle(20000);
+    $display("FIGURE equal_watermarks_cycles %0d", span);
+  endtask
+
   // ROW WAIT ON EVERY TABLE ENTRY
   // A new list takes the lowest free entry of the row-group table. Reads to other rows of a bank
   // held open by hits stay queued for at least row_wait, so in each round the waiting list that
@@ -3571,7 +3698,7 @@ module habanera_mcs_tb;
   initial begin
     cycle = 0;
     error_count = 0;
-    error_limit = 10;
+    if (!$value$plusargs("error_limit=%d", error_limit)) error_limit = 10;
     cfg = reset_timing();
     map = '0;
     account_window = 1'b0;
@@ -3606,6 +3733,7 @@ module habanera_mcs_tb;
     traffic_partial_pct = 15;
     traffic_channels = 8'hFF;
     hits_backlog = 0;
+    backlog_on = 1'b0;
     for (int p = 0; p < NUM_PORTS; p++) begin
       traffic_on[p] = 1'b0;
       hits_on[p] = 1'b0;
@@ -3619,6 +3747,8 @@ module habanera_mcs_tb;
       "ordering", "refresh", "bankgroups": watchdog_cycles = 80000;
       "lists", "phase": watchdog_cycles = 40000;
       "credits", "regs": watchdog_cycles = 30000;
+      "starved_reads": watchdog_cycles = 140000;
+      "equal_watermarks": watchdog_cycles = 70000;
       "workload": watchdog_cycles = 22000 + workload_window;
       "review_c3", "review_c5", "review_c5_24": watchdog_cycles = 80000;
       "review_c1", "review_c2", "review_c4", "review_c6", "review_c7", "review_c8": watchdog_cycles = 40000;
@@ -3649,6 +3779,8 @@ module habanera_mcs_tb;
       "review_c6": review_c6();
       "review_c7": review_c7();
       "review_c8": review_c8();
+      "starved_reads": test_starved_reads();
+      "equal_watermarks": test_equal_watermarks();
       default: fail("bench", {"unknown test ", test_name});
     endcase
 
