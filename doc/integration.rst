@@ -235,6 +235,7 @@ Power-up, as software and the regulator see it:
    stay high.
 #. After 64 cycles with ``pwr_good`` high the partition clocks start, after 80 the partition
    reset is released and isolation is removed, and ``STATUS.state`` reads 2 (``STARTING``).
+   After a supply fault the reset is released only once ``STATUS.reads_pending`` reads 0.
 #. Each channel sends SRX, waits ``txs``, sends PREA and waits ``trp``. ``STATUS.state`` then
    reads 3 (``RUN``), ``STATUS.accepting`` is 1, and the L2 ports accept requests.
 
@@ -272,10 +273,15 @@ The regulator must follow these rules:
 
 A fall of ``pwr_good`` at any other time is taken as a supply fault. Within three cycles the block
 isolates and resets the channels, closes the L2 ports, sets ``STATUS.pwr_fault`` and returns to
-``OFF`` with ``pwr_off_req`` low. The requests held in the block are lost, and the hub must
-drop the read-data buffers and credits of the channels as after ``mclk_rst_n``. The sequence
-starts again once software has cleared ``pwr_fault`` (write 1 to bit 3 of ``STATUS``) while
-``up`` is 1.
+``OFF`` with ``pwr_off_req`` low. The requests held in the block are lost. The hub must go on
+returning the credits of the reads it has taken, exactly as in normal operation, and needs no
+notice of the fault. The sequence starts again once software has cleared ``pwr_fault`` (write 1
+to bit 3 of ``STATUS``) while ``up`` is 1. The block counts the returning credits while the
+channels are off, and the power-up stays in ``POWER_UP`` (``STATUS.state`` 1) until every read
+sent before the fault has returned its credit. ``STATUS.reads_pending`` shows the channels that
+still wait. The power-up takes no longer when the last of those credits returns within 64
+cycles of ``pwr_good`` being high after software has cleared ``pwr_fault``. A hub that drops its
+buffers on a fault without returning their credits holds the power-up until ``mclk_rst_n``.
 
 Isolation
 ---------
@@ -312,7 +318,8 @@ integration tool must not insert another isolation cell on these pins.
 ``chan_iso_n`` comes from the power sequencer on ``VDD`` and is forced high in ``test_mode``.
 At the block's ports this means that while the channels are isolated every ``ch<n>_cmd`` bit is 0
 from the cycle after isolation is applied, ``l2_<k>_req_ready`` is low, ``ch<n>_credit`` pulses
-are dropped, and ``scan_out`` is 0 whenever ``test_mode`` is low.
+do not reach the channels (the block still counts those of reads sent before a fault), and
+``scan_out`` is 0 whenever ``test_mode`` is low.
 
 Boundary timing
 ---------------

@@ -218,8 +218,12 @@ A channel holds a count of free read-data buffer slots in the hub. Each read col
 takes one slot, and each ``ch<n>_credit`` pulse returns one. The count starts at
 ``CREDIT.init`` when the channel leaves reset, and a read is never issued with a count of zero.
 The hub's read-data buffers are reset or empty whenever ``mclk_rst_n`` is asserted, and the
-hub returns no credit for a read issued before that reset. A credit pulse while the channel is
-powered down or in reset is an error of the hub, and the block drops it.
+hub returns no credit for a read issued before that reset. Apart from that reset, the hub
+returns exactly one credit for every RD that has left ``ch<n>_cmd``, also after a fall of
+``pwr_good`` and while the channel is off. The block counts the reads that the hub holds for
+each channel, from the RD commands at the port and the pulses, and shows in
+``STATUS.reads_pending`` which counts are not zero. A pulse that finds the count at zero, or
+that arrives during ``mclk_rst_n``, is an error of the hub, and the block drops it.
 
 Registers
 ---------
@@ -251,7 +255,8 @@ GDDR6 timings at 875 MHz and are safe defaults.
      - 2:0 ``state`` (sequencer state, read-only); 3 ``pwr_fault`` (sticky, write 1 to clear);
        4 ``pwr_good`` (synchronized, read-only); 5 ``accepting`` (the L2 ports may accept,
        read-only); 15:8 ``self_refresh`` per channel (read-only); 23:16 ``idle`` per channel
-       (read-only)
+       (read-only); 31:24 ``reads_pending`` per channel (the hub holds a read whose credit has
+       not returned, read-only)
    * - 0x010
      - ``TIMING0``
      - 5:0 ``trcd``, 16; 13:8 ``trp``, 16; 22:16 ``tras``, 28; 30:24 ``trc``, 44
@@ -451,8 +456,8 @@ The channels are up only while ``PWR_CTRL.up`` is 1. Their states are shown in
      - Channels isolated, in reset, clocks stopped; ``pwr_off_req`` as left by the last step
    * - 1
      - ``POWER_UP``
-     - ``pwr_off_req`` low, waiting for ``pwr_good`` high for 64 cycles, then clocks on,
-       reset released, isolation off
+     - ``pwr_off_req`` low, waiting for ``pwr_good`` high for 64 cycles, then clocks on, and
+       once ``STATUS.reads_pending`` is 0, reset released and isolation off
    * - 2
      - ``STARTING``
      - Channels send SRX, wait ``txs``, send PREA, wait ``trp``
@@ -485,15 +490,19 @@ crossbar and a channel is always seen by one of them.
 
 ``pwr_good`` falling in any state other than ``POWER_DOWN`` isolates and resets the channels at
 once, stops the L2 ports, sets ``STATUS.pwr_fault`` and goes to ``OFF`` with ``pwr_off_req``
-low. Queued requests, and requests held in the ingress and crossbar, are lost, and the hub
-must drop the read-data buffers and credits of the channels as after ``mclk_rst_n``. ``up``
-keeps its value through a fault, and the sequence restarts once ``pwr_fault`` is 0 and ``up``
-is 1. ``STATUS.idle`` and ``STATUS.self_refresh`` read 0 while the channels are isolated.
+low. Queued requests, and requests held in the ingress and crossbar, are lost. The hub keeps
+the reads it has taken and returns their credits, and the block counts them while the channels
+are off. ``up`` keeps its value through a fault, and the sequence restarts once ``pwr_fault``
+is 0 and ``up`` is 1. ``POWER_UP`` then starts the partition clocks as usual but keeps the
+channels in reset until the credit of every read sent before the fault has returned. The reset
+is released 17 cycles after the edge that takes the last of those credits, or 16 cycles after
+the clocks start if that is later, so each channel restarts with ``CREDIT.init`` free slots.
+``STATUS.idle`` and ``STATUS.self_refresh`` read 0 while the channels are isolated.
 
 While the channels are isolated, every ``ch<n>_cmd`` bit is 0 from the cycle after isolation
-is applied (the clamp sits ahead of the command-port register), no ``ch<n>_credit`` is taken,
-and ``l2_<k>_req_ready`` is low. After a fall of ``pwr_good`` the synchronizer adds up to three
-cycles before isolation is applied.
+is applied (the clamp sits ahead of the command-port register), no ``ch<n>_credit`` reaches a
+channel, and ``l2_<k>_req_ready`` is low. After a fall of ``pwr_good`` the synchronizer adds up
+to three cycles before isolation is applied.
 
 Resets
 ------
@@ -504,10 +513,10 @@ Resets
    * - Reset
      - What it does
    * - ``mclk_rst_n``
-     - Resets the register file, ingress, crossbar, sequencer and, through the sequencer, every
-       channel. Queued requests are lost. ``l2_<k>_req_ready`` is low from the moment of
-       assertion until the sequencer reaches ``RUN`` again. ``ch<n>_cmd`` is 0 within one
-       cycle.
+     - Resets the register file, ingress, crossbar, sequencer, the counts of reads in the hub
+       and, through the sequencer, every channel. Queued requests are lost.
+       ``l2_<k>_req_ready`` is low from the moment of assertion until the sequencer reaches
+       ``RUN`` again. ``ch<n>_cmd`` is 0 within one cycle.
    * - ``pclk_rst_n``
      - Resets the APB slave alone. ``apb_pready`` is low from the moment of assertion. An
        access cut by the reset may or may not have taken effect in the registers; the

@@ -208,6 +208,7 @@ When ``mclk_rst_n`` is asserted alone:
   open.
 - The hub must clear or drain its read-data buffers whenever ``mclk_rst_n`` is asserted, or
   the reloaded credit count would exceed its free slots. The integration notes repeat this.
+  The top's counts of reads held in the hub are cleared with them.
 - ``pclk`` logic keeps running. It receives a synchronized copy of the ``mclk`` reset, and an
   APB access made during that reset returns ``apb_pslverr`` without effect.
 
@@ -218,8 +219,9 @@ acknowledge reads low, to avoid ending the next access on a stale acknowledge.
 
 A port takes no transfer while the logic that would receive it is in reset. The gated
 ready outputs close the L2 and APB ports. Credit pulses for a channel that is in reset or off
-are discarded. A channel in reset ignores its request input, and the crossbar has nothing to
-send it while the L2 ports are closed.
+never reach the partition, although the top's count of reads held in the hub still takes them
+while the channel is off (section Command path). A channel in reset ignores its request input,
+and the crossbar has nothing to send it while the L2 ports are closed.
 
 The partition reset ``rst_n`` comes from a sequencer flop and is synchronous to ``mclk``
 already. The partition registers it once before fanning it out. Because those flops only reset
@@ -588,6 +590,16 @@ Command path
 For each channel the partition outputs pass the clamps, and the command is registered once more
 at the port. Credit pulses from the hub are registered before they enter the partition.
 
+Each command path also counts the channel's reads that the hub holds. The count goes up for
+every RD in the command-port register and down for every pulse in a second credit register,
+which isolation does not gate. A pulse that finds the count at zero is dropped. The count sits
+on the always-on rail, goes on counting while the channel is off, and is cleared only by
+``mclk_rst_n``. It is taken at the port rather than in the partition so that it holds exactly
+the reads that the hub has seen, including an RD that leaves the port between a fall of
+``pwr_good`` and isolation. While the channel runs, the count is the partition's credits in
+use, seen a few cycles later. Its only use is the power-up after a supply fault (section Power
+sequence), and software can read it as ``STATUS.reads_pending``.
+
 APB bridge and register file
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -627,8 +639,8 @@ The channels start out off. When software writes ``PWR_CTRL.up`` to 1, the seque
 them up:
 
 #. With ``pwr_off_req`` low, it waits for ``pwr_good`` to stay high for the settling count.
-#. It starts the partition clocks while ``rst_n`` is low, then releases ``rst_n`` and lifts the
-   isolation.
+#. It starts the partition clocks while ``rst_n`` is low. Once the hub holds no read of any
+   channel, it releases ``rst_n`` and lifts the isolation.
 #. Each channel sends SRX, waits ``txs``, sends PREA and waits ``trp``.
 #. The L2 ports open.
 
@@ -655,13 +667,26 @@ The special cases are these:
   The regulator and the DRAM each finish one handshake before the next begins.
 - If ``pwr_good`` drops outside ``POWER_DOWN``, the channels are isolated and reset at once,
   the L2 ports close, ``STATUS.pwr_fault`` is set and the sequencer goes to ``OFF``. Queued
-  requests are lost.
+  requests are lost. The reads already sent stay in the hub, which returns their credits as it
+  always does, and the top counts them while the channels are off. The next power-up waits in
+  ``POWER_UP`` until every count is zero, so each channel restarts with exactly
+  ``CREDIT.init`` free slots and the hub needs no notice of the fault.
 - ``mclk_rst_n`` at any point leaves the sequencer in ``OFF`` with ``pwr_off_req`` low, as
   described under resets. The DRAM may still be in self-refresh, and the SRX that opens each
   channel start wakes it.
 - A write of ``CREDIT.init`` while the channels run has no effect until the next power-up. Each
   channel latches the value as it leaves reset and compares its returned credits with the
   latched value.
+
+A drain waits for every credit, so outside a fault the counts are zero when power-up begins and
+the wait costs nothing. After a fault the sequencer holds its settling count at 64, with the
+partition clocks running and ``rst_n`` low, until the last credit of a read sent before the
+fault has been counted. The wait adds to the power-up only when that credit comes later than
+about 64 cycles after ``pwr_good`` has been seen high in ``POWER_UP``, and ``POWER_UP`` cannot
+begin before software has cleared ``pwr_fault``. The hub of the sustained
+workload returns each credit 16 to 32 cycles after its RD, so for it the wait never shows. A
+hub that never returns a credit holds the sequence in ``POWER_UP`` until ``mclk_rst_n``, which
+clears the counts together with the hub's buffers.
 
 Floorplan
 ---------
