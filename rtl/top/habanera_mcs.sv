@@ -156,6 +156,7 @@ module habanera_mcs (
   logic [7:0]       credit_return;                 // clamped and registered
   logic [7:0]       idle_status;
   logic [7:0]       self_refresh_status;
+  logic [7:0]       hub_reads_pending;             // reads not yet returned by the hub
 
   // INGRESS
   logic [3:0]       head_valid;
@@ -222,6 +223,7 @@ module habanera_mcs (
     .front_drained     ((&ingress_empty) && crossbar_drained),
     .chan_idle         (idle_status),
     .chan_self_refresh (self_refresh_status),
+    .hub_reads_pending (hub_reads_pending),
     .accept_next       (accept_next),
     .flush             (flush),
     .chan_clock_enable (chan_clock_enable),
@@ -293,6 +295,7 @@ module habanera_mcs (
     .accepting         (accepting),
     .chan_self_refresh (self_refresh_status),
     .chan_idle         (idle_status),
+    .hub_reads_pending (hub_reads_pending),
     .pwr_up            (pwr_up),
     .fault_clear       (fault_clear),
     .cfg_trcd,
@@ -578,7 +581,8 @@ module habanera_mcs (
     .req_credit        (credit_return[0]),
     .idle              (idle_status[0]),
     .self_refresh      (self_refresh_status[0]),
-    .scan_out          (scan_out[3:0])
+    .scan_out          (scan_out[3:0]),
+    .hub_reads_pending (hub_reads_pending[0])
   );
 
   mcs_cmd_path u_cmd_1 (
@@ -597,7 +601,8 @@ module habanera_mcs (
     .req_credit        (credit_return[1]),
     .idle              (idle_status[1]),
     .self_refresh      (self_refresh_status[1]),
-    .scan_out          (scan_out[7:4])
+    .scan_out          (scan_out[7:4]),
+    .hub_reads_pending (hub_reads_pending[1])
   );
 
   mcs_cmd_path u_cmd_2 (
@@ -616,7 +621,8 @@ module habanera_mcs (
     .req_credit        (credit_return[2]),
     .idle              (idle_status[2]),
     .self_refresh      (self_refresh_status[2]),
-    .scan_out          (scan_out[11:8])
+    .scan_out          (scan_out[11:8]),
+    .hub_reads_pending (hub_reads_pending[2])
   );
 
   mcs_cmd_path u_cmd_3 (
@@ -635,7 +641,8 @@ module habanera_mcs (
     .req_credit        (credit_return[3]),
     .idle              (idle_status[3]),
     .self_refresh      (self_refresh_status[3]),
-    .scan_out          (scan_out[15:12])
+    .scan_out          (scan_out[15:12]),
+    .hub_reads_pending (hub_reads_pending[3])
   );
 
   mcs_cmd_path u_cmd_4 (
@@ -654,7 +661,8 @@ module habanera_mcs (
     .req_credit        (credit_return[4]),
     .idle              (idle_status[4]),
     .self_refresh      (self_refresh_status[4]),
-    .scan_out          (scan_out[19:16])
+    .scan_out          (scan_out[19:16]),
+    .hub_reads_pending (hub_reads_pending[4])
   );
 
   mcs_cmd_path u_cmd_5 (
@@ -673,7 +681,8 @@ module habanera_mcs (
     .req_credit        (credit_return[5]),
     .idle              (idle_status[5]),
     .self_refresh      (self_refresh_status[5]),
-    .scan_out          (scan_out[23:20])
+    .scan_out          (scan_out[23:20]),
+    .hub_reads_pending (hub_reads_pending[5])
   );
 
   mcs_cmd_path u_cmd_6 (
@@ -692,7 +701,8 @@ module habanera_mcs (
     .req_credit        (credit_return[6]),
     .idle              (idle_status[6]),
     .self_refresh      (self_refresh_status[6]),
-    .scan_out          (scan_out[27:24])
+    .scan_out          (scan_out[27:24]),
+    .hub_reads_pending (hub_reads_pending[6])
   );
 
   mcs_cmd_path u_cmd_7 (
@@ -711,7 +721,8 @@ module habanera_mcs (
     .req_credit        (credit_return[7]),
     .idle              (idle_status[7]),
     .self_refresh      (self_refresh_status[7]),
-    .scan_out          (scan_out[31:28])
+    .scan_out          (scan_out[31:28]),
+    .hub_reads_pending (hub_reads_pending[7])
   );
 
   // TOP SCAN CHAINS

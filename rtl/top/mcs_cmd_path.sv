@@ -1,4 +1,4 @@
-// Isolation clamps and port registers between one channel partition and the hub.
+// Isolation clamps, port registers and hub read count between one channel partition and the hub.
 module mcs_cmd_path (
   input  logic        clk,
   input  logic        rst_n,
@@ -21,7 +21,8 @@ module mcs_cmd_path (
   output logic        req_credit,
   output logic        idle,
   output logic        self_refresh,
-  output logic [3:0]  scan_out
+  output logic [3:0]  scan_out,
+  output logic        hub_reads_pending   // the hub holds a read that has not returned its credit
 );
 
   logic [43:0] cmd_clamped;
@@ -65,5 +66,31 @@ module mcs_cmd_path (
       chan_rd_credit <= credit && iso_n;
     end
   end
+
+  // READS IN THE HUB
+  // Counted from what the hub sees and kept while the channel is off, because after a supply
+  // fault the hub still returns the credits of reads sent before it. A pulse that finds the
+  // count at zero is a hub error and is dropped.
+  logic       credit_q;
+  logic       read_sent;
+  logic [6:0] hub_reads;                  // 0 to 64
+
+  assign read_sent = cmd[21] && !cmd[20];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_q  <= 1'b0;
+      hub_reads <= '0;
+    end else begin
+      credit_q <= credit;
+      if (read_sent && !credit_q) begin
+        hub_reads <= hub_reads + 7'd1;
+      end else if (!read_sent && credit_q && hub_reads != '0) begin
+        hub_reads <= hub_reads - 7'd1;
+      end
+    end
+  end
+
+  assign hub_reads_pending = (hub_reads != '0);
 
 endmodule

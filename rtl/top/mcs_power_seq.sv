@@ -19,6 +19,7 @@ module mcs_power_seq (
   input  logic       front_drained,        // ingress and crossbar empty, input credits home
   input  logic [7:0] chan_idle,
   input  logic [7:0] chan_self_refresh,
+  input  logic [7:0] hub_reads_pending,
 
   // Controls
   output logic       accept_next,
@@ -54,6 +55,7 @@ module mcs_power_seq (
   logic       good;
   logic       good_prev;
   logic       fault;
+  logic       reads_home;
   logic       channels_on;
   logic       pwr_off_q;
   logic       rst_n_q;
@@ -62,6 +64,11 @@ module mcs_power_seq (
   // The sequencer ignores pwr_good in test mode.
   assign good  = pwr_good_sync || test_mode;
   assign fault = good_prev && !good && (state != POWER_DOWN);
+
+  // Power-up holds its count where the partition clocks start until the hub has returned every
+  // read sent before a supply fault, so that the channels leave reset with all CREDIT.init
+  // slots free. Only a fault can leave a read in the hub here, since a drain waits for them.
+  assign reads_home = (hub_reads_pending == 8'd0);
 
   // NEXT STATE
   always_comb begin
@@ -116,7 +123,8 @@ module mcs_power_seq (
     step_next = step;
     if (state_next != state) begin
       step_next = '0;
-    end else if (state == POWER_UP && good && step != RESET_RELEASE) begin
+    end else if (state == POWER_UP && good && step != RESET_RELEASE &&
+                 (step != CLOCK_START || reads_home)) begin
       step_next = step + 7'd1;
     end else if (state == POWER_DOWN && step != OFF_REQUEST) begin
       step_next = step + 7'd1;

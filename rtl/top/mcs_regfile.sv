@@ -18,6 +18,7 @@ module mcs_regfile (
   input  logic        accepting,
   input  logic [7:0]  chan_self_refresh,
   input  logic [7:0]  chan_idle,
+  input  logic [7:0]  hub_reads_pending,
 
   // Power control
   output logic        pwr_up,
@@ -206,6 +207,7 @@ module mcs_regfile (
         rdata[5]     = accepting;
         rdata[15:8]  = chan_self_refresh;
         rdata[23:16] = chan_idle;
+        rdata[31:24] = hub_reads_pending;
       end
       ADDR_TIMING0[11:2]: begin
         rdata[5:0]   = cfg_trcd;
