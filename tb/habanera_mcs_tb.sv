@@ -218,6 +218,7 @@ module habanera_mcs_tb;
   longint ready_fall_cycle;
   int off_req_rises;
   int srx_seen;
+  longint srx_cycle;
   int sre_seen;
   bit good_before;
   longint good_rise_cycle;
@@ -256,7 +257,10 @@ module habanera_mcs_tb;
       end
       off_req_before = pwr_off_req;
 
-      if (ch_cmd[0][43] && ch_cmd[0][42:40] == OP_SRX) srx_seen++;
+      if (ch_cmd[0][43] && ch_cmd[0][42:40] == OP_SRX) begin
+        srx_seen++;
+        srx_cycle = cycle;
+      end
       if (ch_cmd[0][43] && ch_cmd[0][42:40] == OP_SRE) sre_seen++;
 
       // Channels start only after pwr_good has been high for 64 cycles
@@ -466,7 +470,7 @@ module habanera_mcs_tb;
     pwr_good = 1'b0;
     wait_cycles(ISOLATION_DELAY + 2);
     u_sb.lose_all(1'b1);
-    for (int n = 0; n < NUM_CHANNELS; n++) u_hub.flush(n);
+    for (int n = 0; n < NUM_CHANNELS; n++) u_hub.supply_fault(n);
     ready_forbidden = 1'b1;
   endtask
 
@@ -2609,6 +2613,65 @@ module habanera_mcs_tb;
         credit_reload(5);
       end
     end
+    power_down();
+    configure(quick_start());
+    power_up();
+    reads_across_fault();
+  endtask
+
+  // Design review case C2, on its own
+  task automatic test_credit_fault();
+    configure(quick_start());
+    power_up();
+    reads_across_fault();
+  endtask
+
+  // Channel 0 has every read credit out when pwr_good falls, and the hub keeps the read data
+  // through the fault. In the first round the hub holds the credits until long after software
+  // has cleared pwr_fault, so power-up must wait for them. In the second it returns them while
+  // the channels are off, and power-up must not wait.
+  task automatic reads_across_fault();
+    localparam int CHANNEL = 0;
+    localparam int HOLD_CYCLES = 600;
+    logic [31:0] status;
+    longint fault_cycle;
+    int tag;
+    u_hub.set_keep_on_fault(1'b1);
+    for (int round = 0; round < 2; round++) begin
+      u_hub.set_hold(CHANNEL, 1'b1);
+      for (int k = 0; k < cfg.credit_init + 8; k++) send(k % 4, 1'b0, 4'b0001, CHANNEL, k % 16, 12, k / 16, tag);
+      wait_cycles(300);
+      if (u_hub.in_use(CHANNEL) != cfg.credit_init) begin
+        fail("credits", $sformatf("%0d of %0d reads in the hub before the fault", u_hub.in_use(CHANNEL),
+             cfg.credit_init));
+      end
+      fault_cycle = cycle;
+      pull_supply();
+      if (round == 1) u_hub.set_hold(CHANNEL, 1'b0);
+      wait_cycles(4);
+      supply_fault = 1'b0;
+      reg_write(REG_STATUS, 32'h0000_0008);
+      ready_forbidden = 1'b0;
+
+      if (round == 0) begin
+        while (cycle - fault_cycle < HOLD_CYCLES) wait_cycles(1);
+        reg_read(REG_STATUS, status);
+        if (status[2:0] != ST_POWER_UP || status[31:24] != 8'h01) begin
+          fail("credits", $sformatf("STATUS %h with %0d reads of channel %0d held in the hub %0d cycles after a fault",
+               status, u_hub.in_use(CHANNEL), CHANNEL, cycle - fault_cycle));
+        end
+        u_hub.set_hold(CHANNEL, 1'b0);
+      end
+      wait_state(ST_RUN, 6000);
+      if (u_hub.in_use(CHANNEL) != 0) begin
+        fail("credits", $sformatf("RUN with %0d reads of channel %0d in the hub", u_hub.in_use(CHANNEL), CHANNEL));
+      end
+      expect_reg(REG_STATUS, 32'h0, 32'hFF00_0008);
+      $display("fault at cycle %0d, last credit of an earlier read at %0d, SRX at %0d", fault_cycle,
+               u_hub.last_credit_cycle[CHANNEL], srx_cycle);
+      credit_reload(CHANNEL);
+    end
+    u_hub.set_keep_on_fault(1'b0);
   endtask
 
   // Credits held, then returned in a burst
@@ -2702,6 +2765,7 @@ module habanera_mcs_tb;
     good_before = 1'b0;
     good_rise_cycle = 0;
     srx_seen = 0;
+    srx_cycle = 0;
     sre_seen = 0;
     traffic_write_pct = 35;
     traffic_partial_pct = 15;
@@ -2737,6 +2801,7 @@ module habanera_mcs_tb;
       "regs": test_regs();
       "ordering": test_ordering();
       "credits": test_credits();
+      "credit_fault": test_credit_fault();
       "row_wait_zero": test_row_wait_zero();
       default: fail("bench", {"unknown test ", test_name});
     endcase

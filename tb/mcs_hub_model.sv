@@ -18,21 +18,25 @@ module mcs_hub_model (
   int delay_min;
   int delay_max;
   longint credits_returned [NUM_CHANNELS];
+  longint last_credit_cycle [NUM_CHANNELS];
   longint empty_cycles [NUM_CHANNELS];  // cycles with every buffer slot in use
   int next_capacity;
   int stray [NUM_CHANNELS];             // pulses to send while the channel is off
+  bit keep_on_fault;                    // buffers survive a supply fault and return their credits
 
   initial begin
     credit = '0;
     delay_min = 24;
     delay_max = 40;
     next_capacity = 32;
+    keep_on_fault = 1'b0;
     for (int n = 0; n < NUM_CHANNELS; n++) begin
       capacity[n] = 0;
       outstanding[n] = 0;
       active[n] = 1'b0;
       hold[n] = 1'b0;
       credits_returned[n] = 0;
+      last_credit_cycle[n] = 0;
       empty_cycles[n] = 0;
       stray[n] = 0;
       release_queue[n].delete();
@@ -51,6 +55,20 @@ module mcs_hub_model (
     outstanding[channel] = 0;
     release_queue[channel].delete();
     active[channel] = 1'b0;
+  endtask
+
+  // On a supply fault the hub drops its read data and returns the freed slots at once, one pulse
+  // a cycle while the channel is off. A hub that keeps the data instead returns each credit when
+  // its read would have been done, which can be after the channel has restarted.
+  task automatic supply_fault(int channel);
+    if (!keep_on_fault) begin
+      stray[channel] += outstanding[channel];
+      flush(channel);
+    end
+  endtask
+
+  task automatic set_keep_on_fault(bit value);
+    keep_on_fault = value;
   endtask
 
   task automatic set_hold(int channel, bit value);
@@ -85,6 +103,7 @@ module mcs_hub_model (
         void'(release_queue[n].pop_front());
         outstanding[n]--;
         credits_returned[n]++;
+        last_credit_cycle[n] = cycle;
         credit[n] = 1'b1;
       end
       if (c.col_valid && !c.col_write) begin
@@ -98,9 +117,11 @@ module mcs_hub_model (
       if (active[n] && outstanding[n] >= capacity[n]) empty_cycles[n]++;
       if (c.row_valid && c.row_op == OP_SRX) begin
         capacity[n] = next_capacity;
-        outstanding[n] = 0;
-        release_queue[n].delete();
         active[n] = 1'b1;
+        if (!keep_on_fault) begin
+          outstanding[n] = 0;
+          release_queue[n].delete();
+        end
       end
       if (c.row_valid && c.row_op == OP_SRE && outstanding[n] != 0) begin
         fail($sformatf("hub %0d", n), $sformatf("SRE with %0d read credits not yet home", outstanding[n]));

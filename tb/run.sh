@@ -70,7 +70,7 @@ fi
 # RUNS
 # PLUSARGS adds to every run, for example +seed=2 or +window=8000.
 # The sign-off runs come first. A test that is an open item in signoff/pending is marked so.
-tests=${*:-workload latency phase lists refresh bankgroups power mclk_reset pclk_reset regs ordering credits row_wait_zero}
+tests=${*:-workload latency phase lists refresh bankgroups power mclk_reset pclk_reset regs ordering credits row_wait_zero credit_fault}
 for test in $tests; do
   start=$(date +%s.%N)
   $binary +test=$test $PLUSARGS +period_ns=1.1428 > $out/$test.log 2>&1 || true
