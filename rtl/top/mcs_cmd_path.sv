@@ -73,9 +73,11 @@ module mcs_cmd_path (
   // count at zero is a hub error and is dropped.
   logic       credit_q;
   logic       read_sent;
+  logic       credit_counted;
   logic [6:0] hub_reads;                  // 0 to 64
 
-  assign read_sent = cmd[21] && !cmd[20];
+  assign read_sent      = cmd[21] && !cmd[20];
+  assign credit_counted = credit_q && (hub_reads != '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -83,9 +85,9 @@ module mcs_cmd_path (
       hub_reads <= '0;
     end else begin
       credit_q <= credit;
-      if (read_sent && !credit_q) begin
+      if (read_sent && !credit_counted) begin
         hub_reads <= hub_reads + 7'd1;
-      end else if (!read_sent && credit_q && hub_reads != '0) begin
+      end else if (!read_sent && credit_counted) begin
         hub_reads <= hub_reads - 7'd1;
       end
     end
