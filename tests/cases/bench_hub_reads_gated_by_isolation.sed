@@ -1,0 +1,1 @@
+s/credit_q <= credit;/credit_q <= credit \&\& iso_n;/

@@ -1,0 +1,1 @@
+s/(step != CLOCK_START || reads_home)/1'b1/
