@@ -275,8 +275,8 @@ The work on the sustained workload's column-command share added one case.
 
 A review of the two changes for the column-command share, the read credit that can be spent in
 the cycle it arrives and the ``wr_high`` reset value of 64, found eight cases. Each was worked
-cycle by cycle through the specification and the interface specification alone, and none has
-been run yet.
+cycle by cycle through the specification and the interface specification alone. The last
+column names the test that covers a case once it has one.
 
 .. list-table::
    :header-rows: 1
@@ -315,11 +315,19 @@ been run yet.
        channel counts them on top of its fresh 32, so it can send a read for which the hub has
        no slot, and its count exceeds ``CREDIT.init``, a state that neither document covers.
      - high
-     - The top counts each channel's outstanding reads on the always-on rail, from the RD
-       commands at its command-port register and the pulses at its credit register, and takes
-       pulses into that count while the channel is off. After a fault, ``POWER_UP`` waits until
-       every count is zero. The hub then needs no notice of the fault.
-     - open
+     - Done as proposed. Each command path counts its channel's reads in the hub on the
+       always-on rail, up for each RD in the command-port register and down for each pulse in
+       a credit register that isolation does not gate, and goes on counting while the channel
+       is off. After a fault ``POWER_UP`` keeps the partitions in reset at the clock start
+       until every count is zero, and ``STATUS.reads_pending`` (bits 31:24) shows which
+       channels wait. The interface specification now has the hub return one credit for every
+       RD, so the hub needs no notice of the fault. A drain leaves every count at zero, so only
+       a power-up after a fault can wait.
+     - bench test ``credit_fault`` (``tb/run.sh``), also run at the end of bench run credits:
+       32 reads of channel 0 stay in the hub across the fault. Before the fix the channel was
+       back in ``RUN`` with the 32 slots still held and sent a 33rd read to 32 slots. With the
+       fix ``POWER_UP`` waits for the held credits and SRX follows the last of them by 23
+       cycles, while credits that return during the off time cost no wait.
    * - C3
      - Reset values, so ``wr_high`` 64, ``wr_low`` 8, ``rd_starve`` 256. L2 port 0 sends
        full-mask writes to channel 0 without a pause, to rows of banks 4, 8 and 12, so that 64 or

@@ -108,7 +108,7 @@ both levels need a full run from synthesis, and that run is the next step toward
 
 ## RTL since the freeze
 
-The RTL was frozen at commit `f16df7a`, and runs 7 to 10 were built from it. Two changes have
+The RTL was frozen at commit `f16df7a`, and runs 7 to 10 were built from it. These changes have
 come since, each with its reason named in its commit:
 
 - The partition's RTL checks wait for a reset held on two edges before they judge (commit
@@ -119,8 +119,12 @@ come since, each with its reason named in its commit:
   of 32 (commits `905fad9` and `33e699b`). They raise the sustained workload's least column share
   from 72.0% to 80.6% in sign-off's bench, against 85%. The partition grows by 24 synthesized
   cells. No layout has been built from them yet.
+- The top counts each channel's reads held in the hub, and a power-up after a `pwr_good` fault
+  keeps the channels in reset until the hub has returned all of them (design review case C2).
+  `STATUS.reads_pending` shows the channels that wait. The partition is unchanged, and the top's
+  synthesis grows by 64 flops, from 10,357 to 11,231 cells.
 
 A review of the changed rules by concrete cases (design review cases C1 to C8) found two high
-faults that the changes did not cause and that are not yet fixed: a read phase started by
-starvation can end after one read while writes keep arriving (C3), and a `pwr_good` fault can
-leave the hub holding credits that the restarted channels count again (C2).
+faults that the changes did not cause. A `pwr_good` fault could leave the hub holding credits
+that the restarted channels counted again (C2), which is fixed as above. A read phase started by
+starvation can end after one read while writes keep arriving (C3), which is not yet fixed.
