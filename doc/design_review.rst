@@ -279,7 +279,8 @@ cycle by cycle through the specification and the interface specification alone. 
 bench test in ``tb/run.sh`` that sets up the case at the ports and checks the outcome that its fix
 asks for. The figures below are from runs on the RTL of commit ``02c00c3`` unless they name
 another commit. C3 and C5 were fixed after the release of the frozen RTL (commit ``16660d1``),
-and each also has a directed test that shows the case before and after the fix.
+and C2 after them (commits ``a7b5645`` and ``ca5dbef``), and each of the three also has a directed
+test that shows the case before and after its fix.
 ``make review-tests`` runs the review tests and passes only while every outcome is the one listed
 in ``tests/review_expected.txt``, where a case whose fault is open is listed as failing.
 
@@ -326,14 +327,23 @@ in ``tests/review_expected.txt``, where a case whose fault is open is listed as 
        channel counts them on top of its fresh 32, so it can send a read for which the hub has
        no slot, and its count exceeds ``CREDIT.init``, a state that neither document covers.
      - high
-     - The top counts each channel's outstanding reads on the always-on rail, from the RD
-       commands at its command-port register and the pulses at its credit register, and takes
-       pulses into that count while the channel is off. After a fault, ``POWER_UP`` waits until
-       every count is zero. The hub then needs no notice of the fault.
-     - bench test ``review_c2``, with a hub that keeps its 32 slots through the fault and
-       returns their credits 400 cycles after it. It fails while the fault is open: the channels
-       restarted 105 cycles after ``pwr_good`` fell, channel 0 sent 40 RD with every hub slot in
-       use (64 slots wanted at the peak), and with all its reads done it did not report ``idle``.
+     - Done as proposed. Each command path counts its channel's reads in the hub on the
+       always-on rail, up for each RD in the command-port register and down for each pulse in
+       a credit register that isolation does not gate, and goes on counting while the channel
+       is off. After a fault ``POWER_UP`` keeps the partitions in reset at the clock start
+       until every count is zero, and ``STATUS.reads_pending`` (bits 31:24) shows which
+       channels wait. The interface specification now has the hub return one credit for every
+       RD, so the hub needs no notice of the fault. A drain leaves every count at zero, so only
+       a power-up after a fault can wait.
+     - bench test ``credit_fault`` (``tb/run.sh``), also run at the end of bench run credits:
+       32 reads of channel 0 stay in the hub across the fault. Before the fix the channel was
+       back in ``RUN`` with the 32 slots still held and sent a 33rd read to 32 slots. With the
+       fix ``POWER_UP`` waits for the held credits and SRX follows the last of them by 23
+       cycles, while credits that return during the off time cost no wait. Bench test
+       ``review_c2``, with a hub that keeps its 32 slots through the fault and returns their
+       credits 400 cycles after it, failed on commit ``02c00c3``: the channels restarted 105
+       cycles after ``pwr_good`` fell, channel 0 sent 40 RD with every hub slot in use (64
+       slots wanted at the peak), and with all its reads done it did not report ``idle``.
    * - C3
      - Reset values, so ``wr_high`` 64, ``wr_low`` 8, ``rd_starve`` 256. L2 port 0 sends
        full-mask writes to channel 0 without a pause, to rows of banks 4, 8 and 12, so that 64 or

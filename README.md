@@ -111,7 +111,7 @@ both levels need a full run from synthesis, and that run is the next step toward
 
 ## RTL since the freeze
 
-The RTL was frozen at commit `f16df7a`, and runs 7 to 10 were built from it. Three changes have
+The RTL was frozen at commit `f16df7a`, and runs 7 to 10 were built from it. Four changes have
 come since, each with its reason named in its commit:
 
 - The partition's RTL checks wait for a reset held on two edges before they judge (commit
@@ -129,8 +129,12 @@ come since, each with its reason named in its commit:
   write phase ended in its first cycle. Sign-off's bench gives 80.3% for the least column share.
   A synthesis of the phase module alone gives 589 cells against 440 (54 flops against 45). No
   layout has been built from it yet.
+- The top counts each channel's reads held in the hub, and a power-up after a `pwr_good` fault
+  keeps the channels in reset until the hub has returned all of them (design review case C2).
+  `STATUS.reads_pending` shows the channels that wait. The partition is unchanged, and the top's
+  synthesis grows by 64 flops, from 10,357 to 11,231 cells.
 
 A review of the changed rules by concrete cases (design review cases C1 to C8) found two high
-faults that the changes did not cause: a read phase started by starvation could end after one
-read while writes keep arriving (C3, fixed above), and a `pwr_good` fault can leave the hub
-holding credits that the restarted channels count again (C2, not yet fixed).
+faults that the changes did not cause, and both are fixed as above. A read phase started by
+starvation could end after one read while writes kept arriving (C3), and a `pwr_good` fault could
+leave the hub holding credits that the restarted channels counted again (C2).
