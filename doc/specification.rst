@@ -400,13 +400,13 @@ review). The queues stayed full, so the losses are the scheduler's. We made two 
   20,000-cycle runs we tried 48, 96 and 128 with ``wr_low`` 8, and 64 with ``wr_low`` 2 and 16,
   and none did better. The workload runs at the reset values, so this change reaches it.
 
-======================================  =============  ====
-RTL                                     Least channel  Mean
-======================================  =============  ====
-frozen                                  73.6           74.4
-with the read credit change             73.7           75.0
-and ``wr_high`` 64 (commit ``81d5545``) 78.8           79.7
-======================================  =============  ====
+=======================================  =============  ====
+RTL                                      Least channel  Mean
+=======================================  =============  ====
+frozen                                   73.6           74.4
+with the read credit change              73.7           75.0
+and ``wr_high`` 64 (commit ``81d5545``)  78.8           79.7
+=======================================  =============  ====
 
 With both changes the losses are these.
 
