@@ -1,1 +1,0 @@
-s/^review_c3 .*/review_c3    pass/
