@@ -343,7 +343,11 @@ in ``tests/review_expected.txt``, where a case whose fault is open is listed as 
        ``review_c2``, with a hub that keeps its 32 slots through the fault and returns their
        credits 400 cycles after it, failed on commit ``02c00c3``: the channels restarted 105
        cycles after ``pwr_good`` fell, channel 0 sent 40 RD with every hub slot in use (64
-       slots wanted at the peak), and with all its reads done it did not report ``idle``.
+       slots wanted at the peak), and with all its reads done it did not report ``idle``. On
+       the RTL of commit ``7c92ed9`` both pass. In ``review_c2`` the channels restarted 455
+       cycles after ``pwr_good`` fell, once the held credits had come home, with at most 18 hub
+       slots in use and no RD beyond them, and in ``credit_fault`` SRX again followed the last
+       held credit by 23 cycles.
    * - C3
      - Reset values, so ``wr_high`` 64, ``wr_low`` 8, ``rd_starve`` 256. L2 port 0 sends
        full-mask writes to channel 0 without a pause, to rows of banks 4, 8 and 12, so that 64 or
@@ -364,7 +368,10 @@ in ``tests/review_expected.txt``, where a case whose fault is open is listed as 
        cycles, two RD per read phase, and 89 reads passed the completion bound (a run with
        ``+error_limit`` raised, so that it could finish). Bench test ``review_c3`` failed on
        commit ``02c00c3``: with the writes going on, 146 of the 400 RD issued in about 20,200
-       cycles and 36 of the 100 reads completed within the bound.
+       cycles and 36 of the 100 reads completed within the bound. On the RTL of commit
+       ``7c92ed9`` both pass. ``starved_reads`` again took 1,880 cycles, and in ``review_c3`` all
+       400 RD issued while the writes went on and the 100 reads completed 1,968 cycles after the
+       first was taken.
    * - C4
      - ``ROW_GROUPS`` is 24. Channel 0 is in read phase with 64 full-mask reads queued to bank 0
        row 0, which take at least 512 cycles at ``tccd_l``. The L2 ports then send two
@@ -383,7 +390,9 @@ in ``tests/review_expected.txt``, where a case whose fault is open is listed as 
        so that its input queue and crossbar credits fill. It fails while the fault is open: reads
        to channels 1 to 4 queued behind them at the ports took 526 cycles, against a bound of 196
        that allows the turnaround into a write phase, a precharge, two activates, a refresh and
-       the port latencies.
+       the port latencies. It fails in the same way, with the same 526 cycles, on the RTL of
+       commit ``7c92ed9``, because the phase batches do not start a write phase for a full
+       table.
    * - C5
      - Software writes 16 to both ``wr_high`` and ``wr_low``, which the register map allows.
        Reads to bank 0 are always ready and 16 full-mask writes are queued. A write phase
@@ -404,7 +413,9 @@ in ``tests/review_expected.txt``, where a case whose fault is open is listed as 
        only the test's own bound fails it. Bench test ``review_c5`` passed on commit
        ``02c00c3`` (16,184 cycles, inside the completion bound), and ``review_c5_24``, the same
        case with both watermarks at 24 and 24 writes, failed there with 19 of the 24 writes
-       completed within the bound.
+       completed within the bound. On the RTL of commit ``7c92ed9`` all three pass:
+       ``equal_watermarks`` again took 694 cycles, ``review_c5`` 985 cycles and ``review_c5_24``
+       1,177 cycles for its 96 WR.
    * - C6
      - Bank 2 is open for a write row with steady hits and read list A waits on it. Bank 6 is
        open for a read row with steady hits and write list B waits on it. Both lists pass
@@ -462,6 +473,8 @@ in ``tests/review_expected.txt``, where a case whose fault is open is listed as 
        took 87 to 93 cycles, and 7 cycles when it was due 8 to 15 cycles after. After a WR sent
        no later than the cycle in which the read was taken, the read took at most 12 cycles. A WR
        sent 1 to 6 cycles later delayed it to 13 to 18 cycles, with the channel busy at the ports.
+       It fails in the same way, up to 93 cycles, on the RTL of commit ``7c92ed9``, since the
+       conditions of the bound are not yet stated.
 
 For the credit spent in its arrival cycle, the count itself held in every case that was worked.
 With ``CREDIT.init`` 1, a read picked on a credit in its arrival cycle leaves the count at 0, and

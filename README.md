@@ -19,7 +19,7 @@ and the top.
 | Routing, DRC and LVS | no overflow, no DRC marker, kit DRC clean, LVS clean | partition clean (run 7); top run 10 failed routing and lvs on two flow faults fixed since (commit `a132d05`), kit DRC of run 10 not finished when this was written | [run 7](runs/07-partition-grid-and-vt-eco.rst), [run 10](runs/10-top-grid-slew-clock.rst) |
 | Slew | at most 0.32 ns | partition 56 pins over at SS, worst 0.375 ns (run 7); top 4 pins at SS, all `l2_*_req_ready`, worst 0.4285 ns (run 10) | [run 7](runs/07-partition-grid-and-vt-eco.rst), [run 10](runs/10-top-grid-slew-clock.rst) |
 | Clock slew | at most 60 ps at TT | partition pass (run 7); top pass (run 10) | [run 10](runs/10-top-grid-slew-clock.rst) |
-| Column-command share, sustained workload | at least 85% | 80.3% (least channel, sign-off bench at commit `16660d1`; 80.6% at commit `02c00c3`); 72% at the RTL of runs 7 to 10 | sign-off bench |
+| Column-command share, sustained workload | at least 85% | 80.3% (least channel, sign-off bench at commits `16660d1` and `7c92ed9`; 80.6% at commit `02c00c3`); 72% at the RTL of runs 7 to 10 | sign-off bench |
 | L2 port to command port, idle channel, row open | at most 12 cycles | 7 | sign-off bench |
 | Die area | partition at most 9,000 um2, top at most 100,000 um2 | 8,968 um2 (90 x 99.648 um); 99,718 um2 (400 x 249.296 um) | [run 7](runs/07-partition-grid-and-vt-eco.rst), [run 10](runs/10-top-grid-slew-clock.rst) |
 | Partition size | 35,526 placed cells, planned from run 7 | 35,526 placed cells, 32,031 synthesized | [run 7](runs/07-partition-grid-and-vt-eco.rst) |
@@ -27,7 +27,7 @@ and the top.
 | Static IR drop | 2.0% top, 0.4% partition at the workload's power | partition 0.22% (run 7); top VDD_SW 1.52%, VDD 0.46%, VSS 1.33% (run 10) | [run 7](runs/07-partition-grid-and-vt-eco.rst), [run 10](runs/10-top-grid-slew-clock.rst) |
 | Power | | partition 20.0 mW on the workload (run 7); top 6.0 mW besides the partitions (run 10) | [run 7](runs/07-partition-grid-and-vt-eco.rst), [run 10](runs/10-top-grid-slew-clock.rst) |
 | SLVT share | at most 32% of cells | partition 0.8%; top 1.0% | [run 7](runs/07-partition-grid-and-vt-eco.rst), [run 10](runs/10-top-grid-slew-clock.rst) |
-| Bench | every run passes; 90% line and branch coverage; 26 of 30 mutants | 16 runs pass at the top and 15 at the partition; 100% lines and branches at both levels; partition 30 of 30, top 27 of 30 (sign-off and CI at commit `02c00c3`; the top's bench, coverage and mutants and the partition's coverage again at commit `16660d1`, with the same results) | sign-off bench |
+| Bench | every run passes; 90% line and branch coverage; 26 of 30 mutants | 16 runs pass at the top and 15 at the partition; 100% lines and branches at both levels; partition 30 of 30, top 27 of 30 (sign-off and CI at commit `02c00c3`; the top's bench, coverage and mutants and the partition's coverage again at commit `16660d1`, with the same results; the top's bench and coverage pass again at commit `7c92ed9`, whose mutants did not finish) | sign-off bench |
 
 ## Layout of the repository
 
@@ -132,7 +132,8 @@ come since, each with its reason named in its commit:
 - The top counts each channel's reads held in the hub, and a power-up after a `pwr_good` fault
   keeps the channels in reset until the hub has returned all of them (design review case C2).
   `STATUS.reads_pending` shows the channels that wait. The partition is unchanged, and the top's
-  synthesis grows by 64 flops, from 10,357 to 11,231 cells.
+  synthesis grows by 64 flops, from 10,357 to 11,231 cells (`make top-synth` at commits `faf20ca`
+  and `7c92ed9`).
 
 A review of the changed rules by concrete cases (design review cases C1 to C8) found two high
 faults that the changes did not cause, and both are fixed as above. A read phase started by
