@@ -493,3 +493,133 @@ follows within ``rd_starve`` cycles is held until a read issues, so the read wai
 write phase longer. A list that has waited ``row_wait`` cycles behind a long write batch takes the
 next ACT of its bank ahead of any list of the current phase. These cases passed. The faults of
 the change are C3, C4 and C5.
+
+A further review took the phase batches of cases C3 and C5 and the count of reads in the hub of
+case C2 through the specification, the interface specification and the integration notes alone,
+without the RTL or the bench. It worked seventeen cases by hand. Nine held, among them the
+settings of C3 and C5 with the new rules, an RD in the synchronizer window of a ``pwr_good``
+fault, a second fault during the wait for the hub's credits, and a hub that returns a credit in
+the cycle after its RD. The other eight are below. Each has a bench test ``review_d1`` to
+``review_d8`` that sets up the case at the ports, and ``make review-tests`` holds it to its listed
+outcome. The figures are from runs on the RTL of commit ``7c92ed9``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - Both watermarks are 16, reads are always ready and 16 full-mask writes to one row are
+       queued. Until the first write request completes, every write phase is started by the
+       watermark, and by the interface specification it ends once it has issued one column
+       command, so a model of that specification sends one WR per phase. The turn takes effect
+       some cycles after its condition holds, and neither document says how many, or how many
+       commands of the old phase can issue meanwhile. The specification's figure of two reads in
+       about 270 cycles for case C3 rests on the same lag. A reference model written from the
+       interface specification differs from the RTL on every short phase.
+     - medium
+     - Proposed: the interface specification gives the lag. A phase turns at the end of the
+       second cycle after its first pick, so a phase whose end condition already holds issues at
+       most three column commands, and two in one bank group at ``tccd_l`` 2. Open.
+     - bench test ``review_d1``, which counts the WR of each write phase started by the watermark
+       and holds it to one. It fails while the case is open: both such phases issued 2 WR.
+   * - D2
+     - ``wr_high`` 32, ``wr_low`` 8, ``wr_age`` 200. A read phase holds while 40 full-mask writes
+       arrive and the oldest passes ``wr_age``, and when it can end, the high watermark and write
+       age hold in the same cycle. As a watermark start the write phase ends at 8 queued writes,
+       after 32 of them, and as an age start it serves all 40. Neither document says which
+       cause wins. The same holds when read starvation and the low watermark end a write phase
+       together.
+     - medium
+     - Proposed: state that write age takes precedence over the high watermark, and read
+       starvation over the low watermark, as the RTL does. Open.
+     - bench test ``review_d2``. The hub holds the read credits, so the read phase cannot issue
+       while the writes arrive and age, and the first RD after the credits return meets both
+       causes. It passes: the write phase issued all 160 WR before the next RD.
+   * - D3
+     - Section Phase control of the specification says that a phase started by a limit serves a
+       batch of its own, the requests queued at its start, and later that the batch counts
+       completed requests of its direction from any list. The interface specification states
+       only the count. Write age starts a phase with W0, whose row is not yet ready, and W1
+       queued. W2 arrives after the start for an open row and completes before W0, so the count
+       of two is reached at the low watermark and the phase ends. W0 then waits for the next age
+       start, a second ``wr_age``, where a batch of its own would have served it at once.
+     - medium
+     - Proposed: word the first paragraph of section Phase control as the count, and state that a
+       write queued at an age start completes within about one ``wr_age`` of its acceptance.
+       Open.
+     - bench test ``review_d3``, nine rounds in which W0, to a closed bank, is accepted near the
+       age start, and in all but the first W2 just after it. It passes. With no W2, W0 completed
+       92 cycles after it was taken. In 7 of the 8 rounds with W2 it waited 606 to 614 cycles,
+       a second ``wr_age``, within the bound of 632 that the count allows.
+   * - D4
+     - The setting of case C3 with ``row_wait`` 16. The reads go to one row of bank 1 and a
+       stream of writes to another row of bank 1. A read phase started by starvation opens bank
+       1 for the reads, the write list passes ``row_wait``, the bank is closed and opened for it,
+       and the phase follows the write until its first WR. Neither document says which phase
+       follows then. As a new write phase under the watermark rules it loses the read batch,
+       and the reads fall back toward the rate of case C3.
+     - medium
+     - Proposed: after the rescued list's first column command the interrupted phase resumes with
+       its start cause, its batch and what is left of its ``rd_starve`` cycles. Open. The RTL
+       takes the rescue's phase as a new write phase.
+     - bench test ``review_d4``, the test of case C3 with ``row_wait`` 16 and a second write
+       stream to bank 1 row 40. It passes: all 100 reads completed within the bound, but they
+       took 12,185 cycles from the first taken to the last complete, against 1,968 in
+       ``review_c3``, whose reads have bank 1 to themselves.
+   * - D5
+     - ``wr_high`` and ``wr_low`` are 0, a value the 9-bit field takes, and no write is queued.
+       The high watermark holds in every cycle. If the rule that a phase is never left for one
+       with no list that could issue covers every turn, the reads run as before. If it belongs
+       only to the rule it closes, the read phase ends after each RD and the empty write phase
+       hands it back. The note on ``PHASE0`` outside its range covers only ``wr_high`` above 256
+       and ``wr_low`` at or above ``wr_high``, and its outcome cannot apply with no write queued.
+     - medium
+     - Proposed: extend the note to ``wr_high`` 0, and say that no turn goes to a phase that has
+       no list that could issue, as the RTL does. Open.
+     - bench test ``review_d5``, reads always ready and no write, at the reset watermarks and then
+       with both at 0. It passes: RD on 50.0% of the cycles in both.
+   * - D6
+     - ``PHASE1`` has no stated range. With ``rd_starve`` 0, writes above ``wr_high`` and reads
+       always queued, a write phase ends after its first WR and a read phase started by
+       starvation ends after its first RD, so the channel alternates single commands behind
+       turnarounds. With ``wr_age`` 0 a read phase also ends after its first RD whenever a write
+       is queued. Every request still issues, but the watermarks no longer set the batch length.
+     - medium
+     - Proposed: give ``PHASE1`` a lower limit, stored when a smaller value is written, as
+       ``PHASE2.row_wait`` has. Open.
+     - bench test ``review_d6``, writes above the high watermark and reads to bank 1 always
+       queued, at the reset values and then with ``rd_starve`` and ``wr_age`` 0. It fails while
+       the case is open: column commands on 20.4% of the cycles against 72.4%, below the half
+       that the test allows.
+   * - D7
+     - Channel 0 is in ``RUN`` with no read in the hub, and the hub sends one stray credit
+       pulse. The top's count of reads in the hub is zero, so it drops the pulse as the
+       interface specification says, but the partition's credit register takes it, and the
+       partition's count rises to 33 against 32 slots. With the hub holding its credits the
+       channel then sends a 33rd RD into a full hub. Its count never again equals the
+       ``CREDIT.init`` it latched, so ``idle`` stays low and the next drain never completes.
+     - high
+     - Proposed: a pulse that the top drops does not reach the partition either. The drop must
+       then be decided in the cycle that the pulse enters the partition's credit register, which
+       touches the credit path that case C1 fixed at 5 cycles. Open.
+     - bench test ``review_d7``. It fails while the case is open: after one stray pulse, channel
+       0 sent 33 RD with all 32 credits held in the hub, and the drain after it had not
+       completed some 17,000 cycles later (``STATUS`` 0x00fe0014, channel 0 not idle).
+   * - D8
+     - The top's count of reads in the hub is zero. On one edge the command-port register takes
+       an RD and the count's credit register holds a stray pulse. If the pulse is tested against
+       the count after the increment, the two cancel and the count stays at zero with a read in
+       the hub. After a later ``pwr_good`` fault, ``POWER_UP`` would release the channel while
+       the hub still holds that read, and a burst of reads could overflow it.
+     - high
+     - Proposed: state in section Command path of the specification that the RD is counted
+       before the pulse is tested, as the RTL does. Open.
+     - bench test ``review_d8``, ten rounds in which a stray pulse follows a one-sector read one
+       cycle later each time, with the hub holding the read's credit. It passes:
+       ``STATUS.reads_pending`` showed channel 0 in the round whose pulse was taken on the RD's
+       edge and in the two with earlier pulses.

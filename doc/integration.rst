@@ -533,9 +533,9 @@ The block is not signed off. These misses stand in ``signoff/pending`` with thei
   the four ``l2_*_req_ready`` ports (run 10, worst 0.4285 ns at SS).
 - Run 10's top database has a ``VDD`` to ``VDD_SW`` short on M7 and lost router patches, so its
   routing and LVS checks fail. Both faults are fixed in the flow and wait for the next run.
-- The sustained workload reaches a column-command share of 80.6% against 85% on the current
-  RTL (72% on the RTL of runs 7 to 10), and the review cases C1 to C8 of the changed rules are
-  open.
+- The sustained workload reaches a column-command share of 80.3% against 85% on the RTL of
+  commit ``7c92ed9`` (72% on the RTL of runs 7 to 10), and the review cases C4, C8, D1, D6 and D7 of the
+  changed rules are open.
 - The partition's own sign-off (run 7) failed on slew, so the top's hardened blocks have not
   passed at their own level.
 

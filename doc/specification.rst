@@ -954,8 +954,9 @@ DRAM protocol checker, and a scoreboard tracks each sector. The sustained worklo
 ``col_util_min_pct`` and provides the switching activity for power. Each finding of the design
 review names the run or check that covers it.
 
-The cases C1 to C8 of the design review each have a bench test of their own, ``review_c1`` to
-``review_c8`` and ``review_c5_24``, outside the sign-off runs. ``make review-tests`` runs them
+The cases C1 to C8 and D1 to D8 of the design review each have a bench test of their own,
+``review_c1`` to ``review_c8``, ``review_c5_24`` and ``review_d1`` to ``review_d8``, outside the
+sign-off runs. ``make review-tests`` runs them
 and holds each to the outcome listed in ``tests/review_expected.txt``. A case whose fault is
 still open is listed as failing, with the errors it may print, so the target fails when such a
 case starts to pass, when a passing case fails, and when a run ends without its verdict. It is a

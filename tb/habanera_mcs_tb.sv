@@ -3727,6 +3727,459 @@ module habanera_mcs_tb;
     power_up();
   endtask
 
+  // DESIGN REVIEW CASES D1 TO D8
+  // The review of the phase batches and the hub read count, worked from the specifications
+  // alone, found eight faults. Each review_d<k> test sets up case D<k> at the ports and checks the
+  // outcome that the interface specification states or that the case's fix asks for.
+  function automatic bit write_now(int n);
+    command_t c = command_t'(ch_cmd[n]);
+    return c.col_valid && c.col_write;
+  endfunction
+
+  function automatic bit read_now(int n);
+    command_t c = command_t'(ch_cmd[n]);
+    return c.col_valid && !c.col_write;
+  endfunction
+
+  // Full-mask reads to one row from one port, with at most backlog of them in flight
+  task automatic review_read_stream(int port, int channel, int bank, int row, int backlog);
+    int k = 0;
+    int tag;
+    int tags [$];
+    while (review_streams_on) begin
+      while (tags.size() > 0 && u_sb.completion(channel, tags[0]) >= 0) void'(tags.pop_front());
+      if (u_l2.waiting(port) < 3 && tags.size() < backlog) begin
+        send(port, 1'b0, 4'hF, channel, bank, row, k % 16, tag);
+        tags.push_back(tag);
+        k++;
+      end
+      @(negedge mclk);
+    end
+  endtask
+
+  // D1: both watermarks at 16, reads always ready to banks 0 to 3 of channel 0, and 16 full-mask
+  // writes to one row of bank 8. Until the first write request has issued its four WR, every
+  // write phase is started by the watermark, and the interface specification ends such a phase
+  // once it has issued one column command.
+  task automatic review_d1();
+    timing_t t = quick_start();
+    int tag;
+    int run_length = 0;
+    int longest = 0;
+    int phases = 0;
+    int writes = 0;
+    longint stop;
+    t.trefipb = 1023;
+    t.wr_high = 16;
+    t.wr_low = 16;
+    configure(t);
+    power_up();
+    start_hits(0, 0, 0, 4, 10);
+    wait_cycles(300);
+    for (int k = 0; k < 16; k++) send(1, 1'b1, 4'hF, 0, 8, 50, k, tag);
+
+    stop = cycle + 4000;
+    while (cycle < stop && !(writes >= 4 && run_length == 0)) begin
+      @(negedge mclk);
+      if (write_now(0)) begin
+        run_length++;
+        writes++;
+      end else if (read_now(0) && run_length > 0) begin
+        phases++;
+        if (run_length > longest) longest = run_length;
+        run_length = 0;
+      end
+    end
+    stop_hits();
+    wait_idle(20000);
+    $display("%0d write phases started by the watermark, at most %0d WR in one", phases, longest);
+    $display("FIGURE d1_watermark_phases %0d", phases);
+    $display("FIGURE d1_most_wr_per_phase %0d", longest);
+    if (phases == 0) fail("review_d1", "no write phase started by the watermark ended");
+    if (longest > 1) begin
+      fail("review_d1", $sformatf("a write phase started by the watermark issued %0d WR before the next RD, one by the interface specification",
+           longest));
+    end
+  endtask
+
+  // D2: wr_high 32, wr_low 8, wr_age 200. Channel 0's read credits stay in the hub, so a read
+  // phase that has issued nothing waits with reads queued while 40 full-mask writes arrive and
+  // the oldest passes wr_age. When the credits return, the first RD lets the high watermark and
+  // write age end the read phase in the same cycle. The case's fix gives write age precedence,
+  // so the write phase serves all 40 writes before the next RD.
+  task automatic review_d2();
+    localparam int WRITES = 40;
+    timing_t t = quick_start();
+    int tag;
+    int lone;
+    int writes_in_phase = 0;
+    bit writing = 1'b0;
+    bit done = 1'b0;
+    longint stop;
+    t.trefipb = 1023;
+    t.wr_high = 32;
+    t.wr_low = 8;
+    t.wr_age = 200;
+    t.rd_starve = 1023;
+    configure(t);
+    power_up();
+
+    // Credits used up in a read phase
+    u_hub.set_hold(0, 1'b1);
+    for (int k = 0; k < 8; k++) send(k % 4, 1'b0, 4'hF, 0, 0, 0, k, tag);
+    for (int k = 0; k < 2000 && u_hub.in_use(0) < t.credit_init; k++) @(negedge mclk);
+    if (u_hub.in_use(0) != t.credit_init) fail("review_d2", "read credits not used up");
+
+    // A lone write takes an age phase, and the read phase after it cannot issue
+    for (int k = 0; k < 4; k++) send(k % 4, 1'b0, 4'hF, 0, 0, 0, 8 + k, tag);
+    send(0, 1'b1, 4'hF, 0, 4, 20, 0, lone);
+    for (int k = 0; k < 2000 && u_sb.completion(0, lone) < 0; k++) @(negedge mclk);
+    wait_cycles(20);
+    for (int k = 0; k < WRITES; k++) send(k % 4, 1'b1, 4'hF, 0, 8 + 4 * (k % 2), 30, k / 2, tag);
+    wait_cycles(t.wr_age + 100);
+
+    // Credits return
+    u_hub.set_hold(0, 1'b0);
+    stop = cycle + 3000;
+    while (!done && cycle < stop) begin
+      @(negedge mclk);
+      if (write_now(0)) begin
+        writing = 1'b1;
+        writes_in_phase++;
+      end else if (read_now(0) && writing) begin
+        done = 1'b1;
+      end
+    end
+    wait_idle(20000);
+    $display("the write phase after both start causes issued %0d WR before the next RD", writes_in_phase);
+    $display("FIGURE d2_wr_in_phase %0d", writes_in_phase);
+    if (!done) fail("review_d2", "no write phase followed by a read after the credits returned");
+    if (writes_in_phase != 4 * WRITES) begin
+      fail("review_d2", $sformatf("the write phase started by both causes issued %0d WR, %0d for a start by write age",
+           writes_in_phase, 4 * WRITES));
+    end
+  endtask
+
+  // D3: reset values, reads always ready to bank group 3 of channel 0. W1, one sector to the open
+  // row of bank 4, starts the write age. W0, a full-mask write to a closed bank, is accepted a
+  // little later in each round, near the age start, so that in some rounds it is queued at the
+  // start but its row is not yet ready. W2, one sector to the open row of bank 8, is accepted just
+  // after the start and completes before W0, which ends the batch of two. The interface
+  // specification counts completed writes from any list, so W0 then waits for the next age start.
+  // The first round has no W2. The bound allows one wr_age after W0 is accepted.
+  task automatic review_d3();
+    localparam int ROUNDS = 9;
+    timing_t t = quick_start();
+    int banks [ROUNDS] = '{0, 1, 2, 3, 5, 6, 7, 9, 10};
+    int tag;
+    int w0;
+    int w1;
+    int w2;
+    longint worst = 0;
+    longint alone = 0;
+    longint bound;
+    int second_age = 0;
+    t.trefipb = 1023;
+    configure(t);
+    power_up();
+    start_hits(0, 0, 12, 4, 10);
+    send(1, 1'b1, 4'b0001, 0, 4, 20, 0, tag);
+    send(1, 1'b1, 4'b0001, 0, 8, 20, 0, tag);
+    for (int k = 0; k < 3000 && u_sb.completion(0, tag) < 0; k++) @(negedge mclk);
+    wait_cycles(50);
+
+    bound = t.wr_age + t.trp + t.trcd + 2 * LATENCY_LIMIT + 64;
+    for (int round = 0; round < ROUNDS; round++) begin
+      longint start;
+      longint wait_time;
+      send(2, 1'b1, 4'b0001, 0, 4, 20, 1 + round, w1);
+      for (int k = 0; k < 200 && u_sb.acceptance(0, w1) < 0; k++) @(negedge mclk);
+      start = u_sb.acceptance(0, w1);
+      send_at(3, 1'b1, 4'hF, 0, banks[round], 100 + round, 0, start + t.wr_age - 14 + 2 * (round == 0 ? 4 : round), w0);
+      if (round > 0) send_at(1, 1'b1, 4'b0001, 0, 8, 20, 1 + round, start + t.wr_age + 2, w2);
+      for (int k = 0; k < 3 * t.wr_age && u_sb.completion(0, w0) < 0; k++) @(negedge mclk);
+      if (round > 0) begin
+        for (int k = 0; k < 3 * t.wr_age && u_sb.completion(0, w2) < 0; k++) @(negedge mclk);
+      end
+      wait_time = (u_sb.completion(0, w0) < 0) ? cycle - u_sb.acceptance(0, w0) : u_sb.completion(0, w0) - u_sb.acceptance(0, w0);
+      if (round == 0) begin
+        $display("round 0, no W2: W0 accepted %0d cycles after W1, complete after %0d cycles",
+                 u_sb.acceptance(0, w0) - start, wait_time);
+        alone = wait_time;
+      end else begin
+        $display("round %0d: W0 accepted %0d and W2 %0d cycles after W1, W0 complete after %0d cycles", round,
+                 u_sb.acceptance(0, w0) - start, u_sb.acceptance(0, w2) - start, wait_time);
+        if (wait_time > t.wr_age / 2) second_age++;
+      end
+      if (wait_time > worst) worst = wait_time;
+      wait_cycles(50);
+    end
+    stop_hits();
+    wait_idle(20000);
+    $display("FIGURE d3_starter_wait_alone %0d", alone);
+    $display("FIGURE d3_starter_wait_cycles %0d", worst);
+    $display("FIGURE d3_rounds_second_age %0d", second_age);
+    if (worst > bound) fail("review_d3", $sformatf("a write queued at an age start took %0d cycles, bound %0d", worst, bound));
+    if (alone > t.wr_age / 2) fail("review_d3", $sformatf("with no newer write, a write queued at an age start took %0d cycles", alone));
+    if (second_age == 0) fail("review_d3", "no round had the batch used up by a newer write");
+  endtask
+
+  // D4: case C3 with row_wait 16. The reads go to bank 1 row 0, and besides the writes to banks
+  // 4, 8 and 12 a second port sends writes to bank 1 row 40, so a rescue of either list can fall
+  // inside a read phase started by starvation. All 100 reads must complete within the bound.
+  task automatic review_d4();
+    localparam int READS = 100;
+    timing_t t = quick_start();
+    int tag;
+    int done;
+    int in_bound;
+    longint first_taken;
+    longint last_taken;
+    longint start_reads;
+    longint reads_by_bound;
+    bit writing;
+    t.row_wait = 16;
+    configure(t);
+    power_up();
+    review_streams_on = 1'b1;
+    fork
+      review_write_stream(0, 0, 4, 3, 4, 30, 0);
+      review_write_stream(2, 0, 1, 1, 1, 40, 0);
+    join_none
+
+    writing = 1'b0;
+    for (int k = 0; k < 5000 && !writing; k++) begin
+      @(negedge mclk);
+      writing = write_now(0) && u_sb.pending_on(0) >= t.wr_high + 16;
+    end
+    if (!writing) fail("review_d4", "no write phase with the queue above wr_high");
+    start_reads = read_count[0];
+    track_start();
+    for (int k = 0; k < READS; k++) begin
+      send(1, 1'b0, 4'hF, 0, 1, 0, k % 16, tag);
+      track_add(tag);
+    end
+    for (int k = 0; k < 10000 && track_accepted() < READS; k++) begin
+      wait_cycles(16);
+      void'(track_update(0));
+    end
+    first_taken = track_taken[0];
+    last_taken = track_taken[READS - 1];
+
+    // Writes keep coming
+    done = 0;
+    while (done < READS && cycle <= last_taken + COMPLETION_LIMIT) begin
+      wait_cycles(16);
+      done = track_update(0);
+    end
+    reads_by_bound = read_count[0] - start_reads;
+    review_streams_on = 1'b0;
+    wait_idle(30000);
+    void'(track_update(0));
+
+    in_bound = track_in_bound();
+    $display("FIGURE d4_reads_in_bound %0d", in_bound);
+    $display("FIGURE d4_rd_while_writing %0d", reads_by_bound);
+    $display("FIGURE d4_read_cycles %0d", track_last_done() - first_taken);
+    if (in_bound != READS) begin
+      fail("review_d4", $sformatf("%0d of %0d reads complete within %0d cycles under steady writes with row_wait %0d, %0d RD of %0d issued before the writes stopped",
+           in_bound, READS, COMPLETION_LIMIT, t.row_wait, reads_by_bound, 4 * READS));
+    end
+  endtask
+
+  // D5: no write queued and reads always ready to banks 0 to 3 of channel 0, first at the reset
+  // watermarks and then, after a power cycle, with wr_high and wr_low at 0. The phase must stay
+  // with the reads, so their share of the cycles must not fall.
+  task automatic review_d5();
+    localparam int WINDOW = 3000;
+    timing_t t = quick_start();
+    real share [2];
+    t.trefipb = 1023;
+    for (int pass = 0; pass < 2; pass++) begin
+      longint start_reads;
+      if (pass == 1) begin
+        t.wr_high = 0;
+        t.wr_low = 0;
+        power_down();
+      end
+      configure(t);
+      power_up();
+      start_hits(0, 0, 0, 4, 10);
+      wait_cycles(500);
+      start_reads = read_count[0];
+      wait_cycles(WINDOW);
+      share[pass] = 100.0 * real'(read_count[0] - start_reads) / real'(WINDOW);
+      stop_hits();
+      wait_idle(20000);
+    end
+    $display("RD on %.1f%% of the cycles at the reset watermarks, %.1f%% with both at 0", share[0], share[1]);
+    $display("FIGURE d5_rd_pct_watermarks_0 %.1f", share[1]);
+    if (share[1] < 0.95 * share[0]) begin
+      fail("review_d5", $sformatf("reads alone took %.1f%% of the cycles with wr_high 0 against %.1f%% at its reset value",
+           share[1], share[0]));
+    end
+    power_down();
+    configure(quick_start());
+    power_up();
+  endtask
+
+  // D6: channel 0 with writes above wr_high and reads to bank 1 always queued, first at the reset
+  // values and then, after a power cycle, with rd_starve and wr_age at 0. The case's fix gives
+  // PHASE1 a lower limit as PHASE2.row_wait has, so the column-command share must stay near its
+  // value at the reset values.
+  task automatic review_d6();
+    localparam int WINDOW = 4000;
+    timing_t t = quick_start();
+    real share [2];
+    t.trefipb = 1023;
+    for (int pass = 0; pass < 2; pass++) begin
+      longint start_count;
+      if (pass == 1) begin
+        t.rd_starve = 0;
+        t.wr_age = 0;
+        power_down();
+      end
+      configure(t);
+      power_up();
+      review_streams_on = 1'b1;
+      fork
+        review_write_stream(0, 0, 4, 3, 4, 30, 200);
+        review_read_stream(1, 0, 1, 0, 32);
+      join_none
+      wait_cycles(1500);
+      start_count = col_count[0];
+      wait_cycles(WINDOW);
+      share[pass] = 100.0 * real'(col_count[0] - start_count) / real'(WINDOW);
+      review_streams_on = 1'b0;
+      wait_idle(30000);
+    end
+    $display("column commands on %.1f%% of the cycles at the reset values, %.1f%% with rd_starve and wr_age 0", share[0], share[1]);
+    $display("FIGURE d6_col_pct_reset %.1f", share[0]);
+    $display("FIGURE d6_col_pct_limits_0 %.1f", share[1]);
+    if (share[1] < 0.5 * share[0]) begin
+      fail("review_d6", $sformatf("column commands on %.1f%% of the cycles with rd_starve and wr_age 0 against %.1f%% at the reset values",
+           share[1], share[0]));
+    end
+    power_down();
+    configure(quick_start());
+    power_up();
+  endtask
+
+  // D7: channel 0 in RUN with no read in the hub, and one stray credit pulse. The block drops a
+  // pulse that finds its count of reads in the hub at zero, so with the hub holding every credit
+  // the channel may send no more than CREDIT.init RD, and a drain must complete afterwards.
+  task automatic review_d7();
+    timing_t t = quick_start();
+    int tag;
+    longint start_reads;
+    longint sent;
+    logic [31:0] status;
+    bit drained = 1'b0;
+    configure(t);
+    power_up();
+    wait_cycles(100);
+    u_hub.send_stray(0, 1);
+    wait_cycles(20);
+    u_hub.set_hold(0, 1'b1);
+    start_reads = read_count[0];
+    for (int k = 0; k < 40; k++) send(k % 4, 1'b0, 4'b0001, 0, k % 16, 5, k / 16, tag);
+    wait_cycles(600);
+    sent = read_count[0] - start_reads;
+    u_hub.set_hold(0, 1'b0);
+    wait_idle(5000);
+    wait_cycles(100);
+
+    // Drain
+    reg_write(REG_PWR_CTRL, 32'd0);
+    for (int k = 0; k < 500 && !drained; k++) begin
+      reg_read(REG_STATUS, status);
+      drained = status[2:0] == ST_OFF;
+      wait_cycles(8);
+    end
+    $display("%0d RD sent into a hub holding %0d credits after one stray pulse, drain %s", sent, t.credit_init,
+             drained ? "complete" : "not complete");
+    $display("FIGURE d7_rd_with_credits_held %0d", sent);
+    if (sent > t.credit_init) begin
+      fail("review_d7", $sformatf("%0d RD sent with the hub holding all %0d credits after a stray pulse", sent, t.credit_init));
+    end
+    if (!drained) fail("review_d7", $sformatf("drain not complete after a stray pulse, STATUS %h", status));
+
+    // A full reset ends a drain that cannot complete
+    assert_mclk_reset(0.3);
+    release_mclk_reset();
+    configure(quick_start());
+    power_up();
+  endtask
+
+  // D8: channel 0 idle with no read in the hub. In each round a one-sector read is sent and a
+  // stray credit pulse follows it a cycle later than in the round before, so that in some round
+  // the pulse is taken on the edge that loads the RD into the command-port register. The hub
+  // holds the read's credit, so STATUS.reads_pending must show channel 0 whenever the pulse came
+  // no later than that edge.
+  bit d8_on;
+  longint d8_pulse_cycle;
+  longint d8_rd_cycle;
+
+  always @(negedge mclk) begin
+    command_t c;
+    if (d8_on) begin
+      #0.1;
+      c = command_t'(ch_cmd[0]);
+      if (ch_credit[0] && d8_pulse_cycle < 0) d8_pulse_cycle = cycle;
+      if (c.col_valid && !c.col_write && d8_rd_cycle < 0) d8_rd_cycle = cycle;
+    end
+  end
+
+  task automatic review_d8();
+    localparam int ROUNDS = 10;
+    timing_t t = quick_start();
+    int judged = 0;
+    int same_edge = 0;
+    t.trefipb = 1023;
+    configure(t);
+    power_up();
+    d8_on = 1'b0;
+    for (int round = 0; round < ROUNDS; round++) begin
+      int tag;
+      logic [31:0] status;
+      longint gap;
+      for (int k = 0; k < 2000 && u_hub.in_use(0) != 0; k++) @(negedge mclk);
+      wait_cycles(20);
+      u_hub.set_hold(0, 1'b1);
+      d8_pulse_cycle = -1;
+      d8_rd_cycle = -1;
+      d8_on = 1'b1;
+      send(0, 1'b0, 4'b0001, 0, 3, 5, round % 16, tag);
+      for (int k = 0; k < 200 && u_sb.acceptance(0, tag) < 0; k++) @(negedge mclk);
+      wait_cycles(round + 2);
+      u_hub.send_stray(0, 1);
+      wait_cycles(60);
+      d8_on = 1'b0;
+      reg_read(REG_STATUS, status);
+      gap = d8_rd_cycle - d8_pulse_cycle;
+      $display("round %0d: pulse taken %0d edges before the RD's edge, reads_pending %b", round, gap - 1, status[24]);
+      if (d8_rd_cycle >= 0 && d8_pulse_cycle >= 0 && gap >= 1) begin
+        judged++;
+        if (gap == 1) same_edge++;
+        if (!status[24]) begin
+          fail("review_d8", $sformatf("reads_pending of channel 0 is 0 with a read in the hub, stray pulse taken %0d edges before its RD",
+               gap - 1));
+        end
+      end
+      u_hub.set_hold(0, 1'b0);
+      wait_cycles(80);
+    end
+    $display("FIGURE d8_rounds_judged %0d", judged);
+    $display("FIGURE d8_rounds_same_edge %0d", same_edge);
+    if (same_edge == 0) fail("review_d8", "no stray pulse was taken on the edge of an RD");
+
+    // The stray pulses also reach the partition (case D7), so a full reset ends the test
+    assert_mclk_reset(0.3);
+    release_mclk_reset();
+    configure(quick_start());
+    power_up();
+  endtask
+
   // RUN CONTROL
   string test_name;
   int seed;
@@ -3816,6 +4269,8 @@ module habanera_mcs_tb;
       "workload": watchdog_cycles = 22000 + workload_window;
       "review_c3", "review_c5", "review_c5_24": watchdog_cycles = 80000;
       "review_c1", "review_c2", "review_c4", "review_c6", "review_c7", "review_c8": watchdog_cycles = 40000;
+      "review_d4": watchdog_cycles = 80000;
+      "review_d1", "review_d2", "review_d3", "review_d5", "review_d6", "review_d7", "review_d8": watchdog_cycles = 40000;
       default: watchdog_cycles = 20000;
     endcase
 
@@ -3844,6 +4299,14 @@ module habanera_mcs_tb;
       "review_c6": review_c6();
       "review_c7": review_c7();
       "review_c8": review_c8();
+      "review_d1": review_d1();
+      "review_d2": review_d2();
+      "review_d3": review_d3();
+      "review_d4": review_d4();
+      "review_d5": review_d5();
+      "review_d6": review_d6();
+      "review_d7": review_d7();
+      "review_d8": review_d8();
       "starved_reads": test_starved_reads();
       "equal_watermarks": test_equal_watermarks();
       default: fail("bench", {"unknown test ", test_name});

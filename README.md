@@ -61,8 +61,8 @@ The test command is `make test`. It runs, as CI does:
 - `signoff run --only lock,design,bench,coverage,mutants` at the top and
   `lock,design,bench,coverage` at the partition,
 - the SRAM model's directed test,
-- the bench tests of the design review's cases C1 to C8 against their listed outcomes
-  (`make review-tests`, see the design review),
+- the bench tests of the design review's cases C1 to C8 and D1 to D8 against their listed
+  outcomes (`make review-tests`, see the design review),
 - the partition's flow through global placement, which stops on an unconstrained endpoint, a
   constraint that matches nothing, an illegal macro or an unconnected supply pin,
 - the floorplan check (`scripts/check_floorplan.tcl`) on that database,
@@ -139,3 +139,10 @@ A review of the changed rules by concrete cases (design review cases C1 to C8) f
 faults that the changes did not cause, and both are fixed as above. A read phase started by
 starvation could end after one read while writes kept arriving (C3), and a `pwr_good` fault could
 leave the hub holding credits that the restarted channels counted again (C2).
+
+A review of these fixes by the same method (design review cases D1 to D8) found eight more
+cases, none fixed yet. Three fail their bench tests: the delay of a phase turn is not stated (D1),
+`rd_starve` and `wr_age` of 0 reduce a busy channel to single commands (D6), and a stray credit
+pulse with no read in the hub still reaches the partition, which can then overfill the hub and
+never finish a drain (D7). The other five pass their tests and are open in the wording of the
+specifications.
