@@ -4211,6 +4211,47 @@ module habanera_mcs_tb;
     wait_cycles(4);
   endtask
 
+  // TEST DISPATCH
+  // Each test starts from an initial block of its own. Verilator inlines every task into the block
+  // that calls it, and one block calling all tests became a C++ function that took about an hour
+  // to compile.
+  logic test_running = 1'b0;
+  logic test_done = 1'b0;
+
+  initial begin wait (test_running); if (test_name == "workload") begin test_workload(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "latency") begin test_latency(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "phase") begin test_phase(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "lists") begin test_lists(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "refresh") begin test_refresh(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "bankgroups") begin test_bankgroups(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "power") begin test_power(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "mclk_reset") begin test_mclk_reset(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "pclk_reset") begin test_pclk_reset(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "regs") begin test_regs(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "ordering") begin test_ordering(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "credits") begin test_credits(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "credit_fault") begin test_credit_fault(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "row_wait_zero") begin test_row_wait_zero(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "review_c1") begin review_c1(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "review_c2") begin review_c2(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "review_c3") begin review_c3(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "review_c4") begin review_c4(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "review_c5") begin review_c5(16); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "review_c5_24") begin review_c5(24); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "review_c6") begin review_c6(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "review_c7") begin review_c7(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "review_c8") begin review_c8(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "review_d1") begin review_d1(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "review_d2") begin review_d2(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "review_d3") begin review_d3(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "review_d4") begin review_d4(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "review_d5") begin review_d5(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "review_d6") begin review_d6(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "review_d7") begin review_d7(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "review_d8") begin review_d8(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "starved_reads") begin test_starved_reads(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "equal_watermarks") begin test_equal_watermarks(); test_done = 1'b1; end end
+
   initial begin
     cycle = 0;
     error_count = 0;
@@ -4275,42 +4316,17 @@ module habanera_mcs_tb;
     endcase
 
     start_bench();
-    case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "phase": test_phase();
-      "lists": test_lists();
-      "refresh": test_refresh();
-      "bankgroups": test_bankgroups();
-      "power": test_power();
-      "mclk_reset": test_mclk_reset();
-      "pclk_reset": test_pclk_reset();
-      "regs": test_regs();
-      "ordering": test_ordering();
-      "credits": test_credits();
-      "credit_fault": test_credit_fault();
-      "row_wait_zero": test_row_wait_zero();
-      "review_c1": review_c1();
-      "review_c2": review_c2();
-      "review_c3": review_c3();
-      "review_c4": review_c4();
-      "review_c5": review_c5(16);
-      "review_c5_24": review_c5(24);
-      "review_c6": review_c6();
-      "review_c7": review_c7();
-      "review_c8": review_c8();
-      "review_d1": review_d1();
-      "review_d2": review_d2();
-      "review_d3": review_d3();
-      "review_d4": review_d4();
-      "review_d5": review_d5();
-      "review_d6": review_d6();
-      "review_d7": review_d7();
-      "review_d8": review_d8();
-      "starved_reads": test_starved_reads();
-      "equal_watermarks": test_equal_watermarks();
-      default: fail("bench", {"unknown test ", test_name});
-    endcase
+    if (!(test_name inside {
+      "workload", "latency", "phase", "lists", "refresh", "bankgroups", "power", "mclk_reset",
+      "pclk_reset", "regs", "ordering", "credits", "credit_fault", "row_wait_zero", "review_c1",
+      "review_c2", "review_c3", "review_c4", "review_c5", "review_c5_24", "review_c6", "review_c7",
+      "review_c8", "review_d1", "review_d2", "review_d3", "review_d4", "review_d5", "review_d6",
+      "review_d7", "review_d8", "starved_reads", "equal_watermarks"}))
+      fail("bench", {"unknown test ", test_name});
+    else begin
+      test_running = 1'b1;
+      wait (test_done);
+    end
 
     wait_idle(20000);
     wait_cycles(100);
