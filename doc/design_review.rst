@@ -206,7 +206,7 @@ Model checking of the list protocol added three cases after the review.
        issue. A write behind the read in its list then waits too.
      - high
      - A phase forced by age or starvation is held until its first column command. The general
-       rule, for every watermark end, is not in the RTL yet.
+       rule, for every watermark end, came into the RTL with case C5.
      - list-protocol model (mutant 4); bench run phase
    * - M2
      - With ``row_wait`` of 1, two lists on one bank close each other's rows before either
@@ -277,9 +277,12 @@ A review of the two changes for the column-command share, the read credit that c
 the cycle it arrives and the ``wr_high`` reset value of 64, found eight cases. Each was worked
 cycle by cycle through the specification and the interface specification alone. Each now has a
 bench test in ``tb/run.sh`` that sets up the case at the ports and checks the outcome that its fix
-asks for, and the figures below are from runs on the RTL of commit ``02c00c3``.
-``make review-tests`` runs the tests and passes only while every outcome is the one listed in
-``tests/review_expected.txt``, where a case whose fault is open is listed as failing.
+asks for. The figures below are from runs on the RTL of commit ``02c00c3`` unless they name
+another commit. C3 and C5 were fixed after the release of the frozen RTL (commit ``16660d1``),
+and C2 after them (commits ``a7b5645`` and ``ca5dbef``), and each of the three also has a directed
+test that shows the case before and after its fix.
+``make review-tests`` runs the review tests and passes only while every outcome is the one listed
+in ``tests/review_expected.txt``, where a case whose fault is open is listed as failing.
 
 .. list-table::
    :header-rows: 1
@@ -324,14 +327,27 @@ asks for, and the figures below are from runs on the RTL of commit ``02c00c3``.
        channel counts them on top of its fresh 32, so it can send a read for which the hub has
        no slot, and its count exceeds ``CREDIT.init``, a state that neither document covers.
      - high
-     - The top counts each channel's outstanding reads on the always-on rail, from the RD
-       commands at its command-port register and the pulses at its credit register, and takes
-       pulses into that count while the channel is off. After a fault, ``POWER_UP`` waits until
-       every count is zero. The hub then needs no notice of the fault.
-     - bench test ``review_c2``, with a hub that keeps its 32 slots through the fault and
-       returns their credits 400 cycles after it. It fails while the fault is open: the channels
-       restarted 105 cycles after ``pwr_good`` fell, channel 0 sent 40 RD with every hub slot in
-       use (64 slots wanted at the peak), and with all its reads done it did not report ``idle``.
+     - Done as proposed. Each command path counts its channel's reads in the hub on the
+       always-on rail, up for each RD in the command-port register and down for each pulse in
+       a credit register that isolation does not gate, and goes on counting while the channel
+       is off. After a fault ``POWER_UP`` keeps the partitions in reset at the clock start
+       until every count is zero, and ``STATUS.reads_pending`` (bits 31:24) shows which
+       channels wait. The interface specification now has the hub return one credit for every
+       RD, so the hub needs no notice of the fault. A drain leaves every count at zero, so only
+       a power-up after a fault can wait.
+     - bench test ``credit_fault`` (``tb/run.sh``), also run at the end of bench run credits:
+       32 reads of channel 0 stay in the hub across the fault. Before the fix the channel was
+       back in ``RUN`` with the 32 slots still held and sent a 33rd read to 32 slots. With the
+       fix ``POWER_UP`` waits for the held credits and SRX follows the last of them by 23
+       cycles, while credits that return during the off time cost no wait. Bench test
+       ``review_c2``, with a hub that keeps its 32 slots through the fault and returns their
+       credits 400 cycles after it, failed on commit ``02c00c3``: the channels restarted 105
+       cycles after ``pwr_good`` fell, channel 0 sent 40 RD with every hub slot in use (64
+       slots wanted at the peak), and with all its reads done it did not report ``idle``. On
+       the RTL of commit ``7c92ed9`` both pass. In ``review_c2`` the channels restarted 455
+       cycles after ``pwr_good`` fell, once the held credits had come home, with at most 18 hub
+       slots in use and no RD beyond them, and in ``credit_fault`` SRX again followed the last
+       held credit by 23 cycles.
    * - C3
      - Reset values, so ``wr_high`` 64, ``wr_low`` 8, ``rd_starve`` 256. L2 port 0 sends
        full-mask writes to channel 0 without a pause, to rows of banks 4, 8 and 12, so that 64 or
@@ -343,14 +359,19 @@ asks for, and the figures below are from runs on the RTL of commit ``02c00c3``.
        400 RD commands take about 100,000 cycles against the completion bound of 20,000. The
        same loop occurs with ``wr_high`` at 32.
      - high
-     - A read phase started by starvation ignores the high watermark and write age until the
-       reads queued at its start have issued or ``rd_starve`` cycles have passed. Reads then
-       get about half of the cycles while writes stay above ``wr_high``, and the 400 RD
-       commands of the case issue within about 1,900 cycles.
-     - bench test ``review_c3``. It fails while the fault is open. With the writes going on, 146
-       of the 400 RD issued in about 20,200 cycles, one in about 140 cycles rather than one in
-       270 as worked, and 36 of the 100 reads completed within the bound. The others completed
-       once the writes stopped, the last 21,442 cycles after the first read was taken.
+     - Fixed as proposed (commit ``16660d1``). A read phase started by starvation ignores the
+       high watermark and write age until as many reads have completed as were queued at its
+       start, or until it has lasted ``rd_starve`` cycles. The reads now take one phase of up to
+       ``rd_starve`` cycles in each two while the writes stay above ``wr_high``.
+     - bench test ``starved_reads`` (``tb/run.sh``), the case as written: the 400 RD took 1,880
+       cycles against a bound of 2,492 from the phase rules. Before the fix they took 55,509
+       cycles, two RD per read phase, and 89 reads passed the completion bound (a run with
+       ``+error_limit`` raised, so that it could finish). Bench test ``review_c3`` failed on
+       commit ``02c00c3``: with the writes going on, 146 of the 400 RD issued in about 20,200
+       cycles and 36 of the 100 reads completed within the bound. On the RTL of commit
+       ``7c92ed9`` both pass. ``starved_reads`` again took 1,880 cycles, and in ``review_c3`` all
+       400 RD issued while the writes went on and the 100 reads completed 1,968 cycles after the
+       first was taken.
    * - C4
      - ``ROW_GROUPS`` is 24. Channel 0 is in read phase with 64 full-mask reads queued to bank 0
        row 0, which take at least 512 cycles at ``tccd_l``. The L2 ports then send two
@@ -369,7 +390,9 @@ asks for, and the figures below are from runs on the RTL of commit ``02c00c3``.
        so that its input queue and crossbar credits fill. It fails while the fault is open: reads
        to channels 1 to 4 queued behind them at the ports took 526 cycles, against a bound of 196
        that allows the turnaround into a write phase, a precharge, two activates, a refresh and
-       the port latencies.
+       the port latencies. It fails in the same way, with the same 526 cycles, on the RTL of
+       commit ``7c92ed9``, because the phase batches do not start a write phase for a full
+       table.
    * - C5
      - Software writes 16 to both ``wr_high`` and ``wr_low``, which the register map allows.
        Reads to bank 0 are always ready and 16 full-mask writes are queued. A write phase
@@ -378,16 +401,21 @@ asks for, and the figures below are from runs on the RTL of commit ``02c00c3``.
        phase, one WR every 512 cycles, so their 64 WR commands take about 33,000 cycles against
        the completion bound of 20,000. A ``wr_high`` above 256 is never reached at all.
      - medium
-     - Give the range of ``PHASE0`` in the register table (``wr_low`` below ``wr_high``, and
-       ``wr_high`` at most 256). Implement the rule the models need, under which a watermark
-       ends a phase only after one column command of its own.
-     - bench test ``review_c5``. It passes: the 64 WR of the case completed within 16,184 cycles
-       of acceptance, inside the bound, so the case's figure of about 33,000 cycles is wrong.
-       After the first four WR the writes went out in pairs 524 cycles apart (command trace of
-       the test), which fits two WR for each phase started by age rather than one.
-       ``review_c5_24`` is the same case with both watermarks at 24 and 24 writes (96 WR), and it
-       fails while the fault is open: 19 of the 24 writes completed within the bound, the last
-       after 22,576 cycles.
+     - The register table of the interface specification gives the range of ``PHASE0``
+       (``wr_high`` 1 to 256, ``wr_low`` below it) and what the channel does outside it. Every
+       phase now ends at a watermark or limit only after a column command of its own (commit
+       ``16660d1``). In a bench build with that rule alone the case still took 15,851 cycles,
+       because the writes below the high watermark went out two WR per age start. A write phase
+       started by age therefore also serves as many writes as were queued at its start.
+     - bench test ``equal_watermarks`` (``tb/run.sh``): the 64 WR took 694 cycles against a
+       bound of 860. Before the fix they took 15,849 cycles. That is half the estimate above,
+       because each age start let two WR out, and inside the completion bound of 20,000, so
+       only the test's own bound fails it. Bench test ``review_c5`` passed on commit
+       ``02c00c3`` (16,184 cycles, inside the completion bound), and ``review_c5_24``, the same
+       case with both watermarks at 24 and 24 writes, failed there with 19 of the 24 writes
+       completed within the bound. On the RTL of commit ``7c92ed9`` all three pass:
+       ``equal_watermarks`` again took 694 cycles, ``review_c5`` 985 cycles and ``review_c5_24``
+       1,177 cycles for its 96 WR.
    * - C6
      - Bank 2 is open for a write row with steady hits and read list A waits on it. Bank 6 is
        open for a read row with steady hits and write list B waits on it. Both lists pass
@@ -445,6 +473,8 @@ asks for, and the figures below are from runs on the RTL of commit ``02c00c3``.
        took 87 to 93 cycles, and 7 cycles when it was due 8 to 15 cycles after. After a WR sent
        no later than the cycle in which the read was taken, the read took at most 12 cycles. A WR
        sent 1 to 6 cycles later delayed it to 13 to 18 cycles, with the channel busy at the ports.
+       It fails in the same way, up to 93 cycles, on the RTL of commit ``7c92ed9``, since the
+       conditions of the bound are not yet stated.
 
 For the credit spent in its arrival cycle, the count itself held in every case that was worked.
 With ``CREDIT.init`` 1, a read picked on a credit in its arrival cycle leaves the count at 0, and
@@ -463,3 +493,133 @@ follows within ``rd_starve`` cycles is held until a read issues, so the read wai
 write phase longer. A list that has waited ``row_wait`` cycles behind a long write batch takes the
 next ACT of its bank ahead of any list of the current phase. These cases passed. The faults of
 the change are C3, C4 and C5.
+
+A further review took the phase batches of cases C3 and C5 and the count of reads in the hub of
+case C2 through the specification, the interface specification and the integration notes alone,
+without the RTL or the bench. It worked seventeen cases by hand. Nine held, among them the
+settings of C3 and C5 with the new rules, an RD in the synchronizer window of a ``pwr_good``
+fault, a second fault during the wait for the hub's credits, and a hub that returns a credit in
+the cycle after its RD. The other eight are below. Each has a bench test ``review_d1`` to
+``review_d8`` that sets up the case at the ports, and ``make review-tests`` holds it to its listed
+outcome. The figures are from runs on the RTL of commit ``7c92ed9``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - Both watermarks are 16, reads are always ready and 16 full-mask writes to one row are
+       queued. Until the first write request completes, every write phase is started by the
+       watermark, and by the interface specification it ends once it has issued one column
+       command, so a model of that specification sends one WR per phase. The turn takes effect
+       some cycles after its condition holds, and neither document says how many, or how many
+       commands of the old phase can issue meanwhile. The specification's figure of two reads in
+       about 270 cycles for case C3 rests on the same lag. A reference model written from the
+       interface specification differs from the RTL on every short phase.
+     - medium
+     - Proposed: the interface specification gives the lag. A phase turns at the end of the
+       second cycle after its first pick, so a phase whose end condition already holds issues at
+       most three column commands, and two in one bank group at ``tccd_l`` 2. Open.
+     - bench test ``review_d1``, which counts the WR of each write phase started by the watermark
+       and holds it to one. It fails while the case is open: both such phases issued 2 WR.
+   * - D2
+     - ``wr_high`` 32, ``wr_low`` 8, ``wr_age`` 200. A read phase holds while 40 full-mask writes
+       arrive and the oldest passes ``wr_age``, and when it can end, the high watermark and write
+       age hold in the same cycle. As a watermark start the write phase ends at 8 queued writes,
+       after 32 of them, and as an age start it serves all 40. Neither document says which
+       cause wins. The same holds when read starvation and the low watermark end a write phase
+       together.
+     - medium
+     - Proposed: state that write age takes precedence over the high watermark, and read
+       starvation over the low watermark, as the RTL does. Open.
+     - bench test ``review_d2``. The hub holds the read credits, so the read phase cannot issue
+       while the writes arrive and age, and the first RD after the credits return meets both
+       causes. It passes: the write phase issued all 160 WR before the next RD.
+   * - D3
+     - Section Phase control of the specification says that a phase started by a limit serves a
+       batch of its own, the requests queued at its start, and later that the batch counts
+       completed requests of its direction from any list. The interface specification states
+       only the count. Write age starts a phase with W0, whose row is not yet ready, and W1
+       queued. W2 arrives after the start for an open row and completes before W0, so the count
+       of two is reached at the low watermark and the phase ends. W0 then waits for the next age
+       start, a second ``wr_age``, where a batch of its own would have served it at once.
+     - medium
+     - Proposed: word the first paragraph of section Phase control as the count, and state that a
+       write queued at an age start completes within about one ``wr_age`` of its acceptance.
+       Open.
+     - bench test ``review_d3``, nine rounds in which W0, to a closed bank, is accepted near the
+       age start, and in all but the first W2 just after it. It passes. With no W2, W0 completed
+       92 cycles after it was taken. In 7 of the 8 rounds with W2 it waited 606 to 614 cycles,
+       a second ``wr_age``, within the bound of 632 that the count allows.
+   * - D4
+     - The setting of case C3 with ``row_wait`` 16. The reads go to one row of bank 1 and a
+       stream of writes to another row of bank 1. A read phase started by starvation opens bank
+       1 for the reads, the write list passes ``row_wait``, the bank is closed and opened for it,
+       and the phase follows the write until its first WR. Neither document says which phase
+       follows then. As a new write phase under the watermark rules it loses the read batch,
+       and the reads fall back toward the rate of case C3.
+     - medium
+     - Proposed: after the rescued list's first column command the interrupted phase resumes with
+       its start cause, its batch and what is left of its ``rd_starve`` cycles. Open. The RTL
+       takes the rescue's phase as a new write phase.
+     - bench test ``review_d4``, the test of case C3 with ``row_wait`` 16 and a second write
+       stream to bank 1 row 40. It passes: all 100 reads completed within the bound, but they
+       took 12,185 cycles from the first taken to the last complete, against 1,968 in
+       ``review_c3``, whose reads have bank 1 to themselves.
+   * - D5
+     - ``wr_high`` and ``wr_low`` are 0, a value the 9-bit field takes, and no write is queued.
+       The high watermark holds in every cycle. If the rule that a phase is never left for one
+       with no list that could issue covers every turn, the reads run as before. If it belongs
+       only to the rule it closes, the read phase ends after each RD and the empty write phase
+       hands it back. The note on ``PHASE0`` outside its range covers only ``wr_high`` above 256
+       and ``wr_low`` at or above ``wr_high``, and its outcome cannot apply with no write queued.
+     - medium
+     - Proposed: extend the note to ``wr_high`` 0, and say that no turn goes to a phase that has
+       no list that could issue, as the RTL does. Open.
+     - bench test ``review_d5``, reads always ready and no write, at the reset watermarks and then
+       with both at 0. It passes: RD on 50.0% of the cycles in both.
+   * - D6
+     - ``PHASE1`` has no stated range. With ``rd_starve`` 0, writes above ``wr_high`` and reads
+       always queued, a write phase ends after its first WR and a read phase started by
+       starvation ends after its first RD, so the channel alternates single commands behind
+       turnarounds. With ``wr_age`` 0 a read phase also ends after its first RD whenever a write
+       is queued. Every request still issues, but the watermarks no longer set the batch length.
+     - medium
+     - Proposed: give ``PHASE1`` a lower limit, stored when a smaller value is written, as
+       ``PHASE2.row_wait`` has. Open.
+     - bench test ``review_d6``, writes above the high watermark and reads to bank 1 always
+       queued, at the reset values and then with ``rd_starve`` and ``wr_age`` 0. It fails while
+       the case is open: column commands on 20.4% of the cycles against 72.4%, below the half
+       that the test allows.
+   * - D7
+     - Channel 0 is in ``RUN`` with no read in the hub, and the hub sends one stray credit
+       pulse. The top's count of reads in the hub is zero, so it drops the pulse as the
+       interface specification says, but the partition's credit register takes it, and the
+       partition's count rises to 33 against 32 slots. With the hub holding its credits the
+       channel then sends a 33rd RD into a full hub. Its count never again equals the
+       ``CREDIT.init`` it latched, so ``idle`` stays low and the next drain never completes.
+     - high
+     - Proposed: a pulse that the top drops does not reach the partition either. The drop must
+       then be decided in the cycle that the pulse enters the partition's credit register, which
+       touches the credit path that case C1 fixed at 5 cycles. Open.
+     - bench test ``review_d7``. It fails while the case is open: after one stray pulse, channel
+       0 sent 33 RD with all 32 credits held in the hub, and the drain after it had not
+       completed some 17,000 cycles later (``STATUS`` 0x00fe0014, channel 0 not idle).
+   * - D8
+     - The top's count of reads in the hub is zero. On one edge the command-port register takes
+       an RD and the count's credit register holds a stray pulse. If the pulse is tested against
+       the count after the increment, the two cancel and the count stays at zero with a read in
+       the hub. After a later ``pwr_good`` fault, ``POWER_UP`` would release the channel while
+       the hub still holds that read, and a burst of reads could overflow it.
+     - high
+     - Proposed: state in section Command path of the specification that the RD is counted
+       before the pulse is tested, as the RTL does. Open.
+     - bench test ``review_d8``, ten rounds in which a stray pulse follows a one-sector read one
+       cycle later each time, with the hub holding the read's credit. It passes:
+       ``STATUS.reads_pending`` showed channel 0 in the round whose pulse was taken on the RD's
+       edge and in the two with earlier pulses.

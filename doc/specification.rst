@@ -208,6 +208,7 @@ When ``mclk_rst_n`` is asserted alone:
   open.
 - The hub must clear or drain its read-data buffers whenever ``mclk_rst_n`` is asserted, or
   the reloaded credit count would exceed its free slots. The integration notes repeat this.
+  The top's counts of reads held in the hub are cleared with them.
 - ``pclk`` logic keeps running. It receives a synchronized copy of the ``mclk`` reset, and an
   APB access made during that reset returns ``apb_pslverr`` without effect.
 
@@ -218,8 +219,9 @@ acknowledge reads low, to avoid ending the next access on a stale acknowledge.
 
 A port takes no transfer while the logic that would receive it is in reset. The gated
 ready outputs close the L2 and APB ports. Credit pulses for a channel that is in reset or off
-are discarded. A channel in reset ignores its request input, and the crossbar has nothing to
-send it while the L2 ports are closed.
+never reach the partition, although the top's count of reads held in the hub still takes them
+while the channel is off (section Command path). A channel in reset ignores its request input,
+and the crossbar has nothing to send it while the L2 ports are closed.
 
 The partition reset ``rst_n`` comes from a sequencer flop and is synchronous to ``mclk``
 already. The partition registers it once before fanning it out. Because those flops only reset
@@ -325,9 +327,9 @@ frozen  3     74.4  74.1  73.6  73.7  73.8  74.1  74.1  73.0  73.0
 
 The rows without a seed are runs with the simulator's default seed. Sign-off starts the
 simulator with a seed of its own (``+verilator+seed+1``), so its figure is one more random start:
-72.0% at the frozen RTL (run 8, with the 8,000-cycle window of then) and 80.6% at commit
-``81d5545``. ``+seed=N`` reseeds the bench's random numbers, and ``+window=N`` shortens the
-window for quick runs.
+72.0% at the frozen RTL (run 8, with the 8,000-cycle window of then), 80.6% at commit
+``81d5545`` and 80.3% at commit ``16660d1``. ``+seed=N`` reseeds the bench's random numbers, and
+``+window=N`` shortens the window for quick runs.
 
 Lost cycles
 ~~~~~~~~~~~
@@ -438,6 +440,20 @@ At the final RTL the three seeds spread 1.6 points, against 0.6 at the frozen RT
 window of 80,000 cycles is shorter than the one-point test asks for there. We kept it, because
 the workload is held fixed.
 
+The phase batches of design review cases C3 and C5 (commit ``16660d1``, section Phase control)
+change the share by less than the spread of the seeds. Over the default seed and seeds 1 to 3
+the least share rose from 79.2% to 80.0% on average, and sign-off's own start gave 80.3%
+against 80.6%.
+
+======  ====  ====  ====  ====  ====  ====  ====  ====  ====  =====
+RTL     Seed  Ch 0  Ch 1  Ch 2  Ch 3  Ch 4  Ch 5  Ch 6  Ch 7  Least
+======  ====  ====  ====  ====  ====  ====  ====  ====  ====  =====
+batch   none  81.7  82.0  81.4  79.9  79.9  80.3  81.3  80.9  79.9
+batch   1     82.1  81.6  81.6  80.2  81.4  80.9  80.6  80.6  80.2
+batch   2     80.1  80.2  80.5  81.0  80.0  80.6  80.2  80.4  80.0
+batch   3     79.8  80.0  80.7  81.6  80.9  81.1  80.5  80.2  79.8
+======  ====  ====  ====  ====  ====  ====  ====  ====  ====  =====
+
 The share stays below 85%. The largest loss left is ``tccd_l``, 7 to 11% of the cycles. In those
 cycles the nearest list of another bank group waits mostly on its bank, which is open for another
 row (about 4.4% of the window), and otherwise no list of the phase is queued in another group
@@ -527,15 +543,31 @@ Phase control
 Column commands go out in read phases and write phases. Writes take over when their count
 reaches the high watermark or the oldest write reaches its age limit. Reads take over again
 once writes fall to the low watermark, or once reads have waited the starvation limit. The
-watermarks set only how long a batch is. Three further rules ensure that all requests issue:
+watermarks set only how long a batch is. A phase that a limit starts serves a batch of its own,
+made of the requests of its direction queued when it starts. Further rules ensure that all
+requests issue:
 
+- A watermark or a limit ends a phase only after the phase has issued a column command.
+  Otherwise the turnaround can use up a phase before its first command, and with both
+  watermarks equal a write phase ends in its first cycle (design review case C5).
+- A write phase started by write age runs past the low watermark until as many writes have
+  completed as were queued when it started. Read starvation still ends it. Without the batch,
+  writes at or below the low watermark go out two column commands per age limit while reads are
+  ready.
+- A read phase started by read starvation ignores the high watermark and write age until as many
+  reads have completed as were queued when it started, or until it has lasted ``rd_starve``
+  cycles. Otherwise writes that stay above the high watermark take the phase back after its
+  first read, and the reads get two column commands in about 270 cycles (case C3).
 - A phase with no list that could issue gives way to the other phase when that one has such a
   list. Column timers are ignored in this test, so a read-to-write turnaround cannot end a write
   phase.
-- A write phase that began on age keeps going past the low watermark until one write has gone
-  out.
 - A list kept waiting ``row_wait`` cycles by another open row of its bank has that row closed,
   and it receives the bank's next activate.
+
+A batch counts completed requests of its direction from any list, not the requests it started
+with. That takes one counter instead of a flag in every entry. A read batch also ends after
+``rd_starve`` cycles, and read starvation ends a write batch while reads wait. Neither batch can
+therefore hold off the other direction for much longer than ``rd_starve`` cycles.
 
 The interface specification, section Scheduling, states these rules in full.
 
@@ -588,6 +620,16 @@ Command path
 For each channel the partition outputs pass the clamps, and the command is registered once more
 at the port. Credit pulses from the hub are registered before they enter the partition.
 
+Each command path also counts the channel's reads that the hub holds. The count goes up for
+every RD in the command-port register and down for every pulse in a second credit register,
+which isolation does not gate. A pulse that finds the count at zero is dropped. The count sits
+on the always-on rail, goes on counting while the channel is off, and is cleared only by
+``mclk_rst_n``. It is taken at the port rather than in the partition so that it holds exactly
+the reads that the hub has seen, including an RD that leaves the port between a fall of
+``pwr_good`` and isolation. While the channel runs, the count is the partition's credits in
+use, seen a few cycles later. Its only use is the power-up after a supply fault (section Power
+sequence), and software can read it as ``STATUS.reads_pending``.
+
 APB bridge and register file
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -627,8 +669,8 @@ The channels start out off. When software writes ``PWR_CTRL.up`` to 1, the seque
 them up:
 
 #. With ``pwr_off_req`` low, it waits for ``pwr_good`` to stay high for the settling count.
-#. It starts the partition clocks while ``rst_n`` is low, then releases ``rst_n`` and lifts the
-   isolation.
+#. It starts the partition clocks while ``rst_n`` is low. Once the hub holds no read of any
+   channel, it releases ``rst_n`` and lifts the isolation.
 #. Each channel sends SRX, waits ``txs``, sends PREA and waits ``trp``.
 #. The L2 ports open.
 
@@ -655,13 +697,26 @@ The special cases are these:
   The regulator and the DRAM each finish one handshake before the next begins.
 - If ``pwr_good`` drops outside ``POWER_DOWN``, the channels are isolated and reset at once,
   the L2 ports close, ``STATUS.pwr_fault`` is set and the sequencer goes to ``OFF``. Queued
-  requests are lost.
+  requests are lost. The reads already sent stay in the hub, which returns their credits as it
+  always does, and the top counts them while the channels are off. The next power-up waits in
+  ``POWER_UP`` until every count is zero, so each channel restarts with exactly
+  ``CREDIT.init`` free slots and the hub needs no notice of the fault.
 - ``mclk_rst_n`` at any point leaves the sequencer in ``OFF`` with ``pwr_off_req`` low, as
   described under resets. The DRAM may still be in self-refresh, and the SRX that opens each
   channel start wakes it.
 - A write of ``CREDIT.init`` while the channels run has no effect until the next power-up. Each
   channel latches the value as it leaves reset and compares its returned credits with the
   latched value.
+
+A drain waits for every credit, so outside a fault the counts are zero when power-up begins and
+the wait costs nothing. After a fault the sequencer holds its settling count at 64, with the
+partition clocks running and ``rst_n`` low, until the last credit of a read sent before the
+fault has been counted. The wait adds to the power-up only when that credit comes later than
+about 64 cycles after ``pwr_good`` has been seen high in ``POWER_UP``, and ``POWER_UP`` cannot
+begin before software has cleared ``pwr_fault``. The hub of the sustained
+workload returns each credit 16 to 32 cycles after its RD, so for it the wait never shows. A
+hub that never returns a credit holds the sequence in ``POWER_UP`` until ``mclk_rst_n``, which
+clears the counts together with the hub's buffers.
 
 Floorplan
 ---------
@@ -878,10 +933,9 @@ their state in the RTL.
 
 - A phase can be ended by a watermark or a limit before it has issued anything, because the
   turnaround still blocks its first command. The models need the rule that a phase ends by a
-  watermark, ``wr_age`` or ``rd_starve`` only after one column command of its own. The RTL holds
-  a write phase started by age and a read phase started by starvation until their first command
-  (the phase run checks the starved read); the general rule for a phase started by a watermark is
-  not in the RTL yet.
+  watermark, ``wr_age`` or ``rd_starve`` only after one column command of its own. The RTL has
+  held every phase to this rule since design review case C5 (bench test
+  ``equal_watermarks``), and the phase run checks the starved read.
 - With a very short ``row_wait`` (1 in the model) a bank can alternate between activate and
   precharge for two waiting lists without a column command. The models need ``row_wait`` to
   count only once the open row has issued a column command since its activate. The RTL keeps a
@@ -900,8 +954,9 @@ DRAM protocol checker, and a scoreboard tracks each sector. The sustained worklo
 ``col_util_min_pct`` and provides the switching activity for power. Each finding of the design
 review names the run or check that covers it.
 
-The cases C1 to C8 of the design review each have a bench test of their own, ``review_c1`` to
-``review_c8`` and ``review_c5_24``, outside the sign-off runs. ``make review-tests`` runs them
+The cases C1 to C8 and D1 to D8 of the design review each have a bench test of their own,
+``review_c1`` to ``review_c8``, ``review_c5_24`` and ``review_d1`` to ``review_d8``, outside the
+sign-off runs. ``make review-tests`` runs them
 and holds each to the outcome listed in ``tests/review_expected.txt``. A case whose fault is
 still open is listed as failing, with the errors it may print, so the target fails when such a
 case starts to pass, when a passing case fails, and when a run ends without its verdict. It is a

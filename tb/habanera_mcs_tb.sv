@@ -218,6 +218,7 @@ module habanera_mcs_tb;
   longint ready_fall_cycle;
   int off_req_rises;
   int srx_seen;
+  longint srx_cycle;
   int sre_seen;
   bit good_before;
   longint good_rise_cycle;
@@ -256,7 +257,10 @@ module habanera_mcs_tb;
       end
       off_req_before = pwr_off_req;
 
-      if (ch_cmd[0][43] && ch_cmd[0][42:40] == OP_SRX) srx_seen++;
+      if (ch_cmd[0][43] && ch_cmd[0][42:40] == OP_SRX) begin
+        srx_seen++;
+        srx_cycle = cycle;
+      end
       if (ch_cmd[0][43] && ch_cmd[0][42:40] == OP_SRE) sre_seen++;
 
       // Channels start only after pwr_good has been high for 64 cycles
@@ -466,7 +470,7 @@ module habanera_mcs_tb;
     pwr_good = 1'b0;
     wait_cycles(ISOLATION_DELAY + 2);
     u_sb.lose_all(1'b1);
-    for (int n = 0; n < NUM_CHANNELS; n++) u_hub.flush(n);
+    for (int n = 0; n < NUM_CHANNELS; n++) u_hub.supply_fault(n);
     ready_forbidden = 1'b1;
   endtask
 
@@ -1614,6 +1618,133 @@ module habanera_mcs_tb;
     short_row_wait(0);
   endtask
 
+  // REQUEST BACKLOG
+  // One port keeps a channel's accepted requests at a set count, so the lists stay long without
+  // filling the queue and locking out the other ports.
+  bit backlog_on;
+
+  task automatic backlog_port(int port, int channel, bit write, int first_bank, int bank_step, int banks, int row,
+                              int limit);
+    int k = 0;
+    int tag;
+    while (backlog_on) begin
+      if (u_l2.waiting(port) < 3 && u_sb.pending_on(channel) < limit) begin
+        send(port, write, 4'hF, channel, first_bank + bank_step * (k % banks), row, (k / banks) % 16, tag);
+        k++;
+      end
+      @(negedge mclk);
+    end
+  endtask
+
+  task automatic start_backlog(int port, int channel, bit write, int first_bank, int bank_step, int banks, int row,
+                               int limit);
+    backlog_on = 1'b1;
+    fork
+      backlog_port(port, channel, write, first_bank, bank_step, banks, row, limit);
+    join_none
+  endtask
+
+  task automatic stop_backlog();
+    backlog_on = 1'b0;
+    wait_cycles(2);
+  endtask
+
+  // Wait for every request of a list of tags from one port, up to a limit. Give the cycles from
+  // the first acceptance to the last completion, and the fewest other requests of the channel
+  // accepted and not complete once all the tags were in. The first acceptance is taken as it
+  // happens, because the scoreboard moves the acceptance of a request past the completion bound.
+  task automatic wait_tags(int channel, int tags [], longint limit, output longint span, output int left,
+                           output int least_others);
+    longint first;
+    longint last = -1;
+    longint stop = cycle + limit;
+    least_others = NUM_TAGS;
+    while (u_sb.acceptance(channel, tags[0]) < 0 && cycle < stop) wait_cycles(1);
+    first = u_sb.acceptance(channel, tags[0]);
+    do begin
+      wait_cycles(1);
+      left = 0;
+      foreach (tags[k]) if (u_sb.completion(channel, tags[k]) < 0) left++;
+      if (u_sb.acceptance(channel, tags[tags.size() - 1]) >= 0 && u_sb.pending_on(channel) - left < least_others) begin
+        least_others = u_sb.pending_on(channel) - left;
+      end
+    end while (left > 0 && cycle < stop);
+    foreach (tags[k]) if (u_sb.completion(channel, tags[k]) > last) last = u_sb.completion(channel, tags[k]);
+    span = last - first;
+  endtask
+
+  // STARVED READS
+  // Design review case C3, at the reset values. Port 0 keeps channel 0 far above the high
+  // watermark with full-mask writes to banks 4, 8 and 12, one in each of three bank groups, which
+  // a write phase serves at one WR a cycle. During a write phase port 1 sends 100 full-mask reads
+  // to bank 1 row 0, so a read phase starts only on read starvation. The bound gives each pair of
+  // phases 2 * rd_starve cycles and two turnarounds, and counts one RD per tccd_l in the part of
+  // each read phase after twtr.
+  localparam int STARVED_READS = 100;
+
+  task automatic test_starved_reads();
+    timing_t t = reset_timing();
+    int tags [] = new [STARVED_READS];
+    int least_writes;
+    int read_phases;
+    longint bound;
+    longint span;
+    int left;
+    configure(t);
+    power_up();
+    start_backlog(0, 0, 1'b1, 4, 4, 3, 20, 200);
+    while (!(ch_cmd[0][21] && ch_cmd[0][20]) || u_sb.pending_on(0) < 2 * t.wr_high) wait_cycles(1);
+    wait_cycles(50);
+    for (int k = 0; k < STARVED_READS; k++) send(1, 1'b0, 4'hF, 0, 1, 0, k % 16, tags[k]);
+
+    read_phases = (4 * STARVED_READS * t.tccd_l + t.rd_starve - t.twtr - 1) / (t.rd_starve - t.twtr);
+    bound = read_phases * (2 * t.rd_starve + t.twtr + t.trtw) + t.rd_starve + t.trp + t.trcd + t.trfcpb
+            + 2 * LATENCY_LIMIT;
+    wait_tags(0, tags, 6 * COMPLETION_LIMIT, span, left, least_writes);
+    $display("%0d reads (%0d RD) to one row took %0d cycles under a write backlog of at least %0d, bound %0d",
+             STARVED_READS - left, 4 * (STARVED_READS - left), span, least_writes, bound);
+    if (left > 0) fail("phase", $sformatf("%0d of %0d starved reads not issued", left, STARVED_READS));
+    else if (span > bound) fail("phase", $sformatf("starved reads took %0d cycles, bound %0d", span, bound));
+    if (least_writes < t.wr_high + 16) begin
+      fail("phase", $sformatf("write backlog fell to %0d, too few to hold the high watermark", least_writes));
+    end
+    stop_backlog();
+    wait_idle(20000);
+    $display("FIGURE starved_reads_cycles %0d", span);
+  endtask
+
+  // EQUAL WATERMARKS
+  // Design review case C5. Both watermarks are 16, and reads to bank 0 of channel 0 are always
+  // ready. Sixteen full-mask writes to bank 8 must issue their 64 WR within a bound of one
+  // wr_age, the WR themselves at tccd_l, and a phase turn for each of the first request's four
+  // sectors.
+  task automatic test_equal_watermarks();
+    timing_t t = reset_timing();
+    int tags [] = new [16];
+    longint bound;
+    longint span;
+    int left;
+    int least_reads;
+    t.wr_high = 16;
+    t.wr_low = 16;
+    configure(t);
+    power_up();
+    start_backlog(0, 0, 1'b0, 0, 0, 1, 30, 40);
+    wait_cycles(300);
+    for (int k = 0; k < 16; k++) send(2, 1'b1, 4'hF, 0, 8, 40, k, tags[k]);
+
+    bound = t.wr_age + 64 * t.tccd_l + 4 * (t.trtw + t.twtr + 8) + t.trp + t.trcd + t.trfcpb + 2 * LATENCY_LIMIT;
+    wait_tags(0, tags, 3 * COMPLETION_LIMIT, span, left, least_reads);
+    $display("%0d writes (%0d WR) with both watermarks at 16 took %0d cycles with at least %0d reads queued, bound %0d",
+             16 - left, 4 * (16 - left), span, least_reads, bound);
+    if (left > 0) fail("phase", $sformatf("%0d of 16 writes not issued", left));
+    else if (span > bound) fail("phase", $sformatf("writes with equal watermarks took %0d cycles, bound %0d", span, bound));
+    if (least_reads < 4) fail("phase", $sformatf("read backlog fell to %0d, too few to keep reads ready", least_reads));
+    stop_backlog();
+    wait_idle(20000);
+    $display("FIGURE equal_watermarks_cycles %0d", span);
+  endtask
+
   // ROW WAIT ON EVERY TABLE ENTRY
   // A new list takes the lowest free entry of the row-group table. Reads to other rows of a bank
   // held open by hits stay queued for at least row_wait, so in each round the waiting list that
@@ -2609,6 +2740,65 @@ module habanera_mcs_tb;
         credit_reload(5);
       end
     end
+    power_down();
+    configure(quick_start());
+    power_up();
+    reads_across_fault();
+  endtask
+
+  // Design review case C2, on its own
+  task automatic test_credit_fault();
+    configure(quick_start());
+    power_up();
+    reads_across_fault();
+  endtask
+
+  // Channel 0 has every read credit out when pwr_good falls, and the hub keeps the read data
+  // through the fault. In the first round the hub holds the credits until long after software
+  // has cleared pwr_fault, so power-up must wait for them. In the second it returns them while
+  // the channels are off, and power-up must not wait.
+  task automatic reads_across_fault();
+    localparam int CHANNEL = 0;
+    localparam int HOLD_CYCLES = 600;
+    logic [31:0] status;
+    longint fault_cycle;
+    int tag;
+    u_hub.set_keep_on_fault(1'b1);
+    for (int round = 0; round < 2; round++) begin
+      u_hub.set_hold(CHANNEL, 1'b1);
+      for (int k = 0; k < cfg.credit_init + 8; k++) send(k % 4, 1'b0, 4'b0001, CHANNEL, k % 16, 12, k / 16, tag);
+      wait_cycles(300);
+      if (u_hub.in_use(CHANNEL) != cfg.credit_init) begin
+        fail("credits", $sformatf("%0d of %0d reads in the hub before the fault", u_hub.in_use(CHANNEL),
+             cfg.credit_init));
+      end
+      fault_cycle = cycle;
+      pull_supply();
+      if (round == 1) u_hub.set_hold(CHANNEL, 1'b0);
+      wait_cycles(4);
+      supply_fault = 1'b0;
+      reg_write(REG_STATUS, 32'h0000_0008);
+      ready_forbidden = 1'b0;
+
+      if (round == 0) begin
+        while (cycle - fault_cycle < HOLD_CYCLES) wait_cycles(1);
+        reg_read(REG_STATUS, status);
+        if (status[2:0] != ST_POWER_UP || status[31:24] != 8'h01) begin
+          fail("credits", $sformatf("STATUS %h with %0d reads of channel %0d held in the hub %0d cycles after a fault",
+               status, u_hub.in_use(CHANNEL), CHANNEL, cycle - fault_cycle));
+        end
+        u_hub.set_hold(CHANNEL, 1'b0);
+      end
+      wait_state(ST_RUN, 6000);
+      if (u_hub.in_use(CHANNEL) != 0) begin
+        fail("credits", $sformatf("RUN with %0d reads of channel %0d in the hub", u_hub.in_use(CHANNEL), CHANNEL));
+      end
+      expect_reg(REG_STATUS, 32'h0, 32'hFF00_0008);
+      $display("fault at cycle %0d, last credit of an earlier read at %0d, SRX at %0d", fault_cycle,
+               u_hub.last_credit_cycle[CHANNEL], srx_cycle);
+      credit_reload(CHANNEL);
+    end
+    u_hub.set_keep_on_fault(1'b0);
   endtask
 
   // Credits held, then returned in a burst
@@ -3537,6 +3727,459 @@ module habanera_mcs_tb;
     power_up();
   endtask
 
+  // DESIGN REVIEW CASES D1 TO D8
+  // The review of the phase batches and the hub read count, worked from the specifications
+  // alone, found eight faults. Each review_d<k> test sets up case D<k> at the ports and checks the
+  // outcome that the interface specification states or that the case's fix asks for.
+  function automatic bit write_now(int n);
+    command_t c = command_t'(ch_cmd[n]);
+    return c.col_valid && c.col_write;
+  endfunction
+
+  function automatic bit read_now(int n);
+    command_t c = command_t'(ch_cmd[n]);
+    return c.col_valid && !c.col_write;
+  endfunction
+
+  // Full-mask reads to one row from one port, with at most backlog of them in flight
+  task automatic review_read_stream(int port, int channel, int bank, int row, int backlog);
+    int k = 0;
+    int tag;
+    int tags [$];
+    while (review_streams_on) begin
+      while (tags.size() > 0 && u_sb.completion(channel, tags[0]) >= 0) void'(tags.pop_front());
+      if (u_l2.waiting(port) < 3 && tags.size() < backlog) begin
+        send(port, 1'b0, 4'hF, channel, bank, row, k % 16, tag);
+        tags.push_back(tag);
+        k++;
+      end
+      @(negedge mclk);
+    end
+  endtask
+
+  // D1: both watermarks at 16, reads always ready to banks 0 to 3 of channel 0, and 16 full-mask
+  // writes to one row of bank 8. Until the first write request has issued its four WR, every
+  // write phase is started by the watermark, and the interface specification ends such a phase
+  // once it has issued one column command.
+  task automatic review_d1();
+    timing_t t = quick_start();
+    int tag;
+    int run_length = 0;
+    int longest = 0;
+    int phases = 0;
+    int writes = 0;
+    longint stop;
+    t.trefipb = 1023;
+    t.wr_high = 16;
+    t.wr_low = 16;
+    configure(t);
+    power_up();
+    start_hits(0, 0, 0, 4, 10);
+    wait_cycles(300);
+    for (int k = 0; k < 16; k++) send(1, 1'b1, 4'hF, 0, 8, 50, k, tag);
+
+    stop = cycle + 4000;
+    while (cycle < stop && !(writes >= 4 && run_length == 0)) begin
+      @(negedge mclk);
+      if (write_now(0)) begin
+        run_length++;
+        writes++;
+      end else if (read_now(0) && run_length > 0) begin
+        phases++;
+        if (run_length > longest) longest = run_length;
+        run_length = 0;
+      end
+    end
+    stop_hits();
+    wait_idle(20000);
+    $display("%0d write phases started by the watermark, at most %0d WR in one", phases, longest);
+    $display("FIGURE d1_watermark_phases %0d", phases);
+    $display("FIGURE d1_most_wr_per_phase %0d", longest);
+    if (phases == 0) fail("review_d1", "no write phase started by the watermark ended");
+    if (longest > 1) begin
+      fail("review_d1", $sformatf("a write phase started by the watermark issued %0d WR before the next RD, one by the interface specification",
+           longest));
+    end
+  endtask
+
+  // D2: wr_high 32, wr_low 8, wr_age 200. Channel 0's read credits stay in the hub, so a read
+  // phase that has issued nothing waits with reads queued while 40 full-mask writes arrive and
+  // the oldest passes wr_age. When the credits return, the first RD lets the high watermark and
+  // write age end the read phase in the same cycle. The case's fix gives write age precedence,
+  // so the write phase serves all 40 writes before the next RD.
+  task automatic review_d2();
+    localparam int WRITES = 40;
+    timing_t t = quick_start();
+    int tag;
+    int lone;
+    int writes_in_phase = 0;
+    bit writing = 1'b0;
+    bit done = 1'b0;
+    longint stop;
+    t.trefipb = 1023;
+    t.wr_high = 32;
+    t.wr_low = 8;
+    t.wr_age = 200;
+    t.rd_starve = 1023;
+    configure(t);
+    power_up();
+
+    // Credits used up in a read phase
+    u_hub.set_hold(0, 1'b1);
+    for (int k = 0; k < 8; k++) send(k % 4, 1'b0, 4'hF, 0, 0, 0, k, tag);
+    for (int k = 0; k < 2000 && u_hub.in_use(0) < t.credit_init; k++) @(negedge mclk);
+    if (u_hub.in_use(0) != t.credit_init) fail("review_d2", "read credits not used up");
+
+    // A lone write takes an age phase, and the read phase after it cannot issue
+    for (int k = 0; k < 4; k++) send(k % 4, 1'b0, 4'hF, 0, 0, 0, 8 + k, tag);
+    send(0, 1'b1, 4'hF, 0, 4, 20, 0, lone);
+    for (int k = 0; k < 2000 && u_sb.completion(0, lone) < 0; k++) @(negedge mclk);
+    wait_cycles(20);
+    for (int k = 0; k < WRITES; k++) send(k % 4, 1'b1, 4'hF, 0, 8 + 4 * (k % 2), 30, k / 2, tag);
+    wait_cycles(t.wr_age + 100);
+
+    // Credits return
+    u_hub.set_hold(0, 1'b0);
+    stop = cycle + 3000;
+    while (!done && cycle < stop) begin
+      @(negedge mclk);
+      if (write_now(0)) begin
+        writing = 1'b1;
+        writes_in_phase++;
+      end else if (read_now(0) && writing) begin
+        done = 1'b1;
+      end
+    end
+    wait_idle(20000);
+    $display("the write phase after both start causes issued %0d WR before the next RD", writes_in_phase);
+    $display("FIGURE d2_wr_in_phase %0d", writes_in_phase);
+    if (!done) fail("review_d2", "no write phase followed by a read after the credits returned");
+    if (writes_in_phase != 4 * WRITES) begin
+      fail("review_d2", $sformatf("the write phase started by both causes issued %0d WR, %0d for a start by write age",
+           writes_in_phase, 4 * WRITES));
+    end
+  endtask
+
+  // D3: reset values, reads always ready to bank group 3 of channel 0. W1, one sector to the open
+  // row of bank 4, starts the write age. W0, a full-mask write to a closed bank, is accepted a
+  // little later in each round, near the age start, so that in some rounds it is queued at the
+  // start but its row is not yet ready. W2, one sector to the open row of bank 8, is accepted just
+  // after the start and completes before W0, which ends the batch of two. The interface
+  // specification counts completed writes from any list, so W0 then waits for the next age start.
+  // The first round has no W2. The bound allows one wr_age after W0 is accepted.
+  task automatic review_d3();
+    localparam int ROUNDS = 9;
+    timing_t t = quick_start();
+    int banks [ROUNDS] = '{0, 1, 2, 3, 5, 6, 7, 9, 10};
+    int tag;
+    int w0;
+    int w1;
+    int w2;
+    longint worst = 0;
+    longint alone = 0;
+    longint bound;
+    int second_age = 0;
+    t.trefipb = 1023;
+    configure(t);
+    power_up();
+    start_hits(0, 0, 12, 4, 10);
+    send(1, 1'b1, 4'b0001, 0, 4, 20, 0, tag);
+    send(1, 1'b1, 4'b0001, 0, 8, 20, 0, tag);
+    for (int k = 0; k < 3000 && u_sb.completion(0, tag) < 0; k++) @(negedge mclk);
+    wait_cycles(50);
+
+    bound = t.wr_age + t.trp + t.trcd + 2 * LATENCY_LIMIT + 64;
+    for (int round = 0; round < ROUNDS; round++) begin
+      longint start;
+      longint wait_time;
+      send(2, 1'b1, 4'b0001, 0, 4, 20, 1 + round, w1);
+      for (int k = 0; k < 200 && u_sb.acceptance(0, w1) < 0; k++) @(negedge mclk);
+      start = u_sb.acceptance(0, w1);
+      send_at(3, 1'b1, 4'hF, 0, banks[round], 100 + round, 0, start + t.wr_age - 14 + 2 * (round == 0 ? 4 : round), w0);
+      if (round > 0) send_at(1, 1'b1, 4'b0001, 0, 8, 20, 1 + round, start + t.wr_age + 2, w2);
+      for (int k = 0; k < 3 * t.wr_age && u_sb.completion(0, w0) < 0; k++) @(negedge mclk);
+      if (round > 0) begin
+        for (int k = 0; k < 3 * t.wr_age && u_sb.completion(0, w2) < 0; k++) @(negedge mclk);
+      end
+      wait_time = (u_sb.completion(0, w0) < 0) ? cycle - u_sb.acceptance(0, w0) : u_sb.completion(0, w0) - u_sb.acceptance(0, w0);
+      if (round == 0) begin
+        $display("round 0, no W2: W0 accepted %0d cycles after W1, complete after %0d cycles",
+                 u_sb.acceptance(0, w0) - start, wait_time);
+        alone = wait_time;
+      end else begin
+        $display("round %0d: W0 accepted %0d and W2 %0d cycles after W1, W0 complete after %0d cycles", round,
+                 u_sb.acceptance(0, w0) - start, u_sb.acceptance(0, w2) - start, wait_time);
+        if (wait_time > t.wr_age / 2) second_age++;
+      end
+      if (wait_time > worst) worst = wait_time;
+      wait_cycles(50);
+    end
+    stop_hits();
+    wait_idle(20000);
+    $display("FIGURE d3_starter_wait_alone %0d", alone);
+    $display("FIGURE d3_starter_wait_cycles %0d", worst);
+    $display("FIGURE d3_rounds_second_age %0d", second_age);
+    if (worst > bound) fail("review_d3", $sformatf("a write queued at an age start took %0d cycles, bound %0d", worst, bound));
+    if (alone > t.wr_age / 2) fail("review_d3", $sformatf("with no newer write, a write queued at an age start took %0d cycles", alone));
+    if (second_age == 0) fail("review_d3", "no round had the batch used up by a newer write");
+  endtask
+
+  // D4: case C3 with row_wait 16. The reads go to bank 1 row 0, and besides the writes to banks
+  // 4, 8 and 12 a second port sends writes to bank 1 row 40, so a rescue of either list can fall
+  // inside a read phase started by starvation. All 100 reads must complete within the bound.
+  task automatic review_d4();
+    localparam int READS = 100;
+    timing_t t = quick_start();
+    int tag;
+    int done;
+    int in_bound;
+    longint first_taken;
+    longint last_taken;
+    longint start_reads;
+    longint reads_by_bound;
+    bit writing;
+    t.row_wait = 16;
+    configure(t);
+    power_up();
+    review_streams_on = 1'b1;
+    fork
+      review_write_stream(0, 0, 4, 3, 4, 30, 0);
+      review_write_stream(2, 0, 1, 1, 1, 40, 0);
+    join_none
+
+    writing = 1'b0;
+    for (int k = 0; k < 5000 && !writing; k++) begin
+      @(negedge mclk);
+      writing = write_now(0) && u_sb.pending_on(0) >= t.wr_high + 16;
+    end
+    if (!writing) fail("review_d4", "no write phase with the queue above wr_high");
+    start_reads = read_count[0];
+    track_start();
+    for (int k = 0; k < READS; k++) begin
+      send(1, 1'b0, 4'hF, 0, 1, 0, k % 16, tag);
+      track_add(tag);
+    end
+    for (int k = 0; k < 10000 && track_accepted() < READS; k++) begin
+      wait_cycles(16);
+      void'(track_update(0));
+    end
+    first_taken = track_taken[0];
+    last_taken = track_taken[READS - 1];
+
+    // Writes keep coming
+    done = 0;
+    while (done < READS && cycle <= last_taken + COMPLETION_LIMIT) begin
+      wait_cycles(16);
+      done = track_update(0);
+    end
+    reads_by_bound = read_count[0] - start_reads;
+    review_streams_on = 1'b0;
+    wait_idle(30000);
+    void'(track_update(0));
+
+    in_bound = track_in_bound();
+    $display("FIGURE d4_reads_in_bound %0d", in_bound);
+    $display("FIGURE d4_rd_while_writing %0d", reads_by_bound);
+    $display("FIGURE d4_read_cycles %0d", track_last_done() - first_taken);
+    if (in_bound != READS) begin
+      fail("review_d4", $sformatf("%0d of %0d reads complete within %0d cycles under steady writes with row_wait %0d, %0d RD of %0d issued before the writes stopped",
+           in_bound, READS, COMPLETION_LIMIT, t.row_wait, reads_by_bound, 4 * READS));
+    end
+  endtask
+
+  // D5: no write queued and reads always ready to banks 0 to 3 of channel 0, first at the reset
+  // watermarks and then, after a power cycle, with wr_high and wr_low at 0. The phase must stay
+  // with the reads, so their share of the cycles must not fall.
+  task automatic review_d5();
+    localparam int WINDOW = 3000;
+    timing_t t = quick_start();
+    real share [2];
+    t.trefipb = 1023;
+    for (int pass = 0; pass < 2; pass++) begin
+      longint start_reads;
+      if (pass == 1) begin
+        t.wr_high = 0;
+        t.wr_low = 0;
+        power_down();
+      end
+      configure(t);
+      power_up();
+      start_hits(0, 0, 0, 4, 10);
+      wait_cycles(500);
+      start_reads = read_count[0];
+      wait_cycles(WINDOW);
+      share[pass] = 100.0 * real'(read_count[0] - start_reads) / real'(WINDOW);
+      stop_hits();
+      wait_idle(20000);
+    end
+    $display("RD on %.1f%% of the cycles at the reset watermarks, %.1f%% with both at 0", share[0], share[1]);
+    $display("FIGURE d5_rd_pct_watermarks_0 %.1f", share[1]);
+    if (share[1] < 0.95 * share[0]) begin
+      fail("review_d5", $sformatf("reads alone took %.1f%% of the cycles with wr_high 0 against %.1f%% at its reset value",
+           share[1], share[0]));
+    end
+    power_down();
+    configure(quick_start());
+    power_up();
+  endtask
+
+  // D6: channel 0 with writes above wr_high and reads to bank 1 always queued, first at the reset
+  // values and then, after a power cycle, with rd_starve and wr_age at 0. The case's fix gives
+  // PHASE1 a lower limit as PHASE2.row_wait has, so the column-command share must stay near its
+  // value at the reset values.
+  task automatic review_d6();
+    localparam int WINDOW = 4000;
+    timing_t t = quick_start();
+    real share [2];
+    t.trefipb = 1023;
+    for (int pass = 0; pass < 2; pass++) begin
+      longint start_count;
+      if (pass == 1) begin
+        t.rd_starve = 0;
+        t.wr_age = 0;
+        power_down();
+      end
+      configure(t);
+      power_up();
+      review_streams_on = 1'b1;
+      fork
+        review_write_stream(0, 0, 4, 3, 4, 30, 200);
+        review_read_stream(1, 0, 1, 0, 32);
+      join_none
+      wait_cycles(1500);
+      start_count = col_count[0];
+      wait_cycles(WINDOW);
+      share[pass] = 100.0 * real'(col_count[0] - start_count) / real'(WINDOW);
+      review_streams_on = 1'b0;
+      wait_idle(30000);
+    end
+    $display("column commands on %.1f%% of the cycles at the reset values, %.1f%% with rd_starve and wr_age 0", share[0], share[1]);
+    $display("FIGURE d6_col_pct_reset %.1f", share[0]);
+    $display("FIGURE d6_col_pct_limits_0 %.1f", share[1]);
+    if (share[1] < 0.5 * share[0]) begin
+      fail("review_d6", $sformatf("column commands on %.1f%% of the cycles with rd_starve and wr_age 0 against %.1f%% at the reset values",
+           share[1], share[0]));
+    end
+    power_down();
+    configure(quick_start());
+    power_up();
+  endtask
+
+  // D7: channel 0 in RUN with no read in the hub, and one stray credit pulse. The block drops a
+  // pulse that finds its count of reads in the hub at zero, so with the hub holding every credit
+  // the channel may send no more than CREDIT.init RD, and a drain must complete afterwards.
+  task automatic review_d7();
+    timing_t t = quick_start();
+    int tag;
+    longint start_reads;
+    longint sent;
+    logic [31:0] status;
+    bit drained = 1'b0;
+    configure(t);
+    power_up();
+    wait_cycles(100);
+    u_hub.send_stray(0, 1);
+    wait_cycles(20);
+    u_hub.set_hold(0, 1'b1);
+    start_reads = read_count[0];
+    for (int k = 0; k < 40; k++) send(k % 4, 1'b0, 4'b0001, 0, k % 16, 5, k / 16, tag);
+    wait_cycles(600);
+    sent = read_count[0] - start_reads;
+    u_hub.set_hold(0, 1'b0);
+    wait_idle(5000);
+    wait_cycles(100);
+
+    // Drain
+    reg_write(REG_PWR_CTRL, 32'd0);
+    for (int k = 0; k < 500 && !drained; k++) begin
+      reg_read(REG_STATUS, status);
+      drained = status[2:0] == ST_OFF;
+      wait_cycles(8);
+    end
+    $display("%0d RD sent into a hub holding %0d credits after one stray pulse, drain %s", sent, t.credit_init,
+             drained ? "complete" : "not complete");
+    $display("FIGURE d7_rd_with_credits_held %0d", sent);
+    if (sent > t.credit_init) begin
+      fail("review_d7", $sformatf("%0d RD sent with the hub holding all %0d credits after a stray pulse", sent, t.credit_init));
+    end
+    if (!drained) fail("review_d7", $sformatf("drain not complete after a stray pulse, STATUS %h", status));
+
+    // A full reset ends a drain that cannot complete
+    assert_mclk_reset(0.3);
+    release_mclk_reset();
+    configure(quick_start());
+    power_up();
+  endtask
+
+  // D8: channel 0 idle with no read in the hub. In each round a one-sector read is sent and a
+  // stray credit pulse follows it a cycle later than in the round before, so that in some round
+  // the pulse is taken on the edge that loads the RD into the command-port register. The hub
+  // holds the read's credit, so STATUS.reads_pending must show channel 0 whenever the pulse came
+  // no later than that edge.
+  bit d8_on;
+  longint d8_pulse_cycle;
+  longint d8_rd_cycle;
+
+  always @(negedge mclk) begin
+    command_t c;
+    if (d8_on) begin
+      #0.1;
+      c = command_t'(ch_cmd[0]);
+      if (ch_credit[0] && d8_pulse_cycle < 0) d8_pulse_cycle = cycle;
+      if (c.col_valid && !c.col_write && d8_rd_cycle < 0) d8_rd_cycle = cycle;
+    end
+  end
+
+  task automatic review_d8();
+    localparam int ROUNDS = 10;
+    timing_t t = quick_start();
+    int judged = 0;
+    int same_edge = 0;
+    t.trefipb = 1023;
+    configure(t);
+    power_up();
+    d8_on = 1'b0;
+    for (int round = 0; round < ROUNDS; round++) begin
+      int tag;
+      logic [31:0] status;
+      longint gap;
+      for (int k = 0; k < 2000 && u_hub.in_use(0) != 0; k++) @(negedge mclk);
+      wait_cycles(20);
+      u_hub.set_hold(0, 1'b1);
+      d8_pulse_cycle = -1;
+      d8_rd_cycle = -1;
+      d8_on = 1'b1;
+      send(0, 1'b0, 4'b0001, 0, 3, 5, round % 16, tag);
+      for (int k = 0; k < 200 && u_sb.acceptance(0, tag) < 0; k++) @(negedge mclk);
+      wait_cycles(round + 2);
+      u_hub.send_stray(0, 1);
+      wait_cycles(60);
+      d8_on = 1'b0;
+      reg_read(REG_STATUS, status);
+      gap = d8_rd_cycle - d8_pulse_cycle;
+      $display("round %0d: pulse taken %0d edges before the RD's edge, reads_pending %b", round, gap - 1, status[24]);
+      if (d8_rd_cycle >= 0 && d8_pulse_cycle >= 0 && gap >= 1) begin
+        judged++;
+        if (gap == 1) same_edge++;
+        if (!status[24]) begin
+          fail("review_d8", $sformatf("reads_pending of channel 0 is 0 with a read in the hub, stray pulse taken %0d edges before its RD",
+               gap - 1));
+        end
+      end
+      u_hub.set_hold(0, 1'b0);
+      wait_cycles(80);
+    end
+    $display("FIGURE d8_rounds_judged %0d", judged);
+    $display("FIGURE d8_rounds_same_edge %0d", same_edge);
+    if (same_edge == 0) fail("review_d8", "no stray pulse was taken on the edge of an RD");
+
+    // The stray pulses also reach the partition (case D7), so a full reset ends the test
+    assert_mclk_reset(0.3);
+    release_mclk_reset();
+    configure(quick_start());
+    power_up();
+  endtask
+
   // RUN CONTROL
   string test_name;
   int seed;
@@ -3587,6 +4230,7 @@ module habanera_mcs_tb;
   initial begin wait (test_running); if (test_name == "regs") begin test_regs(); test_done = 1'b1; end end
   initial begin wait (test_running); if (test_name == "ordering") begin test_ordering(); test_done = 1'b1; end end
   initial begin wait (test_running); if (test_name == "credits") begin test_credits(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "credit_fault") begin test_credit_fault(); test_done = 1'b1; end end
   initial begin wait (test_running); if (test_name == "row_wait_zero") begin test_row_wait_zero(); test_done = 1'b1; end end
   initial begin wait (test_running); if (test_name == "review_c1") begin review_c1(); test_done = 1'b1; end end
   initial begin wait (test_running); if (test_name == "review_c2") begin review_c2(); test_done = 1'b1; end end
@@ -3597,11 +4241,21 @@ module habanera_mcs_tb;
   initial begin wait (test_running); if (test_name == "review_c6") begin review_c6(); test_done = 1'b1; end end
   initial begin wait (test_running); if (test_name == "review_c7") begin review_c7(); test_done = 1'b1; end end
   initial begin wait (test_running); if (test_name == "review_c8") begin review_c8(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "review_d1") begin review_d1(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "review_d2") begin review_d2(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "review_d3") begin review_d3(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "review_d4") begin review_d4(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "review_d5") begin review_d5(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "review_d6") begin review_d6(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "review_d7") begin review_d7(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "review_d8") begin review_d8(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "starved_reads") begin test_starved_reads(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "equal_watermarks") begin test_equal_watermarks(); test_done = 1'b1; end end
 
   initial begin
     cycle = 0;
     error_count = 0;
-    error_limit = 10;
+    if (!$value$plusargs("error_limit=%d", error_limit)) error_limit = 10;
     cfg = reset_timing();
     map = '0;
     account_window = 1'b0;
@@ -3631,11 +4285,13 @@ module habanera_mcs_tb;
     good_before = 1'b0;
     good_rise_cycle = 0;
     srx_seen = 0;
+    srx_cycle = 0;
     sre_seen = 0;
     traffic_write_pct = 35;
     traffic_partial_pct = 15;
     traffic_channels = 8'hFF;
     hits_backlog = 0;
+    backlog_on = 1'b0;
     for (int p = 0; p < NUM_PORTS; p++) begin
       traffic_on[p] = 1'b0;
       hits_on[p] = 1'b0;
@@ -3649,17 +4305,23 @@ module habanera_mcs_tb;
       "ordering", "refresh", "bankgroups": watchdog_cycles = 80000;
       "lists", "phase": watchdog_cycles = 40000;
       "credits", "regs": watchdog_cycles = 30000;
+      "starved_reads": watchdog_cycles = 140000;
+      "equal_watermarks": watchdog_cycles = 70000;
       "workload": watchdog_cycles = 22000 + workload_window;
       "review_c3", "review_c5", "review_c5_24": watchdog_cycles = 80000;
       "review_c1", "review_c2", "review_c4", "review_c6", "review_c7", "review_c8": watchdog_cycles = 40000;
+      "review_d4": watchdog_cycles = 80000;
+      "review_d1", "review_d2", "review_d3", "review_d5", "review_d6", "review_d7", "review_d8": watchdog_cycles = 40000;
       default: watchdog_cycles = 20000;
     endcase
 
     start_bench();
     if (!(test_name inside {
       "workload", "latency", "phase", "lists", "refresh", "bankgroups", "power", "mclk_reset",
-      "pclk_reset", "regs", "ordering", "credits", "row_wait_zero", "review_c1", "review_c2",
-      "review_c3", "review_c4", "review_c5", "review_c5_24", "review_c6", "review_c7", "review_c8"}))
+      "pclk_reset", "regs", "ordering", "credits", "credit_fault", "row_wait_zero", "review_c1",
+      "review_c2", "review_c3", "review_c4", "review_c5", "review_c5_24", "review_c6", "review_c7",
+      "review_c8", "review_d1", "review_d2", "review_d3", "review_d4", "review_d5", "review_d6",
+      "review_d7", "review_d8", "starved_reads", "equal_watermarks"}))
       fail("bench", {"unknown test ", test_name});
     else begin
       test_running = 1'b1;
