@@ -517,7 +517,8 @@ The checks are these:
 
 Each check has a broken case in ``tests/cases``.
 
-On the final results of runs 7 and 8 all three passed. The 21 files had the right names. The four
+On the final results of run 12 all three passed again, with 376 clamps enabled by
+``chan_iso_n`` and 32 by ``test_mode``, all on ``VDD``. On those of runs 7 and 8 they passed as follows. The 21 files had the right names. The four
 SDC files were read with no warning, ``check_setup`` reported what it reports for the project's
 SDC, and the slacks were equal. The UPF check found the 3 supply ports and nets, the 16 supply
 pins of the partitions joined as the UPF states, the 8 partitions on ``VDD_SW`` and ``VSS``, the
@@ -527,20 +528,22 @@ enabled by ``chan_iso_n`` and 32 by ``test_mode``, one for each isolated bit, al
 Open items
 ----------
 
-The block is not signed off. These misses stand in ``signoff/pending`` with their figures:
+The block is not signed off. Release 1.0 (run 12) leaves these misses, which stand in
+``signoff/pending`` with their figures:
 
-- Slew: 56 pins over the 0.32 ns limit in the partition (run 7, worst 0.375 ns), and at the top
-  the four ``l2_*_req_ready`` ports (run 10, worst 0.4285 ns at SS).
-- Run 10's top database has a ``VDD`` to ``VDD_SW`` short on M7 and lost router patches, so its
-  routing and LVS checks fail. Both faults are fixed in the flow and wait for the next run.
-- The sustained workload reaches a column-command share of 80.3% against 85% on the RTL of
-  commit ``7c92ed9`` (72% on the RTL of runs 7 to 10), and the review cases C4, C8, D1, D6 and D7 of the
-  changed rules are open.
-- The partition's own sign-off (run 7) failed on slew, so the top's hardened blocks have not
-  passed at their own level.
+- Slew: 4 pins over the 0.32 ns limit in the partition, all loads of one placement buffer
+  (worst 0.3284 ns at SS), and 5 input pins at the top at SS only (worst 0.3404 ns), the first
+  cells of ports whose wires run about 108 um from the south edge to the spine. An integrator who
+  drives these ports should give them a stronger driver than the SDC's, or buffer them outside
+  the block.
+- The partition's own sign-off is OPEN on that slew, so the top's hardened blocks have not passed
+  at their own level.
+- The sustained workload reaches a column-command share of 80.6% against 85% at 1.0 (80.3% on
+  the RTL after it). Design review cases C2, C3, C4, C5 and C8 are open at 1.0. C2, C3 and C5
+  are fixed after 1.0, with no layout yet.
 
-Flat timing passes at SS and FF in both modes on run 10 (hold from the top into a partition
-+22.8 ps). The top's SDC adds 7 ps of hold uncertainty at the partitions' clock pins, because
+Flat timing passes at SS and FF in both modes on run 12 (hold from the top into a partition
++22.8 ps at FF). The top's SDC adds 7 ps of hold uncertainty at the partitions' clock pins, because
 the partition's Liberty model carries no derate on its own clock tree. An integrator who times
 with the models alone should keep that uncertainty.
 
@@ -554,9 +557,6 @@ Further limits of the views:
   (``scripts/common/liberty.tcl``), and an integrator using OpenSTA needs the same.
 - ``check_setup`` reports the ``pwr_good`` synchronizer's first flop as unconstrained (section
   Boundary timing).
-- The partition views are those of run 7, and the top was built on them in run 8. A later
-  partition run requires the top to be rebuilt before hand-off, and ``make handoff`` refuses views
-  that are older than the databases they depend on.
-- The top's SDC gained hold uncertainty at the partitions' clock pins after run 8, so ``make
-  handoff`` refuses run 8's top until the top has been rebuilt. The hand-off figures above were
-  made from a checkout of the constraints that runs 7 and 8 were built with.
+- The hand-off of 1.0 comes from run 12, where the top was built on that run's partition views.
+  A later partition run requires the top to be rebuilt before hand-off, and ``make handoff``
+  refuses views that are older than the databases they depend on.
