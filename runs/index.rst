@@ -219,6 +219,46 @@ run reaches the clock tree and routing.
      - 6,668 in iteration 0 of the ECO's reroute
      -
      - `both levels from synthesis <11-both-levels-from-synthesis.rst>`_
+   * - 12
+     - ``mcs_channel``
+     - global route
+     - +41.4
+     - 0
+     - +15.0 (FF)
+     - 0
+     - -
+     - 4,395
+     - `release 1.0 <12-release-1.0.rst>`_
+   * - 12
+     - ``mcs_channel``
+     - ECO and final, sign-off
+     - +18.0
+     - 0
+     - +10.4 (FF)
+     - 0
+     - 0
+     - 4,395
+     - `release 1.0 <12-release-1.0.rst>`_
+   * - 12
+     - ``habanera_mcs``
+     - global route
+     - +36.0
+     - 0
+     - +13.7 (FF)
+     - 0
+     - -
+     - 1,993
+     - `release 1.0 <12-release-1.0.rst>`_
+   * - 12
+     - ``habanera_mcs``
+     - ECO and final, sign-off
+     - +29.9
+     - 0
+     - +10.7 (FF)
+     - 0
+     - 0
+     - 2,040
+     - `release 1.0 <12-release-1.0.rst>`_
 
 Bench runs that decided an RTL change are recorded apart from the flow runs:
 `column-command share, three attempts <column-share.rst>`_.

@@ -6,28 +6,65 @@ bank and row, and issues one row and one column command per channel per cycle at
 built in ASAP7 as an always-on top (`habanera_mcs`) and eight copies of a channel scheduler
 partition (`mcs_channel`) on a switched supply, with 16 SRAM macros.
 
-![Top level, final database of run 10](runs/img/habanera_mcs_final_10.png)
+![Top level, final database of run 12](runs/img/habanera_mcs_final_12.png)
 
-The design is **not signed off**. The table gives the targets against the latest measured
-results and the run that measured each. Runs 7 and 10 are the latest databases of the partition
-and the top.
+## Release 1.0
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| `mclk` | 875 MHz at SS, 0.63 V, 100 C, 5% OCV | partition +31.0 ps (sign-off); top +46.6 ps (sign-off), +31.0 ps in flat timing | [run 7](runs/07-partition-grid-and-vt-eco.rst), [run 10](runs/10-top-grid-slew-clock.rst) |
-| Hold at SS and FF | no negative slack | partition +17.3 ps (SS), +12.3 ps (FF), sign-off; top +16.7 ps (sign-off); flat timing +12.4 ps, and +22.8 ps from the top into a partition | [run 7](runs/07-partition-grid-and-vt-eco.rst), [run 10](runs/10-top-grid-slew-clock.rst) |
-| Routing, DRC and LVS | no overflow, no DRC marker, kit DRC clean, LVS clean | partition clean (run 7); top run 10 failed routing and lvs on two flow faults fixed since (commit `a132d05`), kit DRC of run 10 not finished when this was written | [run 7](runs/07-partition-grid-and-vt-eco.rst), [run 10](runs/10-top-grid-slew-clock.rst) |
-| Slew | at most 0.32 ns | partition 56 pins over at SS, worst 0.375 ns (run 7); top 4 pins at SS, all `l2_*_req_ready`, worst 0.4285 ns (run 10) | [run 7](runs/07-partition-grid-and-vt-eco.rst), [run 10](runs/10-top-grid-slew-clock.rst) |
-| Clock slew | at most 60 ps at TT | partition pass (run 7); top pass (run 10) | [run 10](runs/10-top-grid-slew-clock.rst) |
-| Column-command share, sustained workload | at least 85% | 80.3% (least channel, sign-off bench at commits `16660d1` and `7c92ed9`; 80.6% at commit `02c00c3`); 72% at the RTL of runs 7 to 10 | sign-off bench |
-| L2 port to command port, idle channel, row open | at most 12 cycles | 7 | sign-off bench |
-| Die area | partition at most 9,000 um2, top at most 100,000 um2 | 8,968 um2 (90 x 99.648 um); 99,718 um2 (400 x 249.296 um) | [run 7](runs/07-partition-grid-and-vt-eco.rst), [run 10](runs/10-top-grid-slew-clock.rst) |
-| Partition size | 35,526 placed cells, planned from run 7 | 35,526 placed cells, 32,031 synthesized | [run 7](runs/07-partition-grid-and-vt-eco.rst) |
-| Top size | 13,689 placed cells, planned from run 8 | 15,785 placed cells (no taps, fill or partitions), of which about 2,100 more hold buffers than run 8 | [run 10](runs/10-top-grid-slew-clock.rst) |
-| Static IR drop | 2.0% top, 0.4% partition at the workload's power | partition 0.22% (run 7); top VDD_SW 1.52%, VDD 0.46%, VSS 1.33% (run 10) | [run 7](runs/07-partition-grid-and-vt-eco.rst), [run 10](runs/10-top-grid-slew-clock.rst) |
-| Power | | partition 20.0 mW on the workload (run 7); top 6.0 mW besides the partitions (run 10) | [run 7](runs/07-partition-grid-and-vt-eco.rst), [run 10](runs/10-top-grid-slew-clock.rst) |
-| SLVT share | at most 32% of cells | partition 0.8%; top 1.0% | [run 7](runs/07-partition-grid-and-vt-eco.rst), [run 10](runs/10-top-grid-slew-clock.rst) |
-| Bench | every run passes; 90% line and branch coverage; 26 of 30 mutants | 16 runs pass at the top and 15 at the partition; 100% lines and branches at both levels; partition 30 of 30, top 27 of 30 (sign-off and CI at commit `02c00c3`; the top's bench, coverage and mutants and the partition's coverage again at commit `16660d1`, with the same results; the top's bench and coverage pass again at commit `7c92ed9`, whose mutants did not finish) | sign-off bench |
+Version 1.0 is commit `8c9a48c` (tag `v1.0`). Run 12 built both levels from it, from a clean
+checkout through GDS, sign-off, the project's checks and the hand-off views
+([run 12](runs/12-release-1.0.rst)). The layout was built at commit `faf20ca`, whose RTL,
+constraints and flow are those of 1.0. The later commits change the bench's test dispatch and the
+pending list.
+
+The block is **not signed off**. Sign-off's record runs of release 1.0 end SIGNOFF OPEN at both levels: the partition passes 26 checks with electrical open, and the top passes 25 with electrical, levels and goals open. `signoff run --release` was not finished at either level.
+
+| Target | Limit | Measured in run 12 |
+|---|---|---|
+| `mclk` setup | 875 MHz at SS, 0.63 V, 100 C, 5% OCV | partition +18.0 ps, top +29.9 ps (sign-off); +19.3 ps in flat timing |
+| Hold | no negative slack at SS and FF | partition +10.4 ps (FF), top +12.0 ps (sign-off); +11.6 ps in flat timing, +22.8 ps from the top into a partition |
+| Routing, DRC and LVS | no overflow, no marker, kit DRC and LVS clean | partition pass; top routing and LVS pass, kit DRC clean (0 markers) |
+| Slew | at most 0.32 ns | partition 4 pins over on one net, worst 0.3284 ns; top 5 input pins at SS, worst 0.3404 ns |
+| Clock slew | at most 60 ps at TT | partition 47.8 ps; top 24.5 ps |
+| Column-command share, sustained workload | at least 85% | 80.6% on the least channel (sign-off bench) |
+| L2 port to command port, idle channel, row open | at most 12 cycles | 7 |
+| Die area | partition at most 9,000 um2, top at most 100,000 um2 | 8,968 um2 (90 x 99.648 um); 99,718 um2 (400 x 249.296 um) |
+| Size | 35,526 placed cells in the partition, 13,689 at the top, 297,897 in all | 35,142, 15,491 and 296,627 |
+| Static IR drop | 0.4% partition, 2.0% top | partition 0.247%; top 0.459% on `VDD` and 0.443% on `VSS`, without the partitions' current (see open items); 1.52% on `VDD_SW` in [run 10](runs/10-top-grid-slew-clock.rst) |
+| Power on the workload | | partition 19.0 mW; top 6.5 mW besides the partitions |
+| SLVT share | at most 32% of cells | partition 1.1%, top 0.7% |
+| Bench | every run passes; 90% line and branch coverage; mutants | 15 runs pass at the partition and 16 at the top; 100% lines and branches at both levels; mutants caught 100% at the partition (95% of the control draw) and 90% at the top (90%) |
+| Netlist simulations | scan shift, four-state reset and power sequence, gate-level bench | all pass; gate-level bench 24 of 24 runs at both levels |
+
+## Open items
+
+Every open item stands in `signoff/pending` with its figure, its cause and its attempts.
+
+- Slew in the partition: 4 pins over 0.32 ns (worst 0.3284 ns at SS), all loads of one
+  placement buffer with 20 loads and 33.9 fF of routed wire. Repair with a margin in every round
+  before routing and SLVT drivers in the ECO took the count from 56 (run 7) to 4. Mending the
+  last net needs a buffer and new wire, and this level's ECO does not reroute, because its
+  detailed route rips up the whole partition (run 9).
+- Slew at the top: 5 input pins over the limit at SS (worst 0.3404 ns), none at TT or FF. Each
+  port's wire runs about 108 um from the south edge between two partitions to its first cell in
+  the spine. The output ports of runs 8 and 10 now pass with BUFx12f drivers.
+- Levels: the partition's own run is OPEN on its slew, so the top's hardened blocks have not
+  passed at their own level.
+- Column-command share: 80.6% on the least channel against 85% (80.3% at the RTL after 1.0).
+  The remaining losses per channel are `tccd_l` with one bank group eligible (9.1%), no read
+  credit (5.3%) and turnaround (3.5%), as the specification's loss table gives them.
+- Design review cases C2, C3, C4, C5 (at watermarks of 24) and C8 fail their bench tests at 1.0.
+  C2, C3 and C5 are fixed after 1.0 (below), and the review of those fixes added D1, D6 and D7,
+  which fail too.
+- `signoff run --release`: started at the partition after its record run and stopped unfinished at the end of
+  the session (electrical had failed, as the release bars allow no open item); not run at the
+  top.
+- The top's levels check found no partition run on the same inputs ("no run of its own has
+  judged this GDS"), since the partition's run started before the bench change of commit
+  `e40b996`. With no partition run to take its power from, the top's power and IR checks left the
+  partitions' current out, so its `VDD_SW` drop reads 0 and its `VSS` drop lacks the partitions'
+  share. The top's IR figures of run 12 therefore do not stand for the block, and run 10's
+  (1.52% on `VDD_SW`, 1.33% on `VSS`, with partition currents) remain the latest whole ones. A
+  partition run at the release commit followed by the top's is needed.
 
 ## Layout of the repository
 
@@ -90,38 +127,19 @@ Other targets:
 `NUM_CORES` (default 8) pins the thread count, so that runs repeat exactly. Results go to
 `build/`, which may be a link to a cache folder.
 
-## Open items
+## RTL after release 1.0
 
-Every known miss stands in `signoff/pending` with its figure. Run 10 rebuilt the top on run 7's
-partition and fixed four of run 8's misses: the switched rail's drop (2.38% to 1.52%), the clock slew at
-one pin (a leaf that the tree builder had spread over 92 um), the hold miss in flat timing (the
-partition's views carried no derate on their own tree), and the final-netlist bench from a random
-start (an RTL check enabled too early). Its output slew fell from 47 pins to the four
-`l2_*_req_ready` pins, whose BUFx2 drivers face about 110 um of wire that no repeater can break.
-Placement now gives every hub output a BUFx12f driver (commit `869021b`), which no run has
-tested yet. Run 10 also showed two faults of its own flow, a short between `VDD` and `VDD_SW`
-in the new grid and router patches lost between two ECO rounds, so its routing and lvs checks
-failed; both are fixed in the flow (commit `a132d05`) but not rerun.
-
-The partition still misses slew on 56 routed pins (run 7). Repairing them on the routed
-database (run 9) mended every net, but the full reroute that it costs did not converge and was
-stopped. The partition's flow now repairs with a 15% margin before routing and builds larger,
-tighter clock clusters (commit `45cada7`), not yet run. Because the RTL has changed since (below),
-both levels need a full run from synthesis, and that run is the next step toward sign-off.
-
-## RTL since the freeze
-
-The RTL was frozen at commit `f16df7a`, and runs 7 to 10 were built from it. Four changes have
-come since, each with its reason named in its commit:
+The RTL was frozen at commit `f16df7a` for runs 7 to 10. Release 1.0 holds two changes made
+since, each with its reason named in its commit:
 
 - The partition's RTL checks wait for a reset held on two edges before they judge (commit
-  `5b68181`). It fixes the final-netlist bench of the top from random start 2. The change touches
-  only assertions and the flops that enable them, but a synthesis of the changed files maps the
-  partition to a different netlist, so the next partition run starts from synthesis.
+  `5b68181`). It fixes the final-netlist bench of the top from random start 2.
 - A read credit can be spent in the cycle it arrives, and `PHASE0.wr_high` resets to 64 instead
   of 32 (commits `905fad9` and `33e699b`). They raise the sustained workload's least column share
-  from 72.0% to 80.6% in sign-off's bench, against 85%. The partition grows by 24 synthesized
-  cells. No layout has been built from them yet.
+  from 72.0% to 80.6% in sign-off's bench, against 85%.
+
+Two more changes came after 1.0 and have no layout yet:
+
 - A phase ends at a watermark or limit only after its own first column command, and a phase
   started by write age or read starvation serves the requests of its direction queued at its
   start (commit `16660d1`, design review cases C3 and C5). A read phase started by starvation
