@@ -165,53 +165,7 @@ those of run 10, and a partition run at the release commit followed by the top's
 ``VSS`` 3.0985 mV, ``VDD_SW`` 0) but its maps show the same missing current, so they are not
 committed.
 
-A partition run with ``--release`` was started at 17:41 at commit ``8c9a48c`` and had not ended
-when the session stopped. Its electrical check had failed on the 4 slew pins, as the release bars
-allow no open item. No ``--release`` run was made at the top.
-
-Project checks
---------------
-
-These ran by hand in the clone with the commands of ``make signoff``, on the final databases of
-this run, at ``NUM_CORES=10``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Result
-     - Wall time
-   * - ``floorplan-check``, ``floorplan-check-top``
-     - pass
-     - 2 s, 3 s
-   * - ``scan-sim``
-     - pass, 4 chains in the partition and 36 at the top, longest 949 flops
-     - 1,474 s
-   * - ``reset-xsim``, ``power-xsim``
-     - pass; after power-up 148 requests accepted and 279 column commands on eight channels
-     - 79 s, 206 s
-   * - ``reset-xsim-final``, ``power-xsim-final``
-     - pass, with the same figures on the final netlists
-     - 119 s, 307 s
-   * - ``flat-timing``
-     - pass; ``func`` setup +19.3 ps and hold +22.0 ps at SS, hold +11.6 ps at FF; ``shift``
-       hold +11.6 ps at FF
-     - 830 s
-   * - ``measures``
-     - pass; 35,142 cells in the partition (-1.1% on the plan), 15,491 at the top (+13.2%),
-       296,627 in all (-0.4%)
-     - 138 s
-   * - ``handoff``
-     - pass, 21 views, SDC of both modes read in sta, UPF against the netlist
-     - 445 s
-
-In flat timing the worst hold from the top into a partition is +22.8 ps at FF in both modes, on
-``chan_req_data[232]`` into ``u_chan_6``, and from a partition to the top +27.4 ps. The worst hold
-of all, +11.6 ps at FF, lies inside ``u_chan_5`` on a scan path (``list_head[75]`` to
-``list_head[74]``).
-
-CI
---
-
-``scripts/test.sh 4`` ran from a clean clone of commit ``e40b996`` with an empty HOME: 9 of 9
-steps passed in 34 min 50 s. The top's mutants passed 2 of 2 items.
+The partition's run with ``--release`` (17:41 to 18:24, 5 jobs, at commit ``8c9a48c``) ended
+**SIGNOFF FAIL**: 27 checks passed, the record among them (17 figures within 2% of this run's
+record), and electrical failed on the 4 slew pins, since the release bars allow no open item. No
+``--release`` run was made at the top.

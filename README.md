@@ -16,7 +16,7 @@ checkout through GDS, sign-off, the project's checks and the hand-off views
 constraints and flow are those of 1.0. The later commits change the bench's test dispatch and the
 pending list.
 
-The block is **not signed off**. Sign-off's record runs of release 1.0 end SIGNOFF OPEN at both levels: the partition passes 26 checks with electrical open, and the top passes 25 with electrical, levels and goals open. `signoff run --release` was not finished at either level.
+The block is **not signed off**. Sign-off's record runs of release 1.0 end SIGNOFF OPEN at both levels: the partition passes 26 checks with electrical open, and the top passes 25 with electrical, levels and goals open. `signoff run --release` ended SIGNOFF FAIL at the partition on the same slew pins, and was not run at the top.
 
 | Target | Limit | Measured in run 12 |
 |---|---|---|
@@ -55,9 +55,9 @@ Every open item stands in `signoff/pending` with its figure, its cause and its a
 - Design review cases C2, C3, C4, C5 (at watermarks of 24) and C8 fail their bench tests at 1.0.
   C2, C3 and C5 are fixed after 1.0 (below), and the review of those fixes added D1, D6 and D7,
   which fail too.
-- `signoff run --release`: started at the partition after its record run and stopped unfinished at the end of
-  the session (electrical had failed, as the release bars allow no open item); not run at the
-  top.
+- `signoff run --release`: the partition's ended SIGNOFF FAIL, with 27 checks passed and
+  electrical failed on its 4 slew pins, since the release bars allow no open item. It was not run
+  at the top.
 - The top's levels check found no partition run on the same inputs ("no run of its own has
   judged this GDS"), since the partition's run started before the bench change of commit
   `e40b996`. With no partition run to take its power from, the top's power and IR checks left the
