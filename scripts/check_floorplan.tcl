@@ -1,6 +1,6 @@
 # Usage: LEVEL=mcs_channel ODB=build/mcs_channel/5_global_place.odb openroad -exit scripts/check_floorplan.tcl
 #        LEVEL=habanera_mcs ODB=build/habanera_mcs/6_place.odb openroad -exit scripts/check_floorplan.tcl
-# BUMPS may name another bump map than the flow's.
+# BUMPS may name another bump map than the flow's, and SETTINGS another copy of the top's settings.
 # Holds a placed database and the level's flow settings to the floorplan and scan targets of the
 # specification. Every failed item is printed, and the script exits non-zero if any fails.
 
@@ -237,7 +237,11 @@ proc bump_centres {file} {
 
 proc check_top {} {
     global flow_dir block
-    source $flow_dir/habanera_mcs/settings.tcl
+    if {[info exists ::env(SETTINGS)]} {
+        source $::env(SETTINGS)
+    } else {
+        source $flow_dir/habanera_mcs/settings.tcl
+    }
     set die [$block getDieArea]
     set middle [expr {([$die yMin] + [$die yMax]) / 2}]
 
@@ -327,7 +331,11 @@ proc check_top {} {
     result "other pins on the west and east edges" [expr {[llength $sides] == 0}] "[llength $sides] elsewhere [lrange $sides 0 4]"
 
     # Routing layers
-    result "signal layers" [expr {[layer_number [top_layer_of $signal_layers]] <= [layer_number M7]}] "$signal_layers (up to M7)"
+    # The global router may name the grid's layer above the signals, since it gets no capacity there.
+    set global_top [top_layer_of $signal_layers]
+    set global_ok [expr {[layer_number $global_top] <= [layer_number $detail_top_layer] || $global_top eq $grid_layer}]
+    result "signal layers" [expr {$global_ok && [layer_number $detail_top_layer] <= [layer_number M7]}] \
+        "global route $signal_layers with $grid_layer at no capacity, detailed route up to $detail_top_layer (up to M7)"
 }
 
 switch $level {

@@ -2,8 +2,10 @@ source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 source $::env(FLOW_DIR)/common/repair.tcl
 source $::env(FLOW_DIR)/habanera_mcs/settings.tcl
+source $::env(FLOW_DIR)/habanera_mcs/isolation.tcl
 open_stage $::env(BUILD_DIR)/5_global_place.odb build/$partition/views/${partition}_slow.lib
 set_routing_layers -signal $signal_layers -clock $clock_layers
+keep_isolation_inputs
 
 # ELECTRICAL REPAIR
 # Outputs and the address map's registers drive wires of up to 110 um, whose routed slew came out
@@ -42,6 +44,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_isolation_inputs
 
 report_placed 6_place
 write_stage 6_place

@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 source $::env(FLOW_DIR)/common/repair.tcl
 source $::env(FLOW_DIR)/habanera_mcs/settings.tcl
+source $::env(FLOW_DIR)/habanera_mcs/isolation.tcl
 
 # READ
 # SLVT cells are read for timing repair and kept out of the tree.
@@ -17,6 +18,7 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 set_dont_use [get_lib_cells */$slvt_cells]
 set_routing_layers -signal $signal_layers -clock $clock_layers
+keep_isolation_inputs
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -115,6 +117,70 @@ set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -clk_nets [list mclk_registers_clock pclk] -buf_list $clock_buffers -root_buf [lindex $clock_buffers end] \
     -sink_clustering_enable -sink_clustering_size $sink_cluster_size -sink_clustering_max_diameter $sink_cluster_diameter \
     -repair_clock_nets
+
+# BRANCH SINKS
+# The builder can hang a register straight on a branch net among leaf buffers. In run 13 one such
+# register sat 25 um from the branch's driver and read 61.4 ps of clock slew at TT against 60. A
+# register on a net that also drives clock buffers moves to the nearest leaf of the same clock.
+proc clock_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || [$driver findITerm A] eq "NULL"} break
+        set net [[$driver findITerm A] getNet]
+    }
+    return [$net getName]
+}
+
+proc hang_branch_registers {} {
+    set block [ord::get_db_block]
+    set leaves {}
+    set stray {}
+    foreach net [$block getNets] {
+        if {![string match clknet_* [$net getName]]} continue
+        set buffers 0
+        set registers {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master getName] in $::clock_buffers} {
+                # The builder's dummy loads drive nothing.
+                if {[[$inst findITerm Y] getNet] ne "NULL"} { incr buffers }
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]]} {
+                lappend registers $iterm
+            }
+        }
+        if {$buffers == 0 && [llength $registers] > 0} {
+            dict lappend leaves [clock_root $net] $net
+        } elseif {$buffers > 0} {
+            foreach iterm $registers { lappend stray [list $iterm [clock_root $net]] }
+        }
+    }
+    foreach entry $stray {
+        lassign $entry iterm root
+        lassign [[$iterm getInst] getLocation] x y
+        set nearest ""
+        set best 1e30
+        foreach leaf [dict get $leaves $root] {
+            foreach driver [$leaf getITerms] {
+                if {![$driver isOutputSignal]} continue
+                lassign [[$driver getInst] getLocation] leaf_x leaf_y
+                set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+                if {$distance < $best} { set best $distance; set nearest $leaf }
+            }
+        }
+        puts "[[$iterm getInst] getName] moves from [[$iterm getNet] getName] to [$nearest getName],\
+            [format %.1f [expr {$best / double([$block getDefUnits])}]] um from its leaf buffer"
+        $iterm disconnect
+        $iterm connect $nearest
+    }
+    return [llength $stray]
+}
+
+puts "Moved [hang_branch_registers] registers from branch nets to leaves"
 
 # LEAF SPLIT
 # The builder still gave one leaf buffer two groups of sinks 60 um apart, and 26 leaves spanned
@@ -245,6 +311,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
+check_isolation_inputs
 
 report_clocked 7_cts placement
 write_stage 7_cts

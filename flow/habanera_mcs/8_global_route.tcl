@@ -2,9 +2,11 @@ source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 source $::env(FLOW_DIR)/common/repair.tcl
 source $::env(FLOW_DIR)/habanera_mcs/settings.tcl
+source $::env(FLOW_DIR)/habanera_mcs/isolation.tcl
 open_clocked_stage $::env(BUILD_DIR)/7_cts.odb build/$partition/views/${partition}_%s.lib
 set_propagated_clock [all_clocks]
 set reports $::env(BUILD_DIR)/reports
+keep_isolation_inputs
 
 # LAYERS
 # Signals stay on M2 to M7. M8 and M9 carry the grid alone.
@@ -26,6 +28,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_congestion_repair.rpt -verbose
 check_placement -verbose
 global_connect
+check_isolation_inputs
 
 # ANTENNAS
 # The kit has no antenna rules, so the check finds nothing. It has no diode cell either, so a

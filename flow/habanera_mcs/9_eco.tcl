@@ -1,11 +1,17 @@
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/repair.tcl
 source $::env(FLOW_DIR)/habanera_mcs/settings.tcl
+source $::env(FLOW_DIR)/habanera_mcs/isolation.tcl
 open_clocked_stage $::env(BUILD_DIR)/9_route.odb build/$partition/views/${partition}_%s.lib
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 set_global_routing_layer_adjustment $grid_layer 1.0
+keep_isolation_inputs
+
+# The common ECO script routes on every layer, and the top's detailed router stops at M7.
+rename detailed_route detailed_route_every_layer
+proc detailed_route {args} { detailed_route_every_layer -top_routing_layer $::detail_top_layer {*}$args }
 
 # The flow's routed slack and sign-off's may differ by some picoseconds, so the ECO aims above zero.
 set eco_setup_margin 10
@@ -15,3 +21,4 @@ set eco_slew_margin 15
 set eco_cap_margin 15
 set eco_reroute 1
 source $::env(FLOW_DIR)/common/eco.tcl
+check_isolation_inputs

@@ -6,7 +6,8 @@ set reports $::env(BUILD_DIR)/reports
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # DETAILED ROUTE
-detailed_route -output_drc $reports/9_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+detailed_route -output_drc $reports/9_route_drc.rpt -droute_end_iter $route_iterations -top_routing_layer $detail_top_layer \
+    -verbose 1
 if {![design_is_routed]} { error "nets left unrouted" }
 
 # DRC AND ANTENNAS

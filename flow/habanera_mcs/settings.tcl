@@ -23,6 +23,7 @@ set east_scan_bits {16 17 18 19 20 21 22 23 24 25 26 27 28 29 30 31 35}
 
 # PORT CELLS
 set port_region_depth 5.4               ;# strip of the spine for clamps and command registers
+set clamp_cell AND2x2_ASAP7_75t_L       ;# the RTL's isolation clamp, data on A
 set hub_output_buffer BUFx12f_ASAP7_75t_L
 
 # POWER GRID
@@ -102,14 +103,16 @@ set repair_slew_margin 20
 set repair_cap_margin 20
 
 # ROUTING
-# M8 and M9 carry only the grid. M8 is still named as a signal layer, with no capacity, because the
-# global router takes its topmost layer over a block as blocked when the layer below is obstructed.
-# With M7 on top, no hub wire crossed a partition on M7 (run 12): they ran through the channels on
-# M3 and M5, up to 200 um long, and five input ports broke the slew limit there.
+# M8 and M9 carry only the grid. M8 is still named as a signal layer for the global router, with
+# no capacity, because it takes its topmost layer over a block as blocked when the layer below is
+# obstructed. With M7 on top, no hub wire crossed a partition on M7 (run 12): they ran through the
+# channels on M3 and M5, up to 200 um long, and five input ports broke the slew limit there. The
+# detailed router stops at M7, since it put four short M8 wires beside south-edge pins (run 13).
 set signal_layers M2-M8
 set clock_layers M4-M7
 set routing_adjustment 0.25
 set grid_layer M8
+set detail_top_layer M7
 # Setup fell 24 ps from global route to the routed database (run 8).
 set route_setup_margin 40
 set route_iterations 64
