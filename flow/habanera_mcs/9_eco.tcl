@@ -9,9 +9,13 @@ set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 set_global_routing_layer_adjustment $grid_layer 1.0
 keep_isolation_inputs
 
-# The common ECO script routes on every layer, and the top's detailed router stops at M7.
-rename detailed_route detailed_route_every_layer
-proc detailed_route {args} { detailed_route_every_layer -top_routing_layer $::detail_top_layer {*}$args }
+# The common ECO script routes with the global router's layers, and the top's detailed router
+# stops below the grid layer.
+rename detailed_route detailed_route_stock
+proc detailed_route {args} {
+    set_routing_layers -signal [lindex [split $::signal_layers -] 0]-$::detail_top_layer -clock $::clock_layers
+    detailed_route_stock {*}$args
+}
 
 # The flow's routed slack and sign-off's may differ by some picoseconds, so the ECO aims above zero.
 set eco_setup_margin 10

@@ -3,11 +3,10 @@ source $::env(FLOW_DIR)/habanera_mcs/settings.tcl
 open_clocked_stage $::env(BUILD_DIR)/8_global_route.odb build/$partition/views/${partition}_%s.lib
 set_propagated_clock [all_clocks]
 set reports $::env(BUILD_DIR)/reports
-set_routing_layers -signal $signal_layers -clock $clock_layers
+set_routing_layers -signal [lindex [split $signal_layers -] 0]-$detail_top_layer -clock $clock_layers
 
 # DETAILED ROUTE
-detailed_route -output_drc $reports/9_route_drc.rpt -droute_end_iter $route_iterations -top_routing_layer $detail_top_layer \
-    -verbose 1
+detailed_route -output_drc $reports/9_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
 if {![design_is_routed]} { error "nets left unrouted" }
 
 # DRC AND ANTENNAS
