@@ -886,6 +886,7 @@ module habanera_mcs_tb;
     longest_limits();
     rescue_chain(1'b1);
     rescue_chain(1'b0);
+    rescue_holds_phase();
   endtask
 
   // LONGEST LIMITS
@@ -1934,6 +1935,103 @@ module habanera_mcs_tb;
              TABLE_ENTRIES, write ? "writes" : "reads"));
       end
     end
+  endtask
+
+  // RESCUED LIST HOLDS THE PHASE
+  // Steady write hits keep banks 2 and 5 open on every channel, with the queued writes above the
+  // high watermark. A read to bank 9 gets its row during the write phase and waits there. A read
+  // to another row of bank 2 then waits row_wait for its bank, which is closed and opened for it.
+  // From that activate the phase must follow the read until the read has issued, although the
+  // read on bank 9 issues first and the writes are still above the high watermark. Only the
+  // column commands already picked when the activate issues may reach the port after it as WR.
+  localparam int HOLD_BANK = 2;
+  localparam int HOLD_ROW = 41;
+  localparam int HOLD_SLACK = 2;
+  bit hold_on;
+  longint hold_act [8];
+  bit hold_served [8];
+  int hold_writes [8];
+
+  always @(negedge mclk) begin
+    if (hold_on) begin
+      for (int n = 0; n < NUM_CHANNELS; n++) begin
+        command_t c;
+        c = command_t'(ch_cmd[n]);
+        if (hold_act[n] >= 0 && !hold_served[n]) begin
+          if (c.col_valid && int'(c.col_bank) == HOLD_BANK) begin
+            hold_served[n] = 1'b1;
+          end else if (c.col_valid && c.col_write && cycle > hold_act[n] + HOLD_SLACK) begin
+            hold_writes[n]++;
+            if (hold_writes[n] == 1) begin
+              fail("phase", $sformatf("channel %0d WR %0d cycles after the ACT of row %0d of bank %0d for a read that waited row_wait, before that read",
+                   n, cycle - hold_act[n], HOLD_ROW, HOLD_BANK));
+            end
+          end
+          if (c.row_valid && (c.row_op == OP_PREA || (c.row_op == OP_PRE && int'(c.row_bank) == HOLD_BANK))) begin
+            fail("phase", $sformatf("channel %0d closed row %0d of bank %0d before the read that waited for it",
+                 n, HOLD_ROW, HOLD_BANK));
+            hold_served[n] = 1'b1;
+          end
+        end
+        if (c.row_valid && c.row_op == OP_ACT && int'(c.row_bank) == HOLD_BANK && c.row_addr == HOLD_ROW) begin
+          hold_act[n] = cycle;
+          hold_served[n] = 1'b0;
+        end
+      end
+    end
+  end
+
+  task automatic rescue_holds_phase();
+    timing_t t = quick_start();
+    int other_tags [8];
+    int held_tags [8];
+    longint bound;
+    t.trcd = 30;
+    t.trefipb = 1023;
+    t.row_wait = 40;
+    t.wr_high = 4;
+    t.wr_low = 0;
+    t.wr_age = 1023;
+    t.rd_starve = 1023;
+    power_down();
+    configure(t);
+    power_up();
+    for (int n = 0; n < NUM_CHANNELS; n++) begin
+      hold_act[n] = -1;
+      hold_served[n] = 1'b1;
+      hold_writes[n] = 0;
+    end
+    hold_on = 1'b1;
+
+    hits_backlog = 12;
+    for (int p = 0; p < NUM_PORTS; p++) start_pair_hits(p, HOLD_BANK, 2, 3, HOLD_ROW - 1, 1'b1);
+    wait_cycles(200);
+    for (int n = 0; n < NUM_CHANNELS; n++) send(n % 4, 1'b0, 4'b0001, n, 9, 60, 0, other_tags[n]);
+    wait_cycles(80);
+    for (int n = 0; n < NUM_CHANNELS; n++) send(n % 4, 1'b0, 4'b0001, n, HOLD_BANK, HOLD_ROW, 0, held_tags[n]);
+
+    bound = cfg.row_wait + 2 * LATENCY_LIMIT + t.twr + t.tras + t.trp + t.trcd + t.twtr + 64;
+    wait_cycles(bound);
+    stop_hits();
+    hits_backlog = 0;
+    wait_idle(20000);
+    hold_on = 1'b0;
+    for (int n = 0; n < NUM_CHANNELS; n++) begin
+      longint other = u_sb.first_issue(n, other_tags[n]);
+      longint held = u_sb.first_issue(n, held_tags[n]);
+      if (n == 0) $display("read that waited row_wait: ACT at %0d, its RD at %0d, the other read's RD at %0d", hold_act[n],
+                           held, other);
+      if (hold_act[n] < 0 || held < 0 || held - u_sb.acceptance(n, held_tags[n]) > bound) begin
+        fail("phase", $sformatf("channel %0d read to row %0d of bank %0d, behind write hits, not issued within %0d cycles",
+             n, HOLD_ROW, HOLD_BANK, bound));
+      end else if (other < hold_act[n] || other > held) begin
+        fail("phase", $sformatf("channel %0d read to bank 9 issued at %0d, not between the ACT at %0d and the waiting read at %0d, so the case was not set up",
+             n, other, hold_act[n], held));
+      end
+    end
+    power_down();
+    configure(quick_start());
+    power_up();
   endtask
 
   // One refresh falls due every tREFIpb, and at most ref_postpone of them are owed at once
@@ -4277,6 +4375,7 @@ module habanera_mcs_tb;
     oldest_check_on = 1'b0;
     churn_check_on = 1'b0;
     chain_on = 1'b0;
+    hold_on = 1'b0;
     review_streams_on = 1'b0;
     port_credit_on = 1'b0;
     rescue_on = 1'b0;
