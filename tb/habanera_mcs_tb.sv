@@ -220,6 +220,7 @@ module habanera_mcs_tb;
   int srx_seen;
   longint srx_cycle;
   int sre_seen;
+  longint sre_cycle;
   bit good_before;
   longint good_rise_cycle;
 
@@ -261,7 +262,10 @@ module habanera_mcs_tb;
         srx_seen++;
         srx_cycle = cycle;
       end
-      if (ch_cmd[0][43] && ch_cmd[0][42:40] == OP_SRE) sre_seen++;
+      if (ch_cmd[0][43] && ch_cmd[0][42:40] == OP_SRE) begin
+        sre_seen++;
+        sre_cycle = cycle;
+      end
 
       // Channels start only after pwr_good has been high for 64 cycles
       if (pwr_good && !good_before) good_rise_cycle = cycle;
@@ -2320,6 +2324,7 @@ module habanera_mcs_tb;
     wait_idle(20000);
 
     drain_offsets();
+    idle_through_self_refresh();
     credit_change();
     reversed_requests();
 
@@ -2413,6 +2418,83 @@ module habanera_mcs_tb;
     end
     regulator_off_delay = 30;
     regulator_on_delay = 40;
+  endtask
+
+  // IDLE THROUGH SELF-REFRESH
+  // A channel that has drained stays idle through its SRE, so every STATUS read in SELF_REFRESH
+  // shows all idle bits set. A read samples STATUS in a single mclk cycle, and the rounds aim it
+  // at the last cycle before channel 0's self_refresh bit rises. Channel 0 keeps one read credit
+  // in the hub until the drain has begun. Each round returns that credit a number of cycles after
+  // a pclk edge of fixed phase against mclk, and reads STATUS a fixed time after the same edge,
+  // so one more cycle of delay moves channel 0's SRE one cycle later against the sample. A
+  // search over the delay ends with a read on either side of the self_refresh rise.
+  realtime mclk_rise_time;
+  realtime mclk_period_seen;
+
+  always @(posedge mclk) begin
+    mclk_period_seen = $realtime - mclk_rise_time;
+    mclk_rise_time = $realtime;
+  end
+
+  task automatic idle_through_self_refresh();
+    timing_t t = quick_start();
+    int after_delay = -1;                // largest delay whose read followed the rise
+    int before_delay = 100;              // smallest delay whose read came before it
+    int before_state = -1;
+    longint lead = -1;
+    t.trefipb = 1023;
+    power_down();
+    configure(t);
+    power_up();
+    while (before_delay - after_delay > 1) begin
+      int delay = (after_delay + before_delay) / 2;
+      int tag;
+      longint returned;
+      logic [31:0] status;
+      u_hub.set_hold(0, 1'b1);
+      send(0, 1'b0, 4'b0001, 0, 3, 5, 0, tag);
+      wait_cycles(100);
+      reg_write(REG_PWR_CTRL, 32'd0);
+      do @(negedge pclk); while ($realtime - mclk_rise_time < 0.3 * mclk_period_seen
+                                 || $realtime - mclk_rise_time > 0.7 * mclk_period_seen);
+      fork
+        begin
+          repeat (delay) @(posedge mclk);
+          #0.1;
+          u_hub.set_hold(0, 1'b0);
+          returned = cycle;
+        end
+        begin
+          repeat (16) @(negedge pclk);
+          reg_read(REG_STATUS, status);
+        end
+      join
+      wait_state(ST_OFF, 5000);
+      if (lead >= 0 && sre_cycle - returned != lead) begin
+        fail("power", $sformatf("channel 0 sent SRE %0d cycles after its last credit, %0d in an earlier round",
+             sre_cycle - returned, lead));
+      end
+      lead = sre_cycle - returned;
+      if (status[2:0] == ST_SELF_REFRESH && status[23:16] != 8'hFF) begin
+        fail("power", $sformatf("STATUS %h in SELF_REFRESH shows drained channels not idle", status));
+      end
+      if (status[2:0] == ST_DRAIN || (status[2:0] == ST_SELF_REFRESH && !status[8])) begin
+        before_delay = delay;
+        before_state = int'(status[2:0]);
+      end else begin
+        after_delay = delay;
+      end
+      power_up();
+    end
+    $display("STATUS read just before channel 0's self_refresh rose with the credit returned %0d cycles into the drain, SRE %0d cycles after it",
+             before_delay, lead);
+    if (after_delay < 0 || before_delay >= 100 || before_state != ST_SELF_REFRESH) begin
+      fail("power", $sformatf("no STATUS read fell in SELF_REFRESH just before channel 0's self_refresh rose (delays %0d and %0d, state %0d)",
+           after_delay, before_delay, before_state));
+    end
+    power_down();
+    configure(quick_start());
+    power_up();
   endtask
 
   // CREDIT.init written in RUN
@@ -4386,6 +4468,9 @@ module habanera_mcs_tb;
     srx_seen = 0;
     srx_cycle = 0;
     sre_seen = 0;
+    sre_cycle = 0;
+    mclk_rise_time = 0;
+    mclk_period_seen = 1.0;
     traffic_write_pct = 35;
     traffic_partial_pct = 15;
     traffic_channels = 8'hFF;
