@@ -2811,6 +2811,7 @@ module habanera_mcs_tb;
     end
     wait_idle(20000);
     timing_limits();
+    read_after_write();
   endtask
 
   // TIMING LIMITS
@@ -2886,6 +2887,77 @@ module habanera_mcs_tb;
         while (u_l2.waiting_total() > 12) @(negedge mclk);
       end
     end
+  endtask
+
+  // READ RIGHT AFTER A WRITE
+  // A short write and a full write go to open rows with the low watermark at 1, followed by a
+  // read to another open row. Once the short write completes, the writes still queued are at the
+  // watermark and the phase turns to reads while the full write is still issuing WR, so the read
+  // is ready in the cycle after a WR. With twtr of 2 it must skip exactly that cycle. Each
+  // channel must show a RD exactly twtr after a WR, and the protocol checker fails any closer
+  // one. The short write takes 1 to 3 sectors and shares the full write's bank group or not,
+  // which moves the turn against the full write's WR. The ports send without idle cycles, so the
+  // three requests reach each channel back to back.
+  bit turn_on;
+  longint turn_last_write [8];
+  longint turn_closest [8];
+
+  always @(negedge mclk) begin
+    if (turn_on) begin
+      for (int n = 0; n < NUM_CHANNELS; n++) begin
+        command_t c;
+        c = command_t'(ch_cmd[n]);
+        if (c.col_valid && c.col_write) turn_last_write[n] = cycle;
+        if (c.col_valid && !c.col_write && turn_last_write[n] >= 0 && cycle - turn_last_write[n] < turn_closest[n]) begin
+          turn_closest[n] = cycle - turn_last_write[n];
+        end
+      end
+    end
+  end
+
+  task automatic read_after_write();
+    timing_t t = quick_start();
+    int tag;
+    t.tccd_l = 1;
+    t.twtr = 2;
+    t.trtw = 2;
+    t.wr_high = 4;
+    t.wr_low = 1;
+    t.trefipb = 1023;
+    power_down();
+    configure(t);
+    power_up();
+    for (int p = 0; p < NUM_PORTS; p++) u_l2.set_idle(p, 0);
+    for (int n = 0; n < NUM_CHANNELS; n++) begin
+      for (int bank = 0; bank < 12; bank += 4) send(n % 4, 1'b0, 4'b0001, n, bank, 90, 0, tag);
+      send(n % 4, 1'b0, 4'b0001, n, 1, 90, 0, tag);
+    end
+    wait_idle(2000);
+    for (int n = 0; n < NUM_CHANNELS; n++) begin
+      turn_last_write[n] = -1;
+      turn_closest[n] = 1000;
+    end
+    turn_on = 1'b1;
+    for (int round = 0; round < 6; round++) begin
+      logic [3:0] first_mask = 4'((1 << (round % 3 + 1)) - 1);
+      int second_bank = (round < 3) ? 0 : 4;
+      for (int n = 0; n < NUM_CHANNELS; n++) begin
+        send(n % 4, 1'b1, first_mask, n, 1, 90, round, tag);
+        send(n % 4, 1'b1, 4'hF, n, second_bank, 90, round, tag);
+        send(n % 4, 1'b0, 4'b0011, n, 8, 90, round, tag);
+      end
+      wait_idle(2000);
+    end
+    turn_on = 1'b0;
+    for (int n = 0; n < NUM_CHANNELS; n++) begin
+      if (turn_closest[n] != spacing(t.twtr)) begin
+        fail("ordering", $sformatf("channel %0d closest RD after a WR %0d cycles, expected twtr %0d, so the case was not set up",
+             n, turn_closest[n], t.twtr));
+      end
+    end
+    power_down();
+    configure(quick_start());
+    power_up();
   endtask
 
   // CREDITS
@@ -4458,6 +4530,7 @@ module habanera_mcs_tb;
     churn_check_on = 1'b0;
     chain_on = 1'b0;
     hold_on = 1'b0;
+    turn_on = 1'b0;
     review_streams_on = 1'b0;
     port_credit_on = 1'b0;
     rescue_on = 1'b0;
