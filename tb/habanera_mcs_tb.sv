@@ -1807,15 +1807,21 @@ module habanera_mcs_tb;
   endtask
 
   // ROW WAIT RESCUE ON EVERY TABLE ENTRY
-  // Single-sector requests of one direction go to as many rows of one bank as the row-group table
-  // has entries, on an idle channel, so each list takes its own entry. A stream of the other
-  // direction on another bank follows and keeps that phase able to issue. With row_wait 1 every
-  // activate of the bank after the first serves a list that has waited, so the phase must follow
-  // that list and the row must stay open until the list has issued. The activates must come in the
-  // order in which the lists were made, and each must see a column command before the bank
-  // closes, no later than tRCD and a turnaround after its activate. tRCD keeps the first list from
-  // issuing until the last one is made. The watermarks turn the phase to the stream's direction
-  // whenever the stream can issue, so only the rescue holds it for a list of the bank under test.
+  // Single-sector requests of one direction go to rows of one bank on an idle channel, one list for
+  // every entry of the row-group table but the first, which a full request of the same direction to
+  // a third bank takes just before them. An earlier request leaves another row of the bank open, so
+  // with row_wait 1 every activate of the bank serves a list that has waited. A stream follows with
+  // requests of the other direction on another bank and hits of the chain's direction on the third
+  // bank's row, which stays open and ready. The phase must follow each list whose row has been
+  // activated, and the row must stay open, until the list has issued, although the third bank's
+  // list issues first in that phase. The activates must come in the order in which the lists were
+  // made, and each must see a column command before the bank closes, no later than tRCD and a
+  // turnaround after its activate. tRCD keeps the first list from issuing until the last one is
+  // made. The watermarks turn the phase to the stream's other direction whenever it can issue and
+  // the phase has issued, so only the rescue holds it for a list of the bank under test. The stream
+  // finds no free entry before the first list has completed, so the first two entries are left to
+  // the test of a rescued list below.
+  localparam int CHAIN_LISTS = TABLE_ENTRIES - 1;
   bit chain_on;
   longint chain_limit;
   logic [13:0] chain_rows [8][$];
@@ -1825,6 +1831,10 @@ module habanera_mcs_tb;
 
   function automatic int chain_bank(int channel);
     return 8 + channel;
+  endfunction
+
+  function automatic int companion_bank(int channel);
+    return (chain_bank(channel) + 6) % 16;
   endfunction
 
   always @(negedge mclk) begin
@@ -1862,13 +1872,14 @@ module habanera_mcs_tb;
     end
   end
 
-  task automatic other_direction_port(int port, bit write);
+  task automatic chain_stream_port(int port, bit write);
     int k = 0;
     int tag;
     while (hits_on[port]) begin
       int channel = port + 4 * (k % 2);
       if (u_l2.waiting(port) < 3 && u_sb.pending_on(channel) < hits_backlog) begin
-        send(port, write, 4'hF, channel, (chain_bank(channel) + 4) % 16, 50, (k / 2) % 16, tag);
+        if ((k / 2) % 2 == 0) send(port, !write, 4'hF, channel, (chain_bank(channel) + 4) % 16, 50, (k / 4) % 16, tag);
+        else send(port, write, 4'hF, channel, companion_bank(channel), 70, (k / 4) % 16, tag);
         k++;
       end
       @(negedge mclk);
@@ -1878,6 +1889,7 @@ module habanera_mcs_tb;
   task automatic rescue_chain(bit write);
     timing_t t = quick_start();
     int tags [8][TABLE_ENTRIES];
+    int tag;
     longint limit;
     bit done;
     t.trcd = 56;
@@ -1904,21 +1916,26 @@ module habanera_mcs_tb;
       chain_acts[n] = 0;
       chain_used[n] = 1'b1;
     end
+    for (int n = 0; n < NUM_CHANNELS; n++) send(n % 4, write, 4'b0001, n, chain_bank(n), 299, 0, tag);
+    wait_idle(2000);
     chain_on = 1'b1;
-    for (int k = 0; k < TABLE_ENTRIES; k++) begin
+    for (int k = 0; k < CHAIN_LISTS; k++) begin
+      if (k == 0) begin
+        for (int n = 0; n < NUM_CHANNELS; n++) send(n % 4, write, 4'hF, n, companion_bank(n), 70, 0, tag);
+      end
       for (int n = 0; n < NUM_CHANNELS; n++) begin
         send(n % 4, write, 4'b0001, n, chain_bank(n), 300 + k, 0, tags[n][k]);
         chain_rows[n].push_back(14'(300 + k));
       end
     end
 
-    // Stream of the other direction
+    // Stream of both directions
     hits_backlog = TABLE_ENTRIES + 6;
     for (int p = 0; p < NUM_PORTS; p++) begin
       automatic int port = p;
       hits_on[port] = 1'b1;
       fork
-        other_direction_port(port, !write);
+        chain_stream_port(port, write);
       join_none
     end
 
@@ -1927,16 +1944,16 @@ module habanera_mcs_tb;
     while (!done && cycle < limit) begin
       wait_cycles(8);
       done = 1'b1;
-      for (int n = 0; n < NUM_CHANNELS; n++) done &= u_sb.completion(n, tags[n][TABLE_ENTRIES - 1]) >= 0;
+      for (int n = 0; n < NUM_CHANNELS; n++) done &= u_sb.completion(n, tags[n][CHAIN_LISTS - 1]) >= 0;
     end
     stop_hits();
     wait_idle(5000);
     chain_on = 1'b0;
     hits_backlog = 0;
     for (int n = 0; n < NUM_CHANNELS; n++) begin
-      if (chain_acts[n] != TABLE_ENTRIES) begin
+      if (chain_acts[n] != CHAIN_LISTS) begin
         fail("phase", $sformatf("channel %0d sent %0d ACT to bank %0d for %0d lists of %s", n, chain_acts[n], chain_bank(n),
-             TABLE_ENTRIES, write ? "writes" : "reads"));
+             CHAIN_LISTS, write ? "writes" : "reads"));
       end
     end
   endtask
@@ -1944,10 +1961,13 @@ module habanera_mcs_tb;
   // RESCUED LIST HOLDS THE PHASE
   // Steady write hits keep banks 2 and 5 open on every channel, with the queued writes above the
   // high watermark. A read to bank 9 gets its row during the write phase and waits there. A read
-  // to another row of bank 2 then waits row_wait for its bank, which is closed and opened for it.
-  // From that activate the phase must follow the read until the read has issued, although the
-  // read on bank 9 issues first and the writes are still above the high watermark. Only the
-  // column commands already picked when the activate issues may reach the port after it as WR.
+  // to another row of bank 2 waits row_wait for its bank, which is closed and opened for it. From
+  // that activate the phase must follow the read until the read has issued, although the read on
+  // bank 9 issues first and the writes are still above the high watermark. Only the column
+  // commands already picked when the activate issues may reach the port after it as WR. Two
+  // short writes to rows that need an activate hold the lowest entries of the row-group table
+  // while the hit lists take theirs, so the two reads take the first two entries, in one order
+  // and then in the other. Every other entry holds a list of the rescue chain.
   localparam int HOLD_BANK = 2;
   localparam int HOLD_ROW = 41;
   localparam int HOLD_SLACK = 2;
@@ -1989,6 +2009,7 @@ module habanera_mcs_tb;
     timing_t t = quick_start();
     int other_tags [8];
     int held_tags [8];
+    int tag;
     longint bound;
     t.trcd = 30;
     t.trefipb = 1023;
@@ -2000,37 +2021,44 @@ module habanera_mcs_tb;
     power_down();
     configure(t);
     power_up();
-    for (int n = 0; n < NUM_CHANNELS; n++) begin
-      hold_act[n] = -1;
-      hold_served[n] = 1'b1;
-      hold_writes[n] = 0;
-    end
-    hold_on = 1'b1;
-
-    hits_backlog = 12;
-    for (int p = 0; p < NUM_PORTS; p++) start_pair_hits(p, HOLD_BANK, 2, 3, HOLD_ROW - 1, 1'b1);
-    wait_cycles(200);
-    for (int n = 0; n < NUM_CHANNELS; n++) send(n % 4, 1'b0, 4'b0001, n, 9, 60, 0, other_tags[n]);
-    wait_cycles(80);
-    for (int n = 0; n < NUM_CHANNELS; n++) send(n % 4, 1'b0, 4'b0001, n, HOLD_BANK, HOLD_ROW, 0, held_tags[n]);
-
     bound = cfg.row_wait + 2 * LATENCY_LIMIT + t.twr + t.tras + t.trp + t.trcd + t.twtr + 64;
-    wait_cycles(bound);
-    stop_hits();
-    hits_backlog = 0;
-    wait_idle(20000);
-    hold_on = 1'b0;
-    for (int n = 0; n < NUM_CHANNELS; n++) begin
-      longint other = u_sb.first_issue(n, other_tags[n]);
-      longint held = u_sb.first_issue(n, held_tags[n]);
-      if (n == 0) $display("read that waited row_wait: ACT at %0d, its RD at %0d, the other read's RD at %0d", hold_act[n],
-                           held, other);
-      if (hold_act[n] < 0 || held < 0 || held - u_sb.acceptance(n, held_tags[n]) > bound) begin
-        fail("phase", $sformatf("channel %0d read to row %0d of bank %0d, behind write hits, not issued within %0d cycles",
-             n, HOLD_ROW, HOLD_BANK, bound));
-      end else if (other < hold_act[n] || other > held) begin
-        fail("phase", $sformatf("channel %0d read to bank 9 issued at %0d, not between the ACT at %0d and the waiting read at %0d, so the case was not set up",
-             n, other, hold_act[n], held));
+    for (int round = 0; round < 2; round++) begin
+      for (int n = 0; n < NUM_CHANNELS; n++) begin
+        hold_act[n] = -1;
+        hold_served[n] = 1'b1;
+        hold_writes[n] = 0;
+      end
+      hold_on = 1'b1;
+      for (int n = 0; n < NUM_CHANNELS; n++) begin
+        send(n % 4, 1'b1, 4'b0001, n, 12, 7 + round, 0, tag);
+        send(n % 4, 1'b1, 4'b0001, n, 13, 7 + round, 0, tag);
+      end
+      hits_backlog = 12;
+      for (int p = 0; p < NUM_PORTS; p++) start_pair_hits(p, HOLD_BANK, 2, 3, HOLD_ROW - 1, 1'b1);
+      wait_cycles(200);
+      for (int n = 0; n < NUM_CHANNELS; n++) begin
+        if (round == 0) send(n % 4, 1'b0, 4'b0001, n, HOLD_BANK, HOLD_ROW, 0, held_tags[n]);
+        send(n % 4, 1'b0, 4'b0001, n, 9, 60, 0, other_tags[n]);
+        if (round == 1) send(n % 4, 1'b0, 4'b0001, n, HOLD_BANK, HOLD_ROW, 0, held_tags[n]);
+      end
+
+      wait_cycles(bound);
+      stop_hits();
+      hits_backlog = 0;
+      wait_idle(20000);
+      hold_on = 1'b0;
+      for (int n = 0; n < NUM_CHANNELS; n++) begin
+        longint other = u_sb.first_issue(n, other_tags[n]);
+        longint held = u_sb.first_issue(n, held_tags[n]);
+        if (n == 0) $display("read that waited row_wait: ACT at %0d, its RD at %0d, the other read's RD at %0d", hold_act[n],
+                             held, other);
+        if (hold_act[n] < 0 || held < 0 || held - u_sb.acceptance(n, held_tags[n]) > bound) begin
+          fail("phase", $sformatf("channel %0d read to row %0d of bank %0d, behind write hits, not issued within %0d cycles",
+               n, HOLD_ROW, HOLD_BANK, bound));
+        end else if (other < hold_act[n] || other > held) begin
+          fail("phase", $sformatf("channel %0d read to bank 9 issued at %0d, not between the ACT at %0d and the waiting read at %0d, so the case was not set up",
+               n, other, hold_act[n], held));
+        end
       end
     end
     power_down();
