@@ -220,6 +220,7 @@ module habanera_mcs_tb;
   int srx_seen;
   longint srx_cycle;
   int sre_seen;
+  longint sre_cycle;
   bit good_before;
   longint good_rise_cycle;
 
@@ -261,7 +262,10 @@ module habanera_mcs_tb;
         srx_seen++;
         srx_cycle = cycle;
       end
-      if (ch_cmd[0][43] && ch_cmd[0][42:40] == OP_SRE) sre_seen++;
+      if (ch_cmd[0][43] && ch_cmd[0][42:40] == OP_SRE) begin
+        sre_seen++;
+        sre_cycle = cycle;
+      end
 
       // Channels start only after pwr_good has been high for 64 cycles
       if (pwr_good && !good_before) good_rise_cycle = cycle;
@@ -886,6 +890,7 @@ module habanera_mcs_tb;
     longest_limits();
     rescue_chain(1'b1);
     rescue_chain(1'b0);
+    rescue_holds_phase();
   endtask
 
   // LONGEST LIMITS
@@ -1802,15 +1807,21 @@ module habanera_mcs_tb;
   endtask
 
   // ROW WAIT RESCUE ON EVERY TABLE ENTRY
-  // Single-sector requests of one direction go to as many rows of one bank as the row-group table
-  // has entries, on an idle channel, so each list takes its own entry. A stream of the other
-  // direction on another bank follows and keeps that phase able to issue. With row_wait 1 every
-  // activate of the bank after the first serves a list that has waited, so the phase must follow
-  // that list and the row must stay open until the list has issued. The activates must come in the
-  // order in which the lists were made, and each must see a column command before the bank
-  // closes, no later than tRCD and a turnaround after its activate. tRCD keeps the first list from
-  // issuing until the last one is made. The watermarks turn the phase to the stream's direction
-  // whenever the stream can issue, so only the rescue holds it for a list of the bank under test.
+  // Single-sector requests of one direction go to rows of one bank on an idle channel, one list for
+  // every entry of the row-group table but the first, which a full request of the same direction to
+  // a third bank takes just before them. An earlier request leaves another row of the bank open, so
+  // with row_wait 1 every activate of the bank serves a list that has waited. A stream follows with
+  // requests of the other direction on another bank and hits of the chain's direction on the third
+  // bank's row, which stays open and ready. The phase must follow each list whose row has been
+  // activated, and the row must stay open, until the list has issued, although the third bank's
+  // list issues first in that phase. The activates must come in the order in which the lists were
+  // made, and each must see a column command before the bank closes, no later than tRCD and a
+  // turnaround after its activate. tRCD keeps the first list from issuing until the last one is
+  // made. The watermarks turn the phase to the stream's other direction whenever it can issue and
+  // the phase has issued, so only the rescue holds it for a list of the bank under test. The stream
+  // finds no free entry before the first list has completed, so the first two entries are left to
+  // the test of a rescued list below.
+  localparam int CHAIN_LISTS = TABLE_ENTRIES - 1;
   bit chain_on;
   longint chain_limit;
   logic [13:0] chain_rows [8][$];
@@ -1820,6 +1831,10 @@ module habanera_mcs_tb;
 
   function automatic int chain_bank(int channel);
     return 8 + channel;
+  endfunction
+
+  function automatic int companion_bank(int channel);
+    return (chain_bank(channel) + 6) % 16;
   endfunction
 
   always @(negedge mclk) begin
@@ -1857,13 +1872,14 @@ module habanera_mcs_tb;
     end
   end
 
-  task automatic other_direction_port(int port, bit write);
+  task automatic chain_stream_port(int port, bit write);
     int k = 0;
     int tag;
     while (hits_on[port]) begin
       int channel = port + 4 * (k % 2);
       if (u_l2.waiting(port) < 3 && u_sb.pending_on(channel) < hits_backlog) begin
-        send(port, write, 4'hF, channel, (chain_bank(channel) + 4) % 16, 50, (k / 2) % 16, tag);
+        if ((k / 2) % 2 == 0) send(port, !write, 4'hF, channel, (chain_bank(channel) + 4) % 16, 50, (k / 4) % 16, tag);
+        else send(port, write, 4'hF, channel, companion_bank(channel), 70, (k / 4) % 16, tag);
         k++;
       end
       @(negedge mclk);
@@ -1873,6 +1889,7 @@ module habanera_mcs_tb;
   task automatic rescue_chain(bit write);
     timing_t t = quick_start();
     int tags [8][TABLE_ENTRIES];
+    int tag;
     longint limit;
     bit done;
     t.trcd = 56;
@@ -1899,21 +1916,26 @@ module habanera_mcs_tb;
       chain_acts[n] = 0;
       chain_used[n] = 1'b1;
     end
+    for (int n = 0; n < NUM_CHANNELS; n++) send(n % 4, write, 4'b0001, n, chain_bank(n), 299, 0, tag);
+    wait_idle(2000);
     chain_on = 1'b1;
-    for (int k = 0; k < TABLE_ENTRIES; k++) begin
+    for (int k = 0; k < CHAIN_LISTS; k++) begin
+      if (k == 0) begin
+        for (int n = 0; n < NUM_CHANNELS; n++) send(n % 4, write, 4'hF, n, companion_bank(n), 70, 0, tag);
+      end
       for (int n = 0; n < NUM_CHANNELS; n++) begin
         send(n % 4, write, 4'b0001, n, chain_bank(n), 300 + k, 0, tags[n][k]);
         chain_rows[n].push_back(14'(300 + k));
       end
     end
 
-    // Stream of the other direction
+    // Stream of both directions
     hits_backlog = TABLE_ENTRIES + 6;
     for (int p = 0; p < NUM_PORTS; p++) begin
       automatic int port = p;
       hits_on[port] = 1'b1;
       fork
-        other_direction_port(port, !write);
+        chain_stream_port(port, write);
       join_none
     end
 
@@ -1922,18 +1944,126 @@ module habanera_mcs_tb;
     while (!done && cycle < limit) begin
       wait_cycles(8);
       done = 1'b1;
-      for (int n = 0; n < NUM_CHANNELS; n++) done &= u_sb.completion(n, tags[n][TABLE_ENTRIES - 1]) >= 0;
+      for (int n = 0; n < NUM_CHANNELS; n++) done &= u_sb.completion(n, tags[n][CHAIN_LISTS - 1]) >= 0;
     end
     stop_hits();
     wait_idle(5000);
     chain_on = 1'b0;
     hits_backlog = 0;
     for (int n = 0; n < NUM_CHANNELS; n++) begin
-      if (chain_acts[n] != TABLE_ENTRIES) begin
+      if (chain_acts[n] != CHAIN_LISTS) begin
         fail("phase", $sformatf("channel %0d sent %0d ACT to bank %0d for %0d lists of %s", n, chain_acts[n], chain_bank(n),
-             TABLE_ENTRIES, write ? "writes" : "reads"));
+             CHAIN_LISTS, write ? "writes" : "reads"));
       end
     end
+  endtask
+
+  // RESCUED LIST HOLDS THE PHASE
+  // Steady write hits keep banks 2 and 5 open on every channel, with the queued writes above the
+  // high watermark. A read to bank 9 gets its row during the write phase and waits there. A read
+  // to another row of bank 2 waits row_wait for its bank, which is closed and opened for it. From
+  // that activate the phase must follow the read until the read has issued, although the read on
+  // bank 9 issues first and the writes are still above the high watermark. Only the column
+  // commands already picked when the activate issues may reach the port after it as WR. Two
+  // short writes to rows that need an activate hold the lowest entries of the row-group table
+  // while the hit lists take theirs, so the two reads take the first two entries, in one order
+  // and then in the other. Every other entry holds a list of the rescue chain.
+  localparam int HOLD_BANK = 2;
+  localparam int HOLD_ROW = 41;
+  localparam int HOLD_SLACK = 2;
+  bit hold_on;
+  longint hold_act [8];
+  bit hold_served [8];
+  int hold_writes [8];
+
+  always @(negedge mclk) begin
+    if (hold_on) begin
+      for (int n = 0; n < NUM_CHANNELS; n++) begin
+        command_t c;
+        c = command_t'(ch_cmd[n]);
+        if (hold_act[n] >= 0 && !hold_served[n]) begin
+          if (c.col_valid && int'(c.col_bank) == HOLD_BANK) begin
+            hold_served[n] = 1'b1;
+          end else if (c.col_valid && c.col_write && cycle > hold_act[n] + HOLD_SLACK) begin
+            hold_writes[n]++;
+            if (hold_writes[n] == 1) begin
+              fail("phase", $sformatf("channel %0d WR %0d cycles after the ACT of row %0d of bank %0d for a read that waited row_wait, before that read",
+                   n, cycle - hold_act[n], HOLD_ROW, HOLD_BANK));
+            end
+          end
+          if (c.row_valid && (c.row_op == OP_PREA || (c.row_op == OP_PRE && int'(c.row_bank) == HOLD_BANK))) begin
+            fail("phase", $sformatf("channel %0d closed row %0d of bank %0d before the read that waited for it",
+                 n, HOLD_ROW, HOLD_BANK));
+            hold_served[n] = 1'b1;
+          end
+        end
+        if (c.row_valid && c.row_op == OP_ACT && int'(c.row_bank) == HOLD_BANK && c.row_addr == HOLD_ROW) begin
+          hold_act[n] = cycle;
+          hold_served[n] = 1'b0;
+        end
+      end
+    end
+  end
+
+  task automatic rescue_holds_phase();
+    timing_t t = quick_start();
+    int other_tags [8];
+    int held_tags [8];
+    int tag;
+    longint bound;
+    t.trcd = 30;
+    t.trefipb = 1023;
+    t.row_wait = 40;
+    t.wr_high = 4;
+    t.wr_low = 0;
+    t.wr_age = 1023;
+    t.rd_starve = 1023;
+    power_down();
+    configure(t);
+    power_up();
+    bound = cfg.row_wait + 2 * LATENCY_LIMIT + t.twr + t.tras + t.trp + t.trcd + t.twtr + 64;
+    for (int round = 0; round < 2; round++) begin
+      for (int n = 0; n < NUM_CHANNELS; n++) begin
+        hold_act[n] = -1;
+        hold_served[n] = 1'b1;
+        hold_writes[n] = 0;
+      end
+      hold_on = 1'b1;
+      for (int n = 0; n < NUM_CHANNELS; n++) begin
+        send(n % 4, 1'b1, 4'b0001, n, 12, 7 + round, 0, tag);
+        send(n % 4, 1'b1, 4'b0001, n, 13, 7 + round, 0, tag);
+      end
+      hits_backlog = 12;
+      for (int p = 0; p < NUM_PORTS; p++) start_pair_hits(p, HOLD_BANK, 2, 3, HOLD_ROW - 1, 1'b1);
+      wait_cycles(200);
+      for (int n = 0; n < NUM_CHANNELS; n++) begin
+        if (round == 0) send(n % 4, 1'b0, 4'b0001, n, HOLD_BANK, HOLD_ROW, 0, held_tags[n]);
+        send(n % 4, 1'b0, 4'b0001, n, 9, 60, 0, other_tags[n]);
+        if (round == 1) send(n % 4, 1'b0, 4'b0001, n, HOLD_BANK, HOLD_ROW, 0, held_tags[n]);
+      end
+
+      wait_cycles(bound);
+      stop_hits();
+      hits_backlog = 0;
+      wait_idle(20000);
+      hold_on = 1'b0;
+      for (int n = 0; n < NUM_CHANNELS; n++) begin
+        longint other = u_sb.first_issue(n, other_tags[n]);
+        longint held = u_sb.first_issue(n, held_tags[n]);
+        if (n == 0) $display("read that waited row_wait: ACT at %0d, its RD at %0d, the other read's RD at %0d", hold_act[n],
+                             held, other);
+        if (hold_act[n] < 0 || held < 0 || held - u_sb.acceptance(n, held_tags[n]) > bound) begin
+          fail("phase", $sformatf("channel %0d read to row %0d of bank %0d, behind write hits, not issued within %0d cycles",
+               n, HOLD_ROW, HOLD_BANK, bound));
+        end else if (other < hold_act[n] || other > held) begin
+          fail("phase", $sformatf("channel %0d read to bank 9 issued at %0d, not between the ACT at %0d and the waiting read at %0d, so the case was not set up",
+               n, other, hold_act[n], held));
+        end
+      end
+    end
+    power_down();
+    configure(quick_start());
+    power_up();
   endtask
 
   // One refresh falls due every tREFIpb, and at most ref_postpone of them are owed at once
@@ -2222,6 +2352,7 @@ module habanera_mcs_tb;
     wait_idle(20000);
 
     drain_offsets();
+    idle_through_self_refresh();
     credit_change();
     reversed_requests();
 
@@ -2315,6 +2446,83 @@ module habanera_mcs_tb;
     end
     regulator_off_delay = 30;
     regulator_on_delay = 40;
+  endtask
+
+  // IDLE THROUGH SELF-REFRESH
+  // A channel that has drained stays idle through its SRE, so every STATUS read in SELF_REFRESH
+  // shows all idle bits set. A read samples STATUS in a single mclk cycle, and the rounds aim it
+  // at the last cycle before channel 0's self_refresh bit rises. Channel 0 keeps one read credit
+  // in the hub until the drain has begun. Each round returns that credit a number of cycles after
+  // a pclk edge of fixed phase against mclk, and reads STATUS a fixed time after the same edge,
+  // so one more cycle of delay moves channel 0's SRE one cycle later against the sample. A
+  // search over the delay ends with a read on either side of the self_refresh rise.
+  realtime mclk_rise_time;
+  realtime mclk_period_seen;
+
+  always @(posedge mclk) begin
+    mclk_period_seen = $realtime - mclk_rise_time;
+    mclk_rise_time = $realtime;
+  end
+
+  task automatic idle_through_self_refresh();
+    timing_t t = quick_start();
+    int after_delay = -1;                // largest delay whose read followed the rise
+    int before_delay = 100;              // smallest delay whose read came before it
+    int before_state = -1;
+    longint lead = -1;
+    t.trefipb = 1023;
+    power_down();
+    configure(t);
+    power_up();
+    while (before_delay - after_delay > 1) begin
+      int delay = (after_delay + before_delay) / 2;
+      int tag;
+      longint returned;
+      logic [31:0] status;
+      u_hub.set_hold(0, 1'b1);
+      send(0, 1'b0, 4'b0001, 0, 3, 5, 0, tag);
+      wait_cycles(100);
+      reg_write(REG_PWR_CTRL, 32'd0);
+      do @(negedge pclk); while ($realtime - mclk_rise_time < 0.3 * mclk_period_seen
+                                 || $realtime - mclk_rise_time > 0.7 * mclk_period_seen);
+      fork
+        begin
+          repeat (delay) @(posedge mclk);
+          #0.1;
+          u_hub.set_hold(0, 1'b0);
+          returned = cycle;
+        end
+        begin
+          repeat (16) @(negedge pclk);
+          reg_read(REG_STATUS, status);
+        end
+      join
+      wait_state(ST_OFF, 5000);
+      if (lead >= 0 && sre_cycle - returned != lead) begin
+        fail("power", $sformatf("channel 0 sent SRE %0d cycles after its last credit, %0d in an earlier round",
+             sre_cycle - returned, lead));
+      end
+      lead = sre_cycle - returned;
+      if (status[2:0] == ST_SELF_REFRESH && status[23:16] != 8'hFF) begin
+        fail("power", $sformatf("STATUS %h in SELF_REFRESH shows drained channels not idle", status));
+      end
+      if (status[2:0] == ST_DRAIN || (status[2:0] == ST_SELF_REFRESH && !status[8])) begin
+        before_delay = delay;
+        before_state = int'(status[2:0]);
+      end else begin
+        after_delay = delay;
+      end
+      power_up();
+    end
+    $display("STATUS read just before channel 0's self_refresh rose with the credit returned %0d cycles into the drain, SRE %0d cycles after it",
+             before_delay, lead);
+    if (after_delay < 0 || before_delay >= 100 || before_state != ST_SELF_REFRESH) begin
+      fail("power", $sformatf("no STATUS read fell in SELF_REFRESH just before channel 0's self_refresh rose (delays %0d and %0d, state %0d)",
+           after_delay, before_delay, before_state));
+    end
+    power_down();
+    configure(quick_start());
+    power_up();
   endtask
 
   // CREDIT.init written in RUN
@@ -2631,6 +2839,7 @@ module habanera_mcs_tb;
     end
     wait_idle(20000);
     timing_limits();
+    read_after_write();
   endtask
 
   // TIMING LIMITS
@@ -2706,6 +2915,77 @@ module habanera_mcs_tb;
         while (u_l2.waiting_total() > 12) @(negedge mclk);
       end
     end
+  endtask
+
+  // READ RIGHT AFTER A WRITE
+  // A short write and a full write go to open rows with the low watermark at 1, followed by a
+  // read to another open row. Once the short write completes, the writes still queued are at the
+  // watermark and the phase turns to reads while the full write is still issuing WR, so the read
+  // is ready in the cycle after a WR. With twtr of 2 it must skip exactly that cycle. Each
+  // channel must show a RD exactly twtr after a WR, and the protocol checker fails any closer
+  // one. The short write takes 1 to 3 sectors and shares the full write's bank group or not,
+  // which moves the turn against the full write's WR. The ports send without idle cycles, so the
+  // three requests reach each channel back to back.
+  bit turn_on;
+  longint turn_last_write [8];
+  longint turn_closest [8];
+
+  always @(negedge mclk) begin
+    if (turn_on) begin
+      for (int n = 0; n < NUM_CHANNELS; n++) begin
+        command_t c;
+        c = command_t'(ch_cmd[n]);
+        if (c.col_valid && c.col_write) turn_last_write[n] = cycle;
+        if (c.col_valid && !c.col_write && turn_last_write[n] >= 0 && cycle - turn_last_write[n] < turn_closest[n]) begin
+          turn_closest[n] = cycle - turn_last_write[n];
+        end
+      end
+    end
+  end
+
+  task automatic read_after_write();
+    timing_t t = quick_start();
+    int tag;
+    t.tccd_l = 1;
+    t.twtr = 2;
+    t.trtw = 2;
+    t.wr_high = 4;
+    t.wr_low = 1;
+    t.trefipb = 1023;
+    power_down();
+    configure(t);
+    power_up();
+    for (int p = 0; p < NUM_PORTS; p++) u_l2.set_idle(p, 0);
+    for (int n = 0; n < NUM_CHANNELS; n++) begin
+      for (int bank = 0; bank < 12; bank += 4) send(n % 4, 1'b0, 4'b0001, n, bank, 90, 0, tag);
+      send(n % 4, 1'b0, 4'b0001, n, 1, 90, 0, tag);
+    end
+    wait_idle(2000);
+    for (int n = 0; n < NUM_CHANNELS; n++) begin
+      turn_last_write[n] = -1;
+      turn_closest[n] = 1000;
+    end
+    turn_on = 1'b1;
+    for (int round = 0; round < 6; round++) begin
+      logic [3:0] first_mask = 4'((1 << (round % 3 + 1)) - 1);
+      int second_bank = (round < 3) ? 0 : 4;
+      for (int n = 0; n < NUM_CHANNELS; n++) begin
+        send(n % 4, 1'b1, first_mask, n, 1, 90, round, tag);
+        send(n % 4, 1'b1, 4'hF, n, second_bank, 90, round, tag);
+        send(n % 4, 1'b0, 4'b0011, n, 8, 90, round, tag);
+      end
+      wait_idle(2000);
+    end
+    turn_on = 1'b0;
+    for (int n = 0; n < NUM_CHANNELS; n++) begin
+      if (turn_closest[n] != spacing(t.twtr)) begin
+        fail("ordering", $sformatf("channel %0d closest RD after a WR %0d cycles, expected twtr %0d, so the case was not set up",
+             n, turn_closest[n], t.twtr));
+      end
+    end
+    power_down();
+    configure(quick_start());
+    power_up();
   endtask
 
   // CREDITS
@@ -4277,6 +4557,8 @@ module habanera_mcs_tb;
     oldest_check_on = 1'b0;
     churn_check_on = 1'b0;
     chain_on = 1'b0;
+    hold_on = 1'b0;
+    turn_on = 1'b0;
     review_streams_on = 1'b0;
     port_credit_on = 1'b0;
     rescue_on = 1'b0;
@@ -4287,6 +4569,9 @@ module habanera_mcs_tb;
     srx_seen = 0;
     srx_cycle = 0;
     sre_seen = 0;
+    sre_cycle = 0;
+    mclk_rise_time = 0;
+    mclk_period_seen = 1.0;
     traffic_write_pct = 35;
     traffic_partial_pct = 15;
     traffic_channels = 8'hFF;
