@@ -403,14 +403,14 @@ estimate.
      - 19.0 mW, of which 12.7 mW in its two SRAMs (estimate)
      - 13
    * - top power, workload
-     - 157.9 mW, of which 151.7 mW in the eight partitions (estimate)
-     - 13
+     - 158.0 mW, of which 151.7 mW in the eight partitions (estimate)
+     - 14
    * - ``VDD_SW`` current at 0.7 V, workload and 1.25 times it
      - 217 mA and 271 mA (estimate)
-     - 13
+     - 14
    * - ``VDD`` current at 0.7 V, workload and 1.25 times it
-     - 9 mA and 11 mA (estimate, from the top's own 6.2 mW)
-     - 13
+     - 9 mA and 11 mA (estimate, from the top's own 6.3 mW)
+     - 14
 
 The static drop on each rail must stay within 3% of 0.7 V (21 mV) at 1.25 times the workload's
 power, summed over the two levels. The budget gives 2.5% to the top and 0.5% to the partition.
@@ -434,19 +434,19 @@ run on the same GDS.
      - Run
    * - top
      - ``VDD``
-     - 0.42% (2.0%)
-     - 0.52% (2.5%)
-     - 13
+     - 0.43% (2.0%)
+     - 0.54% (2.5%)
+     - 14
    * - top
      - ``VDD_SW``
      - 1.21% (2.0%)
      - 1.51% (2.5%)
-     - 13
+     - 14
    * - top
      - ``VSS``
      - 1.26% (2.0%)
      - 1.57% (2.5%)
-     - 13
+     - 14
    * - partition
      - ``VDD``
      - 0.21% (0.4%)
@@ -459,37 +459,38 @@ run on the same GDS.
      - 13
    * - sum
      - ``VDD`` (top only)
-     - 0.42% (2.4%)
-     - 0.52% (3.0%)
-     - 13
+     - 0.43% (2.4%)
+     - 0.54% (3.0%)
+     - 14
    * - sum
      - ``VDD_SW`` (top ``VDD_SW`` and partition ``VDD``)
      - 1.42% (2.4%)
      - 1.78% (3.0%)
-     - 13
+     - 13 and 14
    * - sum
      - ``VSS``
      - 1.51% (2.4%)
      - 1.89% (3.0%)
-     - 13
+     - 13 and 14
 
-Run 13's grid meets every limit. The worst drops are 2.93 mV on ``VDD``, 8.48 mV on ``VDD_SW``
-and 8.81 mV on ``VSS`` at the top, and 1.46 mV on ``VDD`` and 1.76 mV on ``VSS`` in the partition.
+The grid meets every limit. The worst drops are 3.04 mV on ``VDD``, 8.48 mV on ``VDD_SW`` and
+8.81 mV on ``VSS`` at the top (run 14, on run 13's grid), and 1.46 mV on ``VDD`` and 1.76 mV on
+``VSS`` in the partition (run 13).
 Run 12's top figures are not used, because that run found no partition run on its inputs and
 left the partitions' current out.
 
 We draw a drop map of each rail from the top's sign-off folder with ``make ir-maps``
-(``IR_SIGNOFF`` names the folder and ``IR_RUN`` the run). The maps of run 13 are
-``runs/img/ir_VDD_run13.png``, ``runs/img/ir_VDD_SW_run13.png`` and ``runs/img/ir_VSS_run13.png``.
+(``IR_SIGNOFF`` names the folder and ``IR_RUN`` the run). The maps of run 14 are
+``runs/img/ir_VDD_run14.png``, ``runs/img/ir_VDD_SW_run14.png`` and ``runs/img/ir_VSS_run14.png``.
 Sign-off's voltage file lists each partition as a single terminal, so the maps show the drop at
 every node of the top's grid instead. OpenROAD rebuilds the grid's resistor network from the final
 database with sign-off's feed points, loads and layer resistances (``write_pg_spice``). The drop at
 each node is then the least sum of current times resistance over a path of segments back to a feed
 point, with sign-off's own segment currents, because current only flows towards higher drop. A map
 is drawn only when its worst drop equals sign-off's figure for the rail within 0.01 mV and every
-terminal of sign-off's voltage file agrees with it as closely. In run 13 the worst drops were
-2.927 mV on ``VDD``, 8.478 mV on ``VDD_SW`` (in ``u_chan_1``, sign-off 8.479 mV) and 8.809 mV on
-``VSS`` (in ``u_chan_0``, sign-off 8.808 mV).
+terminal of sign-off's voltage file agrees with it as closely. In run 14 the worst drops were
+3.043 mV on ``VDD``, 8.478 mV on ``VDD_SW`` (in ``u_chan_1``, sign-off 8.479 mV) and 8.810 mV on
+``VSS`` (in ``u_chan_0``, sign-off 8.810 mV).
 
 Test
 ----

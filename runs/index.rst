@@ -299,6 +299,26 @@ run reaches the clock tree and routing.
      - 0
      - 2,108
      - `partition signed off <13-partition-signoff-pass.rst>`_
+   * - 14
+     - ``habanera_mcs``
+     - global route
+     - +37.4
+     - 0
+     - +3.7 (FF)
+     - 0
+     - -
+     - 2,050
+     - `top below M8, clamps, clock leaf <14-top-layers-clamps-leaves.rst>`_
+   * - 14
+     - ``habanera_mcs``
+     - ECO and final, sign-off
+     - +38.2
+     - 0
+     - +14.1 (FF)
+     - 0
+     - 0
+     - 2,117
+     - `top below M8, clamps, clock leaf <14-top-layers-clamps-leaves.rst>`_
 
 Bench runs that decided an RTL change are recorded apart from the flow runs:
 `column-command share, three attempts <column-share.rst>`_.
