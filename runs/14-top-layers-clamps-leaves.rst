@@ -64,7 +64,7 @@ Routed hold fell to -11.4 ps against -20.2 ps, but the ECO still added 897 hold 
 (run 13: 768), now after the clamps where a partition output was on the path.
 
 The top's whole ``signoff run --record`` at commit ``fa761cd`` (the pending list without the
-routing and clock-slew rows) took 67 minutes with 8 jobs, beside the project's checks, and ended:
+routing and clock-slew rows) took 60 minutes with 8 jobs, beside the project's checks, and ended:
 
 .. code-block:: text
 
@@ -147,3 +147,63 @@ The hand-off's UPF check passes again: every partition output drives only its cl
 hold buffers on the paths from a partition's command register to the top's command-port register
 now sit between the clamp and the register. A partition-to-top hold path reads +20.6 ps in flat
 timing, against +10.4 ps in run 13.
+
+Bench checks for the surviving mutants
+--------------------------------------
+
+Run 13 left four partition mutants and five top mutants alive. Three bench runs gained checks
+from the specification (merged at commit ``093720d``). No run was added, because sign-off takes at
+most 12 bench runs and both levels had 12.
+
+- ``test=phase``: a list rescued by ``row_wait`` holds the phase from its activate until its own
+  first column command, with no WR at the port in between and its row not closed first. The
+  rescue now runs on every table entry, with a list of the same direction issuing first.
+- ``test=power``: every ``STATUS`` read in ``SELF_REFRESH`` shows every channel idle, and one read
+  is placed in the last cycle before channel 0's self-refresh bit rises.
+- ``test=ordering``: with ``twtr`` and ``trtw`` at 2, no RD reaches a channel closer than
+  ``twtr`` after a WR, and each channel must show a RD exactly ``twtr`` after a WR.
+
+Each check fails on its broken case in ``tests/cases`` (``bench_rescue_one_cycle.sed``,
+``bench_self_refresh_code_seven.sed``, ``bench_twtr_hold_inverted.sed``). The bench's simulated
+cycles rose from 268,615 to 277,311, and all runs of a level took 31.0 s (partition) and 29.9 s
+(top) in the record runs, against 40 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Result
+   * - partition 17, 20, 21
+     - ``u_table.rescued_q`` cleared a cycle early
+     - caught by ``test=phase``
+   * - partition 100
+     - ``u_mode`` passes through state code 7 before ``SELF_REFRESH``
+     - caught by ``test=power``
+   * - top 91
+     - ``spaced_twtr`` of ``u_chan_6`` inverted
+     - caught by ``test=ordering``
+   * - top 19
+     - ``column_valid_q`` of ``u_chan_3`` loses its reset
+     - survives. A partition is in reset only while isolated, and power-up gives it 16 reset
+       edges, so the register is 0 again before isolation ends.
+   * - top 29 and 109
+     - a bank timer's comparison of its hold value, one bit stuck
+     - survive. These timers load only on an ACT, with a hold value that is static while the
+       channel runs, so the comparison never changes the count in any mode the specification
+       gives.
+   * - top 27
+     - the ``pclk`` reset synchronizer one stage short
+     - survives. The APB slave leaves reset one ``pclk`` edge early. The specification states no
+       release latency for it, so no check can be written from it.
+
+The reasons for the four survivors are reasoning, not proofs. The partition's ``signoff run
+--record`` at commit ``093720d`` took 46 minutes with 5 jobs, beside the top's runs, and ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS mcs_channel: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Its mutants check caught 30 of 30 (one replaced as proved equivalent) and 20 of 20 of the
+control draw, and every recorded figure equals run 13's. The top's record run above was at the
+bench before these checks (commit ``fa761cd``).
