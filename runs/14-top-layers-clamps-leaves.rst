@@ -110,6 +110,17 @@ registers' mean arrival, and the flow read +14.1 ps as its worst hold. This path
 in the flow's reports. The margin is thin, and a later top run should repair hold on the inputs
 against sign-off's reference pin.
 
+The top's ``signoff run --release`` ran at commit ``76dc27d``, with the record run's figures in
+``runs/signoff.csv`` and the bench checks described below, and ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL habanera_mcs (not signed off): 28 passed; failed: goals; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The record check passed with 18 of 18 figures, and the mutants check caught 27 of 30 and 19 of
+20 of the control draw on the new bench. Goals fails here rather than staying open, since a
+release run allows no open item.
+
 Project checks
 --------------
 
@@ -207,3 +218,10 @@ The reasons for the four survivors are reasoning, not proofs. The partition's ``
 Its mutants check caught 30 of 30 (one replaced as proved equivalent) and 20 of 20 of the
 control draw, and every recorded figure equals run 13's. The top's record run above was at the
 bench before these checks (commit ``fa761cd``).
+
+The partition's ``signoff run --release`` at commit ``832fcc1`` took 46 minutes with 5 jobs and
+ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS mcs_channel: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults

@@ -6,68 +6,64 @@ bank and row, and issues one row and one column command per channel per cycle at
 built in ASAP7 as an always-on top (`habanera_mcs`) and eight copies of a channel scheduler
 partition (`mcs_channel`) on a switched supply, with 16 SRAM macros.
 
-![Top level, final database of run 13](runs/img/habanera_mcs_final_13.png)
+![Top level, final database of run 14](runs/img/habanera_mcs_final_14.png)
 
 ## Status
 
-Run 13 built both levels from the RTL after release 1.0 (commit `005cc64`, with flow changes
-from commits `053f77f`, `612ed78` and `53f45a9`), in a clean clone at 10 threads
-([run 13](runs/13-partition-signoff-pass.rst)).
+Run 13 built both levels from the RTL after release 1.0 (commit `005cc64`)
+([run 13](runs/13-partition-signoff-pass.rst)). Run 14 rebuilt the top on run 13's partition with
+three flow changes that run 13 called for (commits `afc0b6e` and `debd268`)
+([run 14](runs/14-top-layers-clamps-leaves.rst)).
 
-- The partition `mcs_channel` is **signed off**. Its `signoff run --record` ended SIGNOFF PASS
-  with 27 checks passed, and its `signoff run --release` ended SIGNOFF PASS with 28.
-- The top `habanera_mcs` is **not signed off**. Its `signoff run --record` ended SIGNOFF FAIL
-  (see below). Slew, levels, IR with the partitions' current, LVS, timing and the bench pass.
-  Routing fails on 4 nets with a short M8 segment at the south edge, and clocks on one clock pin
-  at 61.4 ps against 60 ps at TT. The column-command share is open at 80.3% against 85%.
-  Its `signoff run --release` ended SIGNOFF FAIL on routing, clocks and goals, with 26 checks
-  passed, the record among them.
+- The partition `mcs_channel` is **signed off** on run 13's layout. After the bench gained the
+  checks that catch its last four mutants, its `signoff run --record` ended SIGNOFF PASS again
+  with 27 checks passed (commit `093720d`), with the same figures as run 13,
+  and its `signoff run --release` at commit `832fcc1` ended SIGNOFF PASS with 28 checks passed.
+- The top `habanera_mcs` is **not signed off**. Its `signoff run --record` on run 14 ended
+  SIGNOFF OPEN with 27 checks passed and one item open: the column-command share, 80.3% against
+  85%. Routing, clock slew, timing, slew, levels, IR with the partitions' current, LVS and DRC
+  pass. Its `signoff run --release` at commit `76dc27d` ended SIGNOFF FAIL on goals alone, since
+  a release allows no open item, with 28 checks passed, the record among them.
 
 Version 1.0 is commit `8c9a48c` (tag `v1.0`), built and recorded in
 [run 12](runs/12-release-1.0.rst), where both levels ended SIGNOFF OPEN and the partition's
-`--release` ended SIGNOFF FAIL on 4 slew pins. The figures below are from run 13 unless a run
-is named.
+`--release` ended SIGNOFF FAIL on 4 slew pins. The figures below are from run 13 for the
+partition and run 14 for the top and the block.
 
-| Target | Limit | Measured in run 13 |
+| Target | Limit | Measured |
 |---|---|---|
-| `mclk` setup | 875 MHz at SS, 0.63 V, 100 C, 5% OCV | partition +25.6 ps, top +42.1 ps (sign-off); +28.2 ps in flat timing |
-| Hold | no negative slack at SS and FF | partition +11.5 ps, top +5.0 ps (sign-off, FF); +10.4 ps in flat timing, +16.6 ps from the top into a partition |
-| Routing, DRC and LVS | no overflow, no marker, kit DRC and LVS clean | partition pass; top LVS pass, routing fails on 4 nets above M7 |
+| `mclk` setup | 875 MHz at SS, 0.63 V, 100 C, 5% OCV | partition +25.6 ps, top +38.2 ps (sign-off); +28.2 ps in flat timing |
+| Hold | no negative slack at SS and FF | partition +11.5 ps, top +1.2 ps (sign-off, FF); +11.5 ps in flat timing, +17.6 ps from the top into a partition |
+| Routing, DRC and LVS | no overflow, no marker, kit DRC and LVS clean | pass at both levels |
 | Slew | at most 0.32 ns | pass at both levels |
-| Clock slew | at most 60 ps at TT | partition 36.4 ps; top 61.4 ps on 1 of 1,758 pins |
+| Clock slew | at most 60 ps at TT | partition 36.4 ps, top 24.2 ps |
 | Column-command share, sustained workload | at least 85% | 80.3% on the least channel (sign-off bench) |
 | L2 port to command port, idle channel, row open | at most 12 cycles | 7 |
 | Die area | partition at most 9,000 um2, top at most 100,000 um2 | 8,968 um2 (90 x 99.648 um); 99,718 um2 (400 x 249.296 um) |
-| Static IR drop | 0.4% partition, 2.0% top | partition 0.21% (`VDD`) and 0.25% (`VSS`); top 0.42% (`VDD`), 1.21% (`VDD_SW`) and 1.26% (`VSS`) with every partition's current |
-| Size | 35,526 placed cells in the partition, 13,689 at the top, 297,897 in all | 36,384, 15,959 and 307,031 |
-| Power on the workload | | partition 19.0 mW; top 157.9 mW, of which 151.7 mW in the partitions |
+| Static IR drop | 0.4% partition, 2.0% top | partition 0.21% (`VDD`) and 0.25% (`VSS`); top 0.43% (`VDD`), 1.21% (`VDD_SW`) and 1.26% (`VSS`) with every partition's current |
+| Size | 35,526 placed cells in the partition, 13,689 at the top, 297,897 in all | 36,384, 16,082 and 307,154 |
+| Power on the workload | | partition 19.0 mW; top 158.0 mW, of which 151.7 mW in the partitions |
 | SLVT share | at most 32% of cells | partition 0.5%, top 0.4% |
-| Bench | every run passes; 90% line and branch coverage; mutants | 15 runs pass at the partition and 16 at the top; 100% lines and branches at both levels; mutants caught 90% at both levels (95% and 90% of the control draw) |
+| Bench | every run passes; 90% line and branch coverage; mutants | 15 runs pass at the partition and 16 at the top; 100% lines and branches at both levels; mutants caught 100% at the partition (30 of 30, and 20 of 20 of the control draw) and 90% at the top (27 of 30, and 19 of 20 of the control draw, in its release run) |
 | Netlist simulations | scan shift, four-state reset and power sequence, gate-level bench | all pass: scan shift through 36 chains, reset and power sequence on the synthesized and final netlists, gate-level bench 24 of 24 runs at both levels |
-| Hand-off | views, SDC and UPF of both levels | 21 views and the SDC pass; the UPF check fails on the top (see open items) |
+| Hand-off | views, SDC and UPF of both levels | pass: 21 views, the SDC of both levels and the UPF |
 
 ## Open items
 
 Every open item of sign-off stands in `signoff/pending` with its figure, its cause and its
-attempts. The isolation and mutant items below come from the project's own checks.
+attempts. The mutant and hold items below come from the project's own checks and runs.
 
-- Top routing: 4 nets (`ch3_cmd[10]`, `ch3_cmd[36]`, `l2_0_req_data[11]`, `l2_0_req_data[34]`)
-  have a short M8 segment within 4 um of the south edge. M8 was named as a signal layer with no
-  capacity, so that the global router opens M7 over the partitions, and the detailed router took
-  M8 as its top layer too. The project's floorplan check of the top fails on the same setting.
-  The next route of the top gives the detailed router M7 as its top layer.
-- Top clock slew: one register (`chan_req_data[3]`) hangs on a branch net of the register tree
-  rather than on a leaf, and its clock pin reads 61.4 ps at TT.
-- Top isolation: hold repair placed 41 always-on buffers between command outputs of `u_chan_0`,
-  `u_chan_1` and `u_chan_6` and their clamps, so the hand-off's UPF check fails on run 13's top.
-  The clamps still hold the ports, but those buffers' inputs float while `VDD_SW` is off. The
-  flow does not yet keep repair off these nets.
 - Column-command share: 80.3% on the least channel against 85%. The remaining losses per
   channel are `tccd_l` with one bank group eligible (9.1%), no read credit (5.3%) and turnaround
   (3.5%), as the specification's loss table gives them.
 - Design review cases C4, C8 and D1 fail their bench tests. D2 to D5 and D8 pass their tests and
   are open in the wording of the specifications.
-- Four of the partition's mutants survive its bench (90% caught). Each needs a better test.
+- Four mutants survive the top's bench (top 19, 27, 29 and 109). Three change no port in any mode
+  that the specification gives, by the reasoning in the run 14 record, and the fourth (27, the
+  `pclk` reset synchronizer one stage short) changes only the release latency of the APB slave,
+  which the specification does not state.
+- The top's hold at sign-off is +1.2 ps at FF, on an L2 input whose budget counts from a
+  reference register clocked 38 ps before the capturing one.
 
 ## Layout of the repository
 
