@@ -119,7 +119,9 @@ The top's ``signoff run --release`` ran at commit ``76dc27d``, with the record r
 
 The record check passed with 18 of 18 figures, and the mutants check caught 27 of 30 and 19 of
 20 of the control draw on the new bench. Goals fails here rather than staying open, since a
-release run allows no open item.
+release run allows no open item. Both top runs' levels check read the partition's run 13
+sign-off folder (commit ``005cc64``, same GDS and RTL, bench before the new checks), because the
+partition's runs on the new bench wrote to folders of their own while the top's ran.
 
 Project checks
 --------------
