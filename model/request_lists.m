@@ -576,6 +576,7 @@ var
   held : boolean;
   batched : boolean;
   escape : boolean;
+  table_wait : boolean;
   chosen : group_slot;
   row_command : boolean;
   group : group_id;
@@ -583,13 +584,19 @@ begin
   writes := queued(WRITE);
   reads := queued(READ);
   cover "input waits for a full table" input.valid;
+  -- an input for a new list that finds no free row group, with an entry free
+  table_wait := input.valid & !input_hits() &
+                (exists entry : entry_id do free[entry] end) &
+                !(exists group : group_id do !groups[group].valid end);
 
   -- phase
   -- A phase ends by a watermark or a limit only once it has issued, because
   -- a turnaround can otherwise use up a phase as short as the limits allow.
   -- A phase started by a limit also serves the requests of its direction
   -- queued at its start, a read batch for at most RD_STARVE cycles. The
-  -- escape rule ends a phase at any time.
+  -- escape rule ends a phase at any time. An input that waits for a free
+  -- row group starts a write phase like the high watermark, and the low
+  -- watermark does not end a write phase while it waits.
   changed := false;
   held := !issued & MUTATION != 4;
   batched := batch > 0;
@@ -598,8 +605,9 @@ begin
     cover "read phase held until it issues" held & writes >= WR_HIGH;
     cover "read phase escapes" escape;
     cover "read batch holds off the high watermark" !held & batched & writes >= WR_HIGH;
-    if !held & !batched & (writes >= WR_HIGH | age_count = WR_AGE) then
-      cover "write phase started by age" writes < WR_HIGH;
+    if !held & !batched & (writes >= WR_HIGH | age_count = WR_AGE | table_wait) then
+      cover "write phase started by age" writes < WR_HIGH & !table_wait;
+      cover "write phase started by a waiting input" writes < WR_HIGH & age_count < WR_AGE;
       phase := WRITE;
       changed := true;
     elsif escape & MUTATION != 3 then
@@ -616,7 +624,8 @@ begin
     cover "write phase held until it issues" held & writes <= WR_LOW;
     cover "write phase escapes" escape;
     cover "write batch holds off the low watermark" !held & batched & writes <= WR_LOW;
-    if !held & (starve_count = RD_STARVE | (!batched & writes <= WR_LOW)) then
+    cover "write phase held by a waiting input" !held & !batched & writes <= WR_LOW & table_wait;
+    if !held & (starve_count = RD_STARVE | (!batched & writes <= WR_LOW & !table_wait)) then
       cover "write phase ended by read starvation" writes > WR_LOW;
       phase := READ;
       changed := true;

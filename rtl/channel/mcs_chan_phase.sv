@@ -12,6 +12,7 @@ module mcs_chan_phase (
   input  logic       could_write,
   input  logic       rescue_read,
   input  logic       rescue_write,
+  input  logic       table_wait,   // an insert waits for a free row-group entry
 
   input  logic [8:0] cfg_wr_high,
   input  logic [8:0] cfg_wr_low,
@@ -116,13 +117,18 @@ module mcs_chan_phase (
   // by write age or read starvation also serves a batch of as many requests
   // as its direction had queued, so writes held above the high watermark
   // cannot take a starved read phase back after one read.
+  // An insert that waits for a free row-group entry also starts a write
+  // phase, like the high watermark, and the low watermark does not end that
+  // phase while the insert waits: only a drained write list frees an entry
+  // when the table holds write lists that the read phase cannot serve. Read
+  // starvation still ends it.
   assign batch_hold = batch_q != 9'd0;
   assign batch_done = phase_q ? write_request_done : read_request_done;
 
   assign to_write = could_write && !rescue_read
-                    && (((writes_q >= cfg_wr_high || age_expired) && issued_q && !batch_hold) || !could_read || rescue_write);
+                    && (((writes_q >= cfg_wr_high || age_expired || table_wait) && issued_q && !batch_hold) || !could_read || rescue_write);
   assign to_read = could_read && !rescue_write
-                   && ((((writes_q <= cfg_wr_low && !batch_hold) || starve_expired) && issued_q) || !could_write || rescue_read);
+                   && ((((writes_q <= cfg_wr_low && !batch_hold && !table_wait) || starve_expired) && issued_q) || !could_write || rescue_read);
 
   always_ff @(posedge clk) begin
     if (reset) begin

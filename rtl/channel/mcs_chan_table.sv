@@ -61,7 +61,8 @@ module mcs_chan_table #(
   output logic                              could_write,
   output logic                              rescue_read,     // a starved list got its row and has not issued
   output logic                              rescue_write,
-  output logic                              table_empty
+  output logic                              table_empty,
+  output logic                              table_wait       // the stage needs a new list and no entry is free
 );
 
   localparam int INDEX_WIDTH = $clog2(ROW_GROUPS);
@@ -418,6 +419,7 @@ module mcs_chan_table #(
   assign list_pending = pending_q;
   assign list_open = open_q;
   assign table_empty = !(|valid_q);
+  assign table_wait = stage_valid && (|stage_mask) && !hit_any && !reserve_ready_q;
   assign rescue_read = |(rescued_q & ~write_q);
   assign rescue_write = |(rescued_q & write_q);
 

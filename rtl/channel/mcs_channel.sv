@@ -223,6 +223,7 @@ module mcs_channel #(
   logic                                  rescue_read;
   logic                                  rescue_write;
   logic                                  table_empty;
+  logic                                  table_wait;
   logic                                  write_phase;
   logic                                  row_valid;
   logic [2:0]                            row_op;
@@ -286,7 +287,8 @@ module mcs_channel #(
     .could_write      (could_write),
     .rescue_read      (rescue_read),
     .rescue_write     (rescue_write),
-    .table_empty      (table_empty)
+    .table_empty      (table_empty),
+    .table_wait       (table_wait)
   );
 
   // ENTRY STORE
@@ -363,6 +365,7 @@ module mcs_channel #(
     .could_write   (could_write),
     .rescue_read   (rescue_read),
     .rescue_write  (rescue_write),
+    .table_wait    (table_wait),
     .cfg_wr_high   (wr_high_q),
     .cfg_wr_low    (wr_low_q),
     .cfg_wr_age    (wr_age_q),

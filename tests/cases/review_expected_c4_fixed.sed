@@ -1,1 +1,0 @@
-s/^review_c4 .*/review_c4    pass/

@@ -1,0 +1,1 @@
+s/ || age_expired || table_wait) && issued_q/ || age_expired) \&\& issued_q/
