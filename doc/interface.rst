@@ -418,12 +418,21 @@ Scheduling
 
 The channel works in read or write phase, and issues column commands only of its phase.
 
-- The write phase starts when ``wr_high`` or more writes are queued, or when writes have been
-  queued for ``wr_age`` cycles without a write column command.
-- It ends when at most ``wr_low`` writes are queued, or after ``rd_starve`` cycles of write
-  phase while a read is queued.
-- A phase ends at a watermark, by ``wr_age`` or by ``rd_starve`` only after it has issued a
-  column command of its own direction.
+- The write phase starts when ``wr_high`` or more writes are queued, when writes have been
+  queued for ``wr_age`` cycles without a write column command, or when a request that needs a
+  new list waits for a free row-group entry. A full table of write lists would otherwise hold the
+  channel's input, and with it every L2 port whose next request is for the channel, until
+  ``wr_age``.
+- It ends when at most ``wr_low`` writes are queued and no request waits for a free row-group
+  entry, or after ``rd_starve`` cycles of write phase while a read is queued.
+- A phase ends at a watermark, by ``wr_age``, by ``rd_starve`` or by a waiting request only after
+  it has issued a column command of its own direction.
+- A turn takes effect at the clock edge that ends the cycle in which its condition holds, and
+  the channel sees its own actions late: a request counts as queued from the cycle after it
+  enters the row-group table and until the second cycle after its last column pick, and a phase
+  counts as having issued from the second cycle after its first column pick. So a phase whose
+  end condition already holds picks column commands in at most three cycles, the cycle of its
+  first pick and the two after it, and at ``tccd_l`` 2 at most two of them in one bank group.
 - A write phase started by ``wr_age`` does not end at the low watermark until as many write
   requests have completed as were queued when it started.
 - A read phase started by ``rd_starve`` does not end at the high watermark or by ``wr_age``
@@ -454,6 +463,17 @@ Latency
 A request to an idle channel whose row is open, arriving at an L2 port with ready high, shows
 its first column command at ``ch<n>_cmd`` at most 12 cycles after the edge on which it was
 accepted. The bench's latency run measures 7.
+
+The channel is idle when it holds no request and its last column command left ``ch<n>_cmd`` no
+later than the edge of acceptance. A column command that leaves later delays the request by
+the turnaround, and the channel is then busy at its port.
+
+Refresh comes first. When a per-bank refresh of the request's bank is owed at acceptance or falls
+due within 7 cycles after it, before the request has reached the row-group table, the bank looks
+unused to the refresh: it is precharged and refreshed, and the row is opened again. The first
+column command then shows at most 12 + ``trp`` + ``trfcpb`` + ``trcd`` cycles after acceptance, 96
+cycles at the reset values. A refresh that falls due later waits for the queued request, within
+the postponement that ``ref_postpone`` allows.
 
 Power sequencing
 ----------------

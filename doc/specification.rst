@@ -283,7 +283,15 @@ Cycle  Level      Stage
 
 The edge that accepts the request loads the L2 port register. The bench's latency run measures
 7 cycles from that edge to the first column command on ``ch<n>_cmd`` (figure
-``idle_latency_cycles``), against a limit of 12. The stage register of cycle 4 was added to meet
+``idle_latency_cycles``), against a limit of 12.
+
+A per-bank refresh is sent to a bank that has no queued request. A request is not yet queued in
+its first cycles, so a refresh of its bank that falls due within 7 cycles of its acceptance
+closes the row first. The request then waits for ``trp``, ``trfcpb`` and ``trcd``, at most 96
+cycles at the reset values, and the interface specification (section Latency) states this as a
+condition of the bound (design review case C8). A refresh that falls due later is postponed
+behind the request. Holding the refresh for requests still at the ports would need the top's
+stages to reach the partition's refresh unit, which costs more than the rare wait. The stage register of cycle 4 was added to meet
 timing on the match path (run 2).
 
 Sustained workload
@@ -563,6 +571,19 @@ requests issue:
   phase.
 - A list kept waiting ``row_wait`` cycles by another open row of its bank has that row closed,
   and it receives the bank's next activate.
+- A request that needs a new list and finds no free row-group entry starts a write phase, as
+  the high watermark does, and the low watermark does not end that phase while the request
+  waits. Read starvation still ends it. Only a drained list frees an entry, and in a read phase
+  the write lists never drain. With 23 write lists, too few writes for the watermark, the
+  request used to wait for ``wr_age``, and the full input queue held every L2 port whose next
+  request was for the channel (design review case C4).
+
+A phase turns at the clock edge after its condition holds, and its conditions see the channel's
+own actions late. The counts take a request from the cycle after it enters the table until the
+second cycle after its last column pick, and a phase counts as having issued from the second
+cycle after its first pick. A phase whose end condition holds from its start therefore picks in
+three cycles, and at ``tccd_l`` 2 sends two column commands to one bank group (design review
+case D1).
 
 A batch counts completed requests of its direction from any list, not the requests it started
 with. That takes one counter instead of a flag in every entry. A read batch also ends after

@@ -3864,7 +3864,9 @@ module habanera_mcs_tb;
   // The bank that is next in refresh turn has its row opened by an earlier read, and a read to
   // that row reaches the port 0 to 15 cycles before the refresh is due, one offset per channel
   // and round. The due time is taken from an earlier REFPB that was sent on time, to a bank that
-  // had been closed long before.
+  // had been closed long before. The interface specification's section Latency lets a refresh
+  // that falls due within REFRESH_FIRST_CYCLES of acceptance go first, with its own bound, and
+  // holds every later one to LATENCY_LIMIT.
   longint refpb_time [8];
   int refpb_bank [8];
   bit refpb_on_time [8];
@@ -3898,8 +3900,11 @@ module habanera_mcs_tb;
     int due_bank [8];
     bit found [8];
     int worst_refresh = 0;
+    int worst_refresh_later = 0;
     int worst_turnaround = 0;
     int judged = 0;
+    int refresh_first_judged = 0;
+    int refresh_later_judged = 0;
     configure(t);
     power_up();
 
@@ -3944,19 +3949,31 @@ module habanera_mcs_tb;
         int latency = int'(u_sb.first_issue(n, tags[n]) - taken);
         int ahead = int'(base[n] + t.trefipb - taken);
         bit judge = u_sb.open_at_acceptance(n, tags[n]) && idle_when_taken(n, tags[n], open_tags[n]);
+        bit refresh_first = ahead <= REFRESH_FIRST_CYCLES;
+        int bound = refresh_first ? LATENCY_LIMIT + t.trp + t.trfcpb + t.trcd : LATENCY_LIMIT;
         string note = judge ? "" : ", row closed or channel busy, not judged";
-        $display("channel %0d: REFPB slot of bank %0d %0d cycles after the read was taken, latency %0d%s", n, due_bank[n], ahead,
-                 latency, note);
+        $display("channel %0d: REFPB slot of bank %0d %0d cycles after the read was taken, latency %0d, bound %0d%s", n, due_bank[n],
+                 ahead, latency, bound, note);
         if (!judge) continue;
         judged++;
-        if (latency > worst_refresh) worst_refresh = latency;
-        if (latency > LATENCY_LIMIT) begin
-          fail("review_c8", $sformatf("read to the open row of bank %0d on idle channel %0d took %0d cycles with the bank's REFPB slot %0d cycles after acceptance",
-               due_bank[n], n, latency, ahead));
+        if (refresh_first) begin
+          refresh_first_judged++;
+          if (latency > worst_refresh) worst_refresh = latency;
+        end else begin
+          refresh_later_judged++;
+          if (latency > worst_refresh_later) worst_refresh_later = latency;
+        end
+        if (latency > bound) begin
+          fail("review_c8", $sformatf("read to the open row of bank %0d on idle channel %0d took %0d cycles with the bank's REFPB slot %0d cycles after acceptance, bound %0d",
+               due_bank[n], n, latency, ahead, bound));
         end
       end
     end
     if (judged < 8) fail("review_c8", $sformatf("only %0d of 16 reads met the conditions of the bound", judged));
+    if (refresh_first_judged < 4 || refresh_later_judged < 4) begin
+      fail("review_c8", $sformatf("%0d reads judged with the refresh first and %0d with it later, at least 4 of each needed",
+           refresh_first_judged, refresh_later_judged));
+    end
 
     // WR sent just before a read to another open bank is taken
     power_down();
@@ -4001,6 +4018,7 @@ module habanera_mcs_tb;
     end
     if (judged < 6) fail("review_c8", $sformatf("only %0d of 16 reads after a WR met the conditions of the bound", judged));
     $display("FIGURE c8_refresh_latency_cycles %0d", worst_refresh);
+    $display("FIGURE c8_refresh_later_latency_cycles %0d", worst_refresh_later);
     $display("FIGURE c8_turnaround_latency_cycles %0d", worst_turnaround);
     power_down();
     configure(quick_start());
@@ -4039,8 +4057,9 @@ module habanera_mcs_tb;
 
   // D1: both watermarks at 16, reads always ready to banks 0 to 3 of channel 0, and 16 full-mask
   // writes to one row of bank 8. Until the first write request has issued its four WR, every
-  // write phase is started by the watermark, and the interface specification ends such a phase
-  // once it has issued one column command.
+  // write phase is started by the watermark, and its end condition holds from its start. The
+  // interface specification's section Scheduling lets such a phase pick in three cycles, the
+  // cycle of its first pick and the two after it, so at most 1 + 2 / tccd_l WR to one bank group.
   task automatic review_d1();
     timing_t t = quick_start();
     int tag;
@@ -4076,9 +4095,9 @@ module habanera_mcs_tb;
     $display("FIGURE d1_watermark_phases %0d", phases);
     $display("FIGURE d1_most_wr_per_phase %0d", longest);
     if (phases == 0) fail("review_d1", "no write phase started by the watermark ended");
-    if (longest > 1) begin
-      fail("review_d1", $sformatf("a write phase started by the watermark issued %0d WR before the next RD, one by the interface specification",
-           longest));
+    if (longest > 1 + 2 / t.tccd_l) begin
+      fail("review_d1", $sformatf("a write phase started by the watermark issued %0d WR before the next RD, at most %0d by the interface specification",
+           longest, 1 + 2 / t.tccd_l));
     end
   endtask
 

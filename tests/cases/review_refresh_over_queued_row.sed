@@ -1,0 +1,1 @@
+s/(~bank_has_open & (bank_has_waiting | refresh_hold))/((~bank_has_open \& bank_has_waiting) | refresh_hold)/
