@@ -224,16 +224,17 @@ handoff-check:
 
 # SIGN-OFF
 # Rebuilds both levels to GDS, runs the sign-off command at both levels, every project check on
-# the same databases, and builds the hand-off views. The partition's sign-off starts once its final
-# database exists, beside the top's flow under make -j2. The top's sign-off runs even when the
-# partition's fails, so that one run shows the faults of both, and every step runs after a failure;
-# the target fails if any did. SIGNOFF_ARGS passes options such as --record or --release.
+# the same databases, and builds the hand-off views. Under make -j2 the partition's sign-off runs
+# beside the top's flow, and the project checks beside the top's sign-off. The top's sign-off runs
+# even when the partition's fails, so that one run shows the faults of both, and every step runs
+# after a failure; the target fails if any did. SIGNOFF_ARGS passes options such as --record or
+# --release.
 PROJECT_CHECKS := floorplan-check floorplan-check-top scan-sim reset-xsim power-xsim reset-xsim-final \
 	power-xsim-final flat-timing measures
 CHAN_SIGNOFF_JOBS ?= $(NUM_CORES)
 TOP_SIGNOFF_JOBS ?= $(NUM_CORES)
 SIGNOFF_ARGS ?=
-.PHONY: signoff-chan signoff-top
+.PHONY: signoff-chan signoff-top signoff-checks
 
 signoff-chan: chan-final
 	@mkdir -p build/signoff; rm -f build/signoff/mcs_channel.status; \
@@ -245,13 +246,19 @@ signoff-top: top-final signoff-chan
 	signoff run signoff/habanera_mcs.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/habanera_mcs; \
 	echo $$? > build/signoff/habanera_mcs.status
 
-signoff: signoff-chan signoff-top
+signoff-checks: chan-final top-final
+	@mkdir -p build/signoff; rm -f build/signoff/checks.status; failed=""; \
+	for check in $(PROJECT_CHECKS) handoff; do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	echo "$$failed" > build/signoff/checks.status
+
+signoff: signoff-chan signoff-top signoff-checks
 	@failed=""; \
 	for level in mcs_channel habanera_mcs; do \
 		[ "$$(cat build/signoff/$$level.status 2>/dev/null)" = 0 ] || failed="$$failed $$level"; \
 	done; \
-	for check in $(PROJECT_CHECKS) handoff; do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
-	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+	[ -f build/signoff/checks.status ] || failed="$$failed project-checks"; \
+	failed="$$failed $$(cat build/signoff/checks.status 2>/dev/null)"; \
+	failed=$$(echo $$failed); if [ -n "$$failed" ]; then echo "failed: $$failed"; exit 1; fi
 
 # The bump map is data that sign-off reads too, so it is kept in the flow's own folder. This target
 # rewrites it after a change of outline, and the power grid stage fails on a feed point that
