@@ -305,10 +305,10 @@ GDDR6 timings at 875 MHz and are safe defaults.
 
 ``PHASE0`` values outside their ranges are stored as written, and the channel compares the
 queued writes with them as they are. A ``wr_high`` above 256 is never reached, so write phases
-then start only by ``wr_age`` or when no read could issue. With ``wr_low`` at or above
-``wr_high`` a write phase started by the high watermark ends after its first write column
-command, and the phases turn after every column command while ``wr_high`` or more writes are
-queued.
+then start only by ``wr_age``, by a request that waits for a row-group entry, or when no read
+could issue. With ``wr_low`` at or above ``wr_high`` a write phase started by the high watermark
+ends in the third cycle of picks after its first (section Scheduling), and the phases turn after
+every such group of picks while ``wr_high`` or more writes are queued.
 
 Timing, phase and credit registers are sampled by each channel while it is in reset and
 starting up, and are then held until its next reset, so a write takes effect at the next
@@ -419,29 +419,38 @@ Scheduling
 The channel works in read or write phase, and issues column commands only of its phase.
 
 - The write phase starts when ``wr_high`` or more writes are queued, when writes have been
-  queued for ``wr_age`` cycles without a write column command, or when a request that needs a
-  new list waits for a free row-group entry. A full table of write lists would otherwise hold the
-  channel's input, and with it every L2 port whose next request is for the channel, until
-  ``wr_age``.
-- It ends when at most ``wr_low`` writes are queued and no request waits for a free row-group
-  entry, or after ``rd_starve`` cycles of write phase while a read is queued.
+  queued for ``wr_age`` cycles without a write column command, or when a request waits for a
+  row-group entry. A request waits for an entry while it is next at the channel's input, needs a
+  new list, finds no free entry, and at least one list has held only writes since it was
+  created. Only such a list can drain in a write phase and free an entry. Without this start, a
+  table full of write lists holds the channel's input, and with it every L2 port whose next
+  request is for the channel, until ``wr_age``.
+- It ends when at most ``wr_low`` writes are queued and no request waits for an entry, or after
+  ``rd_starve`` cycles of write phase while a read is queued.
 - A phase ends at a watermark, by ``wr_age``, by ``rd_starve`` or by a waiting request only after
   it has issued a column command of its own direction.
 - A turn takes effect at the clock edge that ends the cycle in which its condition holds, and
   the channel sees its own actions late: a request counts as queued from the cycle after it
-  enters the row-group table and until the second cycle after its last column pick, and a phase
-  counts as having issued from the second cycle after its first column pick. So a phase whose
+  enters the row-group table and until the second cycle after its last column pick, a batch
+  counts a completed request from the second cycle after its last column pick, and a phase
+  counts as having issued from the second cycle after its first column pick. A waiting request
+  is seen in each cycle in which it waits, and not in the cycle in which it enters the table.
+  So a phase whose
   end condition already holds picks column commands in at most three cycles, the cycle of its
   first pick and the two after it, and at ``tccd_l`` 2 at most two of them in one bank group.
 - A write phase started by ``wr_age`` does not end at the low watermark until as many write
   requests have completed as were queued when it started.
-- A read phase started by ``rd_starve`` does not end at the high watermark or by ``wr_age``
-  until as many read requests have completed as were queued when it started, or until it has
-  lasted ``rd_starve`` cycles.
+- A read phase started by ``rd_starve`` does not end at the high watermark, by ``wr_age`` or by
+  a waiting request until as many read requests have completed as were queued when it started,
+  or until it has lasted ``rd_starve`` cycles.
 - Either phase also ends when it has no list that could issue and the other phase has one.
   For this rule a list could issue if its head matches the phase and its row is open or its
-  bank could be opened; column timers do not count, so a turnaround wait never ends a phase.
-  A phase is never left for one that has no list that could issue.
+  bank could be opened, that is, the bank is closed, or no list is queued to its open row, or
+  it is being closed for a refresh or a list past ``row_wait``. Column timers do not count, so a
+  turnaround wait never ends a phase. No rule turns the phase to one that has no list that
+  could issue.
+- A row opened for a list of the current phase stays open until that list completes one
+  request, unless the phase turns. A list of the other phase gets no such hold.
 - When a list has waited ``row_wait`` cycles for its bank while another row of that bank is
   open, column commands to the open row stop, the bank is precharged, and the next activate of
   that bank goes to the list that waited. The phase then follows that list's direction until its
@@ -465,15 +474,23 @@ its first column command at ``ch<n>_cmd`` at most 12 cycles after the edge on wh
 accepted. The bench's latency run measures 7.
 
 The channel is idle when it holds no request and its last column command left ``ch<n>_cmd`` no
-later than the edge of acceptance. A column command that leaves later delays the request by
-the turnaround, and the channel is then busy at its port.
+later than the edge of acceptance, and for a read when its read credit count is above zero. A
+column command that leaves later delays the request by the turnaround, and the channel is then
+busy at its port. A turnaround is also kept from an earlier command, so with ``twtr`` or
+``trtw`` above 12 the first column command shows 12 cycles after acceptance or a turnaround
+after the previous column command, whichever is later. A request with a zero mask is taken at
+the channel's input and never queued, so it leaves the channel idle.
 
-Refresh comes first. When a per-bank refresh of the request's bank is owed at acceptance or falls
-due within 7 cycles after it, before the request has reached the row-group table, the bank looks
-unused to the refresh: it is precharged and refreshed, and the row is opened again. The first
-column command then shows at most 12 + ``trp`` + ``trfcpb`` + ``trcd`` cycles after acceptance, 96
-cycles at the reset values. A refresh that falls due later waits for the queued request, within
-the postponement that ``ref_postpone`` allows.
+Refresh comes first. When the request's bank is next in turn for a refresh that is owed at
+acceptance or falls due within 7 cycles after it, before the request has reached the row-group
+table, the bank looks unused to the refresh: it is precharged and refreshed, and the row is
+opened again. The precharge waits for whichever of ``tras``, ``twr`` and ``trtp`` the open row
+still owes, so the first column command shows at most 12 + max(``tras``, ``twr``, ``trtp``) +
+``trp`` + ``trfcpb`` + ``trcd`` cycles after acceptance, 124 cycles at the reset values. A refresh
+that falls due later waits for the queued request, within the postponement that
+``ref_postpone`` allows. These due times are counted at the port: a refresh falls due in the
+cycle in which its REFPB leaves ``ch<n>_cmd`` when nothing defers it, and refreshes fall due
+every ``trefipb`` cycles, so every due time can be read from one such REFPB.
 
 Power sequencing
 ----------------

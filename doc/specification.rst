@@ -287,8 +287,8 @@ The edge that accepts the request loads the L2 port register. The bench's latenc
 
 A per-bank refresh is sent to a bank that has no queued request. A request is not yet queued in
 its first cycles, so a refresh of its bank that falls due within 7 cycles of its acceptance
-closes the row first. The request then waits for ``trp``, ``trfcpb`` and ``trcd``, at most 96
-cycles at the reset values, and the interface specification (section Latency) states this as a
+closes the row first. The request then waits for the precharge, ``trp``, ``trfcpb`` and
+``trcd``, at most 124 cycles at the reset values, and the interface specification (section Latency) states this as a
 condition of the bound (design review case C8). A refresh that falls due later is postponed
 behind the request. Holding the refresh for requests still at the ports would need the top's
 stages to reach the partition's refresh unit, which costs more than the rare wait. The stage register of cycle 4 was added to meet
@@ -572,11 +572,14 @@ requests issue:
 - A list kept waiting ``row_wait`` cycles by another open row of its bank has that row closed,
   and it receives the bank's next activate.
 - A request that needs a new list and finds no free row-group entry starts a write phase, as
-  the high watermark does, and the low watermark does not end that phase while the request
-  waits. Read starvation still ends it. Only a drained list frees an entry, and in a read phase
-  the write lists never drain. With 23 write lists, too few writes for the watermark, the
-  request used to wait for ``wr_age``, and the full input queue held every L2 port whose next
-  request was for the channel (design review case C4).
+  the high watermark does, when some list has held only writes since it was created. The low
+  watermark does not end that phase while the request waits, and read starvation still ends it.
+  Only a drained list frees an entry, and in a read phase a list of writes never drains. With 23
+  write lists, too few writes for the watermark, the request used to wait for ``wr_age``, and
+  the full input queue held every L2 port whose next request was for the channel (design review
+  case C4). A list that also holds reads cannot drain in one phase, so it does not count, and a
+  table of such lists keeps its phases (case E2). Each list keeps one flag, set when a read
+  joins it.
 
 A phase turns at the clock edge after its condition holds, and its conditions see the channel's
 own actions late. The counts take a request from the cycle after it enters the table until the

@@ -49,6 +49,7 @@ type
     tail : entry_id;
     count : entry_count;
     head_dir : direction;
+    read_held : boolean;            -- a read joined the list since it started
   end;
 
   -- MESSAGES
@@ -417,6 +418,9 @@ begin
     end;
     groups[group].tail := entry;
     groups[group].count := groups[group].count + 1;
+    if input.dir = READ then
+      groups[group].read_held := true;
+    end;
   else
     groups[new_group].valid := true;
     groups[new_group].bank := input.bank;
@@ -425,6 +429,7 @@ begin
     groups[new_group].tail := entry;
     groups[new_group].count := 1;
     groups[new_group].head_dir := input.dir;
+    groups[new_group].read_held := input.dir = READ;
     slot := 0;
     while age_order[slot].valid do
       slot := slot + 1;
@@ -584,10 +589,12 @@ begin
   writes := queued(WRITE);
   reads := queued(READ);
   cover "input waits for a full table" input.valid;
-  -- an input for a new list that finds no free row group, with an entry free
+  -- an input for a new list that finds no free row group, with an entry
+  -- free and a list of writes only that a write phase can drain
   table_wait := input.valid & !input_hits() &
                 (exists entry : entry_id do free[entry] end) &
-                !(exists group : group_id do !groups[group].valid end);
+                !(exists group : group_id do !groups[group].valid end) &
+                (exists group : group_id do groups[group].valid & !groups[group].read_held end);
 
   -- phase
   -- A phase ends by a watermark or a limit only once it has issued, because
@@ -595,8 +602,9 @@ begin
   -- A phase started by a limit also serves the requests of its direction
   -- queued at its start, a read batch for at most RD_STARVE cycles. The
   -- escape rule ends a phase at any time. An input that waits for a free
-  -- row group starts a write phase like the high watermark, and the low
-  -- watermark does not end a write phase while it waits.
+  -- row group, while a list holds only writes, starts a write phase like
+  -- the high watermark, and the low watermark does not end a write phase
+  -- while it waits.
   changed := false;
   held := !issued & MUTATION != 4;
   batched := batch > 0;

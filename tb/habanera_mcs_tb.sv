@@ -3950,7 +3950,8 @@ module habanera_mcs_tb;
         int ahead = int'(base[n] + t.trefipb - taken);
         bit judge = u_sb.open_at_acceptance(n, tags[n]) && idle_when_taken(n, tags[n], open_tags[n]);
         bit refresh_first = ahead <= REFRESH_FIRST_CYCLES;
-        int bound = refresh_first ? LATENCY_LIMIT + t.trp + t.trfcpb + t.trcd : LATENCY_LIMIT;
+        int precharge = (t.tras > t.twr) ? ((t.tras > t.trtp) ? t.tras : t.trtp) : ((t.twr > t.trtp) ? t.twr : t.trtp);
+        int bound = refresh_first ? LATENCY_LIMIT + precharge + t.trp + t.trfcpb + t.trcd : LATENCY_LIMIT;
         string note = judge ? "" : ", row closed or channel busy, not judged";
         $display("channel %0d: REFPB slot of bank %0d %0d cycles after the read was taken, latency %0d, bound %0d%s", n, due_bank[n],
                  ahead, latency, bound, note);

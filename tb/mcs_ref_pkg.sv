@@ -11,7 +11,7 @@ package mcs_ref_pkg;
   localparam int LATENCY_LIMIT = 12;
   // A per-bank refresh of the request's bank that is owed at acceptance or falls due within this
   // many cycles after it goes first (interface specification, section Latency), and the bound
-  // grows by trp + trfcpb + trcd.
+  // grows by max(tras, twr, trtp) + trp + trfcpb + trcd.
   localparam int REFRESH_FIRST_CYCLES = 7;
 
   // A fall of pwr_good reaches the clamps through a synchronizer of up to three cycles, and the

@@ -12,7 +12,7 @@ module mcs_chan_phase (
   input  logic       could_write,
   input  logic       rescue_read,
   input  logic       rescue_write,
-  input  logic       table_wait,   // an insert waits for a free row-group entry
+  input  logic       table_wait,   // an insert waits for an entry that a write list can free
 
   input  logic [8:0] cfg_wr_high,
   input  logic [8:0] cfg_wr_low,
@@ -117,11 +117,11 @@ module mcs_chan_phase (
   // by write age or read starvation also serves a batch of as many requests
   // as its direction had queued, so writes held above the high watermark
   // cannot take a starved read phase back after one read.
-  // An insert that waits for a free row-group entry also starts a write
-  // phase, like the high watermark, and the low watermark does not end that
-  // phase while the insert waits: only a drained write list frees an entry
-  // when the table holds write lists that the read phase cannot serve. Read
-  // starvation still ends it.
+  // An insert that waits for a free row-group entry, while some list holds
+  // only writes, also starts a write phase like the high watermark, and the
+  // low watermark does not end that phase while the insert waits. Such a
+  // list frees its entry only in a write phase. Read starvation still ends
+  // it.
   assign batch_hold = batch_q != 9'd0;
   assign batch_done = phase_q ? write_request_done : read_request_done;
 

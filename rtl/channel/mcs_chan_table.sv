@@ -62,7 +62,7 @@ module mcs_chan_table #(
   output logic                              rescue_read,     // a starved list got its row and has not issued
   output logic                              rescue_write,
   output logic                              table_empty,
-  output logic                              table_wait       // the stage needs a new list and no entry is free
+  output logic                              table_wait       // the stage waits for an entry that a write list can free
 );
 
   localparam int INDEX_WIDTH = $clog2(ROW_GROUPS);
@@ -79,6 +79,7 @@ module mcs_chan_table #(
   logic [ROW_GROUPS-1:0][9:0]        wait_q;
   logic [ROW_GROUPS-1:0]             rescued_q;
   logic [ROW_GROUPS-1:0]             fresh_q;
+  logic [ROW_GROUPS-1:0]             read_held_q;      // a read joined the list since it started
   logic [ROW_GROUPS-1:0]             served_q;         // list whose head request completed last cycle
   logic [ROW_GROUPS-1:0][3:0]        served_count_q;
   logic [ROW_GROUPS-1:0]             rotate;
@@ -213,6 +214,15 @@ module mcs_chan_table #(
         else if (close_bank[bank_q[i]])
           open_q[i] <= 1'b0;
       end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset)
+        read_held_q[i] <= 1'b0;
+      else if (restart)
+        read_held_q[i] <= !stage_write;
+      else if (insert_hit && !stage_write)
+        read_held_q[i] <= 1'b1;
     end
 
     // Pointers and head
@@ -419,7 +429,9 @@ module mcs_chan_table #(
   assign list_pending = pending_q;
   assign list_open = open_q;
   assign table_empty = !(|valid_q);
-  assign table_wait = stage_valid && (|stage_mask) && !hit_any && !reserve_ready_q;
+  // Only a list that has held nothing but writes can drain in a write phase
+  // and free an entry for the waiting request.
+  assign table_wait = stage_valid && (|stage_mask) && !hit_any && !reserve_ready_q && (|(valid_q & ~read_held_q));
   assign rescue_read = |(rescued_q & ~write_q);
   assign rescue_write = |(rescued_q & write_q);
 
