@@ -384,15 +384,17 @@ in ``tests/review_expected.txt``, where a case whose fault is open is listed as 
        With 23 write lists the watermark of 64 needs 2.8 writes per list on average, so
        scattered writes start their phases by age alone.
      - medium
-     - A write phase also starts when an insert waits for a table entry and a write list could
-       issue. It is held like an age start until one write column command has issued.
+     - Done (commits ``ae7773b`` and ``9fe15ae``). A request that waits for a row-group entry
+       starts a write phase like the high watermark, while some list has held only writes since
+       it was created, and the low watermark does not end that phase while the request waits.
+       Read starvation still ends it. The request lists model has the rule and passes.
      - bench test ``review_c4``, which sends 16 more reads to channel 0 behind the blocked write,
-       so that its input queue and crossbar credits fill. It fails while the fault is open: reads
-       to channels 1 to 4 queued behind them at the ports took 526 cycles, against a bound of 196
-       that allows the turnaround into a write phase, a precharge, two activates, a refresh and
-       the port latencies. It fails in the same way, with the same 526 cycles, on the RTL of
-       commit ``7c92ed9``, because the phase batches do not start a write phase for a full
-       table.
+       so that its input queue and crossbar credits fill. The bound of 196 cycles allows the
+       turnaround into a write phase, a precharge, two activates, a refresh and the port
+       latencies. It failed before the fix: reads to channels 1 to 4 took 526 cycles, also on the
+       RTL of commit ``7c92ed9``. On commit ``9fe15ae`` they take 109 cycles. The broken case
+       ``review_table_wait_ignored.sed`` takes the start out, and the test fails at 526 cycles
+       again.
    * - C5
      - Software writes 16 to both ``wr_high`` and ``wr_low``, which the register map allows.
        Reads to bank 0 are always ready and 16 full-mask writes are queued. A write phase
@@ -464,17 +466,20 @@ in ``tests/review_expected.txt``, where a case whose fault is open is listed as 
        leaves open whether a channel whose last WR is still between pick and port counts as
        idle. If it does, a WR that leaves the port at E+1 holds the RD by ``twtr`` until E+13.
      - medium
-     - State the conditions of the bound in the interface specification: no refresh of the
-       request's bank owed or falling due before the request reaches the table, and no column
-       command sent in the ``twtr`` cycles before acceptance or still in flight.
-     - bench test ``review_c8``, which holds the bound as the interface specification states it
-       now. It fails while the case is open. A read to the open row of a bank whose REFPB was due
-       at the port 1 to 7 cycles after acceptance (the previous bank's REFPB plus ``trefipb``)
-       took 87 to 93 cycles, and 7 cycles when it was due 8 to 15 cycles after. After a WR sent
-       no later than the cycle in which the read was taken, the read took at most 12 cycles. A WR
-       sent 1 to 6 cycles later delayed it to 13 to 18 cycles, with the channel busy at the ports.
-       It fails in the same way, up to 93 cycles, on the RTL of commit ``7c92ed9``, since the
-       conditions of the bound are not yet stated.
+     - Done in the interface specification, section Latency (commits ``37a190e`` and
+       ``9fe15ae``). A channel is idle when it holds no request, its last column command left the
+       port no later than the edge of acceptance, and for a read a credit is free. When the
+       request's bank is next in turn for a refresh owed at acceptance or due within 7 cycles
+       after it, the refresh goes first, and the bound is 12 + max(``tras``, ``twr``, ``trtp``)
+       + ``trp`` + ``trfcpb`` + ``trcd``, 124 cycles at the reset values. The RTL is unchanged.
+     - bench test ``review_c8``. It failed while the conditions were unstated, up to 93 cycles
+       against 12, also on the RTL of commit ``7c92ed9``. It now holds each read to the bound
+       that the interface specification gives for its case. Reads whose REFPB was due at the port
+       1 to 7 cycles after acceptance (the previous bank's REFPB plus ``trefipb``) take 87 to 93
+       cycles, and those due 8 to 15 cycles after take 7. After a WR sent no later than the cycle
+       in which the read was taken, the read takes at most 12 cycles. The broken case
+       ``review_refresh_recovery_doubled.sed`` holds the bank for twice ``trfcpb`` after its
+       REFPB, and the test fails at 145 cycles.
 
 For the credit spent in its arrival cycle, the count itself held in every case that was worked.
 With ``CREDIT.init`` 1, a read picked on a credit in its arrival cycle leaves the count at 0, and
@@ -523,11 +528,16 @@ commit.
        about 270 cycles for case C3 rests on the same lag. A reference model written from the
        interface specification differs from the RTL on every short phase.
      - medium
-     - Proposed: the interface specification gives the lag. A phase turns at the end of the
-       second cycle after its first pick, so a phase whose end condition already holds issues at
-       most three column commands, and two in one bank group at ``tccd_l`` 2. Open.
-     - bench test ``review_d1``, which counts the WR of each write phase started by the watermark
-       and holds it to one. It fails while the case is open: both such phases issued 2 WR.
+     - Done in the interface specification, section Scheduling (commit ``37a190e``). A turn
+       takes effect at the edge after its condition holds, and the counts and the mark that a
+       phase has issued are seen two cycles after a pick. A phase whose end condition holds from
+       its start therefore picks in at most three cycles, and sends at most two column commands
+       to one bank group at ``tccd_l`` 2. The RTL is unchanged.
+     - bench test ``review_d1``, which counts the WR of each write phase started by the watermark.
+       It failed while it held them to one, the count that the unstated lag implied: both such
+       phases issued 2 WR. It now holds them to 1 + 2 / ``tccd_l`` and passes with 2. The broken
+       case ``review_phase_issued_late.sed`` marks a phase as issued only once a request has
+       completed, and the test fails with 5 WR in one phase.
    * - D2
      - ``wr_high`` 32, ``wr_low`` 8, ``wr_age`` 200. A read phase holds while 40 full-mask writes
        arrive and the oldest passes ``wr_age``, and when it can end, the high watermark and write

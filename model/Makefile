@@ -2,7 +2,7 @@ BUILD := $(abspath $(CURDIR)/../build/model)
 RUMUR := rumur
 CC := cc
 CFLAGS := -std=c11 -O2 -mcx16
-THREADS := 2
+THREADS := 4
 TIME_LIMIT := 300
 
 MODELS := request_lists list_pipeline
