@@ -27,6 +27,13 @@ proc cell_states {block} {
 
 # ROUTED TIMING
 # Extraction here would drop the router's patches, so the route stage's SPEF is read.
+# The SDC is read again on these parasitics. It takes the register whose clock arrival is nearest
+# the mean as the reference of the port budgets, and sign-off chooses it on the extracted
+# parasitics. Chosen without them, the reference of run 14's top was 13 ps late, and the ECO
+# repaired hold to +14.1 ps where sign-off found +1.2 ps. The SPEF is then read once more, since
+# the SDC's port loads are timed wrongly until it is.
+foreach corner {slow fast} { read_spef -corner $corner $build/9_route.spef }
+read_sdc $::env(SDC_FILE)
 foreach corner {slow fast} { read_spef -corner $corner $build/9_route.spef }
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
@@ -261,6 +268,8 @@ write_stage 9_eco
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rc_rules
 write_spef $build/9_eco.spef
+foreach corner {slow fast} { read_spef -corner $corner $build/9_eco.spef }
+read_sdc $::env(SDC_FILE)
 foreach corner {slow fast} { read_spef -corner $corner $build/9_eco.spef }
 puts $log "after: setup WNS [format %.1f [sta::worst_slack -max]] ps, TNS [format %.1f [sta::total_negative_slack -max]] ps,\
     hold WNS [format %.1f [sta::worst_slack -min]] ps, slew violations [sta::max_slew_violation_count],\

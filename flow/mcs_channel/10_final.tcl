@@ -28,6 +28,10 @@ write_verilog -include_pwr_gnd $build/10_final_power.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rc_rules
 write_spef $build/10_final.spef
+# The SDC is read again on the extracted parasitics, where it picks the reference register of its
+# port budgets as sign-off does, and the SPEF once more for the SDC's port loads.
+foreach corner {slow fast} { read_spef -corner $corner $build/10_final.spef }
+read_sdc $::env(SDC_FILE)
 foreach corner {slow fast} { read_spef -corner $corner $build/10_final.spef }
 
 report_clocked 10_final spef
