@@ -646,3 +646,119 @@ commit.
        cycle later each time, with the hub holding the read's credit. It passes:
        ``STATUS.reads_pending`` showed channel 0 in the round whose pulse was taken on the RD's
        edge and in the two with earlier pulses.
+
+A third review took the fix of case C4 and the wording for cases C8 and D1 through the
+requirements, the specification and the interface specification alone, without the RTL, the
+bench or the history. It worked seventeen cases by hand and found ten that failed on the
+documents as they stood at commit ``37a190e``. Two of them (E2 and E3) led to a change of the
+RTL, and the others to wording. Each has a bench test ``review_e1`` to ``review_e10``, and
+``make review-tests`` holds it to its listed outcome. The figures are from runs on the RTL of
+commit ``9fe15ae``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - 100 full-mask reads to one row, then writes without a pause to new rows, so that a request
+       waits for a table entry most of the time. The documents let a waiting request end a read
+       phase that read starvation started, so the reads would get two RD per ``rd_starve`` and
+       the last would complete after about 46,000 cycles.
+     - high
+     - Wording (commit ``9fe15ae``). The interface specification now says that a read batch is
+       not ended by a waiting request either. The RTL already held the waiting request under the
+       batch like the high watermark.
+     - bench test ``review_e1``. It passes: all 100 reads complete, the last 1,663 cycles after
+       the first was taken, with 3 write phases begun below ``wr_high``.
+   * - E2
+     - A table of 24 lists that each alternate write and read, and requests to new rows that
+       keep waiting. No list can drain in a write phase, so the new start would cut every read
+       phase after its first picks and pay a turnaround pair for a few commands.
+     - medium
+     - Done (commit ``9fe15ae``). The start needs a list that has held only writes since it was
+       created. Each list keeps a flag, set when a read joins it.
+     - bench test ``review_e2``, which counts turns to the write phase while a read list could
+       issue with no watermark, age or ``row_wait`` cause. It passes: 9 write phases in a drain of
+       3,198 cycles, 4 by ``wr_age``, 3 by ``row_wait`` and none without a cause, with column
+       commands on 54.6% of the cycles.
+   * - E3
+     - The table is full of read lists and a request waits. Whether the new start may turn to a
+       write phase that has nothing to issue was left open.
+     - low
+     - Done with E2, since no list then holds only writes. The interface specification also
+       states that no rule turns the phase to one with no list that could issue.
+     - bench test ``review_e3``. It passes: the RD count until the first list completes is the
+       same with nothing, a read or a write waiting (45 in 59 cycles), and the first WR comes 785
+       cycles after a list has completed.
+   * - E4
+     - The ``PHASE0`` paragraph said that with ``wr_low`` at or above ``wr_high`` a write phase ends
+       after its first write column command, against the three cycles of picks of section
+       Scheduling, and left the new start out of its list of starts.
+     - low
+     - Wording (commit ``9fe15ae``).
+     - bench test ``review_e4``, both watermarks at 8 and 8 writes over four bank groups. It
+       passes: each of the 2 watermark phases issued at most 3 WR, 2 in one bank group.
+   * - E5
+     - With ``wr_low`` 63 and a stream of writes to new rows, whether the write phase ends in a
+       cycle between two waiting requests was open, because the lag of the waiting flag and of
+       the batch counts was not stated.
+     - low
+     - Wording (commit ``9fe15ae``): the waiting flag is seen in every cycle in which a request
+       waits and not in the cycle it enters the table, and a batch counts a completion from the
+       second cycle after its last pick.
+     - bench test ``review_e5``. It passes on the completion bound: all 326 requests of the window
+       completed, the longest after 950 cycles. It also shows the cost of this setting, 139 write
+       phases and 278 turnarounds in 4,000 cycles.
+   * - E6
+     - The refresh-first bound of 12 + ``trp`` + ``trfcpb`` + ``trcd`` left out the precharge's own
+       wait for ``twr``, ``trtp`` or ``tras``, and reached 104 cycles by the DRAM rules alone at the
+       reset values against 96.
+     - medium
+     - Wording (commit ``9fe15ae``): the bound is 12 + max(``tras``, ``twr``, ``trtp``) + ``trp`` +
+       ``trfcpb`` + ``trcd``, 124 cycles at the reset values, for a request whose bank is next in
+       turn.
+     - bench test ``review_e6``, 13 rounds after 30 writes that leave bank 0's refreshes owed, at
+       ``twr`` 20 and 40. It passes: the refresh went first in 6 rounds, worst 91 cycles against
+       124 and 89 against 136.
+   * - E7
+     - For a read, idle did not require a credit, so a hub that keeps the credit breaks the bound
+       of 12 cycles without limit.
+     - low
+     - Wording (commit ``9fe15ae``): an idle channel has a credit free for a read.
+     - bench test ``review_e7``, ``CREDIT.init`` 1 with the credit held 1 to 100 cycles. The
+       interface specification gives no time for a returned credit to become usable, so the RD is
+       held to come after the pulse and within 12 cycles of the picker seeing it. It passes: the
+       RD came 5 cycles after the pulse in all 8 rounds.
+   * - E8
+     - With ``twtr`` or ``trtw`` above 12 the turnaround alone breaks the bound for a request of the
+       other direction taken as the last command leaves.
+     - low
+     - Wording (commit ``9fe15ae``): the first column command shows 12 cycles after acceptance or a
+       turnaround after the previous column command, whichever is later.
+     - bench test ``review_e8``, ``twtr`` 20 and then ``trtw`` 20. It passes, every command on its
+       bound.
+   * - E9
+     - What "could be opened" means was not defined, and the row hold for a list of the current
+       phase was stated only in the specification. By one reading a half-served read list and the
+       only write list on its bank could stop the channel.
+     - high
+     - Wording (commit ``9fe15ae``): a bank could be opened when it is closed, when no list is
+       queued to its open row, or when it is being closed for a refresh or a list past
+       ``row_wait``, and the hold ends when the phase turns. This is what the RTL does.
+     - bench test ``review_e9``, 8 arrival offsets at ``row_wait`` 512 and 64. It passes: the
+       longest stretch without a column command while requests were held was 89 and 39 cycles,
+       against ``row_wait`` + 100, and all 2,912 requests completed within the bound.
+   * - E10
+     - The conditions of the bound could not all be seen at the ports: due times counted from an
+       internal point, and a zero-mask request that never shows as issued.
+     - low
+     - Wording (commit ``9fe15ae``): due times are counted at the port from any REFPB that nothing
+       defers, and a zero-mask request is taken at the input and never queued.
+     - bench test ``review_e10``. It passes: a zero-mask request 1 to 3 cycles before a read left
+       its latency at 7 in all 12 cases, and 300 of 300 REFPBs that nothing deferred left on the
+       due times read from the first.
