@@ -289,8 +289,9 @@ model:
 sram-model:
 	$(MAKE) -C tests/sram_model
 
-# The bench tests of design review cases C1 to C8 and D1 to D8, each held to its outcome in
-# tests/review_expected.txt. EXPECTED_EDIT and RTL_EDIT take the broken cases in tests/cases.
+# The bench tests of design review cases C1 to C8, D1 to D8 and E1 to E10, each held to its
+# outcome in tests/review_expected.txt. EXPECTED_EDIT and RTL_EDIT take the broken cases in
+# tests/cases.
 review-tests:
 	scripts/review/run.sh
 

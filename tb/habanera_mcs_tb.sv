@@ -4480,6 +4480,565 @@ module habanera_mcs_tb;
     power_up();
   endtask
 
+  // DESIGN REVIEW CASES E1 TO E10
+  // A review of the write phase for a request that waits for a row-group entry, the lag of a phase
+  // turn and the conditions of the idle latency bound found ten cases, and the specifications were
+  // reworded for them. Each review_e<k> test sets up case E<k> at the ports and checks what the
+  // interface specification now states.
+  bit review_track_on;
+
+  // Full-mask requests from one port, each to a new row of channel 0
+  task automatic review_new_rows(int port, bit write, int first_bank, int banks, int first_row);
+    int k = 0;
+    int tag;
+    while (review_streams_on) begin
+      if (u_l2.waiting(port) < 3) begin
+        send(port, write, 4'hF, 0, first_bank + k % banks, (first_row + k) % 16384, 0, tag);
+        if (review_track_on) track_add(tag);
+        k++;
+      end
+      @(negedge mclk);
+    end
+  endtask
+
+  // Full-mask requests to one row of channel 0, with at most backlog of them in flight
+  task automatic review_row_stream(int port, bit write, int bank, int row, int backlog);
+    int k = 0;
+    int tag;
+    int tags [$];
+    while (review_streams_on) begin
+      while (tags.size() > 0 && u_sb.completion(0, tags[0]) >= 0) void'(tags.pop_front());
+      if (u_l2.waiting(port) < 3 && tags.size() < backlog) begin
+        send(port, write, 4'hF, 0, bank, row, k % 16, tag);
+        tags.push_back(tag);
+        if (review_track_on) track_add(tag);
+        k++;
+      end
+      @(negedge mclk);
+    end
+  endtask
+
+  // Requests of one direction that channel 0 holds, as the scoreboard sees them from acceptance
+  function automatic int review_pending(bit write);
+    int count = 0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      foreach (u_sb.bank_tags[0][b][k]) begin
+        int tag = u_sb.bank_tags[0][b][k];
+        if (u_sb.slot[0][tag].valid && !u_sb.slot[0][tag].lost && u_sb.slot[0][tag].write == write) count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic longint review_oldest(bit write);
+    longint oldest = -1;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      foreach (u_sb.bank_tags[0][b][k]) begin
+        int tag = u_sb.bank_tags[0][b][k];
+        if (u_sb.slot[0][tag].valid && u_sb.slot[0][tag].write == write
+            && (oldest < 0 || u_sb.slot[0][tag].accept_cycle < oldest)) oldest = u_sb.slot[0][tag].accept_cycle;
+      end
+    end
+    return oldest;
+  endfunction
+
+  function automatic int review_longest();
+    longint longest = 0;
+    foreach (track_done[k]) if (track_done[k] >= 0 && track_done[k] - track_taken[k] > longest) longest = track_done[k] - track_taken[k];
+    return int'(longest);
+  endfunction
+
+  // E1: reset registers. Port 0 sends 100 full-mask reads to bank 0 row 1 of channel 0 and then,
+  // without a pause, full-mask writes each to a new row of banks 1 to 15. The write lists fill the
+  // row-group table below wr_high and the next write waits for an entry, so write phases start for
+  // the waiting request and last until rd_starve. The read phase that read starvation starts keeps
+  // its batch against the waiting request, so every read must complete within the bound.
+  task automatic review_e1();
+    localparam int READS = 100;
+    timing_t t = quick_start();
+    int tag;
+    int done = 0;
+    int write_phases = 0;
+    int low_phases = 0;
+    int in_bound;
+    bit reading = 1'b0;
+    longint start;
+    longint last_taken = -1;
+    configure(t);
+    power_up();
+    track_start();
+    for (int k = 0; k < READS; k++) begin
+      send(0, 1'b0, 4'hF, 0, 0, 1, k % 16, tag);
+      track_add(tag);
+    end
+    review_streams_on = 1'b1;
+    fork
+      review_new_rows(0, 1'b1, 1, 15, 100);
+    join_none
+
+    // Writes keep coming
+    start = cycle;
+    while (done < READS && (last_taken < 0 ? cycle < start + 5000 : cycle <= last_taken + COMPLETION_LIMIT)) begin
+      @(negedge mclk);
+      if (read_now(0)) reading = 1'b1;
+      if (write_now(0) && reading) begin
+        reading = 1'b0;
+        write_phases++;
+        if (review_pending(1'b1) < t.wr_high) low_phases++;
+      end
+      if (cycle % 8 == 0) begin
+        done = track_update(0);
+        if (last_taken < 0 && track_accepted() == READS) last_taken = track_taken[READS - 1];
+      end
+    end
+    review_streams_on = 1'b0;
+    wait_idle(30000);
+    void'(track_update(0));
+
+    in_bound = track_in_bound();
+    $display("%0d reads taken from cycle %0d, %0d write phases while they were queued, %0d of them below wr_high",
+             READS, track_taken[0], write_phases, low_phases);
+    $display("FIGURE e1_reads_in_bound %0d", in_bound);
+    $display("FIGURE e1_write_phases_below_wr_high %0d", low_phases);
+    $display("FIGURE e1_last_read_done_cycles %0d", track_last_done() - track_taken[0]);
+    $display("FIGURE e1_longest_read_cycles %0d", review_longest());
+    if (low_phases == 0) fail("review_e1", "no write phase began below wr_high while the reads were queued, so the case was not set up");
+    if (in_bound != READS) begin
+      fail("review_e1", $sformatf("%0d of %0d reads complete within %0d cycles while writes to new rows wait for a row-group entry",
+           in_bound, READS, COMPLETION_LIMIT));
+    end
+  endtask
+
+  // E2: 24 lists on 24 rows of channel 0, six in each bank group, each a full-mask write, read,
+  // write and read, so 48 writes in all, below wr_high. Reads to new rows then follow without a
+  // pause, so a request is held at the input for want of an entry while the lists drain. No list
+  // has held only writes, so by section Scheduling that request does not count as waiting and
+  // starts no write phase, and wr_high is never reached. A read phase is
+  // then left for writes only by wr_age, by a write list past row_wait, or because no list of
+  // reads could issue. Each turn from RD to WR is judged over the cycles from the last RD to 3
+  // cycles after the first WR, which hold the cycle of the turn. A read list whose head was taken
+  // 16 cycles before, whose row saw no other request's column command in the last 8 cycles, and
+  // whose bank was open on its row or closed with no row command from 8 cycles before the last RD
+  // to 3 cycles after the first WR could issue through all of it. A turn with such a list and no
+  // age or row_wait cause is a write phase that the lists' heads did not force, and there must be
+  // none. Every request must also complete within the bound.
+  int review_heads [$];
+  longint review_head_serials [$];
+  longint review_bank_cmd [16];
+  longint review_row_col [bit [17:0]];
+  int review_row_tag [bit [17:0]];
+
+  function automatic void review_read_heads(longint now);
+    review_heads.delete();
+    review_head_serials.delete();
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      logic [13:0] rows [$];
+      if (now - review_bank_cmd[b] <= 8) continue;
+      foreach (u_sb.bank_tags[0][b][k]) begin
+        int tag = u_sb.bank_tags[0][b][k];
+        logic [13:0] row = u_sb.slot[0][tag].row;
+        logic [17:0] key = {4'(b), row};
+        bit head = 1'b1;
+        foreach (rows[j]) if (rows[j] == row) head = 1'b0;
+        if (!head) continue;
+        rows.push_back(row);
+        if (!u_sb.slot[0][tag].valid || u_sb.slot[0][tag].write || now - u_sb.slot[0][tag].accept_cycle < 16) continue;
+        if (review_row_col.exists(key) && now - review_row_col[key] < 8 && review_row_tag[key] != tag) continue;
+        if (u_sb.bank_open[0][b] && u_sb.bank_row[0][b] != row) continue;
+        review_heads.push_back(tag);
+        review_head_serials.push_back(u_sb.slot[0][tag].serial);
+      end
+    end
+  endfunction
+
+  task automatic review_e2();
+    localparam int LISTS = 24;
+    timing_t t = quick_start();
+    int tag;
+    int done = 0;
+    int turns = 0;
+    int age_turns = 0;
+    int rescue_turns = 0;
+    int unforced = 0;
+    int in_bound;
+    int held [$];
+    longint held_serials [$];
+    longint start;
+    longint start_count;
+    longint start_taken;
+    longint drain_cycles;
+    longint last_rd = -1;
+    longint last_wr = -1;
+    longint turn_at = -1;
+    longint turn_from = -1;
+    bit excused = 1'b0;
+    string turn_cause;
+    t.trefipb = 1023;
+    t.row_wait = 1023;
+    configure(t);
+    power_up();
+    u_hub.set_delay(8, 12);
+    for (int b = 0; b < NUM_BANKS; b++) review_bank_cmd[b] = 0;
+    review_row_col.delete();
+    review_row_tag.delete();
+    track_start();
+    for (int j = 0; j < LISTS; j++) begin
+      for (int k = 0; k < 4; k++) begin
+        send(j % 4, 1'(k % 2 == 0), 4'hF, 0, 4 * (j % 4) + (j / 4) % 4, 200 + j, k, tag);
+        track_add(tag);
+      end
+    end
+    while (u_l2.waiting_total() > 0) @(negedge mclk);
+    start_taken = u_l2.accept_total[0];
+    review_streams_on = 1'b1;
+    fork
+      review_new_rows(0, 1'b0, 0, 16, 1000);
+    join_none
+
+    // Drain of the lists
+    start = cycle;
+    start_count = col_count[0];
+    while (done < 4 * LISTS && cycle < start + 30000) begin
+      command_t c;
+      @(negedge mclk);
+      #0.1;
+      c = command_t'(ch_cmd[0]);
+      if (c.row_valid) begin
+        if (c.row_op == OP_PREA || c.row_op == OP_SRX) for (int b = 0; b < NUM_BANKS; b++) review_bank_cmd[b] = cycle;
+        else review_bank_cmd[c.row_bank] = cycle;
+      end
+      if (c.col_valid) begin
+        logic [17:0] key = {c.col_bank, u_sb.slot[0][c.col_tag].row};
+        review_row_col[key] = cycle;
+        review_row_tag[key] = int'(c.col_tag);
+      end
+      if (read_now(0)) begin
+        last_rd = cycle;
+        review_read_heads(cycle);
+      end
+      if (write_now(0)) begin
+        if (last_rd > last_wr && last_wr >= 0) begin
+          longint oldest = review_oldest(1'b1);
+          bit aged = cycle - last_wr >= t.wr_age - 16;
+          bit rescued = oldest >= 0 && cycle - oldest >= cfg.row_wait - 16;
+          turns++;
+          turn_cause = aged ? "wr_age" : rescued ? "row_wait" : "no age or row_wait cause";
+          if (aged) age_turns++;
+          else if (rescued) rescue_turns++;
+          excused = aged || rescued || review_pending(1'b1) >= t.wr_high;
+          turn_at = cycle;
+          turn_from = last_rd;
+          held = review_heads;
+          held_serials = review_head_serials;
+        end
+        last_wr = cycle;
+      end
+
+      // Read lists that could issue through the turn
+      if (turn_at >= 0 && cycle == turn_at + 3) begin
+        int ready_lists = 0;
+        int example = -1;
+        foreach (held[k]) begin
+          int head = held[k];
+          int bank = int'(u_sb.slot[0][head].bank);
+          if (u_sb.slot[0][head].valid && u_sb.slot[0][head].serial == held_serials[k] && review_bank_cmd[bank] < turn_from - 8) begin
+            ready_lists++;
+            if (example < 0) example = head;
+          end
+        end
+        $display("turn to WR at %0d, last RD at %0d: %s, %0d read lists could issue through it", turn_at, turn_from,
+                 turn_cause, ready_lists);
+        if (ready_lists > 0 && !excused) begin
+          unforced++;
+          if (unforced <= 4) begin
+            fail("review_e2", $sformatf("write phase from cycle %0d (last RD %0d) with %0d read lists that could issue, among them bank %0d row %0d, and no age, row_wait or watermark cause",
+                 turn_at, turn_from, ready_lists, u_sb.slot[0][example].bank, u_sb.slot[0][example].row));
+          end
+        end
+        turn_at = -1;
+      end
+      if (cycle % 8 == 0) done = track_update(0);
+    end
+    drain_cycles = cycle - start;
+    $display("lists drained in %0d cycles with %0d column commands and %0d new-row reads taken, %0d turns from RD to WR (%0d on wr_age, %0d on row_wait)",
+             drain_cycles, col_count[0] - start_count, u_l2.accept_total[0] - start_taken, turns, age_turns, rescue_turns);
+    $display("FIGURE e2_col_pct %.1f", 100.0 * real'(col_count[0] - start_count) / real'(drain_cycles));
+    $display("FIGURE e2_write_phases %0d", turns);
+    $display("FIGURE e2_age_write_phases %0d", age_turns);
+    $display("FIGURE e2_unforced_write_phases %0d", unforced);
+    review_streams_on = 1'b0;
+    wait_idle(30000);
+    void'(track_update(0));
+    in_bound = track_in_bound();
+    $display("FIGURE e2_drain_cycles %0d", drain_cycles);
+    if (unforced > 0) fail("review_e2", $sformatf("%0d write phases began while a read list could issue", unforced));
+    if (in_bound != 4 * LISTS) begin
+      fail("review_e2", $sformatf("%0d of %0d requests of the lists complete within %0d cycles", in_bound, 4 * LISTS, COMPLETION_LIMIT));
+    end
+  endtask
+
+  // E3: 24 rows of channel 0 with 8 full-mask reads each fill the row-group table. CREDIT.init is
+  // 16 and the hub holds the credits until every read is queued, so no list can drain first. A
+  // request to a 25th row is then held at the input for want of an entry: none in the first round,
+  // a read in the second and a write in the third. No list holds only writes, so that request does
+  // not count as waiting and starts no write phase, and no rule turns the phase to one that has no
+  // list that could issue. Each round must send as many RD as the first, within 5%, from the
+  // credits' return until the first list completes in the first round, and in the third no WR may
+  // come before a list has completed and freed an entry. wr_age is 1023, so age cannot start a
+  // write phase in the run.
+  function automatic int review_bank_of(int list);
+    return 4 * (list % 4) + (list / 4) % 4;
+  endfunction
+
+  task automatic review_e3();
+    localparam int LISTS = 24;
+    localparam int HOLD = 200;
+    timing_t t = quick_start();
+    int window = 0;
+    int reads_in_window [3];
+    longint first_wr [3];
+    longint first_done [3];
+    string what [3] = '{"nothing", "a read", "a write"};
+    t.trefipb = 1023;
+    t.wr_age = 1023;
+    t.credit_init = 16;
+    for (int round = 0; round < 3; round++) begin
+      int tags [LISTS][8];
+      int extra;
+      longint returned;
+      longint start_reads;
+      if (round > 0) power_down();
+      configure(t);
+      power_up();
+      u_hub.set_delay(16, 16);
+      u_hub.set_hold(0, 1'b1);
+      for (int j = 0; j < LISTS; j++) begin
+        for (int k = 0; k < 8; k++) send(j % 4, 1'b0, 4'hF, 0, review_bank_of(j), 300 + j, k, tags[j][k]);
+      end
+      while (u_l2.waiting_total() > 0) @(negedge mclk);
+      if (round > 0) send(0, 1'(round == 2), 4'hF, 0, 15, 400, 0, extra);
+      wait_cycles(HOLD);
+      if (u_hub.in_use(0) != t.credit_init) fail("review_e3", $sformatf("%0d of %0d read credits in use before the release", u_hub.in_use(0), t.credit_init));
+
+      // Credits return
+      returned = cycle;
+      start_reads = read_count[0];
+      u_hub.set_hold(0, 1'b0);
+      first_wr[round] = -1;
+      first_done[round] = -1;
+      reads_in_window[round] = -1;
+      while ((first_done[round] < 0 || (round > 0 && cycle < returned + window) || (round == 2 && first_wr[round] < 0))
+             && cycle < returned + 4000) begin
+        @(negedge mclk);
+        #0.1;
+        if (write_now(0) && first_wr[round] < 0) first_wr[round] = cycle;
+        if (round > 0 && cycle == returned + window) reads_in_window[round] = int'(read_count[0] - start_reads);
+        for (int j = 0; j < LISTS && first_done[round] < 0; j++) begin
+          bit complete = 1'b1;
+          for (int k = 0; k < 8; k++) complete &= u_sb.completion(0, tags[j][k]) >= 0;
+          if (complete) first_done[round] = cycle;
+        end
+        if (round == 0 && first_done[0] >= 0 && reads_in_window[0] < 0) begin
+          window = int'(cycle - returned);
+          reads_in_window[0] = int'(read_count[0] - start_reads);
+        end
+      end
+      wait_idle(20000);
+      $display("round %0d, %s waiting: %0d RD in the %0d cycles after the credits returned, first list complete %0d cycles after, first WR %0d",
+               round, what[round], reads_in_window[round], window, first_done[round] - returned,
+               first_wr[round] < 0 ? -1 : first_wr[round] - returned);
+    end
+    $display("FIGURE e3_window_cycles %0d", window);
+    $display("FIGURE e3_rd_nothing_waiting %0d", reads_in_window[0]);
+    $display("FIGURE e3_rd_read_waiting %0d", reads_in_window[1]);
+    $display("FIGURE e3_rd_write_waiting %0d", reads_in_window[2]);
+    $display("FIGURE e3_first_wr_after_list_done %0d", first_wr[2] - first_done[2]);
+    if (window <= 0) fail("review_e3", "no list completed in the first round");
+    for (int round = 1; round < 3; round++) begin
+      if (reads_in_window[round] < 0 || 20 * reads_in_window[round] < 19 * reads_in_window[0]) begin
+        fail("review_e3", $sformatf("%0d RD with %s waiting for an entry against %0d with nothing waiting, in the same %0d cycles",
+             reads_in_window[round], what[round], reads_in_window[0], window));
+      end
+    end
+    if (first_wr[2] < 0 || first_wr[2] <= first_done[2]) begin
+      fail("review_e3", $sformatf("WR at cycle %0d with a write waiting for an entry in a table of read lists, first list complete at %0d",
+           first_wr[2], first_done[2]));
+    end
+    power_down();
+    configure(quick_start());
+    power_up();
+  endtask
+
+  // E4: wr_high and wr_low both 8, reads always ready to banks 0 and 1 of channel 0, and 8
+  // full-mask writes, one to each of banks 2, 3, 6, 7, 10, 11, 14 and 15, so two in each bank
+  // group, to rows that earlier reads have opened. Until a write request completes, every write phase is started by the watermark and its
+  // end condition holds from its start, so it picks in at most three cycles: at most 3 WR, and at
+  // most 1 + 2 / tccd_l in one bank group, before the next RD. A second batch of 12 writes, more
+  // than wr_low, has its first phase counted and printed only, because section Registers ends such
+  // a phase in the third cycle of picks and section Scheduling ends it at the low watermark.
+  task automatic review_e4();
+    timing_t t = quick_start();
+    int write_banks [12] = '{2, 3, 6, 7, 10, 11, 14, 15, 2, 6, 10, 14};
+    int tags [12];
+    int run = 0;
+    int group_runs [4];
+    int phases = 0;
+    int most = 0;
+    int most_group = 0;
+    int first_run = 0;
+    int done;
+    longint run_start = -1;
+    longint first_done = -1;
+    longint stop;
+    t.trefipb = 1023;
+    t.wr_high = 8;
+    t.wr_low = 8;
+    configure(t);
+    power_up();
+    start_hits(0, 0, 0, 2, 10);
+    for (int k = 0; k < 8; k++) send(1, 1'b0, 4'b0001, 0, write_banks[k], 50, 15, tags[k]);
+    wait_cycles(300);
+    for (int k = 0; k < 8; k++) send(1, 1'b1, 4'hF, 0, write_banks[k], 50, 0, tags[k]);
+
+    // Watermark phases
+    done = 0;
+    stop = cycle + 4000;
+    while (done < 8 && cycle < stop) begin
+      command_t c;
+      @(negedge mclk);
+      #0.1;
+      c = command_t'(ch_cmd[0]);
+      if (write_now(0)) begin
+        if (run == 0) begin
+          run_start = cycle;
+          for (int g = 0; g < 4; g++) group_runs[g] = 0;
+        end
+        run++;
+        group_runs[bank_group(c.col_bank)]++;
+      end else if (read_now(0) && run > 0) begin
+        if (first_done < 0 || run_start <= first_done) begin
+          phases++;
+          if (run > most) most = run;
+          for (int g = 0; g < 4; g++) if (group_runs[g] > most_group) most_group = group_runs[g];
+        end
+        run = 0;
+      end
+      done = 0;
+      for (int k = 0; k < 8; k++) begin
+        if (u_sb.completion(0, tags[k]) >= 0) begin
+          done++;
+          if (first_done < 0) first_done = cycle;
+        end
+      end
+    end
+    if (done < 8) fail("review_e4", $sformatf("%0d of 8 writes complete with reads always ready", done));
+
+    // More writes than wr_low
+    wait_cycles(50);
+    run = 0;
+    for (int k = 0; k < 12; k++) send(1, 1'b1, 4'hF, 0, write_banks[k], 50, 1 + k / 8, tags[k]);
+    stop = cycle + 2000;
+    while (first_run == 0 && cycle < stop) begin
+      @(negedge mclk);
+      if (write_now(0)) run++;
+      else if (read_now(0) && run > 0) first_run = run;
+    end
+    stop_hits();
+    wait_idle(20000);
+    $display("%0d write phases on the watermark before a write completed, at most %0d WR in one and %0d in one bank group",
+             phases, most, most_group);
+    $display("with 12 writes queued, more than wr_low, the first write phase issued %0d WR", first_run);
+    $display("FIGURE e4_watermark_phases %0d", phases);
+    $display("FIGURE e4_most_wr_per_phase %0d", most);
+    $display("FIGURE e4_most_wr_per_group %0d", most_group);
+    $display("FIGURE e4_wr_first_phase_12_writes %0d", first_run);
+    if (phases == 0) fail("review_e4", "no write phase on the watermark ended before a write completed");
+    if (most > 3 || most_group > 1 + 2 / t.tccd_l) begin
+      fail("review_e4", $sformatf("a write phase on the watermark issued %0d WR, %0d in one bank group, before the next RD, at most 3 and %0d by the interface specification",
+           most, most_group, 1 + 2 / t.tccd_l));
+    end
+  endtask
+
+  // E5: wr_low 63 and wr_high 64. Reads to bank 0 row 1 of channel 0 stay queued, 16 at a time,
+  // and port 0 sends full-mask writes without a pause, each to a new row of banks 1 to 15. The
+  // write lists fill the table and a write waits for an entry nearly all the time. By section
+  // Scheduling the waiting request is not seen in the cycle in which it enters the table, so a
+  // write phase may end there at the low watermark, and the documents give no count of phases to
+  // hold. The test holds every request taken in the first WINDOW cycles to the completion bound,
+  // with the streams kept going until the last of them completes, and prints the write phases and
+  // turnarounds.
+  task automatic review_e5();
+    localparam int WINDOW = 4000;
+    timing_t t = quick_start();
+    int done = 0;
+    int write_phases = 0;
+    int low_phases = 0;
+    int in_bound;
+    int tracked;
+    bit reading = 1'b0;
+    longint start;
+    longint start_turns;
+    longint start_count;
+    longint start_taken;
+    longint last_taken;
+    t.wr_high = 64;
+    t.wr_low = 63;
+    configure(t);
+    power_up();
+    track_start();
+    review_track_on = 1'b1;
+    review_streams_on = 1'b1;
+    fork
+      review_row_stream(1, 1'b0, 0, 1, 16);
+      review_new_rows(0, 1'b1, 1, 15, 100);
+    join_none
+
+    // Window
+    start = cycle;
+    start_turns = turn_count[0];
+    start_count = col_count[0];
+    start_taken = u_l2.accept_total[0];
+    while (cycle < start + WINDOW) begin
+      @(negedge mclk);
+      if (read_now(0)) reading = 1'b1;
+      if (write_now(0) && reading) begin
+        reading = 1'b0;
+        write_phases++;
+        if (review_pending(1'b1) < t.wr_high) low_phases++;
+      end
+      if (cycle % 16 == 0) void'(track_update(0));
+    end
+    review_track_on = 1'b0;
+    $display("%0d cycles: %0d write phases, %0d below wr_high, %0d turnarounds, %0d writes to new rows taken, column commands on %.1f%% of the cycles",
+             WINDOW, write_phases, low_phases, turn_count[0] - start_turns, u_l2.accept_total[0] - start_taken,
+             100.0 * real'(col_count[0] - start_count) / real'(WINDOW));
+    $display("FIGURE e5_write_phases %0d", write_phases);
+    $display("FIGURE e5_turnarounds %0d", turn_count[0] - start_turns);
+    $display("FIGURE e5_new_rows_taken %0d", u_l2.accept_total[0] - start_taken);
+    $display("FIGURE e5_col_pct %.1f", 100.0 * real'(col_count[0] - start_count) / real'(WINDOW));
+
+    // Streams go on until the requests of the window complete
+    tracked = track_tags.size();
+    void'(track_update(0));
+    last_taken = 0;
+    foreach (track_taken[k]) if (track_taken[k] > last_taken) last_taken = track_taken[k];
+    while (done < tracked && cycle <= last_taken + COMPLETION_LIMIT) begin
+      wait_cycles(16);
+      done = track_update(0);
+      foreach (track_taken[k]) if (track_taken[k] > last_taken) last_taken = track_taken[k];
+    end
+    review_streams_on = 1'b0;
+    wait_idle(30000);
+    void'(track_update(0));
+    in_bound = track_in_bound();
+    $display("FIGURE e5_requests_in_bound %0d", in_bound);
+    $display("FIGURE e5_longest_request_cycles %0d", review_longest());
+    if (low_phases == 0) fail("review_e5", "no write phase began below wr_high, so no request waited for an entry");
+    if (in_bound != tracked) begin
+      fail("review_e5", $sformatf("%0d of %0d requests taken in the window complete within %0d cycles", in_bound, tracked, COMPLETION_LIMIT));
+    end
+  endtask
+
   // RUN CONTROL
   string test_name;
   int seed;
@@ -4549,6 +5108,11 @@ module habanera_mcs_tb;
   initial begin wait (test_running); if (test_name == "review_d6") begin review_d6(); test_done = 1'b1; end end
   initial begin wait (test_running); if (test_name == "review_d7") begin review_d7(); test_done = 1'b1; end end
   initial begin wait (test_running); if (test_name == "review_d8") begin review_d8(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "review_e1") begin review_e1(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "review_e2") begin review_e2(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "review_e3") begin review_e3(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "review_e4") begin review_e4(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "review_e5") begin review_e5(); test_done = 1'b1; end end
   initial begin wait (test_running); if (test_name == "starved_reads") begin test_starved_reads(); test_done = 1'b1; end end
   initial begin wait (test_running); if (test_name == "equal_watermarks") begin test_equal_watermarks(); test_done = 1'b1; end end
 
@@ -4580,6 +5144,7 @@ module habanera_mcs_tb;
     hold_on = 1'b0;
     turn_on = 1'b0;
     review_streams_on = 1'b0;
+    review_track_on = 1'b0;
     port_credit_on = 1'b0;
     rescue_on = 1'b0;
     rotation_on = 1'b0;
@@ -4617,6 +5182,8 @@ module habanera_mcs_tb;
       "review_c1", "review_c2", "review_c4", "review_c6", "review_c7", "review_c8": watchdog_cycles = 40000;
       "review_d4": watchdog_cycles = 80000;
       "review_d1", "review_d2", "review_d3", "review_d5", "review_d6", "review_d7", "review_d8": watchdog_cycles = 40000;
+      "review_e1", "review_e5": watchdog_cycles = 80000;
+      "review_e2", "review_e3", "review_e4": watchdog_cycles = 40000;
       default: watchdog_cycles = 20000;
     endcase
 
@@ -4626,7 +5193,8 @@ module habanera_mcs_tb;
       "pclk_reset", "regs", "ordering", "credits", "credit_fault", "row_wait_zero", "review_c1",
       "review_c2", "review_c3", "review_c4", "review_c5", "review_c5_24", "review_c6", "review_c7",
       "review_c8", "review_d1", "review_d2", "review_d3", "review_d4", "review_d5", "review_d6",
-      "review_d7", "review_d8", "starved_reads", "equal_watermarks"}))
+      "review_d7", "review_d8", "review_e1", "review_e2", "review_e3", "review_e4", "review_e5", "starved_reads",
+      "equal_watermarks"}))
       fail("bench", {"unknown test ", test_name});
     else begin
       test_running = 1'b1;
