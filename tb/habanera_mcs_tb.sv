@@ -5039,6 +5039,488 @@ module habanera_mcs_tb;
     end
   endtask
 
+  // E6: wr_high 1 and wr_low 0. Port 0 holds 30 full-mask writes to bank 0 row 1 of channel 0
+  // before power-up, so they are taken as RUN begins and keep bank 0 busy for about 240 cycles.
+  // The refreshes that fall due meanwhile are owed, with bank 0 next in turn. A write to bank 0
+  // row 1 is then taken on the edge on which the last WR leaves ch0_cmd, or up to 26 cycles
+  // later, while the refresh has not yet been sent. The channel is idle, so its first WR must come
+  // within 12 + max(tras, twr, trtp) + trp + trfcpb + trcd cycles of acceptance. The last rounds
+  // take twr 40.
+  function automatic int review_precharge_wait(timing_t t);
+    int longest = t.tras;
+    if (t.twr > longest) longest = t.twr;
+    if (t.trtp > longest) longest = t.trtp;
+    return longest;
+  endfunction
+
+  task automatic review_e6();
+    localparam int WRITES = 30;
+    localparam int ROUNDS = 13;
+    localparam int LONG_TWR = 9;
+    int offsets [ROUNDS] = '{0, 2, 5, 8, 12, 16, 19, 22, 26, 0, 20, 38, 44};
+    int worst = 0;
+    int worst_long = 0;
+    int judged = 0;
+    int refresh_first = 0;
+    int bound_reset = 0;
+    int bound_long = 0;
+    for (int round = 0; round < ROUNDS; round++) begin
+      timing_t t = quick_start();
+      int tags [WRITES];
+      int probe;
+      int latency;
+      int bound;
+      int lead;
+      longint prea;
+      longint taken;
+      longint last;
+      longint start_writes;
+      longint start_refreshes;
+      longint stop;
+      bit refreshed;
+      bit first;
+      bit judge;
+      string note;
+      t.wr_high = 1;
+      t.wr_low = 0;
+      if (round >= LONG_TWR) t.twr = 40;
+      if (round > 0) power_down();
+      configure(t);
+      for (int k = 0; k < WRITES; k++) send(0, 1'b1, 4'hF, 0, 0, 1, k % 16, tags[k]);
+      start_writes = wr_count(0);
+      start_refreshes = refresh_count[0];
+      power_up();
+      prea = close_seen[0][0];
+
+      // Last WR of the burst
+      stop = cycle + 2000;
+      while (wr_count(0) - start_writes < 4 * WRITES - 1 && cycle < stop) begin
+        @(negedge mclk);
+        #0.1;
+      end
+      send_at(1, 1'b1, 4'hF, 0, 0, 1, 0, cycle + 1 + offsets[round], probe);
+      while (u_sb.acceptance(0, probe) < 0 && cycle < stop) @(negedge mclk);
+      refreshed = refresh_count[0] != start_refreshes;
+      while (u_sb.completion(0, probe) < 0 && cycle < stop) @(negedge mclk);
+      first = refresh_count[0] != start_refreshes;
+      wait_idle(2000);
+
+      taken = u_sb.acceptance(0, probe);
+      last = u_sb.completion(0, tags[WRITES - 1]);
+      latency = int'(u_sb.first_issue(0, probe) - taken);
+      lead = int'(taken - last);
+      bound = LATENCY_LIMIT + review_precharge_wait(t) + t.trp + t.trfcpb + t.trcd;
+      if (round == 0) bound_reset = bound;
+      if (round == LONG_TWR) bound_long = bound;
+
+      // Idle at acceptance, with the refresh of bank 0 owed and not yet sent
+      judge = lead >= 0 && taken - prea >= t.trp + t.trefipb + 16 && !refreshed;
+      note = refreshed ? ", REFPB before acceptance, not judged" : !judge ? ", not judged" : first ? ", refresh first" : "";
+      $display("round %0d, twr %0d: write taken %0d cycles after the last WR and %0d after the start-up PREA, first WR after %0d cycles, bound %0d%s",
+               round, t.twr, lead, taken - prea, latency, bound, note);
+      if (!judge) continue;
+      judged++;
+      if (first) refresh_first++;
+      if (round >= LONG_TWR) begin
+        if (latency > worst_long) worst_long = latency;
+      end else if (latency > worst) worst = latency;
+      if (u_sb.first_issue(0, probe) < 0 || latency > bound) begin
+        fail("review_e6", $sformatf("write to bank 0 taken %0d cycles after the last WR, with its refresh owed, issued after %0d cycles at twr %0d, bound %0d",
+             lead, latency, t.twr, bound));
+      end
+    end
+    $display("FIGURE e6_rounds_judged %0d", judged);
+    $display("FIGURE e6_rounds_refresh_first %0d", refresh_first);
+    $display("FIGURE e6_worst_latency_cycles %0d", worst);
+    $display("FIGURE e6_bound_cycles %0d", bound_reset);
+    $display("FIGURE e6_worst_latency_twr40_cycles %0d", worst_long);
+    $display("FIGURE e6_bound_twr40_cycles %0d", bound_long);
+    if (judged < ROUNDS - 2) fail("review_e6", $sformatf("only %0d of %0d rounds met the conditions of the bound", judged, ROUNDS));
+    if (refresh_first == 0) fail("review_e6", "the refresh went first in no round");
+    power_down();
+    configure(quick_start());
+    power_up();
+  endtask
+
+  // E7: CREDIT.init 1 and the row of bank 0 open on channel 0. In each round a one-sector read
+  // takes the only credit and the hub holds it, and a second read to the open row is then taken.
+  // The channel is not idle for that read, so the 12-cycle bound does not hold from acceptance.
+  // The hub returns the credit some cycles after acceptance. Section Read credits of the interface
+  // specification gives no time for a returned credit to become usable, so the test holds the RD
+  // to come after the pulse and within LATENCY_LIMIT of the credit reaching the picker, which
+  // section Command path of the specification puts 2 cycles after the pulse.
+  localparam int CREDIT_TO_PICKER = 2;
+
+  task automatic review_e7();
+    localparam int ROUNDS = 8;
+    int offsets [ROUNDS] = '{1, 2, 3, 5, 8, 12, 40, 100};
+    timing_t t = quick_start();
+    int tag;
+    int worst = 0;
+    int worst_held = 0;
+    int judged = 0;
+    t.credit_init = 1;
+    t.trefipb = 1023;
+    configure(t);
+    power_up();
+    u_hub.set_delay(16, 16);
+    send(0, 1'b0, 4'b0001, 0, 0, 1, 0, tag);
+    wait_idle(2000);
+    for (int round = 0; round < ROUNDS; round++) begin
+      int probe;
+      int after_pulse;
+      longint taken;
+      longint pulse = -1;
+      longint issued;
+      longint stop;
+      string note;
+      for (int k = 0; k < 200 && u_hub.in_use(0) != 0; k++) @(negedge mclk);
+      u_hub.set_hold(0, 1'b1);
+      send(0, 1'b0, 4'b0001, 0, 0, 1, 1 + round, tag);
+      for (int k = 0; k < 500 && u_sb.completion(0, tag) < 0; k++) @(negedge mclk);
+      wait_cycles(20);
+      if (u_hub.in_use(0) != 1) fail("review_e7", $sformatf("%0d read credits in use in the hub, 1 expected", u_hub.in_use(0)));
+      send(1, 1'b0, 4'b0001, 0, 0, 1, 9 + round % 6, probe);
+      for (int k = 0; k < 200 && u_sb.acceptance(0, probe) < 0; k++) @(negedge mclk);
+      taken = u_sb.acceptance(0, probe);
+      while (cycle < taken + offsets[round]) @(negedge mclk);
+      u_hub.set_hold(0, 1'b0);
+      #0.1;
+      if (ch_credit[0]) pulse = cycle;
+      stop = cycle + 500;
+      while (u_sb.first_issue(0, probe) < 0 && cycle < stop) begin
+        @(negedge mclk);
+        #0.1;
+        if (ch_credit[0] && pulse < 0) pulse = cycle;
+      end
+      issued = u_sb.first_issue(0, probe);
+      after_pulse = int'(issued - pulse);
+      note = u_sb.row_hit(0, probe) ? "" : ", row closed, not judged";
+      $display("round %0d: credit returned %0d cycles after acceptance, RD %0d cycles after the pulse and %0d after acceptance%s",
+               round, pulse - taken, after_pulse, issued - taken, note);
+      if (issued < 0 || pulse < 0) begin
+        fail("review_e7", $sformatf("read not issued (%0d) or credit not returned (%0d) in round %0d", issued, pulse, round));
+        continue;
+      end
+      if (issued - taken > worst_held) worst_held = int'(issued - taken);
+      if (!u_sb.row_hit(0, probe)) continue;
+      judged++;
+      if (after_pulse > worst) worst = after_pulse;
+      if (after_pulse < 1) fail("review_e7", $sformatf("RD %0d cycles after the only credit's pulse", after_pulse));
+      if (after_pulse > CREDIT_TO_PICKER + LATENCY_LIMIT) begin
+        fail("review_e7", $sformatf("RD %0d cycles after the only credit returned, bound %0d", after_pulse, CREDIT_TO_PICKER + LATENCY_LIMIT));
+      end
+    end
+    wait_idle(2000);
+    $display("FIGURE e7_rounds_judged %0d", judged);
+    $display("FIGURE e7_worst_credit_to_rd_cycles %0d", worst);
+    $display("FIGURE e7_longest_acceptance_to_rd_cycles %0d", worst_held);
+    if (judged < ROUNDS - 2) fail("review_e7", $sformatf("only %0d of %0d rounds kept the row open", judged, ROUNDS));
+    power_down();
+    configure(quick_start());
+    power_up();
+  endtask
+
+  // E8: twtr 20, written while OFF. A full-mask write to bank 0 row 1 of channel 0, then a
+  // one-sector read to that row taken on the edge on which the last WR leaves ch0_cmd, or a few
+  // cycles later. The channel is idle, and the RD must come within max(acceptance + 12,
+  // last WR + twtr). The second pass swaps the directions with trtw 20.
+  task automatic review_e8();
+    localparam int ROUNDS = 6;
+    int offsets [ROUNDS] = '{0, 1, 2, 4, 8, 12};
+    int worst_excess [2] = '{-1000, -1000};
+    int judged [2] = '{0, 0};
+    string names [2] = '{"twtr", "trtw"};
+    for (int pass = 0; pass < 2; pass++) begin
+      timing_t t = quick_start();
+      bit lead_write = pass == 0;
+      string probe_kind = lead_write ? "read" : "write";
+      string lead_kind = lead_write ? "WR" : "RD";
+      int turnaround;
+      t.trefipb = 1023;
+      if (pass == 0) t.twtr = 20;
+      else t.trtw = 20;
+      turnaround = (pass == 0) ? t.twtr : t.trtw;
+      if (pass > 0) power_down();
+      configure(t);
+      power_up();
+      for (int round = 0; round < ROUNDS; round++) begin
+        int lead;
+        int probe;
+        int seen = 0;
+        int latency;
+        longint taken;
+        longint last;
+        longint bound;
+        longint stop;
+        string note;
+        wait_cycles(40);
+        send(0, lead_write, 4'hF, 0, 0, 1, round, lead);
+        stop = cycle + 500;
+        while (seen < 3 && cycle < stop) begin
+          command_t c;
+          @(negedge mclk);
+          #0.1;
+          c = command_t'(ch_cmd[0]);
+          if (c.col_valid && int'(c.col_tag) == lead) seen++;
+        end
+        send_at(1, !lead_write, 4'b0001, 0, 0, 1, 8 + round, cycle + 1 + offsets[round], probe);
+        wait_idle(2000);
+        taken = u_sb.acceptance(0, probe);
+        last = u_sb.completion(0, lead);
+        latency = int'(u_sb.first_issue(0, probe) - taken);
+        bound = (taken + LATENCY_LIMIT > last + turnaround) ? taken + LATENCY_LIMIT : last + turnaround;
+        note = (taken >= last && u_sb.row_hit(0, probe)) ? "" : ", not judged";
+        $display("%s %0d: %s taken %0d cycles after the last %s, first command after %0d cycles, %0d after that %s, bound %0d cycles after acceptance%s",
+                 names[pass], turnaround, probe_kind, taken - last, lead_kind, latency, u_sb.first_issue(0, probe) - last, lead_kind,
+                 bound - taken, note);
+        if (taken < last || !u_sb.row_hit(0, probe)) continue;
+        judged[pass]++;
+        if (u_sb.first_issue(0, probe) - bound > worst_excess[pass]) worst_excess[pass] = int'(u_sb.first_issue(0, probe) - bound);
+        if (u_sb.first_issue(0, probe) > bound) begin
+          fail("review_e8", $sformatf("%s taken %0d cycles after the last %s issued %0d cycles after acceptance at %s %0d, bound %0d",
+               probe_kind, taken - last, lead_kind, latency, names[pass], turnaround, bound - taken));
+        end
+      end
+      if (judged[pass] < ROUNDS - 2) fail("review_e8", $sformatf("only %0d of %0d rounds at %s %0d kept the row open", judged[pass], ROUNDS, names[pass], turnaround));
+    end
+    $display("FIGURE e8_twtr20_excess_cycles %0d", worst_excess[0]);
+    $display("FIGURE e8_trtw20_excess_cycles %0d", worst_excess[1]);
+    power_down();
+    configure(quick_start());
+    power_up();
+  endtask
+
+  // E9: wr_high 1 and wr_low 0 on channel 0. Read list R_L (4 full-mask reads) goes to bank 0, 22
+  // read lists of 8 full-mask reads go to banks 1 to 15, and W_L, one full-mask write to another
+  // row of bank 0, arrives while R_L issues, a cycle later in each round. W_L is the only write
+  // list, so the watermark holds, and a read to a 25th row follows it and waits for an entry. W_L
+  // cannot issue while R_L is queued on bank 0's open row. Every request must complete within the
+  // bound, and the channel may not go more than row_wait + 100 cycles without a column command
+  // while it holds a request. The rounds run at the reset row_wait of 512 and again at 64, which
+  // brings that bound nearer the stalls it is meant to catch.
+  task automatic review_e9();
+    localparam int ROUNDS = 8;
+    int row_waits [2] = '{512, 64};
+    int worst_gap [2] = '{0, 0};
+    int worst_write [2] = '{0, 0};
+    int tag;
+    int tracked;
+    int in_bound;
+    track_start();
+    for (int pass = 0; pass < 2; pass++) begin
+      timing_t t = quick_start();
+      t.wr_high = 1;
+      t.wr_low = 0;
+      t.row_wait = row_waits[pass];
+      t.trefipb = 1023;
+      if (pass > 0) power_down();
+      configure(t);
+      power_up();
+      u_hub.set_delay(8, 12);
+      for (int round = 0; round < ROUNDS; round++) begin
+        int r_l [4];
+        int w_l;
+        int seen = 0;
+        int r_l_sent = 0;
+        longint last_col;
+        longint stop;
+        for (int k = 0; k < 4; k++) begin
+          send(0, 1'b0, 4'hF, 0, 0, 10 + 2 * round, k, r_l[k]);
+          track_add(r_l[k]);
+        end
+        for (int j = 0; j < 22; j++) begin
+          for (int k = 0; k < 8; k++) begin
+            send(1 + j % 3, 1'b0, 4'hF, 0, 1 + j % 15, 600 + 30 * round + j, k, tag);
+            track_add(tag);
+          end
+        end
+
+        // W_L and the 25th row
+        last_col = cycle;
+        stop = cycle + 2000;
+        while (seen == 0 && cycle < stop) begin
+          command_t c;
+          @(negedge mclk);
+          #0.1;
+          c = command_t'(ch_cmd[0]);
+          if (c.col_valid) last_col = cycle;
+          if (c.col_valid && int'(c.col_tag) == r_l[0]) seen++;
+        end
+        send_at(0, 1'b1, 4'hF, 0, 0, 11 + 2 * round, 0, cycle + 1 + round, w_l);
+        track_add(w_l);
+        send_at(0, 1'b0, 4'hF, 0, 8, 900 + round, 0, cycle + 1 + round, tag);
+        track_add(tag);
+
+        // Gaps without a column command
+        while (u_sb.pending_on(0) + u_l2.waiting_total() > 0 && cycle < stop + 20000) begin
+          command_t c;
+          @(negedge mclk);
+          #0.1;
+          c = command_t'(ch_cmd[0]);
+          if (c.col_valid) last_col = cycle;
+          else if (cycle - last_col > worst_gap[pass]) worst_gap[pass] = int'(cycle - last_col);
+          if (cycle - last_col > cfg.row_wait + 100) begin
+            fail("review_e9", $sformatf("%0d cycles without a column command with requests queued, row_wait %0d, round %0d",
+                 cycle - last_col, cfg.row_wait, round));
+            return;
+          end
+        end
+        wait_idle(2000);
+        for (int k = 0; k < 4; k++) begin
+          if (u_sb.first_issue(0, r_l[k]) >= 0 && u_sb.first_issue(0, r_l[k]) < u_sb.acceptance(0, w_l)) r_l_sent++;
+        end
+        if (u_sb.completion(0, w_l) - u_sb.acceptance(0, w_l) > worst_write[pass]) begin
+          worst_write[pass] = int'(u_sb.completion(0, w_l) - u_sb.acceptance(0, w_l));
+        end
+        $display("row_wait %0d, round %0d: W_L taken after %0d of R_L's reads had begun, complete %0d cycles later; longest gap so far %0d cycles",
+                 cfg.row_wait, round, r_l_sent, u_sb.completion(0, w_l) - u_sb.acceptance(0, w_l), worst_gap[pass]);
+        void'(track_update(0));
+      end
+    end
+    tracked = track_tags.size();
+    in_bound = track_in_bound();
+    $display("FIGURE e9_longest_gap_cycles %0d", worst_gap[0]);
+    $display("FIGURE e9_longest_gap_row_wait_64_cycles %0d", worst_gap[1]);
+    $display("FIGURE e9_write_list_cycles %0d", worst_write[0]);
+    $display("FIGURE e9_write_list_row_wait_64_cycles %0d", worst_write[1]);
+    $display("FIGURE e9_requests_in_bound %0d", in_bound);
+    if (in_bound != tracked) fail("review_e9", $sformatf("%0d of %0d requests complete within %0d cycles", in_bound, tracked, COMPLETION_LIMIT));
+    power_down();
+    configure(quick_start());
+    power_up();
+  endtask
+
+  // E10: due times at the port and requests with a zero mask. First, with the row of bank n open
+  // on channel n, a request with a zero mask is taken 1 to 3 cycles before a full-mask read to that
+  // row: a read or a write to the same row, a write to another row of the bank from another port,
+  // or a read to a closed bank. The zero-mask request is never queued and leaves the channel idle,
+  // so the read must issue within 12 cycles. Then, after a power cycle at trefipb 104, REFPBs on
+  // every channel are timed, first with all banks closed and then with banks 3, 7 and 11 left
+  // open, whose refreshes wait for a precharge. A REFPB to a bank closed for more than 64 cycles,
+  // with no row command in the 3 cycles before it, is one that nothing deferred, and it must leave
+  // exactly on the due times of the first such REFPB, one every trefipb.
+  task automatic review_e10();
+    localparam int KINDS = 5;
+    localparam int WATCH = 2200;
+    timing_t t = quick_start();
+    string kinds [KINDS] = '{"none", "read to the row", "write to the row", "write to another row", "read to a closed bank"};
+    int tag;
+    int worst [KINDS] = '{0, 0, 0, 0, 0};
+    int judged = 0;
+    int on_grid = 0;
+    int off_grid = 0;
+    int deferred = 0;
+    longint origin [8];
+    longint index [8];
+    t.trefipb = 1023;
+    configure(t);
+    power_up();
+    for (int n = 0; n < NUM_CHANNELS; n++) send(n % 4, 1'b0, 4'hF, n, n, 100 + n, 0, tag);
+    wait_idle(2000);
+
+    // Zero-mask requests before a read
+    for (int kind = 0; kind < KINDS; kind++) begin
+      for (int lead = 1; lead <= 3; lead++) begin
+        int n = (3 * kind + lead) % NUM_CHANNELS;
+        int port = n % 4;
+        int zero;
+        int read;
+        int latency;
+        longint start;
+        longint refreshes;
+        bit judge;
+        string note;
+        wait_cycles(24);
+        start = cycle + 2;
+        refreshes = refresh_count[n];
+        case (kind)
+          1: send_at(port, 1'b0, 4'b0000, n, n, 100 + n, 1, start, zero);
+          2: send_at(port, 1'b1, 4'b0000, n, n, 100 + n, 1, start, zero);
+          3: send_at((port + 1) % 4, 1'b1, 4'b0000, n, n, 200 + n, 1, start, zero);
+          4: send_at(port, 1'b0, 4'b0000, n, (n + 8) % 16, 300, 1, start, zero);
+          default: ;
+        endcase
+        send_at(port, 1'b0, 4'hF, n, n, 100 + n, 2 + lead, start + lead, read);
+        wait_idle(1000);
+        latency = int'(u_sb.first_issue(n, read) - u_sb.acceptance(n, read));
+        judge = u_sb.open_at_acceptance(n, read) && refresh_count[n] == refreshes;
+        note = judge ? "" : ", row closed or refreshed, not judged";
+        $display("channel %0d, zero-mask %s %0d cycles ahead: read latency %0d%s", n, kinds[kind], lead, latency, note);
+        if (!judge) continue;
+        judged++;
+        if (latency > worst[kind]) worst[kind] = latency;
+        if (latency > LATENCY_LIMIT) begin
+          fail("review_e10", $sformatf("read to the open row of idle channel %0d took %0d cycles after a zero-mask %s", n, latency, kinds[kind]));
+        end
+      end
+    end
+    if (judged < 3 * KINDS - 2) fail("review_e10", $sformatf("only %0d of %0d reads met the conditions of the bound", judged, 3 * KINDS));
+
+    // Refreshes at the port
+    power_down();
+    t = quick_start();
+    configure(t);
+    power_up();
+    for (int n = 0; n < NUM_CHANNELS; n++) begin
+      origin[n] = -1;
+      index[n] = 0;
+    end
+    for (int part = 0; part < 2; part++) begin
+      longint stop = cycle + WATCH;
+      longint row_cmd [8];
+      if (part == 1) begin
+        for (int n = 0; n < NUM_CHANNELS; n++) for (int b = 3; b < 12; b += 4) send(n % 4, 1'b0, 4'b0001, n, b, 20 + b, 0, tag);
+      end
+      for (int n = 0; n < NUM_CHANNELS; n++) row_cmd[n] = -100;
+      while (cycle < stop) begin
+        @(negedge mclk);
+        #0.1;
+        for (int n = 0; n < NUM_CHANNELS; n++) begin
+          command_t c = command_t'(ch_cmd[n]);
+          if (!c.row_valid) continue;
+          if (c.row_op == OP_REFPB) begin
+            bit undeferred = cycle - close_seen[n][c.row_bank] > 64 && cycle - row_cmd[n] > 3;
+            if (origin[n] < 0 && undeferred) origin[n] = cycle;
+            else if (origin[n] >= 0) begin
+              longint due;
+              index[n]++;
+              due = origin[n] + index[n] * t.trefipb;
+              if (undeferred) begin
+                if (cycle == due) on_grid++;
+                else begin
+                  off_grid++;
+                  if (off_grid <= 4) begin
+                    fail("review_e10", $sformatf("channel %0d REFPB %0d to closed bank %0d at %0d, due at %0d by the REFPB at %0d and trefipb %0d",
+                         n, index[n], c.row_bank, cycle, due, origin[n], t.trefipb));
+                  end
+                end
+              end else begin
+                deferred++;
+                if (cycle < due) begin
+                  off_grid++;
+                  fail("review_e10", $sformatf("channel %0d REFPB %0d to bank %0d at %0d, before its due time %0d", n, index[n], c.row_bank, cycle, due));
+                end
+              end
+            end
+          end
+          row_cmd[n] = cycle;
+        end
+      end
+    end
+    wait_idle(2000);
+    $display("%0d reads judged; REFPBs nothing deferred: %0d on their due times, %0d off; %0d deferred", judged, on_grid, off_grid, deferred);
+    for (int kind = 0; kind < KINDS; kind++) $display("zero-mask %s: read latency at most %0d", kinds[kind], worst[kind]);
+    $display("FIGURE e10_latency_alone_cycles %0d", worst[0]);
+    for (int kind = 2; kind < KINDS; kind++) if (worst[kind] > worst[1]) worst[1] = worst[kind];
+    $display("FIGURE e10_latency_zero_mask_cycles %0d", worst[1]);
+    $display("FIGURE e10_refpb_on_due_time %0d", on_grid);
+    $display("FIGURE e10_refpb_off_due_time %0d", off_grid);
+    $display("FIGURE e10_refpb_deferred %0d", deferred);
+    if (on_grid < 8 * 30) fail("review_e10", $sformatf("only %0d REFPBs that nothing deferred were timed", on_grid));
+    if (deferred == 0) fail("review_e10", "no REFPB waited for a precharge");
+  endtask
+
   // RUN CONTROL
   string test_name;
   int seed;
@@ -5113,6 +5595,11 @@ module habanera_mcs_tb;
   initial begin wait (test_running); if (test_name == "review_e3") begin review_e3(); test_done = 1'b1; end end
   initial begin wait (test_running); if (test_name == "review_e4") begin review_e4(); test_done = 1'b1; end end
   initial begin wait (test_running); if (test_name == "review_e5") begin review_e5(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "review_e6") begin review_e6(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "review_e7") begin review_e7(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "review_e8") begin review_e8(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "review_e9") begin review_e9(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "review_e10") begin review_e10(); test_done = 1'b1; end end
   initial begin wait (test_running); if (test_name == "starved_reads") begin test_starved_reads(); test_done = 1'b1; end end
   initial begin wait (test_running); if (test_name == "equal_watermarks") begin test_equal_watermarks(); test_done = 1'b1; end end
 
@@ -5183,7 +5670,8 @@ module habanera_mcs_tb;
       "review_d4": watchdog_cycles = 80000;
       "review_d1", "review_d2", "review_d3", "review_d5", "review_d6", "review_d7", "review_d8": watchdog_cycles = 40000;
       "review_e1", "review_e5": watchdog_cycles = 80000;
-      "review_e2", "review_e3", "review_e4": watchdog_cycles = 40000;
+      "review_e2", "review_e3", "review_e4", "review_e6", "review_e7", "review_e8", "review_e9", "review_e10":
+        watchdog_cycles = 40000;
       default: watchdog_cycles = 20000;
     endcase
 
@@ -5193,8 +5681,8 @@ module habanera_mcs_tb;
       "pclk_reset", "regs", "ordering", "credits", "credit_fault", "row_wait_zero", "review_c1",
       "review_c2", "review_c3", "review_c4", "review_c5", "review_c5_24", "review_c6", "review_c7",
       "review_c8", "review_d1", "review_d2", "review_d3", "review_d4", "review_d5", "review_d6",
-      "review_d7", "review_d8", "review_e1", "review_e2", "review_e3", "review_e4", "review_e5", "starved_reads",
-      "equal_watermarks"}))
+      "review_d7", "review_d8", "review_e1", "review_e2", "review_e3", "review_e4", "review_e5", "review_e6",
+      "review_e7", "review_e8", "review_e9", "review_e10", "starved_reads", "equal_watermarks"}))
       fail("bench", {"unknown test ", test_name});
     else begin
       test_running = 1'b1;
