@@ -1,0 +1,1 @@
+s/\&\& (((writes_q >= cfg_wr_high || age_expired || table_wait) \&\& issued_q \&\& !batch_hold) || !could_read || rescue_write);/\&\& (((((writes_q >= cfg_wr_high || age_expired) \&\& !batch_hold) || table_wait) \&\& issued_q) || !could_read || rescue_write);/

@@ -1,0 +1,1 @@
+s/ \&\& (|(valid_q \& ~read_held_q));/;/
