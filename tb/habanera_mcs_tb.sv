@@ -4480,6 +4480,1047 @@ module habanera_mcs_tb;
     power_up();
   endtask
 
+  // DESIGN REVIEW CASES E1 TO E10
+  // A review of the write phase for a request that waits for a row-group entry, the lag of a phase
+  // turn and the conditions of the idle latency bound found ten cases, and the specifications were
+  // reworded for them. Each review_e<k> test sets up case E<k> at the ports and checks what the
+  // interface specification now states.
+  bit review_track_on;
+
+  // Full-mask requests from one port, each to a new row of channel 0
+  task automatic review_new_rows(int port, bit write, int first_bank, int banks, int first_row);
+    int k = 0;
+    int tag;
+    while (review_streams_on) begin
+      if (u_l2.waiting(port) < 3) begin
+        send(port, write, 4'hF, 0, first_bank + k % banks, (first_row + k) % 16384, 0, tag);
+        if (review_track_on) track_add(tag);
+        k++;
+      end
+      @(negedge mclk);
+    end
+  endtask
+
+  // Full-mask requests to one row of channel 0, with at most backlog of them in flight
+  task automatic review_row_stream(int port, bit write, int bank, int row, int backlog);
+    int k = 0;
+    int tag;
+    int tags [$];
+    while (review_streams_on) begin
+      while (tags.size() > 0 && u_sb.completion(0, tags[0]) >= 0) void'(tags.pop_front());
+      if (u_l2.waiting(port) < 3 && tags.size() < backlog) begin
+        send(port, write, 4'hF, 0, bank, row, k % 16, tag);
+        tags.push_back(tag);
+        if (review_track_on) track_add(tag);
+        k++;
+      end
+      @(negedge mclk);
+    end
+  endtask
+
+  // Requests of one direction that channel 0 holds, as the scoreboard sees them from acceptance
+  function automatic int review_pending(bit write);
+    int count = 0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      foreach (u_sb.bank_tags[0][b][k]) begin
+        int tag = u_sb.bank_tags[0][b][k];
+        if (u_sb.slot[0][tag].valid && !u_sb.slot[0][tag].lost && u_sb.slot[0][tag].write == write) count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic longint review_oldest(bit write);
+    longint oldest = -1;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      foreach (u_sb.bank_tags[0][b][k]) begin
+        int tag = u_sb.bank_tags[0][b][k];
+        if (u_sb.slot[0][tag].valid && u_sb.slot[0][tag].write == write
+            && (oldest < 0 || u_sb.slot[0][tag].accept_cycle < oldest)) oldest = u_sb.slot[0][tag].accept_cycle;
+      end
+    end
+    return oldest;
+  endfunction
+
+  function automatic int review_longest();
+    longint longest = 0;
+    foreach (track_done[k]) if (track_done[k] >= 0 && track_done[k] - track_taken[k] > longest) longest = track_done[k] - track_taken[k];
+    return int'(longest);
+  endfunction
+
+  // E1: reset registers. Port 0 sends 100 full-mask reads to bank 0 row 1 of channel 0 and then,
+  // without a pause, full-mask writes each to a new row of banks 1 to 15. The write lists fill the
+  // row-group table below wr_high and the next write waits for an entry, so write phases start for
+  // the waiting request and last until rd_starve. The read phase that read starvation starts keeps
+  // its batch against the waiting request, so every read must complete within the bound.
+  task automatic review_e1();
+    localparam int READS = 100;
+    timing_t t = quick_start();
+    int tag;
+    int done = 0;
+    int write_phases = 0;
+    int low_phases = 0;
+    int in_bound;
+    bit reading = 1'b0;
+    longint start;
+    longint last_taken = -1;
+    configure(t);
+    power_up();
+    track_start();
+    for (int k = 0; k < READS; k++) begin
+      send(0, 1'b0, 4'hF, 0, 0, 1, k % 16, tag);
+      track_add(tag);
+    end
+    review_streams_on = 1'b1;
+    fork
+      review_new_rows(0, 1'b1, 1, 15, 100);
+    join_none
+
+    // Writes keep coming
+    start = cycle;
+    while (done < READS && (last_taken < 0 ? cycle < start + 5000 : cycle <= last_taken + COMPLETION_LIMIT)) begin
+      @(negedge mclk);
+      if (read_now(0)) reading = 1'b1;
+      if (write_now(0) && reading) begin
+        reading = 1'b0;
+        write_phases++;
+        if (review_pending(1'b1) < t.wr_high) low_phases++;
+      end
+      if (cycle % 8 == 0) begin
+        done = track_update(0);
+        if (last_taken < 0 && track_accepted() == READS) last_taken = track_taken[READS - 1];
+      end
+    end
+    review_streams_on = 1'b0;
+    wait_idle(30000);
+    void'(track_update(0));
+
+    in_bound = track_in_bound();
+    $display("%0d reads taken from cycle %0d, %0d write phases while they were queued, %0d of them below wr_high",
+             READS, track_taken[0], write_phases, low_phases);
+    $display("FIGURE e1_reads_in_bound %0d", in_bound);
+    $display("FIGURE e1_write_phases_below_wr_high %0d", low_phases);
+    $display("FIGURE e1_last_read_done_cycles %0d", track_last_done() - track_taken[0]);
+    $display("FIGURE e1_longest_read_cycles %0d", review_longest());
+    if (low_phases == 0) fail("review_e1", "no write phase began below wr_high while the reads were queued, so the case was not set up");
+    if (in_bound != READS) begin
+      fail("review_e1", $sformatf("%0d of %0d reads complete within %0d cycles while writes to new rows wait for a row-group entry",
+           in_bound, READS, COMPLETION_LIMIT));
+    end
+  endtask
+
+  // E2: 24 lists on 24 rows of channel 0, six in each bank group, each a full-mask write, read,
+  // write and read, so 48 writes in all, below wr_high. Reads to new rows then follow without a
+  // pause, so a request is held at the input for want of an entry while the lists drain. No list
+  // has held only writes, so by section Scheduling that request does not count as waiting and
+  // starts no write phase, and wr_high is never reached. A read phase is
+  // then left for writes only by wr_age, by a write list past row_wait, or because no list of
+  // reads could issue. Each turn from RD to WR is judged over the cycles from the last RD to 3
+  // cycles after the first WR, which hold the cycle of the turn. A read list whose head was taken
+  // 16 cycles before, whose row saw no other request's column command in the last 8 cycles, and
+  // whose bank was open on its row or closed with no row command from 8 cycles before the last RD
+  // to 3 cycles after the first WR could issue through all of it. A turn with such a list and no
+  // age or row_wait cause is a write phase that the lists' heads did not force, and there must be
+  // none. Every request must also complete within the bound.
+  int review_heads [$];
+  longint review_head_serials [$];
+  longint review_bank_cmd [16];
+  longint review_row_col [bit [17:0]];
+  int review_row_tag [bit [17:0]];
+
+  function automatic void review_read_heads(longint now);
+    review_heads.delete();
+    review_head_serials.delete();
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      logic [13:0] rows [$];
+      if (now - review_bank_cmd[b] <= 8) continue;
+      foreach (u_sb.bank_tags[0][b][k]) begin
+        int tag = u_sb.bank_tags[0][b][k];
+        logic [13:0] row = u_sb.slot[0][tag].row;
+        logic [17:0] key = {4'(b), row};
+        bit head = 1'b1;
+        foreach (rows[j]) if (rows[j] == row) head = 1'b0;
+        if (!head) continue;
+        rows.push_back(row);
+        if (!u_sb.slot[0][tag].valid || u_sb.slot[0][tag].write || now - u_sb.slot[0][tag].accept_cycle < 16) continue;
+        if (review_row_col.exists(key) && now - review_row_col[key] < 8 && review_row_tag[key] != tag) continue;
+        if (u_sb.bank_open[0][b] && u_sb.bank_row[0][b] != row) continue;
+        review_heads.push_back(tag);
+        review_head_serials.push_back(u_sb.slot[0][tag].serial);
+      end
+    end
+  endfunction
+
+  task automatic review_e2();
+    localparam int LISTS = 24;
+    timing_t t = quick_start();
+    int tag;
+    int done = 0;
+    int turns = 0;
+    int age_turns = 0;
+    int rescue_turns = 0;
+    int unforced = 0;
+    int in_bound;
+    int held [$];
+    longint held_serials [$];
+    longint start;
+    longint start_count;
+    longint start_taken;
+    longint drain_cycles;
+    longint last_rd = -1;
+    longint last_wr = -1;
+    longint turn_at = -1;
+    longint turn_from = -1;
+    bit excused = 1'b0;
+    string turn_cause;
+    t.trefipb = 1023;
+    t.row_wait = 1023;
+    configure(t);
+    power_up();
+    u_hub.set_delay(8, 12);
+    for (int b = 0; b < NUM_BANKS; b++) review_bank_cmd[b] = 0;
+    review_row_col.delete();
+    review_row_tag.delete();
+    track_start();
+    for (int j = 0; j < LISTS; j++) begin
+      for (int k = 0; k < 4; k++) begin
+        send(j % 4, 1'(k % 2 == 0), 4'hF, 0, 4 * (j % 4) + (j / 4) % 4, 200 + j, k, tag);
+        track_add(tag);
+      end
+    end
+    while (u_l2.waiting_total() > 0) @(negedge mclk);
+    start_taken = u_l2.accept_total[0];
+    review_streams_on = 1'b1;
+    fork
+      review_new_rows(0, 1'b0, 0, 16, 1000);
+    join_none
+
+    // Drain of the lists
+    start = cycle;
+    start_count = col_count[0];
+    while (done < 4 * LISTS && cycle < start + 30000) begin
+      command_t c;
+      @(negedge mclk);
+      #0.1;
+      c = command_t'(ch_cmd[0]);
+      if (c.row_valid) begin
+        if (c.row_op == OP_PREA || c.row_op == OP_SRX) for (int b = 0; b < NUM_BANKS; b++) review_bank_cmd[b] = cycle;
+        else review_bank_cmd[c.row_bank] = cycle;
+      end
+      if (c.col_valid) begin
+        logic [17:0] key = {c.col_bank, u_sb.slot[0][c.col_tag].row};
+        review_row_col[key] = cycle;
+        review_row_tag[key] = int'(c.col_tag);
+      end
+      if (read_now(0)) begin
+        last_rd = cycle;
+        review_read_heads(cycle);
+      end
+      if (write_now(0)) begin
+        if (last_rd > last_wr && last_wr >= 0) begin
+          longint oldest = review_oldest(1'b1);
+          bit aged = cycle - last_wr >= t.wr_age - 16;
+          bit rescued = oldest >= 0 && cycle - oldest >= cfg.row_wait - 16;
+          turns++;
+          turn_cause = aged ? "wr_age" : rescued ? "row_wait" : "no age or row_wait cause";
+          if (aged) age_turns++;
+          else if (rescued) rescue_turns++;
+          excused = aged || rescued || review_pending(1'b1) >= t.wr_high;
+          turn_at = cycle;
+          turn_from = last_rd;
+          held = review_heads;
+          held_serials = review_head_serials;
+        end
+        last_wr = cycle;
+      end
+
+      // Read lists that could issue through the turn
+      if (turn_at >= 0 && cycle == turn_at + 3) begin
+        int ready_lists = 0;
+        int example = -1;
+        foreach (held[k]) begin
+          int head = held[k];
+          int bank = int'(u_sb.slot[0][head].bank);
+          if (u_sb.slot[0][head].valid && u_sb.slot[0][head].serial == held_serials[k] && review_bank_cmd[bank] < turn_from - 8) begin
+            ready_lists++;
+            if (example < 0) example = head;
+          end
+        end
+        $display("turn to WR at %0d, last RD at %0d: %s, %0d read lists could issue through it", turn_at, turn_from,
+                 turn_cause, ready_lists);
+        if (ready_lists > 0 && !excused) begin
+          unforced++;
+          if (unforced <= 4) begin
+            fail("review_e2", $sformatf("write phase from cycle %0d (last RD %0d) with %0d read lists that could issue, among them bank %0d row %0d, and no age, row_wait or watermark cause",
+                 turn_at, turn_from, ready_lists, u_sb.slot[0][example].bank, u_sb.slot[0][example].row));
+          end
+        end
+        turn_at = -1;
+      end
+      if (cycle % 8 == 0) done = track_update(0);
+    end
+    drain_cycles = cycle - start;
+    $display("lists drained in %0d cycles with %0d column commands and %0d new-row reads taken, %0d turns from RD to WR (%0d on wr_age, %0d on row_wait)",
+             drain_cycles, col_count[0] - start_count, u_l2.accept_total[0] - start_taken, turns, age_turns, rescue_turns);
+    $display("FIGURE e2_col_pct %.1f", 100.0 * real'(col_count[0] - start_count) / real'(drain_cycles));
+    $display("FIGURE e2_write_phases %0d", turns);
+    $display("FIGURE e2_age_write_phases %0d", age_turns);
+    $display("FIGURE e2_unforced_write_phases %0d", unforced);
+    review_streams_on = 1'b0;
+    wait_idle(30000);
+    void'(track_update(0));
+    in_bound = track_in_bound();
+    $display("FIGURE e2_drain_cycles %0d", drain_cycles);
+    if (unforced > 0) fail("review_e2", $sformatf("%0d write phases began while a read list could issue", unforced));
+    if (in_bound != 4 * LISTS) begin
+      fail("review_e2", $sformatf("%0d of %0d requests of the lists complete within %0d cycles", in_bound, 4 * LISTS, COMPLETION_LIMIT));
+    end
+  endtask
+
+  // E3: 24 rows of channel 0 with 8 full-mask reads each fill the row-group table. CREDIT.init is
+  // 16 and the hub holds the credits until every read is queued, so no list can drain first. A
+  // request to a 25th row is then held at the input for want of an entry: none in the first round,
+  // a read in the second and a write in the third. No list holds only writes, so that request does
+  // not count as waiting and starts no write phase, and no rule turns the phase to one that has no
+  // list that could issue. Each round must send as many RD as the first, within 5%, from the
+  // credits' return until the first list completes in the first round, and in the third no WR may
+  // come before a list has completed and freed an entry. wr_age is 1023, so age cannot start a
+  // write phase in the run.
+  function automatic int review_bank_of(int list);
+    return 4 * (list % 4) + (list / 4) % 4;
+  endfunction
+
+  task automatic review_e3();
+    localparam int LISTS = 24;
+    localparam int HOLD = 200;
+    timing_t t = quick_start();
+    int window = 0;
+    int reads_in_window [3];
+    longint first_wr [3];
+    longint first_done [3];
+    string what [3] = '{"nothing", "a read", "a write"};
+    t.trefipb = 1023;
+    t.wr_age = 1023;
+    t.credit_init = 16;
+    for (int round = 0; round < 3; round++) begin
+      int tags [LISTS][8];
+      int extra;
+      longint returned;
+      longint start_reads;
+      if (round > 0) power_down();
+      configure(t);
+      power_up();
+      u_hub.set_delay(16, 16);
+      u_hub.set_hold(0, 1'b1);
+      for (int j = 0; j < LISTS; j++) begin
+        for (int k = 0; k < 8; k++) send(j % 4, 1'b0, 4'hF, 0, review_bank_of(j), 300 + j, k, tags[j][k]);
+      end
+      while (u_l2.waiting_total() > 0) @(negedge mclk);
+      if (round > 0) send(0, 1'(round == 2), 4'hF, 0, 15, 400, 0, extra);
+      wait_cycles(HOLD);
+      if (u_hub.in_use(0) != t.credit_init) fail("review_e3", $sformatf("%0d of %0d read credits in use before the release", u_hub.in_use(0), t.credit_init));
+
+      // Credits return
+      returned = cycle;
+      start_reads = read_count[0];
+      u_hub.set_hold(0, 1'b0);
+      first_wr[round] = -1;
+      first_done[round] = -1;
+      reads_in_window[round] = -1;
+      while ((first_done[round] < 0 || (round > 0 && cycle < returned + window) || (round == 2 && first_wr[round] < 0))
+             && cycle < returned + 4000) begin
+        @(negedge mclk);
+        #0.1;
+        if (write_now(0) && first_wr[round] < 0) first_wr[round] = cycle;
+        if (round > 0 && cycle == returned + window) reads_in_window[round] = int'(read_count[0] - start_reads);
+        for (int j = 0; j < LISTS && first_done[round] < 0; j++) begin
+          bit complete = 1'b1;
+          for (int k = 0; k < 8; k++) complete &= u_sb.completion(0, tags[j][k]) >= 0;
+          if (complete) first_done[round] = cycle;
+        end
+        if (round == 0 && first_done[0] >= 0 && reads_in_window[0] < 0) begin
+          window = int'(cycle - returned);
+          reads_in_window[0] = int'(read_count[0] - start_reads);
+        end
+      end
+      wait_idle(20000);
+      $display("round %0d, %s waiting: %0d RD in the %0d cycles after the credits returned, first list complete %0d cycles after, first WR %0d",
+               round, what[round], reads_in_window[round], window, first_done[round] - returned,
+               first_wr[round] < 0 ? -1 : first_wr[round] - returned);
+    end
+    $display("FIGURE e3_window_cycles %0d", window);
+    $display("FIGURE e3_rd_nothing_waiting %0d", reads_in_window[0]);
+    $display("FIGURE e3_rd_read_waiting %0d", reads_in_window[1]);
+    $display("FIGURE e3_rd_write_waiting %0d", reads_in_window[2]);
+    $display("FIGURE e3_first_wr_after_list_done %0d", first_wr[2] - first_done[2]);
+    if (window <= 0) fail("review_e3", "no list completed in the first round");
+    for (int round = 1; round < 3; round++) begin
+      if (reads_in_window[round] < 0 || 20 * reads_in_window[round] < 19 * reads_in_window[0]) begin
+        fail("review_e3", $sformatf("%0d RD with %s waiting for an entry against %0d with nothing waiting, in the same %0d cycles",
+             reads_in_window[round], what[round], reads_in_window[0], window));
+      end
+    end
+    if (first_wr[2] < 0 || first_wr[2] <= first_done[2]) begin
+      fail("review_e3", $sformatf("WR at cycle %0d with a write waiting for an entry in a table of read lists, first list complete at %0d",
+           first_wr[2], first_done[2]));
+    end
+    power_down();
+    configure(quick_start());
+    power_up();
+  endtask
+
+  // E4: wr_high and wr_low both 8, reads always ready to banks 0 and 1 of channel 0, and 8
+  // full-mask writes, one to each of banks 2, 3, 6, 7, 10, 11, 14 and 15, so two in each bank
+  // group, to rows that earlier reads have opened. Until a write request completes, every write phase is started by the watermark and its
+  // end condition holds from its start, so it picks in at most three cycles: at most 3 WR, and at
+  // most 1 + 2 / tccd_l in one bank group, before the next RD. A second batch of 12 writes, more
+  // than wr_low, has its first phase counted and printed only, because section Registers ends such
+  // a phase in the third cycle of picks and section Scheduling ends it at the low watermark.
+  task automatic review_e4();
+    timing_t t = quick_start();
+    int write_banks [12] = '{2, 3, 6, 7, 10, 11, 14, 15, 2, 6, 10, 14};
+    int tags [12];
+    int run = 0;
+    int group_runs [4];
+    int phases = 0;
+    int most = 0;
+    int most_group = 0;
+    int first_run = 0;
+    int done;
+    longint run_start = -1;
+    longint first_done = -1;
+    longint stop;
+    t.trefipb = 1023;
+    t.wr_high = 8;
+    t.wr_low = 8;
+    configure(t);
+    power_up();
+    start_hits(0, 0, 0, 2, 10);
+    for (int k = 0; k < 8; k++) send(1, 1'b0, 4'b0001, 0, write_banks[k], 50, 15, tags[k]);
+    wait_cycles(300);
+    for (int k = 0; k < 8; k++) send(1, 1'b1, 4'hF, 0, write_banks[k], 50, 0, tags[k]);
+
+    // Watermark phases
+    done = 0;
+    stop = cycle + 4000;
+    while (done < 8 && cycle < stop) begin
+      command_t c;
+      @(negedge mclk);
+      #0.1;
+      c = command_t'(ch_cmd[0]);
+      if (write_now(0)) begin
+        if (run == 0) begin
+          run_start = cycle;
+          for (int g = 0; g < 4; g++) group_runs[g] = 0;
+        end
+        run++;
+        group_runs[bank_group(c.col_bank)]++;
+      end else if (read_now(0) && run > 0) begin
+        if (first_done < 0 || run_start <= first_done) begin
+          phases++;
+          if (run > most) most = run;
+          for (int g = 0; g < 4; g++) if (group_runs[g] > most_group) most_group = group_runs[g];
+        end
+        run = 0;
+      end
+      done = 0;
+      for (int k = 0; k < 8; k++) begin
+        if (u_sb.completion(0, tags[k]) >= 0) begin
+          done++;
+          if (first_done < 0) first_done = cycle;
+        end
+      end
+    end
+    if (done < 8) fail("review_e4", $sformatf("%0d of 8 writes complete with reads always ready", done));
+
+    // More writes than wr_low
+    wait_cycles(50);
+    run = 0;
+    for (int k = 0; k < 12; k++) send(1, 1'b1, 4'hF, 0, write_banks[k], 50, 1 + k / 8, tags[k]);
+    stop = cycle + 2000;
+    while (first_run == 0 && cycle < stop) begin
+      @(negedge mclk);
+      if (write_now(0)) run++;
+      else if (read_now(0) && run > 0) first_run = run;
+    end
+    stop_hits();
+    wait_idle(20000);
+    $display("%0d write phases on the watermark before a write completed, at most %0d WR in one and %0d in one bank group",
+             phases, most, most_group);
+    $display("with 12 writes queued, more than wr_low, the first write phase issued %0d WR", first_run);
+    $display("FIGURE e4_watermark_phases %0d", phases);
+    $display("FIGURE e4_most_wr_per_phase %0d", most);
+    $display("FIGURE e4_most_wr_per_group %0d", most_group);
+    $display("FIGURE e4_wr_first_phase_12_writes %0d", first_run);
+    if (phases == 0) fail("review_e4", "no write phase on the watermark ended before a write completed");
+    if (most > 3 || most_group > 1 + 2 / t.tccd_l) begin
+      fail("review_e4", $sformatf("a write phase on the watermark issued %0d WR, %0d in one bank group, before the next RD, at most 3 and %0d by the interface specification",
+           most, most_group, 1 + 2 / t.tccd_l));
+    end
+  endtask
+
+  // E5: wr_low 63 and wr_high 64. Reads to bank 0 row 1 of channel 0 stay queued, 16 at a time,
+  // and port 0 sends full-mask writes without a pause, each to a new row of banks 1 to 15. The
+  // write lists fill the table and a write waits for an entry nearly all the time. By section
+  // Scheduling the waiting request is not seen in the cycle in which it enters the table, so a
+  // write phase may end there at the low watermark, and the documents give no count of phases to
+  // hold. The test holds every request taken in the first WINDOW cycles to the completion bound,
+  // with the streams kept going until the last of them completes, and prints the write phases and
+  // turnarounds.
+  task automatic review_e5();
+    localparam int WINDOW = 4000;
+    timing_t t = quick_start();
+    int done = 0;
+    int write_phases = 0;
+    int low_phases = 0;
+    int in_bound;
+    int tracked;
+    bit reading = 1'b0;
+    longint start;
+    longint start_turns;
+    longint start_count;
+    longint start_taken;
+    longint last_taken;
+    t.wr_high = 64;
+    t.wr_low = 63;
+    configure(t);
+    power_up();
+    track_start();
+    review_track_on = 1'b1;
+    review_streams_on = 1'b1;
+    fork
+      review_row_stream(1, 1'b0, 0, 1, 16);
+      review_new_rows(0, 1'b1, 1, 15, 100);
+    join_none
+
+    // Window
+    start = cycle;
+    start_turns = turn_count[0];
+    start_count = col_count[0];
+    start_taken = u_l2.accept_total[0];
+    while (cycle < start + WINDOW) begin
+      @(negedge mclk);
+      if (read_now(0)) reading = 1'b1;
+      if (write_now(0) && reading) begin
+        reading = 1'b0;
+        write_phases++;
+        if (review_pending(1'b1) < t.wr_high) low_phases++;
+      end
+      if (cycle % 16 == 0) void'(track_update(0));
+    end
+    review_track_on = 1'b0;
+    $display("%0d cycles: %0d write phases, %0d below wr_high, %0d turnarounds, %0d writes to new rows taken, column commands on %.1f%% of the cycles",
+             WINDOW, write_phases, low_phases, turn_count[0] - start_turns, u_l2.accept_total[0] - start_taken,
+             100.0 * real'(col_count[0] - start_count) / real'(WINDOW));
+    $display("FIGURE e5_write_phases %0d", write_phases);
+    $display("FIGURE e5_turnarounds %0d", turn_count[0] - start_turns);
+    $display("FIGURE e5_new_rows_taken %0d", u_l2.accept_total[0] - start_taken);
+    $display("FIGURE e5_col_pct %.1f", 100.0 * real'(col_count[0] - start_count) / real'(WINDOW));
+
+    // Streams go on until the requests of the window complete
+    tracked = track_tags.size();
+    void'(track_update(0));
+    last_taken = 0;
+    foreach (track_taken[k]) if (track_taken[k] > last_taken) last_taken = track_taken[k];
+    while (done < tracked && cycle <= last_taken + COMPLETION_LIMIT) begin
+      wait_cycles(16);
+      done = track_update(0);
+      foreach (track_taken[k]) if (track_taken[k] > last_taken) last_taken = track_taken[k];
+    end
+    review_streams_on = 1'b0;
+    wait_idle(30000);
+    void'(track_update(0));
+    in_bound = track_in_bound();
+    $display("FIGURE e5_requests_in_bound %0d", in_bound);
+    $display("FIGURE e5_longest_request_cycles %0d", review_longest());
+    if (low_phases == 0) fail("review_e5", "no write phase began below wr_high, so no request waited for an entry");
+    if (in_bound != tracked) begin
+      fail("review_e5", $sformatf("%0d of %0d requests taken in the window complete within %0d cycles", in_bound, tracked, COMPLETION_LIMIT));
+    end
+  endtask
+
+  // E6: wr_high 1 and wr_low 0. Port 0 holds 30 full-mask writes to bank 0 row 1 of channel 0
+  // before power-up, so they are taken as RUN begins and keep bank 0 busy for about 240 cycles.
+  // The refreshes that fall due meanwhile are owed, with bank 0 next in turn. A write to bank 0
+  // row 1 is then taken on the edge on which the last WR leaves ch0_cmd, or up to 26 cycles
+  // later, while the refresh has not yet been sent. The channel is idle, so its first WR must come
+  // within 12 + max(tras, twr, trtp) + trp + trfcpb + trcd cycles of acceptance. The last rounds
+  // take twr 40.
+  function automatic int review_precharge_wait(timing_t t);
+    int longest = t.tras;
+    if (t.twr > longest) longest = t.twr;
+    if (t.trtp > longest) longest = t.trtp;
+    return longest;
+  endfunction
+
+  task automatic review_e6();
+    localparam int WRITES = 30;
+    localparam int ROUNDS = 13;
+    localparam int LONG_TWR = 9;
+    int offsets [ROUNDS] = '{0, 2, 5, 8, 12, 16, 19, 22, 26, 0, 20, 38, 44};
+    int worst = 0;
+    int worst_long = 0;
+    int judged = 0;
+    int refresh_first = 0;
+    int bound_reset = 0;
+    int bound_long = 0;
+    for (int round = 0; round < ROUNDS; round++) begin
+      timing_t t = quick_start();
+      int tags [WRITES];
+      int probe;
+      int latency;
+      int bound;
+      int lead;
+      longint prea;
+      longint taken;
+      longint last;
+      longint start_writes;
+      longint start_refreshes;
+      longint stop;
+      bit refreshed;
+      bit first;
+      bit judge;
+      string note;
+      t.wr_high = 1;
+      t.wr_low = 0;
+      if (round >= LONG_TWR) t.twr = 40;
+      if (round > 0) power_down();
+      configure(t);
+      for (int k = 0; k < WRITES; k++) send(0, 1'b1, 4'hF, 0, 0, 1, k % 16, tags[k]);
+      start_writes = wr_count(0);
+      start_refreshes = refresh_count[0];
+      power_up();
+      prea = close_seen[0][0];
+
+      // Last WR of the burst
+      stop = cycle + 2000;
+      while (wr_count(0) - start_writes < 4 * WRITES - 1 && cycle < stop) begin
+        @(negedge mclk);
+        #0.1;
+      end
+      send_at(1, 1'b1, 4'hF, 0, 0, 1, 0, cycle + 1 + offsets[round], probe);
+      while (u_sb.acceptance(0, probe) < 0 && cycle < stop) @(negedge mclk);
+      refreshed = refresh_count[0] != start_refreshes;
+      while (u_sb.completion(0, probe) < 0 && cycle < stop) @(negedge mclk);
+      first = refresh_count[0] != start_refreshes;
+      wait_idle(2000);
+
+      taken = u_sb.acceptance(0, probe);
+      last = u_sb.completion(0, tags[WRITES - 1]);
+      latency = int'(u_sb.first_issue(0, probe) - taken);
+      lead = int'(taken - last);
+      bound = LATENCY_LIMIT + review_precharge_wait(t) + t.trp + t.trfcpb + t.trcd;
+      if (round == 0) bound_reset = bound;
+      if (round == LONG_TWR) bound_long = bound;
+
+      // Idle at acceptance, with the refresh of bank 0 owed and not yet sent
+      judge = lead >= 0 && taken - prea >= t.trp + t.trefipb + 16 && !refreshed;
+      note = refreshed ? ", REFPB before acceptance, not judged" : !judge ? ", not judged" : first ? ", refresh first" : "";
+      $display("round %0d, twr %0d: write taken %0d cycles after the last WR and %0d after the start-up PREA, first WR after %0d cycles, bound %0d%s",
+               round, t.twr, lead, taken - prea, latency, bound, note);
+      if (!judge) continue;
+      judged++;
+      if (first) refresh_first++;
+      if (round >= LONG_TWR) begin
+        if (latency > worst_long) worst_long = latency;
+      end else if (latency > worst) worst = latency;
+      if (u_sb.first_issue(0, probe) < 0 || latency > bound) begin
+        fail("review_e6", $sformatf("write to bank 0 taken %0d cycles after the last WR, with its refresh owed, issued after %0d cycles at twr %0d, bound %0d",
+             lead, latency, t.twr, bound));
+      end
+    end
+    $display("FIGURE e6_rounds_judged %0d", judged);
+    $display("FIGURE e6_rounds_refresh_first %0d", refresh_first);
+    $display("FIGURE e6_worst_latency_cycles %0d", worst);
+    $display("FIGURE e6_bound_cycles %0d", bound_reset);
+    $display("FIGURE e6_worst_latency_twr40_cycles %0d", worst_long);
+    $display("FIGURE e6_bound_twr40_cycles %0d", bound_long);
+    if (judged < ROUNDS - 2) fail("review_e6", $sformatf("only %0d of %0d rounds met the conditions of the bound", judged, ROUNDS));
+    if (refresh_first == 0) fail("review_e6", "the refresh went first in no round");
+    power_down();
+    configure(quick_start());
+    power_up();
+  endtask
+
+  // E7: CREDIT.init 1 and the row of bank 0 open on channel 0. In each round a one-sector read
+  // takes the only credit and the hub holds it, and a second read to the open row is then taken.
+  // The channel is not idle for that read, so the 12-cycle bound does not hold from acceptance.
+  // The hub returns the credit some cycles after acceptance. Section Read credits of the interface
+  // specification gives no time for a returned credit to become usable, so the test holds the RD
+  // to come after the pulse and within LATENCY_LIMIT of the credit reaching the picker, which
+  // section Command path of the specification puts 2 cycles after the pulse.
+  localparam int CREDIT_TO_PICKER = 2;
+
+  task automatic review_e7();
+    localparam int ROUNDS = 8;
+    int offsets [ROUNDS] = '{1, 2, 3, 5, 8, 12, 40, 100};
+    timing_t t = quick_start();
+    int tag;
+    int worst = 0;
+    int worst_held = 0;
+    int judged = 0;
+    t.credit_init = 1;
+    t.trefipb = 1023;
+    configure(t);
+    power_up();
+    u_hub.set_delay(16, 16);
+    send(0, 1'b0, 4'b0001, 0, 0, 1, 0, tag);
+    wait_idle(2000);
+    for (int round = 0; round < ROUNDS; round++) begin
+      int probe;
+      int after_pulse;
+      longint taken;
+      longint pulse = -1;
+      longint issued;
+      longint stop;
+      string note;
+      for (int k = 0; k < 200 && u_hub.in_use(0) != 0; k++) @(negedge mclk);
+      u_hub.set_hold(0, 1'b1);
+      send(0, 1'b0, 4'b0001, 0, 0, 1, 1 + round, tag);
+      for (int k = 0; k < 500 && u_sb.completion(0, tag) < 0; k++) @(negedge mclk);
+      wait_cycles(20);
+      if (u_hub.in_use(0) != 1) fail("review_e7", $sformatf("%0d read credits in use in the hub, 1 expected", u_hub.in_use(0)));
+      send(1, 1'b0, 4'b0001, 0, 0, 1, 9 + round % 6, probe);
+      for (int k = 0; k < 200 && u_sb.acceptance(0, probe) < 0; k++) @(negedge mclk);
+      taken = u_sb.acceptance(0, probe);
+      while (cycle < taken + offsets[round]) @(negedge mclk);
+      u_hub.set_hold(0, 1'b0);
+      #0.1;
+      if (ch_credit[0]) pulse = cycle;
+      stop = cycle + 500;
+      while (u_sb.first_issue(0, probe) < 0 && cycle < stop) begin
+        @(negedge mclk);
+        #0.1;
+        if (ch_credit[0] && pulse < 0) pulse = cycle;
+      end
+      issued = u_sb.first_issue(0, probe);
+      after_pulse = int'(issued - pulse);
+      note = u_sb.row_hit(0, probe) ? "" : ", row closed, not judged";
+      $display("round %0d: credit returned %0d cycles after acceptance, RD %0d cycles after the pulse and %0d after acceptance%s",
+               round, pulse - taken, after_pulse, issued - taken, note);
+      if (issued < 0 || pulse < 0) begin
+        fail("review_e7", $sformatf("read not issued (%0d) or credit not returned (%0d) in round %0d", issued, pulse, round));
+        continue;
+      end
+      if (issued - taken > worst_held) worst_held = int'(issued - taken);
+      if (!u_sb.row_hit(0, probe)) continue;
+      judged++;
+      if (after_pulse > worst) worst = after_pulse;
+      if (after_pulse < 1) fail("review_e7", $sformatf("RD %0d cycles after the only credit's pulse", after_pulse));
+      if (after_pulse > CREDIT_TO_PICKER + LATENCY_LIMIT) begin
+        fail("review_e7", $sformatf("RD %0d cycles after the only credit returned, bound %0d", after_pulse, CREDIT_TO_PICKER + LATENCY_LIMIT));
+      end
+    end
+    wait_idle(2000);
+    $display("FIGURE e7_rounds_judged %0d", judged);
+    $display("FIGURE e7_worst_credit_to_rd_cycles %0d", worst);
+    $display("FIGURE e7_longest_acceptance_to_rd_cycles %0d", worst_held);
+    if (judged < ROUNDS - 2) fail("review_e7", $sformatf("only %0d of %0d rounds kept the row open", judged, ROUNDS));
+    power_down();
+    configure(quick_start());
+    power_up();
+  endtask
+
+  // E8: twtr 20, written while OFF. A full-mask write to bank 0 row 1 of channel 0, then a
+  // one-sector read to that row taken on the edge on which the last WR leaves ch0_cmd, or a few
+  // cycles later. The channel is idle, and the RD must come within max(acceptance + 12,
+  // last WR + twtr). The second pass swaps the directions with trtw 20.
+  task automatic review_e8();
+    localparam int ROUNDS = 6;
+    int offsets [ROUNDS] = '{0, 1, 2, 4, 8, 12};
+    int worst_excess [2] = '{-1000, -1000};
+    int judged [2] = '{0, 0};
+    string names [2] = '{"twtr", "trtw"};
+    for (int pass = 0; pass < 2; pass++) begin
+      timing_t t = quick_start();
+      bit lead_write = pass == 0;
+      string probe_kind = lead_write ? "read" : "write";
+      string lead_kind = lead_write ? "WR" : "RD";
+      int turnaround;
+      t.trefipb = 1023;
+      if (pass == 0) t.twtr = 20;
+      else t.trtw = 20;
+      turnaround = (pass == 0) ? t.twtr : t.trtw;
+      if (pass > 0) power_down();
+      configure(t);
+      power_up();
+      for (int round = 0; round < ROUNDS; round++) begin
+        int lead;
+        int probe;
+        int seen = 0;
+        int latency;
+        longint taken;
+        longint last;
+        longint bound;
+        longint stop;
+        string note;
+        wait_cycles(40);
+        send(0, lead_write, 4'hF, 0, 0, 1, round, lead);
+        stop = cycle + 500;
+        while (seen < 3 && cycle < stop) begin
+          command_t c;
+          @(negedge mclk);
+          #0.1;
+          c = command_t'(ch_cmd[0]);
+          if (c.col_valid && int'(c.col_tag) == lead) seen++;
+        end
+        send_at(1, !lead_write, 4'b0001, 0, 0, 1, 8 + round, cycle + 1 + offsets[round], probe);
+        wait_idle(2000);
+        taken = u_sb.acceptance(0, probe);
+        last = u_sb.completion(0, lead);
+        latency = int'(u_sb.first_issue(0, probe) - taken);
+        bound = (taken + LATENCY_LIMIT > last + turnaround) ? taken + LATENCY_LIMIT : last + turnaround;
+        note = (taken >= last && u_sb.row_hit(0, probe)) ? "" : ", not judged";
+        $display("%s %0d: %s taken %0d cycles after the last %s, first command after %0d cycles, %0d after that %s, bound %0d cycles after acceptance%s",
+                 names[pass], turnaround, probe_kind, taken - last, lead_kind, latency, u_sb.first_issue(0, probe) - last, lead_kind,
+                 bound - taken, note);
+        if (taken < last || !u_sb.row_hit(0, probe)) continue;
+        judged[pass]++;
+        if (u_sb.first_issue(0, probe) - bound > worst_excess[pass]) worst_excess[pass] = int'(u_sb.first_issue(0, probe) - bound);
+        if (u_sb.first_issue(0, probe) > bound) begin
+          fail("review_e8", $sformatf("%s taken %0d cycles after the last %s issued %0d cycles after acceptance at %s %0d, bound %0d",
+               probe_kind, taken - last, lead_kind, latency, names[pass], turnaround, bound - taken));
+        end
+      end
+      if (judged[pass] < ROUNDS - 2) fail("review_e8", $sformatf("only %0d of %0d rounds at %s %0d kept the row open", judged[pass], ROUNDS, names[pass], turnaround));
+    end
+    $display("FIGURE e8_twtr20_excess_cycles %0d", worst_excess[0]);
+    $display("FIGURE e8_trtw20_excess_cycles %0d", worst_excess[1]);
+    power_down();
+    configure(quick_start());
+    power_up();
+  endtask
+
+  // E9: wr_high 1 and wr_low 0 on channel 0. Read list R_L (4 full-mask reads) goes to bank 0, 22
+  // read lists of 8 full-mask reads go to banks 1 to 15, and W_L, one full-mask write to another
+  // row of bank 0, arrives while R_L issues, a cycle later in each round. W_L is the only write
+  // list, so the watermark holds, and a read to a 25th row follows it and waits for an entry. W_L
+  // cannot issue while R_L is queued on bank 0's open row. Every request must complete within the
+  // bound, and the channel may not go more than row_wait + 100 cycles without a column command
+  // while it holds a request. The rounds run at the reset row_wait of 512 and again at 64, which
+  // brings that bound nearer the stalls it is meant to catch.
+  task automatic review_e9();
+    localparam int ROUNDS = 8;
+    int row_waits [2] = '{512, 64};
+    int worst_gap [2] = '{0, 0};
+    int worst_write [2] = '{0, 0};
+    int tag;
+    int tracked;
+    int in_bound;
+    track_start();
+    for (int pass = 0; pass < 2; pass++) begin
+      timing_t t = quick_start();
+      t.wr_high = 1;
+      t.wr_low = 0;
+      t.row_wait = row_waits[pass];
+      t.trefipb = 1023;
+      if (pass > 0) power_down();
+      configure(t);
+      power_up();
+      u_hub.set_delay(8, 12);
+      for (int round = 0; round < ROUNDS; round++) begin
+        int r_l [4];
+        int w_l;
+        int seen = 0;
+        int r_l_sent = 0;
+        longint last_col;
+        longint stop;
+        for (int k = 0; k < 4; k++) begin
+          send(0, 1'b0, 4'hF, 0, 0, 10 + 2 * round, k, r_l[k]);
+          track_add(r_l[k]);
+        end
+        for (int j = 0; j < 22; j++) begin
+          for (int k = 0; k < 8; k++) begin
+            send(1 + j % 3, 1'b0, 4'hF, 0, 1 + j % 15, 600 + 30 * round + j, k, tag);
+            track_add(tag);
+          end
+        end
+
+        // W_L and the 25th row
+        last_col = cycle;
+        stop = cycle + 2000;
+        while (seen == 0 && cycle < stop) begin
+          command_t c;
+          @(negedge mclk);
+          #0.1;
+          c = command_t'(ch_cmd[0]);
+          if (c.col_valid) last_col = cycle;
+          if (c.col_valid && int'(c.col_tag) == r_l[0]) seen++;
+        end
+        send_at(0, 1'b1, 4'hF, 0, 0, 11 + 2 * round, 0, cycle + 1 + round, w_l);
+        track_add(w_l);
+        send_at(0, 1'b0, 4'hF, 0, 8, 900 + round, 0, cycle + 1 + round, tag);
+        track_add(tag);
+
+        // Gaps without a column command
+        while (u_sb.pending_on(0) + u_l2.waiting_total() > 0 && cycle < stop + 20000) begin
+          command_t c;
+          @(negedge mclk);
+          #0.1;
+          c = command_t'(ch_cmd[0]);
+          if (c.col_valid) last_col = cycle;
+          else if (cycle - last_col > worst_gap[pass]) worst_gap[pass] = int'(cycle - last_col);
+          if (cycle - last_col > cfg.row_wait + 100) begin
+            fail("review_e9", $sformatf("%0d cycles without a column command with requests queued, row_wait %0d, round %0d",
+                 cycle - last_col, cfg.row_wait, round));
+            return;
+          end
+        end
+        wait_idle(2000);
+        for (int k = 0; k < 4; k++) begin
+          if (u_sb.first_issue(0, r_l[k]) >= 0 && u_sb.first_issue(0, r_l[k]) < u_sb.acceptance(0, w_l)) r_l_sent++;
+        end
+        if (u_sb.completion(0, w_l) - u_sb.acceptance(0, w_l) > worst_write[pass]) begin
+          worst_write[pass] = int'(u_sb.completion(0, w_l) - u_sb.acceptance(0, w_l));
+        end
+        $display("row_wait %0d, round %0d: W_L taken after %0d of R_L's reads had begun, complete %0d cycles later; longest gap so far %0d cycles",
+                 cfg.row_wait, round, r_l_sent, u_sb.completion(0, w_l) - u_sb.acceptance(0, w_l), worst_gap[pass]);
+        void'(track_update(0));
+      end
+    end
+    tracked = track_tags.size();
+    in_bound = track_in_bound();
+    $display("FIGURE e9_longest_gap_cycles %0d", worst_gap[0]);
+    $display("FIGURE e9_longest_gap_row_wait_64_cycles %0d", worst_gap[1]);
+    $display("FIGURE e9_write_list_cycles %0d", worst_write[0]);
+    $display("FIGURE e9_write_list_row_wait_64_cycles %0d", worst_write[1]);
+    $display("FIGURE e9_requests_in_bound %0d", in_bound);
+    if (in_bound != tracked) fail("review_e9", $sformatf("%0d of %0d requests complete within %0d cycles", in_bound, tracked, COMPLETION_LIMIT));
+    power_down();
+    configure(quick_start());
+    power_up();
+  endtask
+
+  // E10: due times at the port and requests with a zero mask. First, with the row of bank n open
+  // on channel n, a request with a zero mask is taken 1 to 3 cycles before a full-mask read to that
+  // row: a read or a write to the same row, a write to another row of the bank from another port,
+  // or a read to a closed bank. The zero-mask request is never queued and leaves the channel idle,
+  // so the read must issue within 12 cycles. Then, after a power cycle at trefipb 104, REFPBs on
+  // every channel are timed, first with all banks closed and then with banks 3, 7 and 11 left
+  // open, whose refreshes wait for a precharge. A REFPB to a bank closed for more than 64 cycles,
+  // with no row command in the 3 cycles before it, is one that nothing deferred, and it must leave
+  // exactly on the due times of the first such REFPB, one every trefipb.
+  task automatic review_e10();
+    localparam int KINDS = 5;
+    localparam int WATCH = 2200;
+    timing_t t = quick_start();
+    string kinds [KINDS] = '{"none", "read to the row", "write to the row", "write to another row", "read to a closed bank"};
+    int tag;
+    int worst [KINDS] = '{0, 0, 0, 0, 0};
+    int judged = 0;
+    int on_grid = 0;
+    int off_grid = 0;
+    int deferred = 0;
+    longint origin [8];
+    longint index [8];
+    t.trefipb = 1023;
+    configure(t);
+    power_up();
+    for (int n = 0; n < NUM_CHANNELS; n++) send(n % 4, 1'b0, 4'hF, n, n, 100 + n, 0, tag);
+    wait_idle(2000);
+
+    // Zero-mask requests before a read
+    for (int kind = 0; kind < KINDS; kind++) begin
+      for (int lead = 1; lead <= 3; lead++) begin
+        int n = (3 * kind + lead) % NUM_CHANNELS;
+        int port = n % 4;
+        int zero;
+        int read;
+        int latency;
+        longint start;
+        longint refreshes;
+        bit judge;
+        string note;
+        wait_cycles(24);
+        start = cycle + 2;
+        refreshes = refresh_count[n];
+        case (kind)
+          1: send_at(port, 1'b0, 4'b0000, n, n, 100 + n, 1, start, zero);
+          2: send_at(port, 1'b1, 4'b0000, n, n, 100 + n, 1, start, zero);
+          3: send_at((port + 1) % 4, 1'b1, 4'b0000, n, n, 200 + n, 1, start, zero);
+          4: send_at(port, 1'b0, 4'b0000, n, (n + 8) % 16, 300, 1, start, zero);
+          default: ;
+        endcase
+        send_at(port, 1'b0, 4'hF, n, n, 100 + n, 2 + lead, start + lead, read);
+        wait_idle(1000);
+        latency = int'(u_sb.first_issue(n, read) - u_sb.acceptance(n, read));
+        judge = u_sb.open_at_acceptance(n, read) && refresh_count[n] == refreshes;
+        note = judge ? "" : ", row closed or refreshed, not judged";
+        $display("channel %0d, zero-mask %s %0d cycles ahead: read latency %0d%s", n, kinds[kind], lead, latency, note);
+        if (!judge) continue;
+        judged++;
+        if (latency > worst[kind]) worst[kind] = latency;
+        if (latency > LATENCY_LIMIT) begin
+          fail("review_e10", $sformatf("read to the open row of idle channel %0d took %0d cycles after a zero-mask %s", n, latency, kinds[kind]));
+        end
+      end
+    end
+    if (judged < 3 * KINDS - 2) fail("review_e10", $sformatf("only %0d of %0d reads met the conditions of the bound", judged, 3 * KINDS));
+
+    // Refreshes at the port
+    power_down();
+    t = quick_start();
+    configure(t);
+    power_up();
+    for (int n = 0; n < NUM_CHANNELS; n++) begin
+      origin[n] = -1;
+      index[n] = 0;
+    end
+    for (int part = 0; part < 2; part++) begin
+      longint stop = cycle + WATCH;
+      longint row_cmd [8];
+      if (part == 1) begin
+        for (int n = 0; n < NUM_CHANNELS; n++) for (int b = 3; b < 12; b += 4) send(n % 4, 1'b0, 4'b0001, n, b, 20 + b, 0, tag);
+      end
+      for (int n = 0; n < NUM_CHANNELS; n++) row_cmd[n] = -100;
+      while (cycle < stop) begin
+        @(negedge mclk);
+        #0.1;
+        for (int n = 0; n < NUM_CHANNELS; n++) begin
+          command_t c = command_t'(ch_cmd[n]);
+          if (!c.row_valid) continue;
+          if (c.row_op == OP_REFPB) begin
+            bit undeferred = cycle - close_seen[n][c.row_bank] > 64 && cycle - row_cmd[n] > 3;
+            if (origin[n] < 0 && undeferred) origin[n] = cycle;
+            else if (origin[n] >= 0) begin
+              longint due;
+              index[n]++;
+              due = origin[n] + index[n] * t.trefipb;
+              if (undeferred) begin
+                if (cycle == due) on_grid++;
+                else begin
+                  off_grid++;
+                  if (off_grid <= 4) begin
+                    fail("review_e10", $sformatf("channel %0d REFPB %0d to closed bank %0d at %0d, due at %0d by the REFPB at %0d and trefipb %0d",
+                         n, index[n], c.row_bank, cycle, due, origin[n], t.trefipb));
+                  end
+                end
+              end else begin
+                deferred++;
+                if (cycle < due) begin
+                  off_grid++;
+                  fail("review_e10", $sformatf("channel %0d REFPB %0d to bank %0d at %0d, before its due time %0d", n, index[n], c.row_bank, cycle, due));
+                end
+              end
+            end
+          end
+          row_cmd[n] = cycle;
+        end
+      end
+    end
+    wait_idle(2000);
+    $display("%0d reads judged; REFPBs nothing deferred: %0d on their due times, %0d off; %0d deferred", judged, on_grid, off_grid, deferred);
+    for (int kind = 0; kind < KINDS; kind++) $display("zero-mask %s: read latency at most %0d", kinds[kind], worst[kind]);
+    $display("FIGURE e10_latency_alone_cycles %0d", worst[0]);
+    for (int kind = 2; kind < KINDS; kind++) if (worst[kind] > worst[1]) worst[1] = worst[kind];
+    $display("FIGURE e10_latency_zero_mask_cycles %0d", worst[1]);
+    $display("FIGURE e10_refpb_on_due_time %0d", on_grid);
+    $display("FIGURE e10_refpb_off_due_time %0d", off_grid);
+    $display("FIGURE e10_refpb_deferred %0d", deferred);
+    if (on_grid < 8 * 30) fail("review_e10", $sformatf("only %0d REFPBs that nothing deferred were timed", on_grid));
+    if (deferred == 0) fail("review_e10", "no REFPB waited for a precharge");
+  endtask
+
   // RUN CONTROL
   string test_name;
   int seed;
@@ -4549,6 +5590,16 @@ module habanera_mcs_tb;
   initial begin wait (test_running); if (test_name == "review_d6") begin review_d6(); test_done = 1'b1; end end
   initial begin wait (test_running); if (test_name == "review_d7") begin review_d7(); test_done = 1'b1; end end
   initial begin wait (test_running); if (test_name == "review_d8") begin review_d8(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "review_e1") begin review_e1(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "review_e2") begin review_e2(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "review_e3") begin review_e3(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "review_e4") begin review_e4(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "review_e5") begin review_e5(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "review_e6") begin review_e6(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "review_e7") begin review_e7(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "review_e8") begin review_e8(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "review_e9") begin review_e9(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "review_e10") begin review_e10(); test_done = 1'b1; end end
   initial begin wait (test_running); if (test_name == "starved_reads") begin test_starved_reads(); test_done = 1'b1; end end
   initial begin wait (test_running); if (test_name == "equal_watermarks") begin test_equal_watermarks(); test_done = 1'b1; end end
 
@@ -4580,6 +5631,7 @@ module habanera_mcs_tb;
     hold_on = 1'b0;
     turn_on = 1'b0;
     review_streams_on = 1'b0;
+    review_track_on = 1'b0;
     port_credit_on = 1'b0;
     rescue_on = 1'b0;
     rotation_on = 1'b0;
@@ -4617,6 +5669,9 @@ module habanera_mcs_tb;
       "review_c1", "review_c2", "review_c4", "review_c6", "review_c7", "review_c8": watchdog_cycles = 40000;
       "review_d4": watchdog_cycles = 80000;
       "review_d1", "review_d2", "review_d3", "review_d5", "review_d6", "review_d7", "review_d8": watchdog_cycles = 40000;
+      "review_e1", "review_e5": watchdog_cycles = 80000;
+      "review_e2", "review_e3", "review_e4", "review_e6", "review_e7", "review_e8", "review_e9", "review_e10":
+        watchdog_cycles = 40000;
       default: watchdog_cycles = 20000;
     endcase
 
@@ -4626,7 +5681,8 @@ module habanera_mcs_tb;
       "pclk_reset", "regs", "ordering", "credits", "credit_fault", "row_wait_zero", "review_c1",
       "review_c2", "review_c3", "review_c4", "review_c5", "review_c5_24", "review_c6", "review_c7",
       "review_c8", "review_d1", "review_d2", "review_d3", "review_d4", "review_d5", "review_d6",
-      "review_d7", "review_d8", "starved_reads", "equal_watermarks"}))
+      "review_d7", "review_d8", "review_e1", "review_e2", "review_e3", "review_e4", "review_e5", "review_e6",
+      "review_e7", "review_e8", "review_e9", "review_e10", "starved_reads", "equal_watermarks"}))
       fail("bench", {"unknown test ", test_name});
     else begin
       test_running = 1'b1;
