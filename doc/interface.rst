@@ -306,9 +306,9 @@ GDDR6 timings at 875 MHz and are safe defaults.
 ``PHASE0`` values outside their ranges are stored as written, and the channel compares the
 queued writes with them as they are. A ``wr_high`` above 256 is never reached, so write phases
 then start only by ``wr_age``, by a request that waits for a row-group entry, or when no read
-could issue. With ``wr_low`` at or above ``wr_high`` a write phase started by the high watermark
-ends in the third cycle of picks after its first (section Scheduling), and the phases turn after
-every such group of picks while ``wr_high`` or more writes are queued.
+could issue. With ``wr_low`` at or above ``wr_high``, a write phase that the high watermark
+starts while at most ``wr_low`` writes are queued ends in the third cycle of picks after its
+first (section Scheduling), and the phases then turn after every such group of picks.
 
 Timing, phase and credit registers are sampled by each channel while it is in reset and
 starting up, and are then held until its next reset, so a write takes effect at the next
