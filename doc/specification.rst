@@ -997,13 +997,15 @@ DRAM protocol checker, and a scoreboard tracks each sector. The sustained worklo
 ``col_util_min_pct`` and provides the switching activity for power. Each finding of the design
 review names the run or check that covers it.
 
-The cases C1 to C8 and D1 to D8 of the design review each have a bench test of their own,
-``review_c1`` to ``review_c8``, ``review_c5_24`` and ``review_d1`` to ``review_d8``, outside the
-sign-off runs. ``make review-tests`` runs them
+The cases C1 to C8, D1 to D8 and E1 to E10 of the design review each have a bench test of
+their own, ``review_c1`` to ``review_c8``, ``review_c5_24``, ``review_d1`` to ``review_d8`` and
+``review_e1`` to ``review_e10``, outside the sign-off runs. ``make review-tests`` runs them
 and holds each to the outcome listed in ``tests/review_expected.txt``. A case whose fault is
 still open is listed as failing, with the errors it may print, so the target fails when such a
-case starts to pass, when a passing case fails, and when a run ends without its verdict. It is a
-step of CI.
+case starts to pass, when a passing case fails, and when a run ends without its verdict. All 27
+are listed to pass. The broken cases of ``tests/cases`` that make 15 of them fail are listed in
+its README, and ``review_expected_d1_open.sed`` makes the target fail on a closed case that is
+listed as open. It is a step of CI.
 
 Both levels are signed off in ``func`` and ``shift``. Project scripts add a scan shift
 simulation of all chains, a four-state simulation of the control outputs after reset, flat
