@@ -319,6 +319,26 @@ run reaches the clock tree and routing.
      - 0
      - 2,117
      - `top below M8, clamps, clock leaf <14-top-layers-clamps-leaves.rst>`_
+   * - 15
+     - ``mcs_channel``
+     - ECO and final, sign-off
+     - +18.7
+     - 0
+     - +12.2 (FF)
+     - 0
+     - 0
+     - 4,479
+     - `write phase for a waiting request, not finished <15-write-phase-for-waiting-request.rst>`_
+   * - 15
+     - ``habanera_mcs``
+     - global route
+     - +28.1
+     - 0
+     - -12.9 (FF)
+     - 0
+     - -
+     - -
+     - `write phase for a waiting request, not finished <15-write-phase-for-waiting-request.rst>`_
 
 Bench runs that decided an RTL change are recorded apart from the flow runs:
 `column-command share, three attempts <column-share.rst>`_.
