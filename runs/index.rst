@@ -339,6 +339,16 @@ run reaches the clock tree and routing.
      - -
      - -
      - `write phase for a waiting request, not finished <15-write-phase-for-waiting-request.rst>`_
+   * - 16
+     - ``mcs_channel``
+     - ECO and final, sign-off
+     - +18.7
+     - 0
+     - +12.2 (FF)
+     - 0
+     - 0
+     - 4,479
+     - `partition from a clean clone <16-partition-on-main.rst>`_
 
 Bench runs that decided an RTL change are recorded apart from the flow runs:
 `column-command share, three attempts <column-share.rst>`_.

@@ -18,15 +18,15 @@ habanera_mcs,wire_length_um,317059
 mcs_channel,bench_bankgroup_col_pct,94.4
 mcs_channel,bench_col_util_min_pct,80.3
 mcs_channel,bench_idle_latency_cycles,7
-mcs_channel,cell_area_um2,4501.36
+mcs_channel,cell_area_um2,4479.06
 mcs_channel,core_area_um2,8914.53
 mcs_channel,die_area_um2,8968.32
 mcs_channel,excepted_endpoints,0
 mcs_channel,exceptions,2
-mcs_channel,hold_slack_ns,0.011533
+mcs_channel,hold_slack_ns,0.012156
 mcs_channel,period_ns,1.1428
-mcs_channel,power_mw,18.9595
-mcs_channel,setup_slack_ns,0.025647
-mcs_channel,synth_cells,32762
-mcs_channel,timed_endpoints,15700
-mcs_channel,wire_length_um,230936
+mcs_channel,power_mw,18.929
+mcs_channel,setup_slack_ns,0.01871
+mcs_channel,synth_cells,32559
+mcs_channel,timed_endpoints,15796
+mcs_channel,wire_length_um,223655

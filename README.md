@@ -10,40 +10,38 @@ partition (`mcs_channel`) on a switched supply, with 16 SRAM macros.
 
 ## Status
 
-Run 13 built both levels from the RTL after release 1.0 (commit `005cc64`)
-([run 13](runs/13-partition-signoff-pass.rst)). Run 14 rebuilt the top on run 13's partition with
-three flow changes that run 13 called for (commits `afc0b6e` and `debd268`)
-([run 14](runs/14-top-layers-clamps-leaves.rst)).
+Run 16 rebuilt the partition from a clean clone of commit `c018888`, the first commit with the
+RTL change for design review cases C4, E2 and E3 on the main branch
+([run 16](runs/16-partition-on-main.rst)). Run 15 had built the same partition and lost the
+top's layout with its machine ([run 15](runs/15-write-phase-for-waiting-request.rst)).
 
-- The partition `mcs_channel` is **signed off** on run 13's layout. After the bench gained the
-  checks that catch its last four mutants, its `signoff run --record` ended SIGNOFF PASS again
-  with 27 checks passed (commit `093720d`), with the same figures as run 13,
-  and its `signoff run --release` at commit `832fcc1` ended SIGNOFF PASS with 28 checks passed.
-- The top `habanera_mcs` is **not signed off**. Its `signoff run --record` on run 14 ended
-  SIGNOFF OPEN with 27 checks passed and one item open: the column-command share, 80.3% against
-  85%. Routing, clock slew, timing, slew, levels, IR with the partitions' current, LVS and DRC
-  pass. Its `signoff run --release` at commit `76dc27d` ended SIGNOFF FAIL on goals alone, since
-  a release allows no open item, with 28 checks passed, the record among them.
+- The partition `mcs_channel` is **signed off** on run 16's layout: its `signoff run --record`
+  ended SIGNOFF PASS with 27 checks passed (setup +18.7 ps, hold +12.2 ps at FF).
+- The top `habanera_mcs` is **not signed off**, and has no layout on the current RTL. On run 14's
+  layout (the RTL before the change, commit `fa761cd`) its `signoff run --record` ended SIGNOFF
+  OPEN with 27 checks passed and one item open, the column-command share, 80.3% against 85%, and
+  its `signoff run --release` at commit `76dc27d` ended SIGNOFF FAIL on goals alone, since a
+  release allows no open item ([run 14](runs/14-top-layers-clamps-leaves.rst)).
 
 Version 1.0 is commit `8c9a48c` (tag `v1.0`), built and recorded in
 [run 12](runs/12-release-1.0.rst), where both levels ended SIGNOFF OPEN and the partition's
-`--release` ended SIGNOFF FAIL on 4 slew pins. The figures below are from run 13 for the
-partition and run 14 for the top and the block.
+`--release` ended SIGNOFF FAIL on 4 slew pins. In the table below, the partition's figures are
+from run 16, and the top's and the block's from run 14, on the RTL before the change.
 
 | Target | Limit | Measured |
 |---|---|---|
-| `mclk` setup | 875 MHz at SS, 0.63 V, 100 C, 5% OCV | partition +25.6 ps, top +38.2 ps (sign-off); +28.2 ps in flat timing |
-| Hold | no negative slack at SS and FF | partition +11.5 ps, top +1.2 ps (sign-off, FF); +11.5 ps in flat timing, +17.6 ps from the top into a partition |
+| `mclk` setup | 875 MHz at SS, 0.63 V, 100 C, 5% OCV | partition +18.7 ps (run 16), top +38.2 ps (sign-off); +28.2 ps in flat timing (run 14) |
+| Hold | no negative slack at SS and FF | partition +12.2 ps (run 16), top +1.2 ps (sign-off, FF); +11.5 ps in flat timing, +17.6 ps from the top into a partition (run 14) |
 | Routing, DRC and LVS | no overflow, no marker, kit DRC and LVS clean | pass at both levels |
 | Slew | at most 0.32 ns | pass at both levels |
-| Clock slew | at most 60 ps at TT | partition 36.4 ps, top 24.2 ps |
+| Clock slew | at most 60 ps at TT | partition 40.1 ps, top 24.2 ps |
 | Column-command share, sustained workload | at least 85% | 80.3% on the least channel (sign-off bench) |
 | L2 port to command port, idle channel, row open | at most 12 cycles | 7 |
 | Die area | partition at most 9,000 um2, top at most 100,000 um2 | 8,968 um2 (90 x 99.648 um); 99,718 um2 (400 x 249.296 um) |
-| Static IR drop | 0.4% partition, 2.0% top | partition 0.21% (`VDD`) and 0.25% (`VSS`); top 0.43% (`VDD`), 1.21% (`VDD_SW`) and 1.26% (`VSS`) with every partition's current |
-| Size | 35,526 placed cells in the partition, 13,689 at the top, 297,897 in all | 36,384, 16,082 and 307,154 |
-| Power on the workload | | partition 19.0 mW; top 158.0 mW, of which 151.7 mW in the partitions |
-| SLVT share | at most 32% of cells | partition 0.5%, top 0.4% |
+| Static IR drop | 0.4% partition, 2.0% top | partition 0.20% (`VDD`) and 0.22% (`VSS`); top 0.43% (`VDD`), 1.21% (`VDD_SW`) and 1.26% (`VSS`) with every partition's current |
+| Size | 35,526 placed cells in the partition, 13,689 at the top, 297,897 in all | partition 36,078 (run 16); top 16,082 and 307,154 in all (run 14, with run 13's partition of 36,384) |
+| Power on the workload | | partition 18.9 mW (run 16); top 158.0 mW, of which 151.7 mW in the partitions |
+| SLVT share | at most 32% of cells | partition 0.4%, top 0.4% |
 | Bench | every run passes; 90% line and branch coverage; mutants | 15 runs pass at the partition and 16 at the top; 100% lines and branches at both levels; mutants caught 100% at the partition (30 of 30, and 20 of 20 of the control draw) and 90% at the top (27 of 30, and 19 of 20 of the control draw, in its release run) |
 | Netlist simulations | scan shift, four-state reset and power sequence, gate-level bench | all pass: scan shift through 36 chains, reset and power sequence on the synthesized and final netlists, gate-level bench 24 of 24 runs at both levels |
 | Hand-off | views, SDC and UPF of both levels | pass: 21 views, the SDC of both levels and the UPF |
@@ -63,8 +61,15 @@ attempts. The mutant and hold items below come from the project's own checks and
   that the specification gives, by the reasoning in the run 14 record, and the fourth (27, the
   `pclk` reset synchronizer one stage short) changes only the release latency of the APB slave,
   which the specification does not state.
-- The top's hold at sign-off is +1.2 ps at FF, on an L2 input whose budget counts from a
-  reference register clocked 38 ps before the capturing one.
+- The top's hold at sign-off is +1.2 ps at FF (run 14), on an L2 input whose budget counts from
+  a reference register clocked 38 ps before the capturing one. Since commit `870ff19` the ECO and
+  final stages read the SDC after the parasitics and pick the same reference register as
+  sign-off; on run 14's database that made the flow read +1.06 ps on this path, against +14.1 ps
+  before. No top run has repaired hold with it yet.
+- The top has no layout on the RTL of design review cases C4, E2 and E3. Run 15's top reached
+  global route and lost its hold margin (+20.0 ps after 278 hold buffers) in the incremental
+  reroute of 5,427 nets, ending at -12.9 ps at FF on the `l2_3_req_data` inputs; the cause was
+  not studied, and the run was lost before its ECO stage.
 
 ## Layout of the repository
 
