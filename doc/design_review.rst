@@ -730,10 +730,12 @@ commit ``9fe15ae``.
        of 12 cycles without limit.
      - low
      - Wording (commit ``9fe15ae``): an idle channel has a credit free for a read.
-     - bench test ``review_e7``, ``CREDIT.init`` 1 with the credit held 1 to 100 cycles. The
-       interface specification gives no time for a returned credit to become usable, so the RD is
-       held to come after the pulse and within 12 cycles of the picker seeing it. It passes: the
-       RD came 5 cycles after the pulse in all 8 rounds.
+     - bench test ``review_e7``, ``CREDIT.init`` 1 with the credit held 1 to 100 cycles. The RD
+       is held to come after the pulse and within 12 cycles of the picker seeing it, and, where
+       the read has waited 12 cycles or more for its credit, exactly 5 cycles after the pulse,
+       as the interface specification (section Read credits) now gives it. It passes: the RD came
+       5 cycles after the pulse in all 8 rounds, 3 of them with the read waiting only for its
+       credit.
    * - E8
      - With ``twtr`` or ``trtw`` above 12 the turnaround alone breaks the bound for a request of the
        other direction taken as the last command leaves.

@@ -224,6 +224,11 @@ returns exactly one credit for every RD that has left ``ch<n>_cmd``, also after 
 each channel, from the RD commands at the port and the pulses, and shows in
 ``STATUS.reads_pending`` which counts are not zero.
 
+A slot that a kept pulse returns can be taken by an RD shown on ``ch<n>_cmd`` 5 cycles after
+the pulse's cycle at the earliest, and a read that waits for nothing but that slot is shown in
+exactly that cycle. A slot's round trip is thus the hub's own time from an RD to its pulse
+plus 5 cycles.
+
 A pulse is kept only if the RD commands shown on ``ch<n>_cmd`` up to and including the pulse's
 own cycle outnumber the pulses kept before it. Any other pulse, and a pulse during
 ``mclk_rst_n``, is an error of the hub. The block drops it, so it neither lowers the count nor

@@ -5146,10 +5146,15 @@ module habanera_mcs_tb;
   // takes the only credit and the hub holds it, and a second read to the open row is then taken.
   // The channel is not idle for that read, so the 12-cycle bound does not hold from acceptance.
   // The hub returns the credit some cycles after acceptance. Section Read credits of the interface
-  // specification gives no time for a returned credit to become usable, so the test holds the RD
-  // to come after the pulse and within LATENCY_LIMIT of the credit reaching the picker, which
-  // section Command path of the specification puts 2 cycles after the pulse.
+  // specification puts an RD that waits only for the returned credit 5 cycles after its pulse:
+  // the credit reaches the picker 2 cycles after the pulse (specification, section Command path)
+  // and the pick leaves the port 3 cycles later. The test holds every judged RD to come after the
+  // pulse and within LATENCY_LIMIT of the credit reaching the picker, and an RD whose read was
+  // accepted WAITING_SINCE cycles or more before the pulse, and so waits for nothing else, to
+  // come exactly CREDIT_TO_RD cycles after it.
   localparam int CREDIT_TO_PICKER = 2;
+  localparam int CREDIT_TO_RD = 5;
+  localparam int WAITING_SINCE = 12;
 
   task automatic review_e7();
     localparam int ROUNDS = 8;
@@ -5159,6 +5164,7 @@ module habanera_mcs_tb;
     int worst = 0;
     int worst_held = 0;
     int judged = 0;
+    int waiting = 0;
     t.credit_init = 1;
     t.trefipb = 1023;
     configure(t);
@@ -5210,12 +5216,19 @@ module habanera_mcs_tb;
       if (after_pulse > CREDIT_TO_PICKER + LATENCY_LIMIT) begin
         fail("review_e7", $sformatf("RD %0d cycles after the only credit returned, bound %0d", after_pulse, CREDIT_TO_PICKER + LATENCY_LIMIT));
       end
+      if (pulse - taken >= WAITING_SINCE) begin
+        waiting++;
+        if (after_pulse != CREDIT_TO_RD)
+          fail("review_e7", $sformatf("RD of a read waiting only for its credit %0d cycles after the pulse, %0d specified", after_pulse, CREDIT_TO_RD));
+      end
     end
     wait_idle(2000);
     $display("FIGURE e7_rounds_judged %0d", judged);
+    $display("FIGURE e7_rounds_waiting_only_for_credit %0d", waiting);
     $display("FIGURE e7_worst_credit_to_rd_cycles %0d", worst);
     $display("FIGURE e7_longest_acceptance_to_rd_cycles %0d", worst_held);
     if (judged < ROUNDS - 2) fail("review_e7", $sformatf("only %0d of %0d rounds kept the row open", judged, ROUNDS));
+    if (waiting < 2) fail("review_e7", $sformatf("only %0d rounds had a read waiting only for its credit", waiting));
     power_down();
     configure(quick_start());
     power_up();

@@ -1,0 +1,1 @@
+s/(read_ready \&\& (credit_nonzero_q || rd_credit))/(read_ready \&\& credit_nonzero_q)/
