@@ -24,7 +24,7 @@ step() {
 
 # FUNCTION, BOTH LEVELS
 step top-bench signoff run signoff/habanera_mcs.toml --only lock,design,bench,coverage,mutants -j "$cores" --out build/signoff/ci_top
-step chan-bench signoff run signoff/mcs_channel.toml --only lock,design,bench,coverage -j "$cores" --out build/signoff/ci_chan
+step chan-bench signoff run signoff/mcs_channel.toml --only lock,design,bench,coverage,mutants -j "$cores" --out build/signoff/ci_chan
 step sram-model make -C tests/sram_model
 step review-tests env TB_JOBS="$cores" make review-tests
 

@@ -100,8 +100,7 @@ its verdict SIGNOFF PASS counts as signed off. The Murphi models need the Debian
 
 The test command is `make test`. It runs, as CI does:
 
-- `signoff run --only lock,design,bench,coverage,mutants` at the top and
-  `lock,design,bench,coverage` at the partition,
+- `signoff run --only lock,design,bench,coverage,mutants` at the top and at the partition,
 - the SRAM model's directed test,
 - the bench tests of the design review's cases C1 to C8, D1 to D8 and E1 to E10 against their
   listed outcomes (`make review-tests`, see the design review),
