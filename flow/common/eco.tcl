@@ -247,9 +247,12 @@ if {($setup_now < 0 || $hold_now < 0 || $slew_now > 0 || $cap_now > 0) && !$eco_
         set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+)/\S+ does not have access point} [read $stage_log]]
         close $stage_log
         if {$attempt >= 3 || ![string match *DRT-1231* $message] || $pins eq ""} { error $message }
+        # The router prints the name as the database holds it, brackets escaped as in
+        # g_port\[3\].u_ingress.ready_q; a name without escapes is tried after it.
         foreach {line cell} $pins {
-            set inst [$block findInst [string map {\\ {}} $cell]]
-            if {$inst eq "NULL"} { error "$message, and the log names no known cell" }
+            set inst [$block findInst $cell]
+            if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $cell]] }
+            if {$inst eq "NULL"} { error "$message, and the log names no known cell: $cell" }
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
                 if {$net eq "NULL" || [$net isSpecial]} continue
