@@ -26,6 +26,18 @@ repair_timing_corners $hold_margin $route_setup_margin $repair_slew_margin $repa
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_congestion_repair.rpt -verbose
+
+# HOLD ON THE REROUTED NETS
+# Until the incremental route, a net that the repair split keeps its whole old route in the
+# estimate. The port nets that setup and slew repair buffered then read up to 35 ps slower at FF
+# than once rerouted, so hold repair passed them at +20 ps and the reroute left -12.9 ps on the
+# l2_3_req_data inputs (run 17). Hold is repaired once more on the new routes, which moves no
+# setup path.
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/8_congestion_hold.rpt -verbose
 check_placement -verbose
 global_connect
 check_isolation_inputs
