@@ -239,6 +239,20 @@ if {($setup_now < 0 || $hold_now < 0 || $slew_now > 0 || $cap_now > 0) && !$eco_
     puts $log "changed cells $changed_cells, rerouted nets $rerouted"
     global_route -end_incremental -congestion_report_file $reports/9_eco_congestion.rpt -verbose
 
+    # A level that sets eco_reroute_all routes every net again in detail, on the guides that the
+    # global router keeps. Run 17's top, which kept the wires of untouched nets around 596 new hold
+    # buffers, ended its 64 router iterations at 1,937 markers, a count it had reached at the
+    # fourth: shorts and spacing against wires that the router kept.
+    if {[info exists eco_reroute_all] && $eco_reroute_all} {
+        set destroyed 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr destroyed }
+        }
+        puts $log "every net rerouted in detail: $destroyed wires removed"
+    }
+
     # A pin left without an access point stops the router. The nets of its cell are then rerouted too,
     # found from the stage's log, and the router runs again.
     for {set attempt 1} {1} {incr attempt} {

@@ -24,5 +24,8 @@ set eco_setup_margin 10
 set eco_slew_margin 15
 set eco_cap_margin 15
 set eco_reroute 1
+# The detailed router takes every net again after a repair, not only the touched ones and their
+# neighbours (flow/common/eco.tcl, section REROUTE).
+set eco_reroute_all 1
 source $::env(FLOW_DIR)/common/eco.tcl
 check_isolation_inputs
