@@ -28,11 +28,10 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/8_congestion_repair.rpt -verbose
 
 # HOLD ON THE REROUTED NETS
-# Until the incremental route, a net that the repair split keeps its whole old route in the
-# estimate. The port nets that setup and slew repair buffered then read up to 35 ps slower at FF
-# than once rerouted, so hold repair passed them at +20 ps and the reroute left -12.9 ps on the
-# l2_3_req_data inputs (run 17). Hold is repaired once more on the new routes, which moves no
-# setup path.
+# The incremental route also gives new routes to nets that no repair touched. In run 17 it took
+# the port net of l2_3_req_data[55], with no cell moved, from 25.5 to 17.7 fF, and its path from
+# +39.6 ps, as hold repair had judged it, to -12.9 ps at FF. Hold is repaired once more on the
+# new routes, which in run 17 moved no setup path.
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
