@@ -108,7 +108,7 @@ $(CHAN)/9_route.odb: $(CHAN)/9_route.sha
 	$(call openroad,mcs_channel,9_route)
 
 # Timing repair on the routed wires, with only the changed nets rerouted.
-$(CHAN)/9_eco.sha: $(CHAN)/9_route.odb flow/mcs_channel/9_eco.tcl flow/common/eco.tcl flow/mcs_channel/settings.tcl flow/common/report.tcl flow/common/repair.tcl $(COMMON) FORCE
+$(CHAN)/9_eco.sha: $(CHAN)/9_route.odb flow/mcs_channel/9_eco.tcl flow/common/eco.tcl flow/common/markers.tcl flow/mcs_channel/settings.tcl flow/common/report.tcl flow/common/repair.tcl $(COMMON) FORCE
 	$(stamp)
 $(CHAN)/9_eco.odb: $(CHAN)/9_eco.sha
 	$(call openroad,mcs_channel,9_eco)
@@ -185,7 +185,7 @@ $(TOP)/9_route.odb: $(TOP)/9_route.sha
 	$(call openroad,habanera_mcs,9_route)
 
 # Timing repair on the routed wires, with only the changed nets rerouted.
-$(TOP)/9_eco.sha: $(TOP)/9_route.odb $(CHAN_CORNER_VIEWS) flow/habanera_mcs/9_eco.tcl flow/habanera_mcs/isolation.tcl flow/common/eco.tcl flow/habanera_mcs/settings.tcl flow/common/report.tcl flow/common/repair.tcl $(COMMON) FORCE
+$(TOP)/9_eco.sha: $(TOP)/9_route.odb $(CHAN_CORNER_VIEWS) flow/habanera_mcs/9_eco.tcl flow/habanera_mcs/isolation.tcl flow/common/eco.tcl flow/common/markers.tcl flow/habanera_mcs/settings.tcl flow/common/report.tcl flow/common/repair.tcl $(COMMON) FORCE
 	$(stamp)
 $(TOP)/9_eco.odb: $(TOP)/9_eco.sha
 	$(call openroad,habanera_mcs,9_eco)

@@ -2,6 +2,7 @@
 # or buffer removal, so that the nets to reroute are exactly those of new, resized or moved cells.
 # The caller has opened the routed database with its corners and SDC, and sets eco_setup_margin.
 source $::env(FLOW_DIR)/common/report.tcl
+source $::env(FLOW_DIR)/common/markers.tcl
 set build $::env(BUILD_DIR)
 set reports $build/reports
 set block [ord::get_db_block]
@@ -277,6 +278,7 @@ if {($setup_now < 0 || $hold_now < 0 || $slew_now > 0 || $cap_now > 0) && !$eco_
         }
     }
     if {![design_is_routed]} { error "nets left unrouted after the ECO" }
+    require_no_markers $reports/9_eco_drc.rpt 9_eco
 }
 
 # RESULT
