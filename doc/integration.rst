@@ -400,17 +400,17 @@ estimate.
      - Value
      - Run
    * - partition power, workload
-     - 19.0 mW, of which 12.7 mW in its two SRAMs (estimate)
-     - 13
+     - 18.9 mW, of which 12.7 mW in its two SRAMs (estimate)
+     - 17
    * - top power, workload
-     - 158.0 mW, of which 151.7 mW in the eight partitions (estimate)
-     - 14
+     - 157.7 mW, of which 151.4 mW in the eight partitions (estimate)
+     - 17
    * - ``VDD_SW`` current at 0.7 V, workload and 1.25 times it
-     - 217 mA and 271 mA (estimate)
-     - 14
+     - 216 mA and 270 mA (estimate)
+     - 17
    * - ``VDD`` current at 0.7 V, workload and 1.25 times it
      - 9 mA and 11 mA (estimate, from the top's own 6.3 mW)
-     - 14
+     - 17
 
 The static drop on each rail must stay within 3% of 0.7 V (21 mV) at 1.25 times the workload's
 power, summed over the two levels. The budget gives 2.5% to the top and 0.5% to the partition.
@@ -434,63 +434,64 @@ run on the same GDS.
      - Run
    * - top
      - ``VDD``
-     - 0.43% (2.0%)
-     - 0.54% (2.5%)
-     - 14
+     - 0.42% (2.0%)
+     - 0.52% (2.5%)
+     - 17
    * - top
      - ``VDD_SW``
      - 1.21% (2.0%)
      - 1.51% (2.5%)
-     - 14
+     - 17
    * - top
      - ``VSS``
      - 1.26% (2.0%)
      - 1.57% (2.5%)
-     - 14
+     - 17
    * - partition
      - ``VDD``
-     - 0.21% (0.4%)
-     - 0.26% (0.5%)
-     - 13
+     - 0.20% (0.4%)
+     - 0.24% (0.5%)
+     - 17
    * - partition
      - ``VSS``
-     - 0.25% (0.4%)
-     - 0.31% (0.5%)
-     - 13
+     - 0.22% (0.4%)
+     - 0.28% (0.5%)
+     - 17
    * - sum
      - ``VDD`` (top only)
-     - 0.43% (2.4%)
-     - 0.54% (3.0%)
-     - 14
+     - 0.42% (2.4%)
+     - 0.52% (3.0%)
+     - 17
    * - sum
      - ``VDD_SW`` (top ``VDD_SW`` and partition ``VDD``)
-     - 1.42% (2.4%)
-     - 1.78% (3.0%)
-     - 13 and 14
+     - 1.41% (2.4%)
+     - 1.76% (3.0%)
+     - 17
    * - sum
      - ``VSS``
-     - 1.51% (2.4%)
-     - 1.89% (3.0%)
-     - 13 and 14
+     - 1.48% (2.4%)
+     - 1.85% (3.0%)
+     - 17
 
-The grid meets every limit. The worst drops are 3.04 mV on ``VDD``, 8.48 mV on ``VDD_SW`` and
-8.81 mV on ``VSS`` at the top (run 14, on run 13's grid), and 1.46 mV on ``VDD`` and 1.76 mV on
-``VSS`` in the partition (run 13).
+The grid meets every limit. The worst drops are 2.93 mV on ``VDD`` (at
+``clkbuf_leaf_153_mclk_registers_clock``), 8.46 mV on ``VDD_SW`` (in ``u_chan_1``) and 8.80 mV on
+``VSS`` (in ``u_chan_0``) at the top, and 1.37 mV on ``VDD`` and 1.55 mV on ``VSS`` in the
+partition (at ``sram_clkbuf_1``), all from run 17.
 Run 12's top figures are not used, because that run found no partition run on its inputs and
 left the partitions' current out.
 
-We draw a drop map of each rail from the top's sign-off folder with ``make ir-maps``
-(``IR_SIGNOFF`` names the folder and ``IR_RUN`` the run). The maps of run 14 are
-``runs/img/ir_VDD_run14.png``, ``runs/img/ir_VDD_SW_run14.png`` and ``runs/img/ir_VSS_run14.png``.
+``make ir-maps`` draws a drop map of each rail from the top's sign-off folder
+(``IR_SIGNOFF`` names the folder and ``IR_RUN`` the run). The maps of run 17 are
+``runs/img/ir_VDD_run17.png``, ``runs/img/ir_VDD_SW_run17.png`` and ``runs/img/ir_VSS_run17.png``.
 Sign-off's voltage file lists each partition as a single terminal, so the maps show the drop at
 every node of the top's grid instead. OpenROAD rebuilds the grid's resistor network from the final
 database with sign-off's feed points, loads and layer resistances (``write_pg_spice``). The drop at
 each node is then the least sum of current times resistance over a path of segments back to a feed
 point, with sign-off's own segment currents, because current only flows towards higher drop. A map
 is drawn only when its worst drop equals sign-off's figure for the rail within 0.01 mV and every
-terminal of sign-off's voltage file agrees with it as closely. In run 14 the worst drops were
-3.043 mV on ``VDD``, 8.478 mV on ``VDD_SW`` (in ``u_chan_1``, sign-off 8.479 mV) and 8.810 mV on
-``VSS`` (in ``u_chan_0``, sign-off 8.810 mV).
+terminal of sign-off's voltage file agrees with it as closely. In run 17 the worst drops were
+2.927 mV on ``VDD`` (sign-off 2.927 mV), 8.464 mV on ``VDD_SW`` (in ``u_chan_1``, sign-off
+8.465 mV) and 8.796 mV on ``VSS`` (in ``u_chan_0``, sign-off 8.796 mV).
 
 Test
 ----

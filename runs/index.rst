@@ -349,6 +349,26 @@ run reaches the clock tree and routing.
      - 0
      - 4,479
      - `partition from a clean clone <16-partition-on-main.rst>`_
+   * - 17
+     - ``mcs_channel``
+     - ECO and final, sign-off
+     - +18.7
+     - 0
+     - +12.2 (FF)
+     - 0
+     - 0
+     - 4,479
+     - `both levels on main <17-both-levels-on-main.rst>`_
+   * - 17
+     - ``habanera_mcs``
+     - ECO and final, sign-off
+     - +15.2
+     - 0
+     - +12.5 (FF)
+     - 0
+     - 0
+     - 2,123
+     - `both levels on main <17-both-levels-on-main.rst>`_
 
 Bench runs that decided an RTL change are recorded apart from the flow runs:
 `column-command share, three attempts <column-share.rst>`_.

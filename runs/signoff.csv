@@ -2,19 +2,19 @@ name,figure,value
 habanera_mcs,bench_bankgroup_col_pct,94.4
 habanera_mcs,bench_col_util_min_pct,80.3
 habanera_mcs,bench_idle_latency_cycles,7
-habanera_mcs,cell_area_um2,2117
+habanera_mcs,cell_area_um2,2122.82
 habanera_mcs,core_area_um2,95725
 habanera_mcs,die_area_um2,99718.4
 habanera_mcs,excepted_endpoints,1418
 habanera_mcs,exceptions,16
-habanera_mcs,hold_slack_ns,0.001226
+habanera_mcs,hold_slack_ns,0.012483
 habanera_mcs,max_delays_ns,1.1428
 habanera_mcs,period_ns,1.1428
-habanera_mcs,power_mw,157.956
-habanera_mcs,setup_slack_ns,0.038221
+habanera_mcs,power_mw,157.701
+habanera_mcs,setup_slack_ns,0.015198
 habanera_mcs,synth_cells,10996
 habanera_mcs,timed_endpoints,10988
-habanera_mcs,wire_length_um,317059
+habanera_mcs,wire_length_um,316645
 mcs_channel,bench_bankgroup_col_pct,94.4
 mcs_channel,bench_col_util_min_pct,80.3
 mcs_channel,bench_idle_latency_cycles,7

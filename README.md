@@ -6,43 +6,41 @@ bank and row, and issues one row and one column command per channel per cycle at
 built in ASAP7 as an always-on top (`habanera_mcs`) and eight copies of a channel scheduler
 partition (`mcs_channel`) on a switched supply, with 16 SRAM macros.
 
-![Top level, final database of run 14](runs/img/habanera_mcs_final_14.png)
+![Top level, final database of run 17](runs/img/habanera_mcs_final_17.png)
 
 ## Status
 
-Run 16 rebuilt the partition from a clean clone of commit `c018888`, the first commit with the
-RTL change for design review cases C4, E2 and E3 on the main branch
-([run 16](runs/16-partition-on-main.rst)). Run 15 had built the same partition and lost the
-top's layout with its machine ([run 15](runs/15-write-phase-for-waiting-request.rst)).
+Run 17 built both levels from a clean clone of commit `4b606fa`, on the RTL of design review
+cases C4, E2 and E3, with one `make -j2 signoff` that went on in its build folder after two
+fixes to the top's ECO stage (commits `1c57c5e`, `05ceaf0` and `51804bc`;
+[run 17](runs/17-both-levels-on-main.rst)).
 
-- The partition `mcs_channel` is **signed off** on run 16's layout: its `signoff run --record`
-  ended SIGNOFF PASS with 27 checks passed (setup +18.7 ps, hold +12.2 ps at FF).
-- The top `habanera_mcs` is **not signed off**, and has no layout on the current RTL. On run 14's
-  layout (the RTL before the change, commit `fa761cd`) its `signoff run --record` ended SIGNOFF
-  OPEN with 27 checks passed and one item open, the column-command share, 80.3% against 85%, and
-  its `signoff run --release` at commit `76dc27d` ended SIGNOFF FAIL on goals alone, since a
-  release allows no open item ([run 14](runs/14-top-layers-clamps-leaves.rst)).
+- The partition `mcs_channel` is **signed off**: its `signoff run --record` ended SIGNOFF PASS
+  with 28 checks passed (setup +18.7 ps, hold +12.2 ps at FF), as in run 16.
+- The top `habanera_mcs` is **not signed off**: its `signoff run --record` ended SIGNOFF OPEN with
+  28 checks passed and one item open, the column-command share, 80.3% against 85% (setup
+  +15.2 ps, hold +12.5 ps at FF).
 
 Version 1.0 is commit `8c9a48c` (tag `v1.0`), built and recorded in
 [run 12](runs/12-release-1.0.rst), where both levels ended SIGNOFF OPEN and the partition's
-`--release` ended SIGNOFF FAIL on 4 slew pins. In the table below, the partition's figures are
-from run 16, and the top's and the block's from run 14, on the RTL before the change.
+`--release` ended SIGNOFF FAIL on 4 slew pins. No release has been made since. The figures in
+the table below are from run 17's sign-off unless the row names another run.
 
 | Target | Limit | Measured |
 |---|---|---|
-| `mclk` setup | 875 MHz at SS, 0.63 V, 100 C, 5% OCV | partition +18.7 ps (run 16), top +38.2 ps (sign-off); +28.2 ps in flat timing (run 14) |
-| Hold | no negative slack at SS and FF | partition +12.2 ps (run 16), top +1.2 ps (sign-off, FF); +11.5 ps in flat timing, +17.6 ps from the top into a partition (run 14) |
+| `mclk` setup | 875 MHz at SS, 0.63 V, 100 C, 5% OCV | partition +18.7 ps, top +15.2 ps (sign-off); +15.2 ps in flat timing |
+| Hold | no negative slack at SS and FF | partition +12.2 ps, top +12.5 ps (sign-off, FF); +12.2 ps in flat timing, +20.7 ps from the top into a partition |
 | Routing, DRC and LVS | no overflow, no marker, kit DRC and LVS clean | pass at both levels |
 | Slew | at most 0.32 ns | pass at both levels |
-| Clock slew | at most 60 ps at TT | partition 40.1 ps, top 24.2 ps |
+| Clock slew | at most 60 ps at TT | partition 40.1 ps, top 26.3 ps |
 | Column-command share, sustained workload | at least 85% | 80.3% on the least channel (sign-off bench) |
 | L2 port to command port, idle channel, row open | at most 12 cycles | 7 |
 | Die area | partition at most 9,000 um2, top at most 100,000 um2 | 8,968 um2 (90 x 99.648 um); 99,718 um2 (400 x 249.296 um) |
-| Static IR drop | 0.4% partition, 2.0% top | partition 0.20% (`VDD`) and 0.22% (`VSS`); top 0.43% (`VDD`), 1.21% (`VDD_SW`) and 1.26% (`VSS`) with every partition's current |
-| Size | 35,526 placed cells in the partition, 13,689 at the top, 297,897 in all | partition 36,078 (run 16); top 16,082 and 307,154 in all (run 14, with run 13's partition of 36,384) |
-| Power on the workload | | partition 18.9 mW (run 16); top 158.0 mW, of which 151.7 mW in the partitions |
+| Static IR drop | 0.4% partition, 2.0% top | partition 0.20% (`VDD`) and 0.22% (`VSS`); top 0.42% (`VDD`), 1.21% (`VDD_SW`) and 1.26% (`VSS`) with every partition's current |
+| Size | 35,526 placed cells in the partition, 13,689 at the top, 297,897 in all | partition 36,078; top 16,199 and 304,823 in all |
+| Power on the workload | | partition 18.9 mW; top 157.7 mW, of which 151.4 mW in the partitions |
 | SLVT share | at most 32% of cells | partition 0.4%, top 0.4% |
-| Bench | every run passes; 90% line and branch coverage; mutants | 15 runs pass at the partition and 16 at the top; 100% lines and branches at both levels; mutants caught 100% at the partition (30 of 30, and 20 of 20 of the control draw) and 90% at the top (27 of 30, and 19 of 20 of the control draw, in its release run) |
+| Bench | every run passes; 90% line and branch coverage; mutants | 15 runs pass at the partition and 16 at the top; 100% lines and branches at both levels; mutants caught 100% at the partition (30 of 30, and 20 of 20 of the control draw) and 90% at the top (27 of 30, and 19 of 20 of the control draw) |
 | Netlist simulations | scan shift, four-state reset and power sequence, gate-level bench | all pass: scan shift through 36 chains, reset and power sequence on the synthesized and final netlists, gate-level bench 24 of 24 runs at both levels |
 | Hand-off | views, SDC and UPF of both levels | pass: 21 views, the SDC of both levels and the UPF |
 
@@ -57,19 +55,17 @@ attempts. The mutant and hold items below come from the project's own checks and
 - The write phase that case C4's fix starts for a request waiting on a row-group entry has no
   bound on how often it turns under settings such as `wr_low` 63: review case E5 counted 139
   write phases in its run, and the specification states no limit.
-- Four mutants survive the top's bench (top 19, 27, 29 and 109). Three change no port in any mode
-  that the specification gives, by the reasoning in the run 14 record, and the fourth (27, the
-  `pclk` reset synchronizer one stage short) changes only the release latency of the APB slave,
-  which the specification does not state.
-- The top's hold at sign-off is +1.2 ps at FF (run 14), on an L2 input whose budget counts from
-  a reference register clocked 38 ps before the capturing one. Since commit `870ff19` the ECO and
-  final stages read the SDC after the parasitics and pick the same reference register as
-  sign-off; on run 14's database that made the flow read +1.06 ps on this path, against +14.1 ps
-  before. No top run has repaired hold with it yet.
-- The top has no layout on the RTL of design review cases C4, E2 and E3. Run 15's top reached
-  global route and lost its hold margin (+20.0 ps after 278 hold buffers) in the incremental
-  reroute of 5,427 nets, ending at -12.9 ps at FF on the `l2_3_req_data` inputs; the cause was
-  not studied, and the run was lost before its ECO stage.
+- Four mutants survive the top's bench (top 19, 27, 29 and 109, again in run 17). Three change no
+  port in any mode that the specification gives, by the reasoning in the run 14 record, and the
+  fourth (27, the `pclk` reset synchronizer one stage short) changes only the release latency of
+  the APB slave, which the specification does not state.
+- The top's routed database reads hold 25 ps worse than its global route (run 17: +20.0 ps at
+  global route, -4.7 ps routed), and the ECO stage then adds 596 hold buffers and routes every
+  net again. Where the 25 ps go was not studied.
+- The top's setup at sign-off is +15.2 ps in run 17, on the path from the address map of port 0
+  to the partition request register `chan_req_data[251]`; run 14, on the RTL before the change,
+  read +38.2 ps. The cause of the difference was not studied.
+- The top's worst slew is 0.3193 ns at SS against the limit of 0.32 ns (`wire3669/A`, run 17).
 
 ## Layout of the repository
 
