@@ -227,6 +227,20 @@ sign-off folder, each worst drop within 0.001 mV of sign-off's (``runs/img/ir_VD
 Pass 1 took 1 h 35 min up to the top's ECO stage, pass 2 46 min, and pass 3 63 min from its start
 to the end of ``make``.
 
+Pass 4 at the commit of this record
+-----------------------------------
+
+The same command then ran once more in the same build at commit ``b6ff380``, whose flow differs
+from pass 3's by a comment in the top's global-route stage and the marker check of the ECO stage
+(commit ``223b620``). The top's global route ran again (182 s) and wrote the same database, so
+its detailed route did not run. Both ECO stages ran again (the marker check is one of their
+inputs), wrote the same databases, and the top's printed that the detailed router left no DRC
+marker; no later flow stage ran. The partition's sign-off ended SIGNOFF PASS with 28 checks,
+the top's SIGNOFF OPEN with 28 passed and goals open, both with every figure as in pass 3 and
+``runs/signoff.csv`` unchanged, and every project check passed again. A CI rehearsal
+(``.ci/run`` from a clean clone of ``b6ff380`` with an empty home folder, at its 8 threads)
+ran beside it: ``make test`` passed 9 of 9 steps in 23 min 37 s.
+
 What it decided
 ---------------
 

@@ -13,7 +13,8 @@ partition (`mcs_channel`) on a switched supply, with 16 SRAM macros.
 Run 17 built both levels from a clean clone of commit `4b606fa`, on the RTL of design review
 cases C4, E2 and E3, with one `make -j2 signoff` that went on in its build folder after two
 fixes to the top's ECO stage (commits `1c57c5e`, `05ceaf0` and `51804bc`;
-[run 17](runs/17-both-levels-on-main.rst)).
+[run 17](runs/17-both-levels-on-main.rst)). A last pass at commit `b6ff380` rebuilt the changed
+stages with the same results.
 
 - The partition `mcs_channel` is **signed off**: its `signoff run --record` ended SIGNOFF PASS
   with 28 checks passed (setup +18.7 ps, hold +12.2 ps at FF), as in run 16.
