@@ -341,3 +341,11 @@ reset-xsim-final:
 
 power-xsim-final:
 	scripts/xsim/run.sh power final
+
+# STUDIES
+# Hold at FF on the top's global-route database against its routed database, endpoint by endpoint,
+# with each change split into launching clock, data path and capturing clock. It reads the
+# databases and prints figures; it judges nothing.
+.PHONY: hold-correlation
+hold-correlation:
+	scripts/hold_correlation/run.sh
