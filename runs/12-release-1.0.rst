@@ -1,6 +1,10 @@
 Run 12: release 1.0, both levels from a clean checkout
 ======================================================
 
+This was the first build for version 1.0. Its ``make signoff`` needed hand steps, and version 1.0
+was built again by one ``make signoff`` from a clean checkout of commit ``f533ff0`` in
+`run 18 <18-release-1.0.rst>`_.
+
 Run 12 rebuilt both levels from the RTL to GDS in a clean clone of commit ``faf20ca``, on a new
 machine with an empty build folder, by
 

@@ -369,6 +369,26 @@ run reaches the clock tree and routing.
      - 0
      - 2,123
      - `both levels on main <17-both-levels-on-main.rst>`_
+   * - 18
+     - ``mcs_channel``
+     - final, sign-off and release run
+     - +18.7
+     - 0
+     - +12.2 (FF)
+     - 0
+     - 0
+     - 4,479
+     - `release 1.0 <18-release-1.0.rst>`_
+   * - 18
+     - ``habanera_mcs``
+     - final, sign-off and release run
+     - +15.2
+     - 0
+     - +12.5 (FF)
+     - 0
+     - 0
+     - 2,123
+     - `release 1.0 <18-release-1.0.rst>`_
 
 Bench runs that decided an RTL change are recorded apart from the flow runs:
 `column-command share, three attempts <column-share.rst>`_.

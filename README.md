@@ -6,26 +6,28 @@ bank and row, and issues one row and one column command per channel per cycle at
 built in ASAP7 as an always-on top (`habanera_mcs`) and eight copies of a channel scheduler
 partition (`mcs_channel`) on a switched supply, with 16 SRAM macros.
 
-![Top level, final database of run 17](runs/img/habanera_mcs_final_17.png)
+![Top level, final database of run 18](runs/img/habanera_mcs_final_18.png)
 
 ## Status
 
-Run 17 built both levels from a clean clone of commit `4b606fa`, on the RTL of design review
-cases C4, E2 and E3, with one `make -j2 signoff` that went on in its build folder after two
-fixes to the top's ECO stage (commits `1c57c5e`, `05ceaf0` and `51804bc`;
-[run 17](runs/17-both-levels-on-main.rst)). A last pass at commit `b6ff380` rebuilt the changed
-stages with the same results.
+Version 1.0 is commit `f533ff0`. Run 18 built it from a clean clone with one command,
+`make -j2 signoff NUM_CORES=11 CHAN_SIGNOFF_JOBS=4 TOP_SIGNOFF_JOBS=11 SIGNOFF_ARGS=--record`,
+which rebuilt both levels from the RTL to GDS and the hand-off views, ran the sign-off command at
+both levels and ran every project check, in 2 h 32 min on 15 cores with no hand step, and ended
+with status 0 ([run 18](runs/18-release-1.0.rst)). `signoff run --release` then ran at both
+levels on that build.
 
-- The partition `mcs_channel` is **signed off**: its `signoff run --record` ended SIGNOFF PASS
-  with 28 checks passed (setup +18.7 ps, hold +12.2 ps at FF), as in run 16.
-- The top `habanera_mcs` is **not signed off**: its `signoff run --record` ended SIGNOFF OPEN with
-  28 checks passed and one item open, the column-command share, 80.3% against 85% (setup
-  +15.2 ps, hold +12.5 ps at FF).
+- The partition `mcs_channel` is **signed off**: SIGNOFF PASS with `--record` (28 checks) and
+  with `--release` (29 checks, the record among them); setup +18.7 ps, hold +12.2 ps at FF.
+- The top `habanera_mcs` is **not signed off**: SIGNOFF OPEN with `--record` (28 checks passed)
+  and SIGNOFF FAIL at `--release` (29 checks passed), on one item, the column-command share: 80.3% on the least
+  channel against at least 85% (setup +15.2 ps, hold +12.5 ps at FF). Its cause and the three
+  attempts stand in `signoff/pending` and below.
 
-Version 1.0 is commit `8c9a48c` (tag `v1.0`), built and recorded in
-[run 12](runs/12-release-1.0.rst), where both levels ended SIGNOFF OPEN and the partition's
-`--release` ended SIGNOFF FAIL on 4 slew pins. No release has been made since. The figures in
-the table below are from run 17's sign-off unless the row names another run.
+The tag `v1.0` is set on `f533ff0` in this repository. The tag that run 12 set on its build for
+1.0 (commit `8c9a48c`, whose `make signoff` needed hand steps) is no longer in the repository, so
+tags may not reach the main branch. The figures in the table below are from run 18's sign-off,
+which equal run 17's, unless the row names another run.
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -56,17 +58,24 @@ attempts. The mutant and hold items below come from the project's own checks and
 - The write phase that case C4's fix starts for a request waiting on a row-group entry has no
   bound on how often it turns under settings such as `wr_low` 63: review case E5 counted 139
   write phases in its run, and the specification states no limit.
-- Four mutants survive the top's bench (top 19, 27, 29 and 109, again in run 17). Three change no
+- Four mutants survive the top's bench (top 19, 27, 29 and 109, again in runs 17 and 18). Three change no
   port in any mode that the specification gives, by the reasoning in the run 14 record, and the
   fourth (27, the `pclk` reset synchronizer one stage short) changes only the release latency of
   the APB slave, which the specification does not state.
-- The top's routed database reads hold 25 ps worse than its global route (run 17: +20.0 ps at
+- The top's routed database reads hold 25 ps worse than its global route (run 18: +20.0 ps at
   global route, -4.7 ps routed), and the ECO stage then adds 596 hold buffers and routes every
-  net again. Where the 25 ps go was not studied.
-- The top's setup at sign-off is +15.2 ps in run 17, on the path from the address map of port 0
+  net again. `make hold-correlation` compared the two databases path by path (run 18 record,
+  section Hold from global route to routed wires): the paths that lose most run from top
+  registers, and from scan inputs whose budgets count from a top register's clock, into
+  partition pins. On extracted wires the launching register's clock arrives 16 to 30 ps earlier
+  than on the global router's estimate, the partition's clock pin only 9 to 10 ps earlier, and
+  the long wire of a scan input to its partition 18 to 28 ps faster, so paths that the global
+  route stage left at +24 to +31 ps read -4.7 to -0.1 ps routed. The flow does not yet allow for
+  it before the ECO stage.
+- The top's setup at sign-off is +15.2 ps in runs 17 and 18, on the path from the address map of port 0
   to the partition request register `chan_req_data[251]`; run 14, on the RTL before the change,
   read +38.2 ps. The cause of the difference was not studied.
-- The top's worst slew is 0.3193 ns at SS against the limit of 0.32 ns (`wire3669/A`, run 17).
+- The top's worst slew is 0.3193 ns at SS against the limit of 0.32 ns (`wire3669/A`, run 18).
 
 ## Layout of the repository
 
@@ -122,16 +131,17 @@ Other targets:
 | `make scan-sim`, `make reset-xsim`, `make power-xsim` | scan shift through every chain, four-state reset and power-down simulations |
 | `make floorplan-check-top` | the floorplan check of the placed top (bump columns, hub pin order) |
 | `make ir-maps` | a drop map of each top-level rail from the top's sign-off folder, held to sign-off's worst figures (`IR_SIGNOFF`, `IR_RUN`) |
+| `make hold-correlation` | a study, not a check: hold at FF on the top's global-route database against its routed database, endpoint by endpoint, each change split into launching clock, data path and capturing clock (`build/hold_correlation/summary.txt`) |
 | `make model` | the two Murphi models (outside CI) |
 | `make clean` | removes the build folders |
 
 `NUM_CORES` (default 8) pins the thread count, so that runs repeat exactly. Results go to
 `build/`, which may be a link to a cache folder.
 
-## RTL after release 1.0
+## RTL history
 
-The RTL was frozen at commit `f16df7a` for runs 7 to 10. Release 1.0 holds two changes made
-since, each with its reason named in its commit:
+The RTL was frozen at commit `f16df7a` for runs 7 to 10. Run 12, the first build for version
+1.0 (commit `8c9a48c`), held two changes made since, each with its reason named in its commit:
 
 - The partition's RTL checks wait for a reset held on two edges before they judge (commit
   `5b68181`). It fixes the final-netlist bench of the top from random start 2.
@@ -139,7 +149,7 @@ since, each with its reason named in its commit:
   of 32 (commits `905fad9` and `33e699b`). They raise the sustained workload's least column share
   from 72.0% to 80.6% in sign-off's bench, against 85%.
 
-Two more changes came after 1.0, and run 13 is the first layout built from them:
+Two more changes came after run 12, and run 13 is the first layout built from them:
 
 - A phase ends at a watermark or limit only after its own first column command, and a phase
   started by write age or read starvation serves the requests of its direction queued at its
