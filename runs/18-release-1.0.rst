@@ -217,7 +217,10 @@ and 33.6 ps of wire at global route against 14.3 fF and 17.2 ps extracted, read 
 databases in a first version of the study that did not read the SDC again). The global-route
 stage repaired hold to its margin of 20 ps, so paths left between +24 and +31 ps there were not
 touched, and read -4.7 to -0.1 ps on the routed wires. Over all 2,017 endpoints below 35 ps the
-median moved by only -1.0 ps: the loss falls on the paths into partitions.
+median moved by only -1.0 ps: the loss falls on the paths into partitions. Of the 320 routed
+endpoints below the hold margin of 20 ps (the study's ``route.tsv``, counted with a short filter
+on the endpoint's name that is not committed), 234 are partition input pins and 86 lie in the
+top.
 
 The flow does not yet allow for this before routing; the ECO stage repairs it with 596 hold
 buffers. Two ways to take it earlier, neither tried: repair hold at global route with a larger
