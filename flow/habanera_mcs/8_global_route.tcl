@@ -18,6 +18,17 @@ set_global_routing_layer_adjustment $grid_layer 1.0
 # Without -allow_congestion the router stops with an error on any overflow.
 global_route -congestion_iterations 50 -congestion_report_file $reports/8_congestion.rpt -verbose
 
+# HOLD INTO PARTITIONS
+# The repairs below see more hold uncertainty at the partitions' clock pins than the SDC gives
+# (partition_pin_hold_extra in settings.tcl), which is set back before the stage's report.
+set partition_clock_pins [get_pins u_chan_*/clk]
+set sdc_text [read [set sdc_channel [open $::env(SDC_FILE)]]]
+close $sdc_channel
+if {![regexp {set_clock_uncertainty -hold ([0-9.]+) \[get_pins u_chan_\*/clk\]} $sdc_text -> partition_pin_hold]} {
+    error "no hold uncertainty for the partitions' clock pins in $::env(SDC_FILE)"
+}
+set_clock_uncertainty -hold [expr {$partition_pin_hold + $partition_pin_hold_extra}] $partition_clock_pins
+
 # REPAIR ON GLOBAL ROUTES
 # Slew and capacitance first with a margin below the limits, on the routed lengths.
 estimate_parasitics -global_routing
@@ -40,6 +51,7 @@ global_route -end_incremental -congestion_report_file $reports/8_congestion_hold
 check_placement -verbose
 global_connect
 check_isolation_inputs
+set_clock_uncertainty -hold $partition_pin_hold $partition_clock_pins
 
 # ANTENNAS
 # The kit has no antenna rules, so the check finds nothing. It has no diode cell either, so a
