@@ -389,6 +389,16 @@ run reaches the clock tree and routing.
      - 0
      - 2,123
      - `release 1.0 <18-release-1.0.rst>`_
+   * - 19
+     - ``habanera_mcs``
+     - final, sign-off to its ir check
+     - +30.2
+     - 0
+     - +17.9 (FF)
+     - 0
+     - 0
+     - 2,167
+     - `hold into partitions <19-top-hold-into-partitions.rst>`_
 
 Bench runs that decided an RTL change are recorded apart from the flow runs:
 `column-command share, three attempts <column-share.rst>`_.

@@ -24,6 +24,14 @@ levels on that build.
   channel against at least 85% (setup +15.2 ps, hold +12.5 ps at FF). Its cause and the three
   attempts stand in `signoff/pending` and below.
 
+After 1.0, the top's global-route stage repairs hold with 30 ps more uncertainty at the
+partitions' clock pins, where the routed wires take hold away (commit `d8d11c9`;
+[run 19](runs/19-top-hold-into-partitions.rst)). Run 19 rebuilt the top on it, from run 18's
+partition: setup +30.2 ps, hold +17.9 ps at FF, 16,798 cells and 2.1% more cell area; its
+sign-off run stopped after 25 checks, all passed; drc, levels and mutants then passed in partial
+runs, and goals was not judged there. The table below
+stays with 1.0.
+
 The tag `v1.0` is set on `f533ff0` in this repository. The tag that run 12 set on its build for
 1.0 (commit `8c9a48c`, whose `make signoff` needed hand steps) is no longer in the repository, so
 tags may not reach the main branch. The figures in the table below are from run 18's sign-off,
@@ -62,16 +70,17 @@ attempts. The mutant and hold items below come from the project's own checks and
   port in any mode that the specification gives, by the reasoning in the run 14 record, and the
   fourth (27, the `pclk` reset synchronizer one stage short) changes only the release latency of
   the APB slave, which the specification does not state.
-- The top's routed database reads hold 25 ps worse than its global route (run 18: +20.0 ps at
-  global route, -4.7 ps routed), and the ECO stage then adds 596 hold buffers and routes every
+- At 1.0 the top's routed database reads hold 25 ps worse than its global route (run 18: +20.0 ps
+  at global route, -4.7 ps routed), and the ECO stage then adds 596 hold buffers and routes every
   net again. `make hold-correlation` compared the two databases path by path (run 18 record,
   section Hold from global route to routed wires): the paths that lose most run from top
   registers, and from scan inputs whose budgets count from a top register's clock, into
   partition pins. On extracted wires the launching register's clock arrives 16 to 30 ps earlier
   than on the global router's estimate, the partition's clock pin only 9 to 10 ps earlier, and
   the long wire of a scan input to its partition 18 to 28 ps faster, so paths that the global
-  route stage left at +24 to +31 ps read -4.7 to -0.1 ps routed. The flow does not yet allow for
-  it before the ECO stage.
+  route stage left at +24 to +31 ps read -4.7 to -0.1 ps routed. The flow after 1.0 allows for
+  it (run 19: +2.1 ps routed, 174 ECO hold buffers), at the cost of 599 more cells; a narrower
+  margin was not tried.
 - The top's setup at sign-off is +15.2 ps in runs 17 and 18, on the path from the address map of port 0
   to the partition request register `chan_req_data[251]`; run 14, on the RTL before the change,
   read +38.2 ps. The cause of the difference was not studied.
