@@ -445,6 +445,16 @@ The channel works in read or write phase, and issues column commands only of its
   first pick and the two after it, and at ``tccd_l`` 2 at most two of them in one bank group.
 - A write phase started by ``wr_age`` does not end at the low watermark until as many write
   requests have completed as were queued when it started.
+- A write phase in whose first cycle a request waits for an entry serves a batch in the same
+  way. It does not end at the low watermark, whether or not a request still waits, until as many
+  write requests have completed as were queued in that cycle. Read starvation still ends it.
+  This bounds how often the write phase turns while requests wait. A waiting request finds
+  the table full, and every list that has held only writes has a write queued, so a write phase
+  that read starvation does not end completes at least one write request for each such list.
+  With 24 row-group entries and one list of reads, that is 23 write requests before each turn
+  back to reads. Without the batch, a ``wr_low`` at or above the writes that a full table holds
+  ends the phase as soon as a waiting request takes the entry that a drained list frees, and the
+  phases turn for every write request.
 - A read phase started by ``rd_starve`` does not end at the high watermark, by ``wr_age`` or by
   a waiting request until as many read requests have completed as were queued when it started,
   or until it has lasted ``rd_starve`` cycles.

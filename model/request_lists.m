@@ -604,7 +604,8 @@ begin
   -- escape rule ends a phase at any time. An input that waits for a free
   -- row group, while a list holds only writes, starts a write phase like
   -- the high watermark, and the low watermark does not end a write phase
-  -- while it waits.
+  -- while it waits. A write phase that begins while an input waits takes a
+  -- batch as one started by age does.
   changed := false;
   held := !issued & MUTATION != 4;
   batched := batch > 0;
@@ -625,7 +626,7 @@ begin
       batch := 0;
     end;
     if changed then
-      batch := (age_count = WR_AGE) ? writes : 0;
+      batch := (age_count = WR_AGE | table_wait) ? writes : 0;
     end;
   else
     escape := !could_issue(WRITE) & could_issue(READ);

@@ -122,6 +122,10 @@ module mcs_chan_phase (
   // low watermark does not end that phase while the insert waits. Such a
   // list frees its entry only in a write phase. Read starvation still ends
   // it.
+  // A write phase that begins while an insert waits also takes a batch.
+  // Without it, a low watermark at or above the writes that a full table
+  // holds ends the phase as each waiting insert takes its entry, and the
+  // phases turn for every write request.
   assign batch_hold = batch_q != 9'd0;
   assign batch_done = phase_q ? write_request_done : read_request_done;
 
@@ -160,7 +164,7 @@ module mcs_chan_phase (
     if (reset)
       batch_q <= 9'd0;
     else if (turned && phase_q)
-      batch_q <= age_expired ? writes_q : 9'd0;
+      batch_q <= (age_expired || table_wait) ? writes_q : 9'd0;
     else if (turned)
       batch_q <= starve_expired ? reads_q : 9'd0;
     else if (!phase_q && starve_expired)
