@@ -29,8 +29,17 @@ if [ -f design.json ]; then
 else
   rtl="$(find rtl -name '*.sv' | sort) rtl/sim/fakeregfile_128x64.v"
 fi
+# TB_TOP names another bench top of the same design, such as mcs_phase_tb. It builds in a folder
+# of its own under $out, so both benches can share one TB_OUT.
+top=${TB_TOP:-habanera_mcs_tb}
 bench="tb/mcs_ref_pkg.sv tb/mcs_dram_checker.sv tb/mcs_hub_model.sv tb/mcs_l2_driver.sv tb/mcs_scoreboard.sv
-  tb/mcs_apb_driver.sv tb/habanera_mcs_tb.sv"
+  tb/mcs_apb_driver.sv tb/$top.sv"
+obj=$out/obj
+build_log=$out/build.log
+if [ $top != habanera_mcs_tb ]; then
+  obj=$out/obj_$top
+  build_log=$out/build_$top.log
+fi
 
 # LOSSES=1 binds the lost-cycle probes into every channel. They read the partition's nets, so
 # they stay out of the sign-off bench, which runs on netlists too. Give such a build its own
@@ -68,12 +77,12 @@ fi
 # TB_OPT sets the C++ optimization, for example -O0, which builds the bench about seven times
 # faster and runs it about three times slower. Give such a build its own TB_OUT.
 opt=${TB_OPT:--Os}
-binary=$out/obj/Vhabanera_mcs_tb
+binary=$obj/V$top
 if [ ! -x $binary ] || [ -n "$(find $rtl $bench -newer $binary)" ]; then
   verilator --binary --timing -j ${TB_JOBS:-3} --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    --top-module habanera_mcs_tb -Mdir $out/obj -MAKEFLAGS "OPT_FAST=$opt OPT_GLOBAL=$opt" \
+    --top-module $top -Mdir $obj -MAKEFLAGS "OPT_FAST=$opt OPT_GLOBAL=$opt" \
     $rtl $out/kit_cells.v -v $kit/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $kit/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
-    $bench > $out/build.log 2>&1 || { tail -n 40 $out/build.log; exit 1; }
+    $bench > $build_log 2>&1 || { tail -n 40 $build_log; exit 1; }
 fi
 
 # RUNS

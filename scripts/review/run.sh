@@ -4,7 +4,8 @@
 # A line gives the test, pass or fail, and for a fail an extended regular expression that every
 # ERROR line of the run must match. EXPECTED names another list, EXPECTED_EDIT a sed script applied
 # to a copy of it, and RTL_EDIT a sed script applied to a copy of the RTL (the broken cases under
-# tests/cases). TB_JOBS sets the threads of the build and how many runs go in parallel.
+# tests/cases). TB_JOBS sets the threads of the build and how many runs go in parallel. A test of
+# another bench top is listed as top:test, for example mcs_phase_tb:review_e5_batch.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 expected=${EXPECTED:-tests/review_expected.txt}
@@ -25,25 +26,38 @@ if [ -n "${EXPECTED_EDIT:-}" ]; then
     fi
     expected=$out/expected.txt
 fi
-tests=($(awk 'NF { print $1 }' "$expected"))
-[ ${#tests[@]} -gt 0 ] || { echo "review tests FAIL: $expected lists no test"; exit 1; }
+entries=($(awk 'NF { print $1 }' "$expected"))
+[ ${#entries[@]} -gt 0 ] || { echo "review tests FAIL: $expected lists no test"; exit 1; }
 
 # RUNS
-# The first test builds the bench, and the others run TB_JOBS at a time.
-for test in "${tests[@]}"; do
+# The first test of each bench top builds that bench, and the others run TB_JOBS at a time.
+declare -A built
+tests=()
+for entry in "${entries[@]}"; do
+    test=${entry#*:}
+    tests+=("$test")
     rm -f "$out/$test.log"
 done
-tb/run.sh "${tests[0]}" > "$out/runs_0.txt" 2>&1 || { cat "$out/runs_0.txt"; echo "review tests FAIL: bench build"; exit 1; }
+pending=()
+for entry in "${entries[@]}"; do
+    top=habanera_mcs_tb
+    [ "$entry" = "${entry#*:}" ] || top=${entry%%:*}
+    if [ -z "${built[$top]:-}" ]; then
+        built[$top]=1
+        TB_TOP=$top tb/run.sh "${entry#*:}" > "$out/build_$top.txt" 2>&1 \
+            || { cat "$out/build_$top.txt"; echo "review tests FAIL: bench build of $top"; exit 1; }
+    else
+        pending+=("$top:${entry#*:}")
+    fi
+done
 pids=()
 for ((group = 0; group < jobs; group++)); do
-    list=()
-    for ((k = 1 + group; k < ${#tests[@]}; k += jobs)); do
-        list+=("${tests[k]}")
-    done
-    if [ ${#list[@]} -gt 0 ]; then
-        tb/run.sh "${list[@]}" > "$out/runs_$((group + 1)).txt" 2>&1 &
-        pids+=($!)
-    fi
+    (
+        for ((k = group; k < ${#pending[@]}; k += jobs)); do
+            TB_TOP=${pending[k]%%:*} tb/run.sh "${pending[k]#*:}"
+        done
+    ) > "$out/runs_$((group + 1)).txt" 2>&1 &
+    pids+=($!)
 done
 for pid in "${pids[@]}"; do
     wait "$pid"
@@ -53,8 +67,9 @@ done
 # A run that ends before its summary line (crash, time-out, watchdog or error limit) has no outcome.
 mismatches=0
 printf '%-10s %-8s %-10s %s\n' test expected outcome figures
-while read -r test want errors; do
-    [ -n "$test" ] || continue
+while read -r entry want errors; do
+    [ -n "$entry" ] || continue
+    test=${entry#*:}
     log=$out/$test.log
     got="no verdict"
     note=""
