@@ -650,10 +650,11 @@ commit.
 A third review took the fix of case C4 and the wording for cases C8 and D1 through the
 requirements, the specification and the interface specification alone, without the RTL, the
 bench or the history. It worked seventeen cases by hand and found ten that failed on the
-documents as they stood at commit ``37a190e``. Two of them (E2 and E3) led to a change of the
-RTL, and the others to wording. Each has a bench test ``review_e1`` to ``review_e10``, and
-``make review-tests`` holds it to its listed outcome. The figures are from runs on the RTL of
-commit ``9fe15ae``.
+documents as they stood at commit ``37a190e``. Three of them (E2, E3 and later E5) led to a
+change of the RTL, and the others to wording. Each has a bench test ``review_e1`` to
+``review_e10``, E5 also ``review_e5_batch``, and ``make review-tests`` holds each to its listed
+outcome. The figures are from runs on the RTL of commit ``9fe15ae``, except where E5 names
+commit ``178e749``.
 
 .. list-table::
    :header-rows: 1
@@ -706,14 +707,24 @@ commit ``9fe15ae``.
    * - E5
      - With ``wr_low`` 63 and a stream of writes to new rows, whether the write phase ends in a
        cycle between two waiting requests was open, because the lag of the waiting flag and of
-       the batch counts was not stated.
-     - low
+       the batch counts was not stated. With the lag stated, the phase ends each time a waiting
+       request takes the entry of a drained list, the next request ends the read phase after its
+       first pick, and nothing bounds how often the write phase turns.
+     - medium
      - Wording (commit ``9fe15ae``): the waiting flag is seen in every cycle in which a request
        waits and not in the cycle it enters the table, and a batch counts a completion from the
-       second cycle after its last pick.
-     - bench test ``review_e5``. It passes on the completion bound: all 326 requests of the window
-       completed, the longest after 950 cycles. It also shows the cost of this setting, 139 write
-       phases and 278 turnarounds in 4,000 cycles.
+       second cycle after its last pick. Then the RTL (commit ``178e749``): a write phase in whose
+       first cycle a request waits serves a batch of the writes queued then, as an age start
+       does. The full table gives the batch at least one write for each list of writes, so with
+       24 entries and one list of reads the phase completes at least 23 write requests before it
+       turns back. The request lists model has the same batch.
+     - bench test ``review_e5``. On commit ``9fe15ae`` all 326 requests of the window completed,
+       the longest after 950 cycles, with 139 write phases and 278 turnarounds in 4,000 cycles and
+       column commands on 27.6% of them. On commit ``178e749`` all 657 completed, the longest
+       after 4,887 cycles, with 26 write phases, 52 turnarounds and 60.6%. Bench test
+       ``review_e5_batch`` (bench ``mcs_phase_tb``) holds every write phase after the warm-up to
+       23 completed write requests. It passes with 26 phases, the fewest at 23, and fails on all
+       143 with the broken case ``review_e5_wait_batch_dropped.sed``.
    * - E6
      - The refresh-first bound of 12 + ``trp`` + ``trfcpb`` + ``trcd`` left out the precharge's own
        wait for ``twr``, ``trtp`` or ``tras``, and reached 104 cycles by the DRAM rules alone at the

@@ -580,6 +580,13 @@ requests issue:
   case C4). A list that also holds reads cannot drain in one phase, so it does not count, and a
   table of such lists keeps its phases (case E2). Each list keeps one flag, set when a read
   joins it.
+- A write phase in whose first cycle a request waits for an entry serves a batch of the writes
+  queued then, as a phase started by write age does. The waiting request finds the table full,
+  so the batch holds at least one write for every list of writes in it. Without the batch, a low
+  watermark at or above what a full table holds (``wr_low`` 63 with 24 entries) ends the phase
+  each time a waiting request takes the entry of a drained list. The next request then waits
+  and ends the read phase after its first pick, so the phases turn for every write request
+  (case E5).
 
 A phase turns at the clock edge after its condition holds, and its conditions see the channel's
 own actions late. The counts take a request from the cycle after it enters the table until the

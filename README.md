@@ -63,9 +63,6 @@ attempts. The mutant and hold items below come from the project's own checks and
 - Column-command share: 80.3% on the least channel against 85%. The remaining losses per
   channel are `tccd_l` with one bank group eligible (9.1%), no read credit (5.3%) and turnaround
   (3.5%), as the specification's loss table gives them.
-- The write phase that case C4's fix starts for a request waiting on a row-group entry has no
-  bound on how often it turns under settings such as `wr_low` 63: review case E5 counted 139
-  write phases in its run, and the specification states no limit.
 - Four mutants survive the top's bench (top 19, 27, 29 and 109, again in runs 17 and 18). Three change no
   port in any mode that the specification gives, by the reasoning in the run 14 record, and the
   fourth (27, the `pclk` reset synchronizer one stage short) changes only the release latency of
@@ -118,7 +115,8 @@ The test command is `make test`. It runs, as CI does:
 - `signoff run --only lock,design,bench,coverage,mutants` at the top and at the partition,
 - the SRAM model's directed test,
 - the bench tests of the design review's cases C1 to C8, D1 to D8 and E1 to E10 against their
-  listed outcomes (`make review-tests`, see the design review),
+  listed outcomes (`make review-tests`, see the design review), one of them (`review_e5_batch`)
+  in a second bench top, `tb/mcs_phase_tb.sv`,
 - the partition's flow through global placement, which stops on an unconstrained endpoint, a
   constraint that matches nothing, an illegal macro or an unconnected supply pin,
 - the floorplan check (`scripts/check_floorplan.tcl`) on that database,
