@@ -462,6 +462,11 @@ batch   2     80.1  80.2  80.5  81.0  80.0  80.6  80.2  80.4  80.0
 batch   3     79.8  80.0  80.7  81.6  80.9  81.1  80.5  80.2  79.8
 ======  ====  ====  ====  ====  ====  ====  ====  ====  ====  =====
 
+The write batch for a request that waits for a row-group entry (design review case E5, commit
+``178e749``) changes no cycle of the workload. Accounting runs of the default seed and seeds 1
+to 3 print the same loss tables with and without it, with least shares of 80.6, 80.5, 80.0 and
+79.8%, and sign-off's bench of the partition still gives 80.3%.
+
 The share stays below 85%. The largest loss left is ``tccd_l``, 7 to 11% of the cycles. In those
 cycles the nearest list of another bank group waits mostly on its bank, which is open for another
 row (about 4.4% of the window), and otherwise no list of the phase is queued in another group
