@@ -451,11 +451,11 @@ The channel works in read or write phase, and issues column commands only of its
   This bounds how often the write phase turns while requests wait. A waiting request finds
   the table full, and every list that has held only writes has a write queued. A write phase
   that is not ended by read starvation, by the lack of a list that could issue or by a
-  ``row_wait`` rescue therefore completes at least one write request for each such list. With 24 row-group entries and one list of
-  reads, that is 23 write requests before each turn back to reads. Without the batch, a
-  ``wr_low`` at or above the writes that a full table holds ends the phase as soon as a waiting
-  request takes the entry that a drained list frees, and the phases turn for every write
-  request.
+  ``row_wait`` rescue therefore completes at least as many write requests as there are such
+  lists. With 24 row-group entries and one list of reads, that is 23 write requests before each
+  turn back to reads. Without the batch, a ``wr_low`` at or above the writes that a full table
+  holds ends the phase as soon as a waiting request takes the entry that a drained list frees,
+  and the phases turn for every write request.
 - A read phase started by ``rd_starve`` does not end at the high watermark, by ``wr_age`` or by
   a waiting request until as many read requests have completed as were queued when it started,
   or until it has lasted ``rd_starve`` cycles.
