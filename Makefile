@@ -92,7 +92,7 @@ $(CHAN)/6_place.sha: $(CHAN)/5_global_place.odb flow/mcs_channel/6_place.tcl flo
 $(CHAN)/6_place.odb: $(CHAN)/6_place.sha
 	$(call openroad,mcs_channel,6_place)
 
-$(CHAN)/7_cts.sha: $(CHAN)/6_place.odb flow/mcs_channel/7_cts.tcl flow/mcs_channel/settings.tcl flow/common/report.tcl flow/common/repair.tcl $(COMMON) constraints/mcs_channel.func.sdc FORCE
+$(CHAN)/7_cts.sha: $(CHAN)/6_place.odb flow/mcs_channel/7_cts.tcl flow/common/scan.tcl flow/common/scan_order.tcl flow/mcs_channel/settings.tcl flow/common/report.tcl flow/common/repair.tcl $(COMMON) constraints/mcs_channel.func.sdc FORCE
 	$(stamp)
 $(CHAN)/7_cts.odb: $(CHAN)/7_cts.sha
 	$(call openroad,mcs_channel,7_cts)

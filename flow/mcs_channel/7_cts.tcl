@@ -1,6 +1,8 @@
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/report.tcl
 source $::env(FLOW_DIR)/common/repair.tcl
+source $::env(FLOW_DIR)/common/scan.tcl
+source $::env(FLOW_DIR)/common/scan_order.tcl
 source $::env(FLOW_DIR)/mcs_channel/settings.tcl
 
 # READ
@@ -93,6 +95,25 @@ foreach sram $srams {
 }
 global_connect
 detailed_placement
+
+# SCAN CHAINS BY LEAF
+# The chains of global placement follow location alone, and about half of their hops crossed from
+# one leaf buffer to another, where the skew between leaves came back as hold buffers on the shift
+# path. With the tree built, each chain is stitched again one leaf group after another.
+set flops [scan_flops]
+foreach inst $flops {
+    if {[clock_port $inst] ne $clock_pin} { error "[$inst getName] is clocked from [clock_port $inst], not $clock_pin" }
+}
+set leaf_band 10.0                      ;# um, about half the cluster diameter
+set released {}
+set index 0
+foreach chain [split_leaf_chains [leaf_groups $flops] $scan_chains] {
+    set chain [order_by_leaf $chain $leaf_band]
+    lappend released {*}[restitch_chain $chain "scan_in\[$index\]" "scan_out\[$index\]"]
+    puts "Chain $index: [llength $chain] flops on [dict size [leaf_groups $chain]] leaf nets"
+    incr index
+}
+puts "Removed [remove_unloaded [lsort -unique $released]] buffers left without a load"
 
 # TIMING REPAIR
 # The SDC is read again with the tree built, so that port budgets count from the registers' mean
