@@ -305,11 +305,12 @@ clean:
 	rm -rf $(CHAN) $(TOP) $(HANDOFF) build/handoff_work
 
 # NETLIST SIMULATIONS
-# Scan shift runs on the chains stitched after global placement, the four-state runs on the
-# synthesized netlists. CHAN_EDIT, TOP_EDIT and NETLIST_EDIT take the broken cases in tests/cases.
+# Scan shift runs on the partition's chains as stitched again after its clock tree and on the
+# top's chains of global placement, the four-state runs on the synthesized netlists. CHAN_EDIT,
+# TOP_EDIT and NETLIST_EDIT take the broken cases in tests/cases.
 .PHONY: scan-sim reset-xsim power-xsim
 
-scan-sim: $(CHAN)/5_global_place.odb $(TOP)/5_global_place.odb
+scan-sim: $(CHAN)/7_cts.odb $(TOP)/5_global_place.odb
 	scripts/scan_shift/run.sh mcs_channel
 	scripts/scan_shift/run.sh habanera_mcs
 
@@ -349,3 +350,12 @@ power-xsim-final:
 .PHONY: hold-correlation
 hold-correlation:
 	scripts/hold_correlation/run.sh
+
+# The hold buffers that each repair stage of the partition added, each charged to the endpoint of
+# the worst hold path through it (scan shift, register to register, SRAM, port or other). It fails
+# on a missing database and on a buffer that lies on no timed path. HOLD_STAGES keeps it to some
+# stages, HOLD_BUILD reads another build folder and HOLD_EDIT takes the broken case in tests/cases.
+HOLD_STAGES ?= 7_cts 8_global_route 9_eco
+.PHONY: hold-buffers
+hold-buffers:
+	$(if $(HOLD_BUILD),BUILD=$(HOLD_BUILD)) $(if $(HOLD_EDIT),EDIT=$(HOLD_EDIT)) scripts/hold_buffers/run.sh $(HOLD_STAGES)

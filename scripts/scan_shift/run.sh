@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
 # Usage: scripts/scan_shift/run.sh mcs_channel|habanera_mcs
 # CHAN_EDIT and TOP_EDIT may name a Tcl file that edits that level's database before its netlist
-# is written (the broken cases under tests/cases).
+# is written (the broken cases under tests/cases). CHAN_STAGE and TOP_STAGE name the stage whose
+# database is read. The partition's chains are stitched again after its clock tree, so its
+# default is 7_cts.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 level=${1:?level}
@@ -18,17 +20,17 @@ mkdir -p "$out"
 
 # STITCHED NETLISTS
 write_netlist() {
-    local name=$1 edit=$2
-    local odb=build/$name/5_global_place.odb
+    local name=$1 edit=$2 stage=$3
+    local odb=build/$name/$stage.odb
     [ -f "$odb" ] || { echo "scan_sim FAIL: $odb is missing"; exit 1; }
     ODB=$odb EDIT=$edit NETLIST=$out/$name.v openroad -no_init -no_splash -threads 1 -exit \
         scripts/scan_shift/write_netlist.tcl > "$out/write_$name.log" 2>&1 \
         || { tail -20 "$out/write_$name.log"; echo "scan_sim FAIL: no netlist of $name"; exit 1; }
 }
-write_netlist mcs_channel "${CHAN_EDIT:-}"
+write_netlist mcs_channel "${CHAN_EDIT:-}" "${CHAN_STAGE:-7_cts}"
 netlists=("$out/mcs_channel.v")
 if [ "$level" = habanera_mcs ]; then
-    write_netlist habanera_mcs "${TOP_EDIT:-}"
+    write_netlist habanera_mcs "${TOP_EDIT:-}" "${TOP_STAGE:-5_global_place}"
     netlists=("$out/habanera_mcs.v" "$out/mcs_channel.v")
 fi
 
