@@ -262,6 +262,10 @@ and ``scan_out``. A chain holds flops of one clock only and no more than about 1
 That limit holds while a partition has under 4,800 flops and the top under 3,600 ``mclk``
 flops. The first synthesis reports both counts.
 
+A partition's chains are stitched again once its clock tree is built. Each chain takes the flops
+of one leaf buffer after another, which keeps the skew between leaves off most shift paths and
+saves the hold buffers that it would cost.
+
 Latency
 -------
 

@@ -399,6 +399,16 @@ run reaches the clock tree and routing.
      - 0
      - 2,167
      - `hold into partitions <19-top-hold-into-partitions.rst>`_
+   * - 20
+     - ``mcs_channel``
+     - global route
+     - +76.0
+     - 0
+     - +15.1 (FF)
+     - 0
+     -
+     - 4,382
+     - `partition scan order <20-partition-scan-order.rst>`_
 
 Bench runs that decided an RTL change are recorded apart from the flow runs:
 `column-command share, three attempts <column-share.rst>`_.
