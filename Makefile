@@ -352,9 +352,10 @@ hold-correlation:
 	scripts/hold_correlation/run.sh
 
 # The hold buffers that each repair stage of the partition added, each charged to the endpoint of
-# the worst hold path through it (scan shift, register to register, SRAM, port or other). It fails
-# on a missing database and on a buffer that lies on no timed path. HOLD_STAGES keeps it to some
-# stages, HOLD_BUILD reads another build folder and HOLD_EDIT takes the broken case in tests/cases.
+# the worst hold path through it (scan shift, register to register, SRAM, port or other), and the
+# chain hops between two clock nets. It fails on a missing database, on a buffer that lies on no
+# timed path and on a chain that does not reach its scan_out. HOLD_STAGES keeps it to some stages,
+# HOLD_BUILD reads another build folder and HOLD_EDIT takes the broken case in tests/cases.
 HOLD_STAGES ?= 7_cts 8_global_route 9_eco
 .PHONY: hold-buffers
 hold-buffers:

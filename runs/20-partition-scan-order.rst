@@ -27,8 +27,7 @@ synchronizer flop, so no chain end needs to be moved. The ports, the chain count
 How it ran
 ----------
 
-Both builds ran in our own build folder at ``NUM_CORES=4``, with nothing else of the flow running
-beside them:
+Both builds ran in the branch's own build folder at ``NUM_CORES=4``, one stage at a time:
 
 - Before: ``make build/mcs_channel/8_global_route.odb NUM_CORES=4`` from synthesis at commit
   ``c9d0a1e``. Its clock-tree report equals that of the baseline build of the same commit at 8
@@ -73,6 +72,9 @@ Results
    * - Ports
      - 168 and 222
      - 168 and 172
+   * - Scan shift buffers on hops within one clock net, tree
+     - 224
+     - 411
    * - Chain hops between two leaf nets
      - 1,580 of 3,823
      - 226 of 3,823
@@ -101,10 +103,10 @@ The clock-tree stage reads before its repair::
 Setup at SS before the tree's repair is 7.6 ps lower, and the cause was not studied. After the
 global-route repair, which aims at +75 ps, setup reads +76.0 ps against +67.2 ps.
 
-Scan shift still takes 610 buffers at the tree although only 226 hops cross leaves. On a hop
-from QN straight to the next SI of the same leaf, the path is short enough that the 15 ps hold
-margin alone can call for a buffer. Ordering flops inside a leaf, or the margin on SI pins, was
-not tried.
+Scan shift still takes 610 buffers at the tree, and 411 of them serve hops whose two flops share
+one clock net (224 before). The rest serve the 226 hops between leaves. Why the repair still
+buffers hops inside one leaf, where the skew is small, was not studied. Ordering flops inside a
+leaf by clock arrival, or ordering leaves by latency, was not tried.
 
 Checks
 ------
@@ -124,13 +126,44 @@ Checks
       Output of hold4114 left open
       hold_buffers FAIL: 2 hold buffers of 8_global_route lie on no timed path, for example hold4114 hold4115
 
+Detailed route
+--------------
+
+Run 16's detailed route of the partition took 5,509 s at 11 threads, so at 4 threads it could
+not finish in the time we had. We ran ``make build/mcs_channel/9_route.odb NUM_CORES=4`` for an
+hour and stopped it in its fifth iteration, to see whether the new chains route as well as the
+old ones. The baseline build of ``c9d0a1e`` (8 threads, the before netlist) was routing at the
+same time, and its log gives the before column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Router iteration
+     - Violations before
+     - Violations after
+   * - 0
+     - 17,196
+     - 17,550
+   * - 1
+     - 6,503
+     - 7,191
+   * - 2
+     - 6,940
+     - 6,994
+   * - 3
+     - 1,859
+     - 1,759
+
+The counts stay within 11% of each other and cross over by the fourth iteration. This shows no
+routing trouble from the new chains, but it is no routed result.
+
 Not run
 -------
 
-Detailed route and the ECO stage were started and stopped after a minute in pin access. Run 16's
-detailed route of the partition took 5,509 s at 11 threads, and at 4 threads it could not have
-finished in the time we had, so there are no routed figures. The partition's ECO stage reroutes
-no net (``eco_reroute`` 0), so it adds no hold buffer by design, and the ECO row of the count
-was not run. The baseline build of the same commit had not reached its routed stages either.
-The top was not rebuilt. Its flow reads the partition through views, which only the final stage
-writes, and the top's scan shift simulation on the new chains was not run.
+- Detailed route to the end and the ECO stage, so there are no routed setup, hold or marker
+  figures. The partition's ECO stage reroutes no net (``eco_reroute`` 0) and adds no hold buffer
+  by design. The ECO row of the count was not run on either build, and the baseline build had
+  not written its routed databases.
+- The top. Its flow reads the partition through views, which only the final stage writes. The
+  top's scan shift simulation on the new chains was not run.
+- Sign-off of the partition.

@@ -50,11 +50,18 @@ proc pin_role {pin} {
     return other
 }
 
+proc same_clock_net {from to} {
+    set launch [sta::sta_to_db_inst [$from instance]]
+    set capture [sta::sta_to_db_inst [$to instance]]
+    expr {[[$launch findITerm CLK] getNet] eq [[$capture findITerm CLK] getNet]}
+}
+
 # CLASSES
 # Each buffer is charged to the endpoint of the worst hold path through its output.
 set classes {scan_shift register_to_register sram port other}
 set counts [dict create {*}[concat {*}[lmap class $classes { list $class 0 }]]]
 set unclassified {}
+set within_leaf 0
 set listing [open $::env(OUT).txt w]
 puts $listing [format "%-10s %-22s %8s %-60s %s" buffer class slack_ps startpoint endpoint]
 foreach inst $buffers {
@@ -68,10 +75,13 @@ foreach inst $buffers {
         continue
     }
     set path_end [lindex $ends 0]
-    set start [pin_role [get_property $path_end startpoint]]
-    set end [pin_role [get_property $path_end endpoint]]
+    set start_pin [get_property $path_end startpoint]
+    set end_pin [get_property $path_end endpoint]
+    set start [pin_role $start_pin]
+    set end [pin_role $end_pin]
     if {$end eq "scan"} {
         set class scan_shift
+        if {$start eq "register" && [same_clock_net $start_pin $end_pin]} { incr within_leaf }
     } elseif {"sram" in [list $start $end]} {
         set class sram
     } elseif {"port" in [list $start $end]} {
@@ -83,7 +93,7 @@ foreach inst $buffers {
     }
     dict incr counts $class
     puts $listing [format "%-10s %-22s %8.1f %-60s %s" [$inst getName] $class [get_property $path_end slack] \
-        [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+        [get_full_name $start_pin] [get_full_name $end_pin]]
 }
 close $listing
 
@@ -135,6 +145,7 @@ for {set index 0} {$index < $scan_chains} {incr index} {
 set summary [open $::env(OUT).summary w]
 puts $summary "stage $stage, [llength $buffers] hold buffers new since [file tail $::env(BEFORE)], $parasitics"
 foreach class $classes { puts $summary [format "%-22s %6d" $class [dict get $counts $class]] }
+puts $summary [format "%-22s %6d" "  within one clock net" $within_leaf]
 puts $summary [format "%-22s %6d" unclassified [llength $unclassified]]
 foreach line $hop_lines { puts $summary $line }
 close $summary
