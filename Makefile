@@ -158,23 +158,23 @@ $(TOP)/4_pdn.sha: $(TOP)/3_scan.odb flow/habanera_mcs/4_pdn.tcl flow/habanera_mc
 $(TOP)/4_pdn.odb: $(TOP)/4_pdn.sha
 	$(call openroad,habanera_mcs,4_pdn)
 
-$(TOP)/5_global_place.sha: $(TOP)/4_pdn.odb flow/habanera_mcs/5_global_place.tcl flow/common/gate.tcl flow/habanera_mcs/settings.tcl flow/common/scan.tcl $(COMMON) FORCE
+$(TOP)/5_global_place.sha: $(TOP)/4_pdn.odb flow/habanera_mcs/5_global_place.tcl flow/common/gate.tcl flow/habanera_mcs/settings.tcl flow/habanera_mcs/rc.tcl flow/common/scan.tcl $(COMMON) FORCE
 	$(stamp)
 $(TOP)/5_global_place.odb: $(TOP)/5_global_place.sha
 	$(call openroad,habanera_mcs,5_global_place)
 	@flow/common/log_gate.sh $(TOP)/logs/5_global_place.log || { rm -f $@; exit 1; }
 
-$(TOP)/6_place.sha: $(TOP)/5_global_place.odb flow/habanera_mcs/6_place.tcl flow/habanera_mcs/isolation.tcl flow/habanera_mcs/settings.tcl flow/common/report.tcl flow/common/repair.tcl flow/common/layout_png.py $(COMMON) FORCE
+$(TOP)/6_place.sha: $(TOP)/5_global_place.odb flow/habanera_mcs/6_place.tcl flow/habanera_mcs/isolation.tcl flow/habanera_mcs/settings.tcl flow/habanera_mcs/rc.tcl flow/common/report.tcl flow/common/repair.tcl flow/common/layout_png.py $(COMMON) FORCE
 	$(stamp)
 $(TOP)/6_place.odb: $(TOP)/6_place.sha
 	$(call openroad,habanera_mcs,6_place)
 
-$(TOP)/7_cts.sha: $(TOP)/6_place.odb $(CHAN_CORNER_VIEWS) flow/habanera_mcs/7_cts.tcl flow/habanera_mcs/isolation.tcl flow/habanera_mcs/settings.tcl flow/common/report.tcl flow/common/repair.tcl $(COMMON) constraints/habanera_mcs.func.sdc FORCE
+$(TOP)/7_cts.sha: $(TOP)/6_place.odb $(CHAN_CORNER_VIEWS) flow/habanera_mcs/7_cts.tcl flow/habanera_mcs/isolation.tcl flow/habanera_mcs/settings.tcl flow/habanera_mcs/rc.tcl flow/common/report.tcl flow/common/repair.tcl $(COMMON) constraints/habanera_mcs.func.sdc FORCE
 	$(stamp)
 $(TOP)/7_cts.odb: $(TOP)/7_cts.sha
 	$(call openroad,habanera_mcs,7_cts)
 
-$(TOP)/8_global_route.sha: $(TOP)/7_cts.odb flow/habanera_mcs/8_global_route.tcl flow/habanera_mcs/isolation.tcl flow/habanera_mcs/settings.tcl flow/common/report.tcl flow/common/repair.tcl $(COMMON) FORCE
+$(TOP)/8_global_route.sha: $(TOP)/7_cts.odb flow/habanera_mcs/8_global_route.tcl flow/habanera_mcs/isolation.tcl flow/habanera_mcs/settings.tcl flow/habanera_mcs/rc.tcl flow/common/report.tcl flow/common/repair.tcl $(COMMON) FORCE
 	$(stamp)
 $(TOP)/8_global_route.odb: $(TOP)/8_global_route.sha
 	$(call openroad,habanera_mcs,8_global_route)
@@ -185,7 +185,7 @@ $(TOP)/9_route.odb: $(TOP)/9_route.sha
 	$(call openroad,habanera_mcs,9_route)
 
 # Timing repair on the routed wires, with only the changed nets rerouted.
-$(TOP)/9_eco.sha: $(TOP)/9_route.odb $(CHAN_CORNER_VIEWS) flow/habanera_mcs/9_eco.tcl flow/habanera_mcs/isolation.tcl flow/common/eco.tcl flow/common/markers.tcl flow/habanera_mcs/settings.tcl flow/common/report.tcl flow/common/repair.tcl $(COMMON) FORCE
+$(TOP)/9_eco.sha: $(TOP)/9_route.odb $(CHAN_CORNER_VIEWS) flow/habanera_mcs/9_eco.tcl flow/habanera_mcs/isolation.tcl flow/common/eco.tcl flow/common/markers.tcl flow/habanera_mcs/settings.tcl flow/habanera_mcs/rc.tcl flow/common/report.tcl flow/common/repair.tcl $(COMMON) FORCE
 	$(stamp)
 $(TOP)/9_eco.odb: $(TOP)/9_eco.sha
 	$(call openroad,habanera_mcs,9_eco)

@@ -3,6 +3,7 @@ source $::env(FLOW_DIR)/common/scan.tcl
 source $::env(FLOW_DIR)/common/gate.tcl
 source $::env(FLOW_DIR)/habanera_mcs/settings.tcl
 open_stage $::env(BUILD_DIR)/4_pdn.odb build/$partition/views/${partition}_slow.lib
+source $::env(FLOW_DIR)/habanera_mcs/rc.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 

@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/common/repair.tcl
 source $::env(FLOW_DIR)/habanera_mcs/settings.tcl
 source $::env(FLOW_DIR)/habanera_mcs/isolation.tcl
 open_stage $::env(BUILD_DIR)/5_global_place.odb build/$partition/views/${partition}_slow.lib
+source $::env(FLOW_DIR)/habanera_mcs/rc.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 keep_isolation_inputs
 

@@ -15,6 +15,7 @@ read_db $::env(BUILD_DIR)/6_place.odb
 read_lef $slvt_lef
 read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
+source $::env(FLOW_DIR)/habanera_mcs/rc.tcl
 set_dont_use $dont_use
 set_dont_use [get_lib_cells */$slvt_cells]
 set_routing_layers -signal $signal_layers -clock $clock_layers

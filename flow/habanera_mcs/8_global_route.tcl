@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/common/repair.tcl
 source $::env(FLOW_DIR)/habanera_mcs/settings.tcl
 source $::env(FLOW_DIR)/habanera_mcs/isolation.tcl
 open_clocked_stage $::env(BUILD_DIR)/7_cts.odb build/$partition/views/${partition}_%s.lib
+source $::env(FLOW_DIR)/habanera_mcs/rc.tcl
 set_propagated_clock [all_clocks]
 set reports $::env(BUILD_DIR)/reports
 keep_isolation_inputs

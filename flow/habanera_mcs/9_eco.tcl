@@ -3,6 +3,7 @@ source $::env(FLOW_DIR)/common/repair.tcl
 source $::env(FLOW_DIR)/habanera_mcs/settings.tcl
 source $::env(FLOW_DIR)/habanera_mcs/isolation.tcl
 open_clocked_stage $::env(BUILD_DIR)/9_route.odb build/$partition/views/${partition}_%s.lib
+source $::env(FLOW_DIR)/habanera_mcs/rc.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment

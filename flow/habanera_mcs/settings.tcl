@@ -99,12 +99,12 @@ set leaf_span 40.0                       ;# um, widest spread of one leaf buffer
 # Flat timing read hold 6 ps worse than the partitions' fast views (run 8), so the top repairs hold
 # to 20 ps. Slew and capacitance are repaired to 20% below the limits before routing.
 set hold_margin 20
-# The global router's estimate gives the top's register tree 16 to 30 ps more delay than the
-# extracted wires, and a partition's clock pin only 9 to 10 ps more, so hold on the paths into
-# partition pins read 25 to 35 ps worse routed than at global route (run 18 record, section Hold
-# from global route to routed wires). The global-route stage's repairs add this much hold
-# uncertainty at the partitions' clock pins.
-set partition_pin_hold_extra 30
+# The estimates read the layer values fitted to a routed top's extraction (rc.tcl). On run 20's
+# baseline databases, paths from scan inputs into partition pins still read up to 26 ps worse
+# routed than at global route with those values (49 ps with the platform's), because the register
+# tree and the long scan wires remain faster extracted. The global-route stage's repairs add this
+# much hold uncertainty at the partitions' clock pins.
+set partition_pin_hold_extra 26
 set repair_slew_margin 20
 set repair_cap_margin 20
 

@@ -11,6 +11,7 @@ set_propagated_clock [all_clocks]
 # and sign-off after the extracted parasitics (flow/common/eco.tcl, section ROUTED TIMING), which
 # can move the reference register of the port budgets.
 if {$::env(SPEF) eq ""} {
+    source $::env(FLOW_DIR)/habanera_mcs/rc.tcl
     estimate_parasitics -global_routing
 } else {
     foreach corner {slow fast} { read_spef -corner $corner $::env(SPEF) }
