@@ -160,15 +160,12 @@ send the full physical line address.
    * - channel
      - A[6:4] XOR (for bit c) the parity of A[48:7] AND ``MAP_CH<c>``
    * - bank
-     - {A[10], A[9] XOR A[0], A[8:7]}, XOR A[14:11] when ``MAP_CTRL.bank_xor`` is set
+     - A[10:7], XOR A[14:11] when ``MAP_CTRL.bank_xor`` is set
    * - row
      - A[24:11]
 
-Bank bit 2 is the low bit of the bank group. Because A[0] flips it, consecutive lines go to two
-bank groups in turn, and the 16 consecutive lines that one channel receives fill eight columns in
-each of two banks. Bits A[48:25] affect only the channel. Two line addresses with the same
-channel, bank, row and column address one DRAM location, and the block treats them as one
-address.
+Bits A[48:25] affect only the channel. Two line addresses with the same channel, bank, row and
+column address one DRAM location, and the block treats them as one address.
 
 Command
 ~~~~~~~

@@ -481,6 +481,32 @@ Two more changes were tried and left out, because neither gave a gain that holds
   column command satisfies the model, and then the rule gains nothing (78.7% against 79.4%). A
   hold only on rows opened after such a precharge reached 81.6%, and the model still failed.
 
+For version 1.1 we tried the interleaved map again with a deeper table, and left it out too.
+With A[0] XORed into the low bank-group bit (bank {A[10], A[9] XOR A[0], A[8:7]}, the column kept
+in A[3:0]) the least share over the default seed and seeds 1 to 3 is shown below, next to 1.0's
+map at 24 entries. Sign-off's own start gave 71.1%, 76.4%, 78.7%
+and 79.9% at 24, 32, 40 and 48 entries, against 80.3% for 1.0. At 40 and 48 its bank-group run
+failed, with either map.
+
+=====================  ====  ====  ====  ====  ====
+Map and depth          none  1     2     3     Mean
+=====================  ====  ====  ====  ====  ====
+1.0's map, 24          80.6  80.5  80.0  79.8  80.2
+1.0's map, 40          79.9  80.7  79.7  79.9  80.1
+A[0] map, 24           68.3  69.4  68.2  71.2  69.3
+A[0] map, 32           73.7  77.1  78.4  75.6  76.2
+A[0] map, 40           81.3  80.0  79.9  80.3  80.4
+A[0] map, 48           80.7  80.5  81.0  81.8  81.0
+=====================  ====  ====  ====  ====  ====
+
+- At 24 and 32 entries the channels lose up to 9.7% and 4.4% of their cycles with nothing
+  queued, which points to a full table in one channel holding the L2 ports.
+- At 40 entries ``tccd_l`` falls to 3.9 - 5.3%, but the channel opens a row 36 times per 1,000
+  cycles instead of 19, and the extra ``trcd`` and ``trp`` waits take back most of the gain.
+  The mean gain of 0.2 points lies inside the spread of the seeds.
+- At 48 entries the mean gain is 0.8 points, and the seed ranges still overlap. The partition
+  misses setup at placement in its outline (section Cells and sizing).
+
 Channel scheduler
 -----------------
 
@@ -963,6 +989,26 @@ lies far above 24,000 instances (32,414 and 41,778 cells), the workload's column
 same (72.4%), the idle latency is the same (7 cycles) and the match path meets timing, with more
 slack at 24 (+57.5 against +35.1 ps at placement). The workload never needed more than 24 row
 groups at once. Run 2 records the comparison.
+
+For version 1.1 the depth was measured again at 24, 32, 40 and 48 in the 1.0 outline, to carry
+the interleaved map of section Losses and changes. The depth stays at 24, because no deeper
+table gave a share that holds.
+
+=====  ============  ===========  ==========  ============================
+Depth  Placed cells  Utilization  WNS (ps)    Partition height at 52% (um)
+=====  ============  ===========  ==========  ============================
+24     33,053        53.7%        +69.3       95.3
+32     41,324        64.8%        +29.9       116.9
+40     49,256        76.2%        +15.2       134.2
+48     57,590        88.1%        -5.3        155.8
+=====  ============  ===========  ==========  ============================
+
+The match and list update meet timing at every depth (+154.3 ps from the registered match at
+48). The worst path starts in the column pick (a bank's ``column_here`` flag or ``pick_write``)
+and ends at the SRAM read address, the command register or a bank's flags. A depth above 24
+fits the locked outline only above the 52% starting utilization, and 48 does not meet setup
+there. The run record Column-command share attempts, section Version 1.1 attempts, holds the
+figures.
 
 Verification
 ------------

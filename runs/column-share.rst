@@ -1,5 +1,5 @@
-Column-command share: three attempts
-====================================
+Column-command share attempts
+=============================
 
 The requirements ask for a column command in at least 85% of the cycles of every channel under
 sustained traffic. The figure is taken from the bench's workload run (section Sustained workload
@@ -67,3 +67,182 @@ row opening           1.4 - 2.1   ``trcd``, ``trp`` and ``trc`` of rows opened o
 The credit loss and the turnarounds, about 9% together, do not depend on the picker. Reaching
 85% needs most of the ``tccd_l`` loss back without more lists, which none of the three attempts
 gave. The miss stays listed in ``signoff/pending`` as ``bench_col_util_min_pct``.
+
+Version 1.1 attempts
+--------------------
+
+Attempt 4 brings back the interleaved map of attempt 2 with a deeper row-group table, so that
+twice the lists find entries. The map XORs line bit A[0] into bank bit 2, the low bank-group bit,
+and leaves the column in A[3:0]. For the workload's streams this gives the same lists as attempt
+2's map, and because a stream still starts at A[3:0] zero, the bench's workload task and the
+addresses it sends stay exactly as in 1.0. Only the table depth (``ROW_GROUPS`` in the RTL,
+``TABLE_ENTRIES`` in the bench) and the map in the bench's reference model change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 15 45
+
+   * - Attempt
+     - Change
+     - Least share
+     - Outcome
+   * - 4
+     - Bank {A[10], A[9] XOR A[0], A[8:7]} and ``ROW_GROUPS`` 40 (commit ``50a91aa``), also
+       measured at 24, 32 and 48
+     - 81.3% at 40 (79.9 to 81.3% over four seeds, 78.7% in sign-off's bench)
+     - Taken out. The mean of the four seeds is 80.4% at 40 and 81.0% at 48, against 80.2%
+       with 1.0's map and depth, inside the seeds' spread. Shallower tables fill and lose up to
+       12 points. At 48 the partition does not meet setup in the fixed outline, and at 40 and
+       48 sign-off's bank-group run fails.
+
+Table depth in the fixed outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each depth was synthesized and placed by ``make chan-place NUM_CORES=4`` in a scratch copy of
+commit ``c9d0a1e`` with only the default of ``ROW_GROUPS`` changed. The map is in the top, so
+it does not touch the partition. Slack is setup at SS from the placement stage's report, and
+the match path figures come from ``scripts/measures/match_path.tcl`` on the same database
+(from the registered match ``match_q`` to the list registers, and from any start to the list
+head, tail, valid, direction and mask registers, which takes in the unlink of a column pick).
+
+=====  ===========  ======  ===========  ======  ========  ===========  ==========================
+Depth  Synthesized  Placed  Utilization  WNS     Match to  Any start    Height at 52% (um)
+       cells        cells                (ps)    list      to list
+                                                 (ps)      (ps)
+=====  ===========  ======  ===========  ======  ========  ===========  ==========================
+24     32,561       33,053  53.7%        +69.3   +186.0    +92.5        95.3 (outline 99.648)
+32     40,917       41,324  64.8%        +29.9   +177.7    +55.7        116.9
+40     48,806       49,256  76.2%        +15.2   +171.5    +56.2        134.2
+48     56,770       57,590  88.1%        -5.3    +154.3    +33.2        155.8
+=====  ===========  ======  ===========  ======  ========  ===========  ==========================
+
+The height is the specification's 52% starting rule (section Partition outline) applied to each
+synthesized area, rounded up to whole height steps of 4.32 um, plus the 0.288 um of core
+margins. At 90 um width the outline would be 90 x 116.928 um (10,524 um2) at depth 32,
+90 x 134.208 um (12,079 um2) at 40 and 90 x 155.808 um (14,023 um2) at 48, each above the
+9,000 um2 of the locked limits, and the die would grow by twice the added height. We changed no
+outline. In the 1.0 outline, 32 and 40 place and meet setup at 65% and 76%, and 48 misses
+setup at 88% on the column pick into the SRAM read address::
+
+    slack_ps   startpoint                                   endpoint
+    -5.3       u_banks.pick_write$_SDFFE_PN0P_/QN           u_store.g_sram[1].u_sram.u_macro/raddr_in[5]
+
+The match itself is never the worst path. Its slack falls from +186.0 to +154.3 ps from 24 to
+48 entries. At 24, 32 and 48, where the placement report lists it, the worst path into the list
+registers starts at a bank's ``column_here`` flag or at ``pick_write`` and runs through the
+column pick and the unlink. None of these depths went
+past placement, so the clock tree's hold buffers (about 2,100 cells at 24) and routing have not
+been tried at 76% or 88%.
+
+Seeds
+~~~~~
+
+The least share is the lowest of the eight channels in each run. The map of 1.0 at depth 24
+is the reference, measured again on commit ``c9d0a1e``. The map of 1.0 at depth 40 shows the
+depth alone.
+
+======  ======  ====  ====  ====  ====  ====  ====  ====  ====  ====  =====
+Map     Depth   Seed  Ch 0  Ch 1  Ch 2  Ch 3  Ch 4  Ch 5  Ch 6  Ch 7  Least
+======  ======  ====  ====  ====  ====  ====  ====  ====  ====  ====  =====
+1.0     24      none  82.1  82.0  81.4  81.4  81.3  81.0  80.9  80.6   80.6
+1.0     24      1     81.8  82.3  81.3  80.8  82.0  82.0  81.4  80.5   80.5
+1.0     24      2     80.1  80.2  80.5  81.0  80.0  80.6  80.2  80.3   80.0
+1.0     24      3     79.8  80.0  80.7  81.6  80.9  81.1  80.5  80.2   79.8
+1.0     40      none  81.5  81.7  80.7  80.3  80.9  80.6  79.9  80.1   79.9
+1.0     40      1     81.6  81.4  80.7  81.0  82.0  82.5  82.1  81.9   80.7
+1.0     40      2     81.3  80.2  79.7  80.6  80.6  81.3  81.0  81.1   79.7
+1.0     40      3     80.3  80.5  80.9  80.9  81.0  80.4  79.9  80.9   79.9
+A[0]    24      none  70.2  70.1  70.4  70.0  68.3  68.8  69.2  69.5   68.3
+A[0]    24      1     70.2  69.4  70.6  71.4  71.6  72.2  71.7  70.3   69.4
+A[0]    24      2     69.1  68.4  68.6  68.2  68.8  70.2  69.3  69.5   68.2
+A[0]    24      3     72.1  72.4  72.4  73.6  72.3  71.6  71.3  71.2   71.2
+A[0]    32      none  75.2  76.8  75.7  74.9  74.0  73.7  74.9  74.2   73.7
+A[0]    32      1     77.3  77.1  78.3  78.2  77.6  78.4  78.1  78.1   77.1
+A[0]    32      2     78.7  78.8  78.9  78.4  78.7  79.8  78.7  78.8   78.4
+A[0]    32      3     76.4  75.7  75.6  76.2  76.4  75.7  75.9  76.2   75.6
+A[0]    40      none  82.1  82.0  82.2  83.2  82.7  82.1  81.3  81.6   81.3
+A[0]    40      1     81.1  80.0  81.7  82.0  81.9  81.7  80.6  81.1   80.0
+A[0]    40      2     80.4  79.9  81.0  81.1  81.0  81.2  80.5  80.4   79.9
+A[0]    40      3     80.5  81.5  81.5  81.2  81.9  81.4  80.3  80.7   80.3
+A[0]    48      none  81.9  81.0  80.9  80.7  81.0  80.8  82.5  82.0   80.7
+A[0]    48      1     82.3  81.4  81.8  80.7  81.0  80.5  82.7  81.0   80.5
+A[0]    48      2     82.5  82.3  82.7  82.6  81.5  81.0  81.6  82.7   81.0
+A[0]    48      3     81.8  82.7  82.2  82.5  82.5  83.4  82.4  82.1   81.8
+======  ======  ====  ====  ====  ====  ====  ====  ====  ====  ====  =====
+
+=====================  ====  ======
+Map and depth          Mean  Spread
+=====================  ====  ======
+1.0, 24                80.2  0.8
+1.0, 40                80.1  1.0
+A[0], 24               69.3  3.0
+A[0], 32               76.2  4.7
+A[0], 40               80.4  1.4
+A[0], 48               81.0  1.3
+=====================  ====  ======
+
+At 40 the mean gain is 0.2 points. At 48 it is 0.8 points, but the lowest seed at 48 (80.5%)
+lies below the highest at 1.0 (80.6%), so neither gain holds beyond the spread.
+
+Sign-off's bench started the simulator with its own seed: 71.1% at 24, 76.4% at 32, 78.7% at 40
+and 79.9% at 48, against 80.3% for 1.0. The idle latency stayed at 7 cycles. Every run of that
+bench passed at 24 and 32. At 40 and 48 the bank-group run failed with the same lines, and at
+40 also in the partition's sign-off bench::
+
+    ERROR cycle 71452 bankgroups: channel 0 list after 37 others in group 2: 75% of cycles, 9 commands in a row to one group
+    ERROR cycle 72519 bankgroups: channel 0 list after 37 others in group 3: 75% of cycles, 9 commands in a row to one group
+
+That run puts up to ``TABLE_ENTRIES`` - 1 lists ahead of the list under test (single reads in
+the partner group's bank and the partner's own list), so a deeper table gives it longer cases.
+It fails at 37 lists ahead, which 24 and 32 entries never reach. With 1.0's map at depth 40
+(a scratch copy of commit ``c9d0a1e``, accounting build, default seed) the run fails in the
+same case (cycle 71522), so the failure comes with the depth and not with the
+map. We have not found whether the run's expectation or the scheduler is at fault there. A
+depth above 32 needs that answered before it can be used.
+
+What limits it
+~~~~~~~~~~~~~~
+
+The map does what it is for. At depth 40 ``tccd_l`` falls from 6.7 - 8.4% to 3.9 - 5.3% of the
+cycles. It also halves the lines that a list collects on each visit of a stream, so the channel
+opens a row about 36 times per 1,000 cycles instead of 19. The extra activates cost ``trcd``
+and ``trp`` waits that take back most of the gain, and the credit loss and turnarounds, 9 to
+10%, stay as they were.
+
+=============================  ===========  ===========  ===========  ===========
+Cause, range over channels     1.0, 24      A[0], 24     A[0], 32     A[0], 40
+=============================  ===========  ===========  ===========  ===========
+column command                 80.6 - 82.1  68.3 - 70.4  73.7 - 76.8  81.3 - 83.2
+nothing queued                 0.0 - 0.1    0.0 - 9.7    0.0 - 4.4    0.0 - 0.2
+turnaround ``twtr``            1.9 - 2.3    1.9 - 4.4    1.8 - 3.1    2.0 - 2.7
+turnaround ``trtw``            1.3 - 1.6    1.3 - 3.3    1.3 - 2.3    1.3 - 1.9
+no read credit                 5.6 - 5.9    4.2 - 5.0    4.7 - 5.7    5.4 - 5.9
+``tccd_l``, one group          6.7 - 8.4    6.8 - 8.0    6.6 - 7.6    3.9 - 5.3
+row opening, ``trcd``          0.5 - 0.7    3.1 - 4.1    2.2 - 3.3    1.1 - 1.7
+ACT waits on ``trp``, ``trc``  0.6 - 1.0    1.8 - 4.3    2.1 - 2.6    1.1 - 1.5
+bank open for another row      0.2 - 0.4    0.4 - 1.0    0.5 - 0.8    0.2 - 0.5
+activates per 1,000 cycles     19           27           29           36
+=============================  ===========  ===========  ===========  ===========
+
+Other causes stay at or below 0.3% everywhere. At 24 and 32 entries the channels lose cycles
+with nothing queued, which we read as a full table in some channel. An insert there stalls the
+input queue, the queue holds every L2 port whose next request is for that channel, and the other
+channels run dry. At 24 that costs up to 9.7% of the cycles. Attempt 2 lost only 4.3% there at ``wr_high`` 32 and reached 79.4% at 64, with the
+same lists. We did not trace the difference. The phase batches and the write phase for a request
+that waits on a row-group entry (design review cases C3, C4 and C5) came in after it. At 40
+entries "nothing queued" is back to 0.2% or less.
+
+In the ``tccd_l`` cycles at depth 40 the nearest list of another bank group has its bank open
+for another row (1.5 - 2.1%), waits on ``trcd`` (1.1 - 1.5%) or on ``trp`` and ``trc``
+(1.0 - 1.5%). Reaching 85% still needs most of the credit and turnaround loss back, which the
+map does not touch.
+
+Not run
+~~~~~~~
+
+The attempt missed the share, so it went to no layout, and mutants, coverage, the Murphi models
+and the design review tests were not rerun on it. At depth 40 the partition's sign-off run of
+lock, design and bench passed lock and design and failed its bench on the same bank-group run.
+The power-sequence netlist simulation, whose own bench follows the map, was not run. The match
+path script was not run on a database without the table's registers, so its failure branch is
+untried.

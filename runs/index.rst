@@ -401,4 +401,4 @@ run reaches the clock tree and routing.
      - `hold into partitions <19-top-hold-into-partitions.rst>`_
 
 Bench runs that decided an RTL change are recorded apart from the flow runs:
-`column-command share, three attempts <column-share.rst>`_.
+`column-command share attempts <column-share.rst>`_.

@@ -1755,7 +1755,7 @@ module habanera_mcs_tb;
   // held open by hits stay queued for at least row_wait, so in each round the waiting list that
   // follows them takes a higher entry. Its own bank is held open by hits as well, and it must get
   // its row within the row_wait bound while those hits go on.
-  localparam int TABLE_ENTRIES = 40;     // ROW_GROUPS of the partition
+  localparam int TABLE_ENTRIES = 24;     // ROW_GROUPS of the partition
 
   task automatic row_wait_entries();
     timing_t t = quick_start();

@@ -229,7 +229,7 @@ package mcs_ref_pkg;
     for (int c = 0; c < 3; c++) begin
       loc.channel[c] = line[4 + c] ^ (^(line[48:7] & m.channel_mask[c]));
     end
-    loc.bank = {line[10], line[9] ^ line[0], line[8:7]} ^ (m.bank_xor ? line[14:11] : 4'd0);
+    loc.bank = line[10:7] ^ (m.bank_xor ? line[14:11] : 4'd0);
     loc.row = line[24:11];
     loc.column = line[3:0];
     return loc;
@@ -241,7 +241,6 @@ package mcs_ref_pkg;
     line[48:25] = upper;
     line[24:11] = loc.row;
     line[10:7] = loc.bank ^ (m.bank_xor ? loc.row[3:0] : 4'd0);
-    line[9] = line[9] ^ loc.column[0];
     line[6:4] = 3'd0;
     line[3:0] = loc.column;
     for (int c = 0; c < 3; c++) begin

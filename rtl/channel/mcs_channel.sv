@@ -1,6 +1,6 @@
 // Channel scheduler partition: queues requests per bank and row and issues GDDR6 commands.
 module mcs_channel #(
-  parameter int ROW_GROUPS = 40
+  parameter int ROW_GROUPS = 24
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -47,10 +47,7 @@ module mcs_ingress (
     assign request = entry[slot];
 
     assign entry_request[slot][36]    = request[63];                                         // write
-    // Line bit 0 flips the low bank-group bit, so a stream's consecutive lines alternate two
-    // bank groups and tCCD_L no longer holds it to every other cycle.
-    assign entry_request[slot][35:32] = {request[10], request[9] ^ request[0], request[8:7]}
-                                        ^ (request[14:11] & {4{bank_xor}});                  // bank
+    assign entry_request[slot][35:32] = request[10:7] ^ (request[14:11] & {4{bank_xor}});   // bank
     assign entry_request[slot][31:18] = request[24:11];                                      // row
     assign entry_request[slot][17:14] = request[3:0];                                        // column
     assign entry_request[slot][13:10] = request[62:59];                                      // sector mask

@@ -602,8 +602,7 @@ module power_tb;
   endtask
 
   // L2 REQUESTS
-  // With the address map at reset: channel A[6:4], bank {A[10], A[9] ^ A[0], A[8:7]}, row A[24:11],
-  // column A[3:0].
+  // With the address map at reset: channel A[6:4], bank A[10:7], row A[24:11], column A[3:0].
   // Each port rotates over the eight channels with one row per channel, so most requests hit an
   // open row. A request counts once it is accepted.
   reg traffic_on = 1'b0;
@@ -635,7 +634,6 @@ module power_tb;
       line[3:0] = column;
       line[6:4] = target;
       line[10:7] = bank;
-      line[9] = bank[2] ^ column[0];
       line[24:11] = 14'h0100 + target;
       @(posedge mclk);
       #0.1;
