@@ -197,8 +197,22 @@ the partner group's bank and the partner's own list), so a deeper table gives it
 It fails at 37 lists ahead, which 24 and 32 entries never reach. With 1.0's map at depth 40
 (a scratch copy of commit ``c9d0a1e``, accounting build, default seed) the run fails in the
 same case (cycle 71522), so the failure comes with the depth and not with the
-map. We have not found whether the run's expectation or the scheduler is at fault there. A
-depth above 32 needs that answered before it can be used.
+map. A probe added to a scratch copy of that bench (not committed) printed channel 0's open
+requests in each case::
+
+    PROBE lead 20 cycle 41030: partner requests sent 20, still open 7; fillers still open 19 of 19
+    PROBE lead 36 cycle 69370: partner requests sent 20, still open 2; fillers still open 35 of 35
+    PROBE lead 37 cycle 71434: partner requests sent 20, still open 2; fillers still open 36 of 36
+    PROBE lead 37 cycle 71474: window starts with fillers still open 34 of 36
+
+The partner list receives its 20 requests before the single reads are sent, and none while they
+hold the L2 port. The more reads there are, the less of the partner list is left, and at 37
+lists ahead it drains before the measuring window opens. Its row is then precharged, the bank's
+activates go to the older single reads, and the target group runs alone. The scheduler follows
+its rules here (section Row picker of the specification). The run's case assumes a partner list
+that outlasts the single reads, which holds up to 36 lists ahead, so a table of 38 entries or
+more needs that case changed. This attempt could not change it, because the bench may change
+only by ``TABLE_ENTRIES``.
 
 What limits it
 ~~~~~~~~~~~~~~

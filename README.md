@@ -21,7 +21,7 @@ levels on that build.
   with `--release` (29 checks, the record among them); setup +18.7 ps, hold +12.2 ps at FF.
 - The top `habanera_mcs` is **not signed off**: SIGNOFF OPEN with `--record` (28 checks passed)
   and SIGNOFF FAIL at `--release` (29 checks passed), on one item, the column-command share: 80.3% on the least
-  channel against at least 85% (setup +15.2 ps, hold +12.5 ps at FF). Its cause and the three
+  channel against at least 85% (setup +15.2 ps, hold +12.5 ps at FF). Its cause and the
   attempts stand in `signoff/pending` and below.
 
 After 1.0, the top's global-route stage repairs hold with 30 ps more uncertainty at the
@@ -62,7 +62,9 @@ attempts. The mutant and hold items below come from the project's own checks and
 
 - Column-command share: 80.3% on the least channel against 85%. The remaining losses per
   channel are `tccd_l` with one bank group eligible (9.1%), no read credit (5.3%) and turnaround
-  (3.5%), as the specification's loss table gives them.
+  (3.5%), as the specification's loss table gives them. For 1.1 an interleaved bank-group map
+  with a row-group table of 40 or 48 entries gained nothing beyond the spread of the seeds
+  ([column-command share attempts](runs/column-share.rst)).
 - The write phase that case C4's fix starts for a request waiting on a row-group entry has no
   bound on how often it turns under settings such as `wr_low` 63: review case E5 counted 139
   write phases in its run, and the specification states no limit.
