@@ -484,9 +484,9 @@ Two more changes were tried and left out, because neither gave a gain that holds
 For version 1.1 we tried the interleaved map again with a deeper table, and left it out too.
 With A[0] XORed into the low bank-group bit (bank {A[10], A[9] XOR A[0], A[8:7]}, the column kept
 in A[3:0]) the least share over the default seed and seeds 1 to 3 is shown below, next to 1.0's
-map at 24 entries. Sign-off's own start gave 71.1%, 76.4%, 78.7%
-and 79.9% at 24, 32, 40 and 48 entries, against 80.3% for 1.0. At 40 and 48 its bank-group run
-failed, with either map.
+map at 24 and 40 entries. Sign-off's own start gave 71.1%, 76.4%, 78.7% and 79.9% at 24, 32, 40
+and 48 entries, against 80.3% for 1.0. At 40 and 48 its bank-group run failed with either map,
+because from 37 lists ahead that run's partner list drains before its window opens.
 
 =====================  ====  ====  ====  ====  ====
 Map and depth          none  1     2     3     Mean
