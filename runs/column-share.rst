@@ -98,8 +98,9 @@ addresses it sends stay exactly as in 1.0. Only the table depth (``ROW_GROUPS`` 
 Table depth in the fixed outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each depth was synthesized and placed by ``make chan-place NUM_CORES=4`` in a scratch copy of
-commit ``c9d0a1e`` with only the default of ``ROW_GROUPS`` changed. The map is in the top, so
+Each depth was synthesized and placed (run 20 of the run table) by ``make chan-place
+NUM_CORES=4`` in a scratch copy of commit ``c9d0a1e`` with only the default of ``ROW_GROUPS``
+changed. The map is in the top, so
 it does not touch the partition. Slack is setup at SS from the placement stage's report, and
 the match path figures come from ``scripts/measures/match_path.tcl`` on the same database
 (from the registered match ``match_q`` to the list registers, and from any start to the list

@@ -399,6 +399,46 @@ run reaches the clock tree and routing.
      - 0
      - 2,167
      - `hold into partitions <19-top-hold-into-partitions.rst>`_
+   * - 20, ``ROW_GROUPS`` 24
+     - ``mcs_channel``
+     - placement
+     - +69.3
+     - 0
+     -
+     -
+     -
+     - 4,192
+     - `column-command share attempts <column-share.rst>`_
+   * - 20, ``ROW_GROUPS`` 32
+     - ``mcs_channel``
+     - placement
+     - +29.9
+     - 0
+     -
+     -
+     -
+     - 5,181
+     - `column-command share attempts <column-share.rst>`_
+   * - 20, ``ROW_GROUPS`` 40
+     - ``mcs_channel``
+     - placement
+     - +15.2
+     - 0
+     -
+     -
+     -
+     - 6,192
+     - `column-command share attempts <column-share.rst>`_
+   * - 20, ``ROW_GROUPS`` 48
+     - ``mcs_channel``
+     - placement
+     - -5.3
+     - -0.006
+     -
+     -
+     -
+     - 7,256
+     - `column-command share attempts <column-share.rst>`_
 
 Bench runs that decided an RTL change are recorded apart from the flow runs:
 `column-command share attempts <column-share.rst>`_.
