@@ -399,7 +399,7 @@ run reaches the clock tree and routing.
      - 0
      - 2,167
      - `hold into partitions <19-top-hold-into-partitions.rst>`_
-   * - 20
+   * - 21
      - ``mcs_channel``
      - global route
      - +76.0
@@ -408,7 +408,47 @@ run reaches the clock tree and routing.
      - 0
      -
      - 4,382
-     - `partition scan order <20-partition-scan-order.rst>`_
+     - `partition scan order <21-partition-scan-order.rst>`_
+   * - 22, ``ROW_GROUPS`` 24
+     - ``mcs_channel``
+     - placement
+     - +69.3
+     - 0
+     -
+     -
+     -
+     - 4,192
+     - `column-command share attempts <column-share.rst>`_
+   * - 22, ``ROW_GROUPS`` 32
+     - ``mcs_channel``
+     - placement
+     - +29.9
+     - 0
+     -
+     -
+     -
+     - 5,181
+     - `column-command share attempts <column-share.rst>`_
+   * - 22, ``ROW_GROUPS`` 40
+     - ``mcs_channel``
+     - placement
+     - +15.2
+     - 0
+     -
+     -
+     -
+     - 6,192
+     - `column-command share attempts <column-share.rst>`_
+   * - 22, ``ROW_GROUPS`` 48
+     - ``mcs_channel``
+     - placement
+     - -5.3
+     - -0.006
+     -
+     -
+     -
+     - 7,256
+     - `column-command share attempts <column-share.rst>`_
 
 Bench runs that decided an RTL change are recorded apart from the flow runs:
-`column-command share, three attempts <column-share.rst>`_.
+`column-command share attempts <column-share.rst>`_.

@@ -1,4 +1,4 @@
-Run 20: partition scan chains ordered by clock leaf
+Run 21: partition scan chains ordered by clock leaf
 ===================================================
 
 The partition's chains were stitched after global placement, ordered by location alone, before

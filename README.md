@@ -21,7 +21,7 @@ levels on that build.
   with `--release` (29 checks, the record among them); setup +18.7 ps, hold +12.2 ps at FF.
 - The top `habanera_mcs` is **not signed off**: SIGNOFF OPEN with `--record` (28 checks passed)
   and SIGNOFF FAIL at `--release` (29 checks passed), on one item, the column-command share: 80.3% on the least
-  channel against at least 85% (setup +15.2 ps, hold +12.5 ps at FF). Its cause and the three
+  channel against at least 85% (setup +15.2 ps, hold +12.5 ps at FF). Its cause and the
   attempts stand in `signoff/pending` and below.
 
 After 1.0, the top's global-route stage repairs hold with 30 ps more uncertainty at the
@@ -62,7 +62,9 @@ attempts. The mutant and hold items below come from the project's own checks and
 
 - Column-command share: 80.3% on the least channel against 85%. The remaining losses per
   channel are `tccd_l` with one bank group eligible (9.1%), no read credit (5.3%) and turnaround
-  (3.5%), as the specification's loss table gives them.
+  (3.5%), as the specification's loss table gives them. For 1.1 an interleaved bank-group map
+  with a row-group table of 40 or 48 entries gained nothing beyond the spread of the seeds
+  ([column-command share attempts](runs/column-share.rst)).
 - Four mutants survive the top's bench (top 19, 27, 29 and 109, again in runs 17 and 18). Three change no
   port in any mode that the specification gives, by the reasoning in the run 14 record, and the
   fourth (27, the `pclk` reset synchronizer one stage short) changes only the release latency of
