@@ -71,12 +71,14 @@ gave. The miss stays listed in ``signoff/pending`` as ``bench_col_util_min_pct``
 Version 1.1 attempts
 --------------------
 
-Attempt 4 brings back the interleaved map of attempt 2 with a deeper row-group table, so that
-twice the lists find entries. The map XORs line bit A[0] into bank bit 2, the low bank-group bit,
-and leaves the column in A[3:0]. For the workload's streams this gives the same lists as attempt
-2's map, and because a stream still starts at A[3:0] zero, the bench's workload task and the
-addresses it sends stay exactly as in 1.0. Only the table depth (``ROW_GROUPS`` in the RTL,
-``TABLE_ENTRIES`` in the bench) and the map in the bench's reference model change.
+Version 1.0 releases with the least share at 80.3% in sign-off's bench. The accounting probe now
+also splits the ``tccd_l`` cycles by what holds the nearest list of another bank group
+(specification, section Losses and changes). On the released RTL, as the mean of the eight
+channels over the default seed and seeds 1 to 3, a bank open for a row of the other phase takes
+2.8 to 3.4% of the window, a missing list of the phase in the other groups 2.1 to 2.8%, and
+``trp``, ``trc`` or ``trcd`` 1.6 to 2.0%. Attempts 4 and 6 go after the first of these, attempt
+5 after the second. The released RTL is commit ``c9d0a1e``, at 80.6%, 80.5%, 80.0% and 79.8%
+with the default seed and seeds 1 to 3.
 
 .. list-table::
    :header-rows: 1
@@ -87,6 +89,16 @@ addresses it sends stay exactly as in 1.0. Only the table depth (``ROW_GROUPS`` 
      - Least share
      - Outcome
    * - 4
+     - Bounded yield. A bank whose open row holds only lists of the other phase, none with a
+       request part issued, is precharged when a list of the phase waits on it. A row that has
+       had no column command since its ACT is taken this way only if the bank has issued a
+       command of that row's direction since its last yield, or if the phase takes back the row
+       that the last yield took from it (commit ``2ee1bd7``; the first form, without the take-back,
+       is ``52c1772``)
+     - 82.8, 83.5, 83.0 and 83.5% (default seed, seeds 1 to 3); 82.7% in sign-off's bench
+     - Misses the gate. The list-protocol model passes, the design review test ``review_c6`` fails.
+       A yield with no hold at all, which the model rejects, reaches only 83.0 to 84.1%.
+   * - 5
      - Bank {A[10], A[9] XOR A[0], A[8:7]} and ``ROW_GROUPS`` 40 (commit ``50a91aa``), also
        measured at 24, 32 and 48
      - 81.3% at 40 (79.9 to 81.3% over four seeds, 78.7% in sign-off's bench)
@@ -94,9 +106,126 @@ addresses it sends stay exactly as in 1.0. Only the table depth (``ROW_GROUPS`` 
        with 1.0's map and depth, inside the seeds' spread. Shallower tables fill and lose up to
        12 points. At 48 the partition does not meet setup in the fixed outline, and at 40 and
        48 sign-off's bank-group run fails.
+   * - 6
+     - Open rows ahead. A list of the phase may take a bank whose open row holds only a list of
+       the other phase, unless that row was opened for its own phase and has not issued, or its
+       head request has begun (commit ``4a3efea``)
+     - 80.9%, 80.8%, 80.4% and 81.3%
+     - Misses, inside the seeds' spread. The list-protocol model passes with the overtaking limit
+       at 16. Sign-off's bench was not run.
+
+None of the three reached the gate, so version 1.1 keeps 1.0's scheduler, with only the write
+batch of a waiting request added (design review case E5), which leaves every workload figure
+unchanged.
+
+Bounded yield (attempt 4)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The least share of each run, in percent of the 80,000-cycle window, is below. The released RTL
+is commit ``c9d0a1e``. The seed columns come from ``LOSSES=1 tb/run.sh workload`` and the same
+binary with ``+seed=N``, and sign-off's figure from ``signoff run signoff/habanera_mcs.toml
+--only bench``, which passed all 16 bench items with ``bench_idle_latency_cycles`` at 7 for both
+forms. The last row is the yield with no hold at all (attempt 3's rule on the current RTL, a
+sed script on a copy of the RTL), which the model rejects, and it shows what any hold can reach
+with the current map.
+
+======================  =======  ======  ======  ======  =========
+RTL                     No seed  Seed 1  Seed 2  Seed 3  Sign-off
+======================  =======  ======  ======  ======  =========
+released                80.6     80.5    80.0    79.8    80.3
+the first form               81.7     82.9    82.4    80.5    81.6
+the second form               82.8     83.5    83.0    83.5    82.7
+yield without hold      83.7     84.1    83.0    83.4    not run
+======================  =======  ======  ======  ======  =========
+
+The losses with the default seed, as the mean of the eight channels in percent of the window,
+are these.
+
+======================================  ========  =========  =========  =========
+Cause                                   Released  First form  The second form  No hold
+======================================  ========  =========  =========  =========
+column command                          81.3      83.0       83.8       84.0
+no read credit                          5.8       6.2        5.9        6.3
+turnaround ``twtr`` and ``trtw``        3.5       3.3        3.3        3.3
+``tccd_l``, one group                   7.6       5.9        5.7        5.3
+of which, row of the other phase        3.3       2.0        1.8        1.3
+of which, no list in another group      2.1       1.9        1.9        1.9
+of which, ``trp``, ``trc`` or ``trcd``  1.7       1.6        1.6        1.7
+row opening, ``trcd``                   0.6       0.6        0.5        0.4
+ACT waits on ``trp``, ``trc``           0.7       0.6        0.5        0.4
+======================================  ========  =========  =========  =========
+
+What limits the second form:
+
+- The yield gives back about half of the 3.3% that a row of the other phase held, and a yield
+  without any hold only 0.5 points more. The rest stays, because a row whose request has begun
+  to issue is never taken, and the PRE still waits for ``tras``, ``twr`` or ``trtp``.
+- A missing list in the other groups (1.7 to 2.0% with the second form) is untouched. Attempt 5
+  aims at it with another map.
+- Read credits (about 6%) and turnarounds (about 3.3%) do not depend on the picker. Even the
+  yield without a hold leaves the least channel between 83.0 and 84.1%.
+
+The list-protocol model, with the yield and the ACT preference for a list of the phase that the
+RTL already has, finds a request overtaken without bound when any column command releases the
+hold. With the first form's rule it passes at overtaking limits of 22, 30 and 45 with the same
+13,880,132 states and fails at 15 and 18. With the second form's rule it passes at 22 with 13,954,750
+states.
+
+The model's trace became the bench test ``yield_turns`` of a second bench top,
+``tb/mcs_policy_tb.sv``, which reuses the locked drivers and checkers
+(``TB_TOP=mcs_policy_tb TB_OPT=-O0 TB_OUT=build/policy tb/run.sh``). Two writes wait on row 1 of
+bank 0 of channel 0, while one read to row 0 of that bank, two writes to bank 4 and two reads to
+bank 8 are kept queued at ``wr_high`` 4 and ``wr_low`` 3. A write to bank 4 is sent 20 cycles
+after the one before it completes. The second write must complete within 1,000 cycles. The RTL
+does not reproduce the model's unbounded overtaking, because its timers and phase batches
+differ, and the test fails on both forms instead.
+
+=====================================  =================  ===============  ======
+RTL                                    Wait (cycles)      Commands passed  Result
+=====================================  =================  ===============  ======
+released (no yield)                    820                130              pass
+yield without hold                     349                57               pass
+the first form                              2,000              340              fail
+the second form                              about 1,060        not counted      fail
+=====================================  =================  ===============  ======
+
+The first three rows ran with a limit of 3,000 cycles, the first two in builds with the yield or
+its hold taken out by a sed script on a copy of the RTL. The second form failed at the limit of 1,000
+cycles, and its command trace shows the write at cycle 1,804, about 1,060 cycles after it was
+sent. Each read to row 0 arrives while the bank is closed, and in a read phase the ACT goes to
+the list of the phase, so row 1 is opened only rarely and every ACT restarts the ``row_wait``
+count of its list. With the first form the hold also keeps the bank from yielding row 0 back in the
+write phases, and the write gets its row only when a refresh of bank 4 breaks the pattern. The
+released RTL shows the same pattern with one write to bank 4 kept queued, ``wr_high`` 3 and
+``wr_low`` 2 (1,974 cycles), so the restart of the ``row_wait`` count is a weakness of the
+released rules as well.
+
+Of the gate to layout, these ran on the second form (commit ``2ee1bd7``):
+
+- ``signoff run signoff/habanera_mcs.toml --only bench`` and ``--only lock,design``, and the same
+  for ``signoff/mcs_channel.toml``, passed at both levels (16 and 15 bench items), with
+  ``bench_idle_latency_cycles`` at 7. ``signoff lock`` says LOCK PASS.
+- ``make model`` passed. Request lists mutant 7, the hold taken out, fails at the overtaking
+  limit of 22 (``a request is overtaken without limit``, 10,903,635 states). Mutants 1 to 6 of
+  that model were not run again at the new limit of 22, and mutants 2, 4 and 5 rely on it.
+- ``make review-tests`` fails on one of 27 outcomes. In ``review_c6`` the yield closes bank 2
+  eight cycles after the read list was taken, before ``row_wait``, so the case is no longer set
+  up (``channel 0 bank 2 closed 8 cycles after the read list was taken, before row_wait``). The
+  case needs a setup that the yield leaves alone, or the yield must wait for it.
+- Coverage and mutants at both levels were not run, because the share is below the gate.
+
+Interleaved map at a deeper table (attempt 5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Attempt 5 brings back the interleaved map of attempt 2 with a deeper row-group table, so that
+twice the lists find entries. The map XORs line bit A[0] into bank bit 2, the low bank-group bit,
+and leaves the column in A[3:0]. For the workload's streams this gives the same lists as attempt
+2's map, and because a stream still starts at A[3:0] zero, the bench's workload task and the
+addresses it sends stay exactly as in 1.0. Only the table depth (``ROW_GROUPS`` in the RTL,
+``TABLE_ENTRIES`` in the bench) and the map in the bench's reference model change.
 
 Table depth in the fixed outline
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Each depth was synthesized and placed (run 22 of the run table) by ``make chan-place
 NUM_CORES=4`` in a scratch copy of commit ``c9d0a1e`` with only the default of ``ROW_GROUPS``
@@ -136,7 +265,7 @@ past placement, so the clock tree's hold buffers (about 2,100 cells at 24) and r
 been tried at 76% or 88%.
 
 Seeds
-~~~~~
+^^^^^
 
 The least share is the lowest of the eight channels in each run. The map of 1.0 at depth 24
 is the reference, measured again on commit ``c9d0a1e``. The map of 1.0 at depth 40 shows the
@@ -216,7 +345,7 @@ more needs that case changed. This attempt could not change it, because the benc
 only by ``TABLE_ENTRIES``.
 
 What limits it
-~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^
 
 The map does what it is for. At depth 40 ``tccd_l`` falls from 6.7 - 8.4% to 3.9 - 5.3% of the
 cycles. It also halves the lines that a list collects on each visit of a stream, so the channel
@@ -253,7 +382,7 @@ for another row (1.5 - 2.1%), waits on ``trcd`` (1.1 - 1.5%) or on ``trp`` and `
 map does not touch.
 
 Not run
-~~~~~~~
+^^^^^^^
 
 The attempt missed the share, so it went to no layout, and mutants, coverage, the Murphi models
 and the design review tests were not rerun on it. At depth 40 the partition's sign-off run of
@@ -261,3 +390,51 @@ lock, design and bench passed lock and design and failed its bench on the same b
 The power-sequence netlist simulation, whose own bench follows the map, was not run. The match
 path script was not run on a database without the table's registers, so its failure branch is
 untried.
+
+Open rows ahead (attempt 6)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Attempt 6 lets the row picker prepare a row in another bank group while the current list drains.
+A list of the phase may precharge a bank whose open row holds only a list of the other phase and
+take it, so that when ``tccd_l`` holds the column picker a list in another group already has its
+row. Two kinds of row are kept: a row opened for its own phase, or for a starved list, until its
+first column command, and a row whose head request has begun to issue. A first form that only
+took rows opened ahead and not yet used gained nothing (80.6% with the default seed).
+
+======  =======  ======  ======  ======  =========
+RTL     No seed  Seed 1  Seed 2  Seed 3  Sign-off
+======  =======  ======  ======  ======  =========
+1.0     80.6     80.5    80.0    79.8    80.3
+6       80.9     80.8    80.4    81.3    not run
+======  =======  ======  ======  ======  =========
+
+The losses with the default seed, in percent of the window, range over the eight channels:
+column command 80.9 to 82.5, no read credit 5.6 to 5.9, ``twtr`` and ``trtw`` 3.3 to 4.2,
+``tccd_l`` 5.8 to 7.8, ``trcd`` 0.6 to 0.9 and ACT waits on ``trp`` or ``trc`` 0.6 to 1.0. The
+row-command slot cost at most 0.1%, so one row command per cycle was not needed. The probe split
+the ``tccd_l`` cycles by what holds the row in the nearest bank of another group: a head request
+that has begun (0.8 to 1.8%), a row kept until its first command (0.7 to 1.4%), and lists of the
+phase (0.5 to 1.2%). No row that the rule could take was left. A begun head is a row left in the
+middle of a request when the phase turns, and the scoreboard forbids closing it before
+``row_wait``. The kept first command is what the list-protocol model needs, so neither can go.
+
+The model found that it activated the oldest waiting list, while the RTL activates a list of
+the current phase first. Modelled as the RTL does it, 1.0's rules already overtake a watched
+request 16 times, so the model's limit of 15 fails and 16 passes, with or without attempt 6.
+With the oldest-first activate, the first form livelocked the model: one bank was activated and
+precharged eight times with no column command. The RTL's phase preference prevents that trace,
+and it has no bench test. Sign-off's bench, ``make review-tests``, coverage and mutants were not
+run on attempt 6, because the share missed.
+
+What limits the share in version 1.1
+------------------------------------
+
+The three attempts each take back part of ``tccd_l``: a bounded yield 1.9 points of it, the
+interleaved map about 3 points at the cost of twice the activates, and opening rows ahead less
+than the spread of the seeds. What stays is the read-credit loss (about 6%) and the turnarounds
+(about 3.3%), which do not depend on the picker, and the ``tccd_l`` cycles in which no list of
+the phase is queued in another group. With 32 credits returned 16 to 32 cycles after each read,
+and write batches of 56, the workload leaves a picker about 90% of the cycles, and each of the
+three rules left at least 1.5 points of that to the row in another group. The best figure is the
+bounded yield's 82.7% in sign-off's bench, and version 1.1 keeps 1.0's scheduler with 80.3%.
+
