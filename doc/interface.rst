@@ -464,6 +464,10 @@ The channel works in read or write phase, and issues column commands only of its
   last column command, then the oldest list. A list counts as oldest by creation, and moves
   behind all others after it has completed 16 requests, so a row kept busy by new hits cannot hold
   back a younger list for good.
+- A bank whose open row holds only lists of the other phase, none with a request part issued,
+  is precharged when a list of the phase waits on it. A row with no column command since its
+  activate is precharged this way only if the bank has sent a column command of that row's
+  direction since the last such precharge.
 - At most one row command is sent every two cycles. Refresh has priority over precharge, and
   precharge over activate. An activate goes to the oldest list, a list past ``row_wait`` first and
   then a list of the current phase.

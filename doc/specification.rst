@@ -505,6 +505,13 @@ groups is a matter of the address map, which puts 16 lines of a stream in one ba
 alone covers the 4.4 points that the least channel lacks, and the row and timing causes below
 them are left as they are.
 
+The yield of the row picker (bounded yield, section Row picker) gives back about a third of the
+row-of-the-other-phase loss. Over the default seed and seeds 1 to 3 the least share is 81.7,
+82.9, 82.4 and 80.5%, against 80.6, 80.5, 80.0 and 79.8% before, and sign-off's bench gives 81.6%
+against 80.3%. ``tccd_l`` falls to 5.7 to 7.6% as the mean of the channels, of which the row of
+the other phase is 1.9 to 2.3%. The 85% of the requirements is still missed, and the record of
+the column-share attempts has the full loss table.
+
 Two more changes were tried and left out, because neither gave a gain that holds.
 
 - With the bank group's low bit taken from A[0], a stream's lines alternate two bank groups.
@@ -657,6 +664,14 @@ The row picker sends:
   then a list of the current phase
 - PRE to an open bank when nothing is queued for its row and another list needs the bank, when
   its refresh is due, or when a list has passed ``row_wait`` on it
+- PRE to an open bank whose row holds only lists of the other phase, none of them with a request
+  part issued, when a list of the phase waits on the bank (a yield)
+
+A yield may take a row that has had no column command since its ACT only if the bank has issued
+a column command of that row's direction since its own last yield. Each bank keeps a hold flag,
+the direction of the row it took and a flag for a column command since the ACT. Without the hold
+two phases that keep turning open such a row and take it again before it issues, and the
+list-protocol model finds a request overtaken without bound.
 - REFPB when a refresh is due and its bank is closed
 - SRX and then PREA after each reset, and PREA and SRE on ``sr_req``
 

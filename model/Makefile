@@ -12,7 +12,7 @@ MODELS := request_lists list_pipeline
 request_lists_FLAGS := --deadlock-detection off
 list_pipeline_FLAGS :=
 
-request_lists_MUTANTS := 1 2 3 4 5 6
+request_lists_MUTANTS := 1 2 3 4 5 6 7
 list_pipeline_MUTANTS := 1 2 3 4 5
 
 .PHONY: all mutants clean $(MODELS)

@@ -13,7 +13,7 @@ const
   RD_STARVE : 2;
   ROW_WAIT : 1;
   TURNAROUND : 2;
-  OVERTAKE_LIMIT : 15;
+  OVERTAKE_LIMIT : 22;
   IDLE_LIMIT : 8;
   MUTATION : 0;                     -- 0 is the design, see README.rst
 
@@ -163,6 +163,8 @@ var
   wait_count : array [group_id] of 0..ROW_WAIT;
   reserved : array [bank_index] of group_slot;
   banks : array [bank_index] of bank_state;
+  yield_hold : array [bank_index] of boolean;  -- took a row, no command of its direction since
+  yield_from : array [bank_index] of direction;
   last_dir : direction;
   last_bank : bank_index;
   turnaround : 0..TURNAROUND;      -- cycles before the other direction
@@ -212,6 +214,30 @@ begin
   return exists group : group_id do
     groups[group].valid & groups[group].bank = bank & groups[group].row = row
   end;
+end;
+
+-- An open row whose lists are all of the other phase gives way to a list of
+-- the phase that waits on its bank. A row that has not issued since its
+-- activate is taken only if the bank has issued a command of the row's
+-- direction since its last yield. Otherwise two phases that keep turning
+-- pass the bank back and forth, and a row of the other phase is opened and
+-- taken again before it issues.
+function yield_wanted(bank : bank_index) : boolean;
+begin
+  return banks[bank].open &
+    !(exists group : group_id do
+        groups[group].valid & groups[group].bank = bank & groups[group].row = banks[bank].row &
+        groups[group].head_dir = phase
+      end) &
+    (exists group : group_id do
+       groups[group].valid & groups[group].bank = bank & groups[group].row != banks[bank].row &
+       groups[group].head_dir = phase
+     end);
+end;
+
+function yields(bank : bank_index) : boolean;
+begin
+  return yield_wanted(bank) & (banks[bank].served | !yield_hold[bank] | MUTATION = 7);
 end;
 
 function waiting_on(group : group_id) : boolean;
@@ -693,16 +719,20 @@ begin
       undefine banks[bank].served;
     end;
   end;
-  for index : order_index do
-    if !row_command & age_order[index].valid then
-      group := age_order[index].group;
-      if !banks[groups[group].bank].open & bank_free_for(group) then
-        row_command := true;
-        banks[groups[group].bank].open := true;
-        banks[groups[group].bank].row := groups[group].row;
-        banks[groups[group].bank].served := false;
-        undefine reserved[groups[group].bank];
-        reserved[groups[group].bank].valid := false;
+  -- The activate goes to the oldest list of the phase, else to the oldest list.
+  for pass : 0 .. 1 do
+    for index : order_index do
+      if !row_command & age_order[index].valid then
+        group := age_order[index].group;
+        if !banks[groups[group].bank].open & bank_free_for(group) &
+           (pass = 1 | groups[group].head_dir = phase) then
+          row_command := true;
+          banks[groups[group].bank].open := true;
+          banks[groups[group].bank].row := groups[group].row;
+          banks[groups[group].bank].served := false;
+          undefine reserved[groups[group].bank];
+          reserved[groups[group].bank].valid := false;
+        end;
       end;
     end;
   end;
@@ -714,9 +744,20 @@ begin
         banks[bank].open := false;
         undefine banks[bank].row;
         undefine banks[bank].served;
+      elsif yields(bank) then
+        cover "row given to the phase" true;
+        row_command := true;
+        yield_hold[bank] := true;
+        yield_from[bank] := (phase = READ) ? WRITE : READ;
+        banks[bank].open := false;
+        undefine banks[bank].row;
+        undefine banks[bank].served;
       end;
     end;
   end;
+
+  cover "yield held until the row issues"
+    exists bank : bank_index do yield_wanted(bank) & !banks[bank].served & yield_hold[bank] end;
 
   -- timers
   if writes = 0 then
@@ -808,6 +849,12 @@ begin
     batch := batch - 1;
   end;
   banks[bank].served := true;
+  if yield_hold[bank] then
+    if yield_from[bank] = word.dir then
+      yield_hold[bank] := false;
+      undefine yield_from[bank];
+    end;
+  end;
   last_dir := word.dir;
   last_bank := bank;
   turnaround := TURNAROUND;
@@ -861,7 +908,9 @@ begin
   for bank : bank_index do
     reserved[bank].valid := false;
     banks[bank].open := false;
+    yield_hold[bank] := false;
   end;
+  undefine yield_from;
   last_dir := READ;
   last_bank := 0;
   turnaround := 0;

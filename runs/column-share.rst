@@ -1,5 +1,5 @@
-Column-command share: three attempts
-====================================
+Column-command share: attempts
+==============================
 
 The requirements ask for a column command in at least 85% of the cycles of every channel under
 sustained traffic. The figure is taken from the bench's workload run (section Sustained workload
@@ -67,3 +67,79 @@ row opening           1.4 - 2.1   ``trcd``, ``trp`` and ``trc`` of rows opened o
 The credit loss and the turnarounds, about 9% together, do not depend on the picker. Reaching
 85% needs most of the ``tccd_l`` loss back without more lists, which none of the three attempts
 gave. The miss stays listed in ``signoff/pending`` as ``bench_col_util_min_pct``.
+
+Version 1.1 attempts
+--------------------
+
+Version 1.0 releases with the least share at 80.3% in sign-off's bench. The accounting probe now
+also splits the ``tccd_l`` cycles by what holds the nearest list of another bank group
+(specification, section Losses and changes). On the released RTL, as the mean of the eight
+channels over the default seed and seeds 1 to 3, a bank open for a row of the other phase takes
+2.8 to 3.4% of the window, a missing list of the phase in the other groups 2.1 to 2.8%, and
+``trp``, ``trc`` or ``trcd`` 1.6 to 2.0%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 15 45
+
+   * - Attempt
+     - Change
+     - Least share
+     - Outcome
+   * - 4
+     - Bounded yield. A bank whose open row holds only lists of the other phase is precharged
+       when a list of the phase waits on it. A row that has had no column command since its ACT
+       is taken this way only if the bank has issued a command of that row's direction since its
+       last yield.
+     - 81.7, 82.9, 82.4 and 80.5% (default seed, seeds 1 to 3); 81.6% in sign-off's bench
+     - Misses the gate of 85%. The list-protocol model passes with the rule. The gain over the
+       released RTL is 0.7 to 2.4 points by seed and 1.3 points in sign-off's bench.
+
+The least share of each run, in percent of the 80,000-cycle window, is below. The released RTL
+is commit ``c9d0a1e``, and both rows come from ``LOSSES=1 tb/run.sh workload`` and the same
+binary with ``+seed=N``. Sign-off's figure comes from ``signoff run signoff/habanera_mcs.toml
+--only bench --out build/signoff_bench_yield``, which passed all 16 bench items with
+``bench_idle_latency_cycles`` at 7.
+
+==================  =======  ======  ======  ======  =========
+RTL                 No seed  Seed 1  Seed 2  Seed 3  Sign-off
+==================  =======  ======  ======  ======  =========
+released            80.6     80.5    80.0    79.8    80.3
+bounded yield       81.7     82.9    82.4    80.5    81.6
+==================  =======  ======  ======  ======  =========
+
+The losses, as the mean of the eight channels in percent of the window, are these.
+
+======================================  ===========  ===========  ===========  ===========
+Cause                                   Released,    Released,    Yield,       Yield,
+                                        no seed      seed 3       no seed      seed 3
+======================================  ===========  ===========  ===========  ===========
+column command                          81.3         80.6         83.0         81.8
+no read credit                          5.8          5.8          6.2          5.9
+turnaround ``twtr`` and ``trtw``        3.5          3.3          3.3          3.2
+``tccd_l``, one group                   7.6          8.2          5.9          7.6
+of which, row of the other phase        3.3          3.0          2.0          2.1
+of which, no list in another group      2.1          2.8          1.9          3.0
+of which, ``trp``, ``trc`` or ``trcd``  1.7          1.9          1.6          2.0
+row opening, ``trcd``                   0.6          0.7          0.6          0.6
+ACT waits on ``trp``, ``trc``           0.7          0.8          0.6          0.6
+======================================  ===========  ===========  ===========  ===========
+
+What limits attempt 4:
+
+- The yield gives back about one point of the three that a row of the other phase held. The rest
+  stays, because a row whose request has begun to issue is never taken, a fresh row of the other
+  phase is taken once per command of its direction, and the PRE still waits for ``tras``,
+  ``twr`` or ``trtp``.
+- A missing list in the other groups (1.7 to 3.0%) is untouched. The address map with the low
+  bank-group bit from A[0] aims at it, but that map moves the workload's stream starts off
+  A[3:0] = 0, which the workload holds fixed, so it was not run in version 1.1.
+- Read credits (about 6%) and turnarounds (about 3.3%) do not depend on the picker. With them,
+  the row and timing causes and the rest of ``tccd_l``, the least channel stays between 80.5 and
+  82.9% on the four seeds.
+
+The list-protocol model, with the yield and the ACT preference for a list of the phase that the
+RTL already has, finds a request overtaken without bound when any column command releases the
+hold. With the hold released only by a command of the taken row's direction, and a yield of a
+row that has issued always allowed, it passes at an overtaking limit of 22 with 13,880,132 states,
+the same count as at limits of 30 and 45. A limit of 15, the bound of the released rules, fails.

@@ -22,6 +22,9 @@ module mcs_chan_row_pick #(
   input  logic [15:0]                           bank_has_waiting,
   input  logic [15:0]                           bank_has_starved,
   input  logic [15:0]                           bank_has_fresh,
+  input  logic [15:0]                           bank_yields,
+  input  logic                                  pick_go,
+  input  logic [15:0]                           pick_banks,
 
   input  logic [15:0]                           bank_open,
   input  logic [15:0]                           activate_ready_next,
@@ -74,6 +77,11 @@ module mcs_chan_row_pick #(
   logic                  act_want;
   logic [3:0]            pre_choice;
   logic [15:0]           pre_first;        // lowest bank of pre_wanted, one-hot
+  logic [15:0]           yield_wanted;
+  logic [15:0]           yield_hold_q;     // took a row, no command of its direction since
+  logic [15:0]           yield_from_q;     // direction of the row taken, 1 for write
+  logic [15:0]           served_q;         // a column command since the ACT
+  logic                  yield_q;          // the chosen PRE is a yield
 
   logic                  issue_q;
   logic [15:0]           precharging_q;
@@ -108,7 +116,14 @@ module mcs_chan_row_pick #(
   // PRE
   // A bank is closed for a refresh or a starved list, or when its open row
   // has no list left and another list or the refresh waits on the bank.
-  assign pre_wanted = precharge_ready & (closing_q | (~bank_has_open & (bank_has_waiting | refresh_hold)));
+  // A bank whose open row holds only lists of the other phase yields to a
+  // waiting list of the phase. A row that has had no column command since
+  // its ACT is taken only if the bank has issued a command of that row's
+  // direction since its last yield. Otherwise two phases that keep turning
+  // open such a row and take it again before it issues, and a request is
+  // overtaken without bound.
+  assign yield_wanted = precharge_ready & bank_yields & (served_q | ~yield_hold_q);
+  assign pre_wanted = (precharge_ready & (closing_q | (~bank_has_open & (bank_has_waiting | refresh_hold)))) | yield_wanted;
   assign pre_want = |pre_wanted;
 
   always_comb begin
@@ -119,6 +134,29 @@ module mcs_chan_row_pick #(
   end
 
   assign pre_first = pre_wanted & (~pre_wanted + 16'd1);
+
+  // YIELD HOLD
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      yield_hold_q <= '0;
+      yield_from_q <= '0;
+      served_q <= '0;
+    end else begin
+      for (int b = 0; b < 16; b++) begin
+        if (pick_go && pick_banks[b] && yield_from_q[b] == write_phase)
+          yield_hold_q[b] <= 1'b0;
+        else if (pre_go && yield_q && bank_q == 4'(b)) begin
+          yield_hold_q[b] <= 1'b1;
+          yield_from_q[b] <= !write_phase;
+        end
+
+        if (act_go && act_bank == 4'(b))
+          served_q[b] <= 1'b0;
+        else if (pick_go && pick_banks[b])
+          served_q[b] <= 1'b1;
+      end
+    end
+  end
 
   // ACT
   // The bank in turn for refresh takes no ACT until it is refreshed. A
@@ -188,6 +226,7 @@ module mcs_chan_row_pick #(
   always_ff @(posedge clk) begin
     if (decide) begin
       list_q <= '0;
+      yield_q <= 1'b0;
       if (mode_go) begin
         op_q <= mode_op;
         bank_q <= '0;
@@ -197,6 +236,7 @@ module mcs_chan_row_pick #(
       end else if (pre_want) begin
         op_q <= OP_PRE;
         bank_q <= pre_choice;
+        yield_q <= |(pre_first & ~(closing_q | (~bank_has_open & (bank_has_waiting | refresh_hold))));
       end else begin
         op_q <= OP_ACT;
         bank_q <= '0;

@@ -57,6 +57,7 @@ module mcs_chan_table #(
   output logic [15:0]                       bank_has_waiting,
   output logic [15:0]                       bank_has_starved,
   output logic [15:0]                       bank_has_fresh,  // open row of the phase has not completed a request yet
+  output logic [15:0]                       bank_yields,     // open row has only other-phase lists, a phase list waits
   output logic                              could_read,
   output logic                              could_write,
   output logic                              rescue_read,     // a starved list got its row and has not issued
@@ -79,6 +80,7 @@ module mcs_chan_table #(
   logic [ROW_GROUPS-1:0][9:0]        wait_q;
   logic [ROW_GROUPS-1:0]             rescued_q;
   logic [ROW_GROUPS-1:0]             fresh_q;
+  logic [ROW_GROUPS-1:0]             begun_q;          // head request is part issued
   logic [ROW_GROUPS-1:0]             read_held_q;      // a read joined the list since it started
   logic [ROW_GROUPS-1:0]             served_q;         // list whose head request completed last cycle
   logic [ROW_GROUPS-1:0][3:0]        served_count_q;
@@ -104,6 +106,8 @@ module mcs_chan_table #(
   logic [15:0]                       bank_could_open;
   logic [15:0]                       bank_has_waiting_read;
   logic [15:0]                       bank_has_waiting_write;
+  logic [15:0]                       bank_has_open_phase;
+  logic [15:0]                       bank_has_begun;
   logic [ROW_GROUPS-1:0][15:0]       bank_select;
 
   // MATCH
@@ -271,6 +275,16 @@ module mcs_chan_table #(
         fresh_q[i] <= 1'b0;
     end
 
+    // Head request with some of its sectors issued
+    always_ff @(posedge clk) begin
+      if (reset)
+        begun_q[i] <= 1'b0;
+      else if (pick)
+        begun_q[i] <= !last;
+      else if (insert_new)
+        begun_q[i] <= 1'b0;
+    end
+
     // A starved list that gets its row may be of the other phase. It holds
     // the phase until its first column command, so the row is not lost
     // again before it is used.
@@ -398,6 +412,8 @@ module mcs_chan_table #(
     bank_has_waiting_write = '0;
     bank_has_starved = '0;
     bank_has_fresh = '0;
+    bank_has_open_phase = '0;
+    bank_has_begun = '0;
     for (int i = 0; i < ROW_GROUPS; i++) begin
       bank_has_open |= {16{valid_q[i] && open_q[i]}} & bank_select[i];
       bank_has_waiting |= {16{valid_q[i] && !open_q[i]}} & bank_select[i];
@@ -405,8 +421,16 @@ module mcs_chan_table #(
       bank_has_waiting_write |= {16{valid_q[i] && !open_q[i] && write_q[i]}} & bank_select[i];
       bank_has_starved |= {16{list_starved[i]}} & bank_select[i];
       bank_has_fresh |= {16{fresh_q[i] && write_q[i] == write_phase}} & bank_select[i];
+      bank_has_open_phase |= {16{valid_q[i] && open_q[i] && write_q[i] == write_phase}} & bank_select[i];
+      bank_has_begun |= {16{valid_q[i] && open_q[i] && begun_q[i]}} & bank_select[i];
     end
   end
+
+  // An open row whose lists all belong to the other phase can be given up
+  // to a list of the phase that waits on its bank. A request that has begun
+  // to issue is never cut.
+  assign bank_yields = ~bank_has_open_phase & ~bank_has_begun
+                       & (write_phase ? bank_has_waiting_write : bank_has_waiting_read);
 
   // A list could issue when its row is open or its bank is closed or about
   // to close. A list being created this cycle counts too, so a request to

@@ -218,6 +218,7 @@ module mcs_channel #(
   logic [15:0]                           bank_has_waiting;
   logic [15:0]                           bank_has_starved;
   logic [15:0]                           bank_has_fresh;
+  logic [15:0]                           bank_yields;
   logic                                  could_read;
   logic                                  could_write;
   logic                                  rescue_read;
@@ -283,6 +284,7 @@ module mcs_channel #(
     .bank_has_waiting (bank_has_waiting),
     .bank_has_starved (bank_has_starved),
     .bank_has_fresh   (bank_has_fresh),
+    .bank_yields      (bank_yields),
     .could_read       (could_read),
     .could_write      (could_write),
     .rescue_read      (rescue_read),
@@ -502,6 +504,9 @@ module mcs_channel #(
     .bank_has_waiting      (bank_has_waiting),
     .bank_has_starved      (bank_has_starved),
     .bank_has_fresh        (bank_has_fresh),
+    .bank_yields           (bank_yields),
+    .pick_go               (pick_go),
+    .pick_banks            (pick_banks),
     .bank_open             (bank_open),
     .activate_ready_next   (activate_ready_next),
     .refresh_ready         (refresh_ready),
