@@ -143,3 +143,31 @@ RTL already has, finds a request overtaken without bound when any column command
 hold. With the hold released only by a command of the taken row's direction, and a yield of a
 row that has issued always allowed, it passes at an overtaking limit of 22 with 13,880,132 states,
 the same count as at limits of 30 and 45. A limit of 15, the bound of the released rules, fails.
+
+The model's trace became the bench test ``yield_turns`` of a second bench top,
+``tb/mcs_policy_tb.sv``, which reuses the locked drivers and checkers
+(``TB_TOP=mcs_policy_tb TB_OPT=-O0 TB_OUT=build/policy tb/run.sh``). Two writes wait on row 1 of
+bank 0 of channel 0, while one read to row 0 of that bank, two writes to bank 4 and two reads to
+bank 8 are kept queued at ``wr_high`` 4 and ``wr_low`` 3. A write to bank 4 is sent 20 cycles
+after the one before it completes. The second write must complete within
+1,000 cycles. The RTL does not reproduce the model's unbounded overtaking, because its timers and
+phase batches differ, and the test fails on this attempt instead.
+
+=====================================  ===========  ===============  ======
+RTL                                    Wait         Commands passed  Result
+=====================================  ===========  ===============  ======
+released (no yield)                    820          130              pass
+yield released by any command          349          57               pass
+bounded yield (attempt 4)              over 1,000   162 by then      fail
+=====================================  ===========  ===============  ======
+
+The first two rows ran the same traffic with a limit of 3,000 cycles, in builds with the yield
+taken out or its hold taken out by a sed script on a copy of the RTL. With the limit raised to
+3,000 the bounded yield completes the write after 2,000 cycles and 340 column commands. Each read
+to row 0 arrives while the bank is closed, and in a read phase the ACT goes to the list of the
+phase, so row 1 is never opened and every ACT restarts the ``row_wait`` count of its list. In
+the write phases the bank's hold keeps it from yielding row 0 back, because no write has reached
+the bank since its last yield. The write gets its row only when a refresh of bank 4 breaks the
+pattern. The released RTL shows the same pattern with one write to bank 4 kept queued, ``wr_high`` 3 and
+``wr_low`` 2 (1,974 cycles), so the
+restart of the ``row_wait`` count is a weakness of the released rules as well.

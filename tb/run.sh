@@ -29,8 +29,10 @@ if [ -f design.json ]; then
 else
   rtl="$(find rtl -name '*.sv' | sort) rtl/sim/fakeregfile_128x64.v"
 fi
+# TB_TOP=mcs_policy_tb builds the bench of scheduling policy cases instead of the sign-off bench.
+top=${TB_TOP:-habanera_mcs_tb}
 bench="tb/mcs_ref_pkg.sv tb/mcs_dram_checker.sv tb/mcs_hub_model.sv tb/mcs_l2_driver.sv tb/mcs_scoreboard.sv
-  tb/mcs_apb_driver.sv tb/habanera_mcs_tb.sv"
+  tb/mcs_apb_driver.sv tb/$top.sv"
 
 # LOSSES=1 binds the lost-cycle probes into every channel. They read the partition's nets, so
 # they stay out of the sign-off bench, which runs on netlists too. Give such a build its own
@@ -83,10 +85,10 @@ fi
 # TB_OPT sets the C++ optimization, for example -O0, which builds the bench about seven times
 # faster and runs it about three times slower. Give such a build its own TB_OUT.
 opt=${TB_OPT:--Os}
-binary=$out/obj/Vhabanera_mcs_tb
+binary=$out/obj/V$top
 if [ ! -x $binary ] || [ -n "$(find $rtl $bench -newer $binary)" ]; then
   verilator --binary --timing -j ${TB_JOBS:-3} --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    --top-module habanera_mcs_tb -Mdir $out/obj -MAKEFLAGS "OPT_FAST=$opt OPT_GLOBAL=$opt" \
+    --top-module $top -Mdir $out/obj -MAKEFLAGS "OPT_FAST=$opt OPT_GLOBAL=$opt" \
     $rtl $out/kit_cells.v -v $kit/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $kit/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
     $bench > $out/build.log 2>&1 || { tail -n 40 $out/build.log; exit 1; }
 fi
@@ -95,8 +97,12 @@ fi
 # PLUSARGS adds to every run, for example +seed=2 or +window=8000. TB_TIMEOUT stops a run after
 # that many seconds, and its log then ends without a verdict.
 # The sign-off runs come first. A test that is an open item in signoff/pending is marked so.
-tests=${*:-workload latency phase lists refresh bankgroups power mclk_reset pclk_reset regs ordering credits row_wait_zero
-  starved_reads equal_watermarks credit_fault}
+if [ "$top" = mcs_policy_tb ]; then
+  tests=${*:-yield_turns}
+else
+  tests=${*:-workload latency phase lists refresh bankgroups power mclk_reset pclk_reset regs ordering credits row_wait_zero
+    starved_reads equal_watermarks credit_fault}
+fi
 for test in $tests; do
   start=$(date +%s.%N)
   status=0
