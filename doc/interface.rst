@@ -467,7 +467,8 @@ The channel works in read or write phase, and issues column commands only of its
 - A bank whose open row holds only lists of the other phase, none with a request part issued,
   is precharged when a list of the phase waits on it. A row with no column command since its
   activate is precharged this way only if the bank has sent a column command of that row's
-  direction since the last such precharge.
+  direction since the last such precharge of the bank that was not a take-back, or if the
+  current phase is the direction whose row that precharge closed (a take-back).
 - At most one row command is sent every two cycles. Refresh has priority over precharge, and
   precharge over activate. An activate goes to the oldest list, a list past ``row_wait`` first and
   then a list of the current phase.

@@ -505,12 +505,13 @@ groups is a matter of the address map, which puts 16 lines of a stream in one ba
 alone covers the 4.4 points that the least channel lacks, and the row and timing causes below
 them are left as they are.
 
-The yield of the row picker (bounded yield, section Row picker) gives back about a third of the
-row-of-the-other-phase loss. Over the default seed and seeds 1 to 3 the least share is 81.7,
-82.9, 82.4 and 80.5%, against 80.6, 80.5, 80.0 and 79.8% before, and sign-off's bench gives 81.6%
-against 80.3%. ``tccd_l`` falls to 5.7 to 7.6% as the mean of the channels, of which the row of
-the other phase is 1.9 to 2.3%. The 85% of the requirements is still missed, and the record of
-the column-share attempts has the full loss table.
+The yield of the row picker (section Row picker) gives back about half of the
+row-of-the-other-phase loss. Over the default seed and seeds 1 to 3 the least share is 82.8,
+83.5, 83.0 and 83.5%, against 80.6, 80.5, 80.0 and 79.8% before, and sign-off's bench gives 82.7%
+against 80.3%. ``tccd_l`` falls to 5.0 to 5.7% as the mean of the channels, of which the row of
+the other phase is 1.3 to 1.8%. A yield with no hold reaches only 83.0 to 84.1%, so the 85% of
+the requirements stays out of reach of this rule. The record of the column-share attempts has
+the loss tables.
 
 Two more changes were tried and left out, because neither gave a gain that holds.
 
@@ -668,9 +669,10 @@ The row picker sends:
   part issued, when a list of the phase waits on the bank (a yield)
 
 A yield may take a row that has had no column command since its ACT only if the bank has issued
-a column command of that row's direction since its own last yield. Each bank keeps a hold flag,
-the direction of the row it took and a flag for a column command since the ACT. Without the hold
-two phases that keep turning open such a row and take it again before it issues, and the
+a column command of that row's direction since its own last yield, or if the phase takes back
+the row that the last yield took from it. Taking back leaves the hold set. Each bank keeps a hold
+flag, the direction of the row it took and a flag for a column command since the ACT. Without
+the hold two phases that keep turning open such a row and take it again before it issues, and the
 list-protocol model finds a request overtaken without bound.
 - REFPB when a refresh is due and its bank is closed
 - SRX and then PREA after each reset, and PREA and SRE on ``sr_req``

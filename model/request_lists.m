@@ -219,9 +219,11 @@ end;
 -- An open row whose lists are all of the other phase gives way to a list of
 -- the phase that waits on its bank. A row that has not issued since its
 -- activate is taken only if the bank has issued a command of the row's
--- direction since its last yield. Otherwise two phases that keep turning
--- pass the bank back and forth, and a row of the other phase is opened and
--- taken again before it issues.
+-- direction since its last yield, or if the phase takes back what that
+-- yield took from it. Otherwise two phases that keep turning pass the bank
+-- back and forth, and a row of the other phase is opened and taken again
+-- before it issues. Taking back keeps the hold, so the row is not taken
+-- again before the direction that lost it has issued.
 function yield_wanted(bank : bank_index) : boolean;
 begin
   return banks[bank].open &
@@ -237,7 +239,8 @@ end;
 
 function yields(bank : bank_index) : boolean;
 begin
-  return yield_wanted(bank) & (banks[bank].served | !yield_hold[bank] | MUTATION = 7);
+  return yield_wanted(bank) &
+    (banks[bank].served | !yield_hold[bank] | yield_from[bank] = phase | MUTATION = 7);
 end;
 
 function waiting_on(group : group_id) : boolean;
@@ -746,9 +749,12 @@ begin
         undefine banks[bank].served;
       elsif yields(bank) then
         cover "row given to the phase" true;
+        cover "row taken back by the phase that lost it" yield_hold[bank] & yield_from[bank] = phase;
         row_command := true;
-        yield_hold[bank] := true;
-        yield_from[bank] := (phase = READ) ? WRITE : READ;
+        if !yield_hold[bank] then
+          yield_hold[bank] := true;
+          yield_from[bank] := (phase = READ) ? WRITE : READ;
+        end;
         banks[bank].open := false;
         undefine banks[bank].row;
         undefine banks[bank].served;

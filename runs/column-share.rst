@@ -76,7 +76,7 @@ also splits the ``tccd_l`` cycles by what holds the nearest list of another bank
 (specification, section Losses and changes). On the released RTL, as the mean of the eight
 channels over the default seed and seeds 1 to 3, a bank open for a row of the other phase takes
 2.8 to 3.4% of the window, a missing list of the phase in the other groups 2.1 to 2.8%, and
-``trp``, ``trc`` or ``trcd`` 1.6 to 2.0%.
+``trp``, ``trc`` or ``trcd`` 1.6 to 2.0%. Both yields below go after the first of these.
 
 .. list-table::
    :header-rows: 1
@@ -87,87 +87,97 @@ channels over the default seed and seeds 1 to 3, a bank open for a row of the ot
      - Least share
      - Outcome
    * - 4
-     - Bounded yield. A bank whose open row holds only lists of the other phase is precharged
-       when a list of the phase waits on it. A row that has had no column command since its ACT
-       is taken this way only if the bank has issued a command of that row's direction since its
-       last yield.
+     - Bounded yield. A bank whose open row holds only lists of the other phase, none with a
+       request part issued, is precharged when a list of the phase waits on it. A row that has
+       had no column command since its ACT is taken this way only if the bank has issued a
+       command of that row's direction since its last yield.
      - 81.7, 82.9, 82.4 and 80.5% (default seed, seeds 1 to 3); 81.6% in sign-off's bench
-     - Misses the gate of 85%. The list-protocol model passes with the rule. The gain over the
-       released RTL is 0.7 to 2.4 points by seed and 1.3 points in sign-off's bench.
+     - Misses the gate. The list-protocol model passes. The hold also stops the phase that lost a
+       row from taking it back, which costs share and fails the bench test ``yield_turns``.
+       Replaced by attempt 5.
+   * - 5
+     - As attempt 4, but the phase that lost a row to a yield may take it back before it issues,
+       and taking back keeps the hold.
+     - 82.8, 83.5, 83.0 and 83.5%; 82.7% in sign-off's bench
+     - Misses the gate of 85%. The list-protocol model passes. Kept on the branch as the best
+       bounded yield, 2.2 to 3.7 points over the released RTL by seed.
 
 The least share of each run, in percent of the 80,000-cycle window, is below. The released RTL
-is commit ``c9d0a1e``, and both rows come from ``LOSSES=1 tb/run.sh workload`` and the same
-binary with ``+seed=N``. Sign-off's figure comes from ``signoff run signoff/habanera_mcs.toml
---only bench --out build/signoff_bench_yield``, which passed all 16 bench items with
-``bench_idle_latency_cycles`` at 7.
+is commit ``c9d0a1e``. The seed columns come from ``LOSSES=1 tb/run.sh workload`` and the same
+binary with ``+seed=N``, and sign-off's figure from ``signoff run signoff/habanera_mcs.toml
+--only bench``, which passed all 16 bench items with ``bench_idle_latency_cycles`` at 7 for both
+attempts. The last row is the yield with no hold at all (attempt 3's rule on the current RTL, a
+sed script on a copy of the RTL), which the model rejects, and it shows what any hold can reach
+with the current map.
 
-==================  =======  ======  ======  ======  =========
-RTL                 No seed  Seed 1  Seed 2  Seed 3  Sign-off
-==================  =======  ======  ======  ======  =========
-released            80.6     80.5    80.0    79.8    80.3
-bounded yield       81.7     82.9    82.4    80.5    81.6
-==================  =======  ======  ======  ======  =========
+======================  =======  ======  ======  ======  =========
+RTL                     No seed  Seed 1  Seed 2  Seed 3  Sign-off
+======================  =======  ======  ======  ======  =========
+released                80.6     80.5    80.0    79.8    80.3
+attempt 4               81.7     82.9    82.4    80.5    81.6
+attempt 5               82.8     83.5    83.0    83.5    82.7
+yield without hold      83.7     84.1    83.0    83.4    not run
+======================  =======  ======  ======  ======  =========
 
-The losses, as the mean of the eight channels in percent of the window, are these.
+The losses with the default seed, as the mean of the eight channels in percent of the window,
+are these.
 
-======================================  ===========  ===========  ===========  ===========
-Cause                                   Released,    Released,    Yield,       Yield,
-                                        no seed      seed 3       no seed      seed 3
-======================================  ===========  ===========  ===========  ===========
-column command                          81.3         80.6         83.0         81.8
-no read credit                          5.8          5.8          6.2          5.9
-turnaround ``twtr`` and ``trtw``        3.5          3.3          3.3          3.2
-``tccd_l``, one group                   7.6          8.2          5.9          7.6
-of which, row of the other phase        3.3          3.0          2.0          2.1
-of which, no list in another group      2.1          2.8          1.9          3.0
-of which, ``trp``, ``trc`` or ``trcd``  1.7          1.9          1.6          2.0
-row opening, ``trcd``                   0.6          0.7          0.6          0.6
-ACT waits on ``trp``, ``trc``           0.7          0.8          0.6          0.6
-======================================  ===========  ===========  ===========  ===========
+======================================  ========  =========  =========  =========
+Cause                                   Released  Attempt 4  Attempt 5  No hold
+======================================  ========  =========  =========  =========
+column command                          81.3      83.0       83.8       84.0
+no read credit                          5.8       6.2        5.9        6.3
+turnaround ``twtr`` and ``trtw``        3.5       3.3        3.3        3.3
+``tccd_l``, one group                   7.6       5.9        5.7        5.3
+of which, row of the other phase        3.3       2.0        1.8        1.3
+of which, no list in another group      2.1       1.9        1.9        1.9
+of which, ``trp``, ``trc`` or ``trcd``  1.7       1.6        1.6        1.7
+row opening, ``trcd``                   0.6       0.6        0.5        0.4
+ACT waits on ``trp``, ``trc``           0.7       0.6        0.5        0.4
+======================================  ========  =========  =========  =========
 
-What limits attempt 4:
+What limits attempt 5:
 
-- The yield gives back about one point of the three that a row of the other phase held. The rest
-  stays, because a row whose request has begun to issue is never taken, a fresh row of the other
-  phase is taken once per command of its direction, and the PRE still waits for ``tras``,
-  ``twr`` or ``trtp``.
-- A missing list in the other groups (1.7 to 3.0%) is untouched. The address map with the low
-  bank-group bit from A[0] aims at it, but that map moves the workload's stream starts off
-  A[3:0] = 0, which the workload holds fixed, so it was not run in version 1.1.
-- Read credits (about 6%) and turnarounds (about 3.3%) do not depend on the picker. With them,
-  the row and timing causes and the rest of ``tccd_l``, the least channel stays between 80.5 and
-  82.9% on the four seeds.
+- The yield gives back about half of the 3.3% that a row of the other phase held, and a yield
+  without any hold only 0.5 points more. The rest stays, because a row whose request has begun
+  to issue is never taken, and the PRE still waits for ``tras``, ``twr`` or ``trtp``.
+- A missing list in the other groups (1.7 to 2.0% with attempt 5) is untouched. The address map
+  with the low bank-group bit from A[0] aims at it, but that map moves the workload's stream
+  starts off A[3:0] = 0, which the workload holds fixed, so it was not run in version 1.1.
+- Read credits (about 6%) and turnarounds (about 3.3%) do not depend on the picker. Even the
+  yield without a hold leaves the least channel between 83.0 and 84.1%.
 
 The list-protocol model, with the yield and the ACT preference for a list of the phase that the
 RTL already has, finds a request overtaken without bound when any column command releases the
-hold. With the hold released only by a command of the taken row's direction, and a yield of a
-row that has issued always allowed, it passes at an overtaking limit of 22 with 13,880,132 states,
-the same count as at limits of 30 and 45. A limit of 15, the bound of the released rules, fails.
+hold. With attempt 4's rule it passes at overtaking limits of 22, 30 and 45 with the same
+13,880,132 states and fails at 15 and 18. With attempt 5's rule it passes at 22 with 13,954,750
+states.
 
 The model's trace became the bench test ``yield_turns`` of a second bench top,
 ``tb/mcs_policy_tb.sv``, which reuses the locked drivers and checkers
 (``TB_TOP=mcs_policy_tb TB_OPT=-O0 TB_OUT=build/policy tb/run.sh``). Two writes wait on row 1 of
 bank 0 of channel 0, while one read to row 0 of that bank, two writes to bank 4 and two reads to
 bank 8 are kept queued at ``wr_high`` 4 and ``wr_low`` 3. A write to bank 4 is sent 20 cycles
-after the one before it completes. The second write must complete within
-1,000 cycles. The RTL does not reproduce the model's unbounded overtaking, because its timers and
-phase batches differ, and the test fails on this attempt instead.
+after the one before it completes. The second write must complete within 1,000 cycles. The RTL
+does not reproduce the model's unbounded overtaking, because its timers and phase batches
+differ, and the test fails on both attempts instead.
 
-=====================================  ===========  ===============  ======
-RTL                                    Wait         Commands passed  Result
-=====================================  ===========  ===============  ======
-released (no yield)                    820          130              pass
-yield released by any command          349          57               pass
-bounded yield (attempt 4)              over 1,000   162 by then      fail
-=====================================  ===========  ===============  ======
+=====================================  =================  ===============  ======
+RTL                                    Wait (cycles)      Commands passed  Result
+=====================================  =================  ===============  ======
+released (no yield)                    820                130              pass
+yield without hold                     349                57               pass
+attempt 4                              2,000              340              fail
+attempt 5                              about 1,060        not counted      fail
+=====================================  =================  ===============  ======
 
-The first two rows ran the same traffic with a limit of 3,000 cycles, in builds with the yield
-taken out or its hold taken out by a sed script on a copy of the RTL. With the limit raised to
-3,000 the bounded yield completes the write after 2,000 cycles and 340 column commands. Each read
-to row 0 arrives while the bank is closed, and in a read phase the ACT goes to the list of the
-phase, so row 1 is never opened and every ACT restarts the ``row_wait`` count of its list. In
-the write phases the bank's hold keeps it from yielding row 0 back, because no write has reached
-the bank since its last yield. The write gets its row only when a refresh of bank 4 breaks the
-pattern. The released RTL shows the same pattern with one write to bank 4 kept queued, ``wr_high`` 3 and
-``wr_low`` 2 (1,974 cycles), so the
-restart of the ``row_wait`` count is a weakness of the released rules as well.
+The first three rows ran with a limit of 3,000 cycles, the first two in builds with the yield or
+its hold taken out by a sed script on a copy of the RTL. Attempt 5 failed at the limit of 1,000
+cycles, and its command trace shows the write at cycle 1,804, about 1,060 cycles after it was
+sent. Each read to row 0 arrives while the bank is closed, and in a read phase the ACT goes to
+the list of the phase, so row 1 is opened only rarely and every ACT restarts the ``row_wait``
+count of its list. With attempt 4 the hold also keeps the bank from yielding row 0 back in the
+write phases, and the write gets its row only when a refresh of bank 4 breaks the pattern. The
+released RTL shows the same pattern with one write to bank 4 kept queued, ``wr_high`` 3 and
+``wr_low`` 2 (1,974 cycles), so the restart of the ``row_wait`` count is a weakness of the
+released rules as well.

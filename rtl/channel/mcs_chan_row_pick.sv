@@ -119,10 +119,12 @@ module mcs_chan_row_pick #(
   // A bank whose open row holds only lists of the other phase yields to a
   // waiting list of the phase. A row that has had no column command since
   // its ACT is taken only if the bank has issued a command of that row's
-  // direction since its last yield. Otherwise two phases that keep turning
-  // open such a row and take it again before it issues, and a request is
-  // overtaken without bound.
-  assign yield_wanted = precharge_ready & bank_yields & (served_q | ~yield_hold_q);
+  // direction since its last yield, or if the phase takes back what that
+  // yield took from it. Otherwise two phases that keep turning open such a
+  // row and take it again before it issues, and a request is overtaken
+  // without bound. Taking back keeps the hold.
+  assign yield_wanted = precharge_ready & bank_yields
+                        & (served_q | ~yield_hold_q | ~(yield_from_q ^ {16{write_phase}}));
   assign pre_wanted = (precharge_ready & (closing_q | (~bank_has_open & (bank_has_waiting | refresh_hold)))) | yield_wanted;
   assign pre_want = |pre_wanted;
 
@@ -145,7 +147,7 @@ module mcs_chan_row_pick #(
       for (int b = 0; b < 16; b++) begin
         if (pick_go && pick_banks[b] && yield_from_q[b] == write_phase)
           yield_hold_q[b] <= 1'b0;
-        else if (pre_go && yield_q && bank_q == 4'(b)) begin
+        else if (pre_go && yield_q && bank_q == 4'(b) && !yield_hold_q[b]) begin
           yield_hold_q[b] <= 1'b1;
           yield_from_q[b] <= !write_phase;
         end
