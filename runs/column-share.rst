@@ -181,3 +181,17 @@ write phases, and the write gets its row only when a refresh of bank 4 breaks th
 released RTL shows the same pattern with one write to bank 4 kept queued, ``wr_high`` 3 and
 ``wr_low`` 2 (1,974 cycles), so the restart of the ``row_wait`` count is a weakness of the
 released rules as well.
+
+Of the gate to layout, these ran on attempt 5 (commit ``2ee1bd7``):
+
+- ``signoff run signoff/habanera_mcs.toml --only bench`` and ``--only lock,design``, and the same
+  for ``signoff/mcs_channel.toml``, passed at both levels (16 and 15 bench items), with
+  ``bench_idle_latency_cycles`` at 7. ``signoff lock`` says LOCK PASS.
+- ``make model`` passed. Request lists mutant 7, the hold taken out, fails at the overtaking
+  limit of 22 (``a request is overtaken without limit``, 10,903,635 states). Mutants 1 to 6 of
+  that model were not run again at the new limit of 22, and mutants 2, 4 and 5 rely on it.
+- ``make review-tests`` fails on one of 27 outcomes. In ``review_c6`` the yield closes bank 2
+  eight cycles after the read list was taken, before ``row_wait``, so the case is no longer set
+  up (``channel 0 bank 2 closed 8 cycles after the read list was taken, before row_wait``). The
+  case needs a setup that the yield leaves alone, or the yield must wait for it.
+- Coverage and mutants at both levels were not run, because the share is below the gate.
