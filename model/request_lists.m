@@ -107,6 +107,7 @@ type
     open : boolean;
     row : row_index;
     served : boolean;                -- a column command since the activate
+    ahead : boolean;                 -- activated for the other phase, not yet served
   end;
 
   -- REFERENCE RECORDS
@@ -242,6 +243,20 @@ begin
   end;
 end;
 
+-- A row opened ahead for one direction, and still unused, can be taken by
+-- a list of the other direction when no list of that direction is on it.
+function taken_ahead(bank : bank_index; dir : direction) : boolean;
+begin
+  if !banks[bank].open then
+    return false;
+  end;
+  return banks[bank].ahead &
+         !exists group : group_id do
+           groups[group].valid & groups[group].bank = bank &
+           groups[group].row = banks[bank].row & groups[group].head_dir = dir
+         end;
+end;
+
 function row_open_for(group : group_id) : boolean;
 var
   bank : bank_index;
@@ -264,7 +279,8 @@ begin
     return true;
   end;
   return banks[bank].row != groups[group].row &
-         (!row_holds_list(bank, banks[bank].row) | closing(bank));
+         (!row_holds_list(bank, banks[bank].row) | closing(bank) |
+          taken_ahead(bank, groups[group].head_dir));
 end;
 
 function timers_allow(dir : direction) : boolean;
@@ -691,18 +707,28 @@ begin
       banks[bank].open := false;
       undefine banks[bank].row;
       undefine banks[bank].served;
+      undefine banks[bank].ahead;
     end;
   end;
-  for index : order_index do
-    if !row_command & age_order[index].valid then
-      group := age_order[index].group;
-      if !banks[groups[group].bank].open & bank_free_for(group) then
-        row_command := true;
-        banks[groups[group].bank].open := true;
-        banks[groups[group].bank].row := groups[group].row;
-        banks[groups[group].bank].served := false;
-        undefine reserved[groups[group].bank];
-        reserved[groups[group].bank].valid := false;
+  -- The activate goes to the oldest list of the phase first, as in the
+  -- RTL. A row opened ahead would otherwise go back to the older list of
+  -- the other phase every time the phase takes it.
+  for pass := 0 to 1 do
+    for index : order_index do
+      if !row_command & age_order[index].valid then
+        group := age_order[index].group;
+        if !banks[groups[group].bank].open & bank_free_for(group) &
+           (pass = 1 | groups[group].head_dir = phase | reserved[groups[group].bank].valid | MUTATION = 8) then
+          row_command := true;
+          cover "row opened ahead" groups[group].head_dir != phase & !reserved[groups[group].bank].valid;
+          banks[groups[group].bank].ahead := (groups[group].head_dir != phase & !reserved[groups[group].bank].valid) |
+                                             MUTATION = 7;
+          banks[groups[group].bank].open := true;
+          banks[groups[group].bank].row := groups[group].row;
+          banks[groups[group].bank].served := false;
+          undefine reserved[groups[group].bank];
+          reserved[groups[group].bank].valid := false;
+        end;
       end;
     end;
   end;
@@ -714,6 +740,18 @@ begin
         banks[bank].open := false;
         undefine banks[bank].row;
         undefine banks[bank].served;
+        undefine banks[bank].ahead;
+      elsif taken_ahead(bank, phase) &
+            exists other : group_id do
+              groups[other].valid & groups[other].bank = bank & groups[other].head_dir = phase &
+              groups[other].row != banks[bank].row
+            end then
+        cover "row opened ahead taken by the phase" true;
+        row_command := true;
+        banks[bank].open := false;
+        undefine banks[bank].row;
+        undefine banks[bank].served;
+        undefine banks[bank].ahead;
       end;
     end;
   end;
@@ -808,6 +846,7 @@ begin
     batch := batch - 1;
   end;
   banks[bank].served := true;
+  banks[bank].ahead := banks[bank].ahead & MUTATION = 9;
   last_dir := word.dir;
   last_bank := bank;
   turnaround := TURNAROUND;

@@ -33,6 +33,12 @@ package mcs_loss_pkg;
   longint behind_tccd [8][NUM_CAUSES];  // for tccd_l cycles, the nearest list of another group
   longint window_cycles [8];
 
+  // Row conflicts of the nearest list in tccd_l cycles, by what holds the open row
+  localparam int HELD_BY_PHASE = 0;
+  localparam int HELD_BY_OTHER_PHASE = 1;
+  localparam int HELD_BY_NOTHING = 2;
+  longint conflict_holder [8][3];
+
   function automatic string cause_name(int cause);
     case (cause)
       PICKED: return "column command";
@@ -124,6 +130,31 @@ module mcs_loss_probe #(
     return ROW_SLOT;
   endfunction
 
+  // What holds the open row of the nearest conflicting list
+  function automatic int conflict_kind(logic [ROW_GROUPS-1:0] phase_lists);
+    logic [3:0] bank;
+    bit found = 0;
+    bit phase_held = 0;
+    bit other_held = 0;
+    for (int i = 0; i < ROW_GROUPS; i++) begin
+      if (!found && phase_lists[i] && list_stage(i) == ROW_CONFLICT) begin
+        found = 1;
+        bank = list_bank[i];
+      end
+    end
+    for (int i = 0; i < ROW_GROUPS; i++) begin
+      if (found && list_valid[i] && list_open[i] && list_bank[i] == bank) begin
+        if (phase_lists[i])
+          phase_held = 1;
+        else
+          other_held = 1;
+      end
+    end
+    if (phase_held) return HELD_BY_PHASE;
+    if (other_held) return HELD_BY_OTHER_PHASE;
+    return HELD_BY_NOTHING;
+  endfunction
+
   function automatic int cycle_cause();
     logic [ROW_GROUPS-1:0] phase_lists;
     int best;
@@ -154,6 +185,8 @@ module mcs_loss_probe #(
         end
       end
       behind_tccd[channel][other]++;
+      if (other == ROW_CONFLICT)
+        conflict_holder[channel][conflict_kind(phase_lists)]++;
     end
     return best;
   endfunction
@@ -191,6 +224,19 @@ module mcs_loss_table;
         line = $sformatf("LOSSES %-42s", cause_name(cause));
         for (int n = 0; n < 8; n++)
           line = {line, $sformatf(" %5.1f", 100.0 * real'(behind_tccd[n][cause]) / real'(window_cycles[n]))};
+        $display("%s", line);
+      end
+      $display("LOSSES row conflicts behind tccd_l by what holds the open row");
+      for (int kind = 0; kind < 3; kind++) begin
+        string holder;
+        case (kind)
+          HELD_BY_PHASE: holder = "lists of the phase";
+          HELD_BY_OTHER_PHASE: holder = "lists of the other phase only";
+          default: holder = "no list";
+        endcase
+        line = $sformatf("LOSSES %-42s", holder);
+        for (int n = 0; n < 8; n++)
+          line = {line, $sformatf(" %5.1f", 100.0 * real'(conflict_holder[n][kind]) / real'(window_cycles[n]))};
         $display("%s", line);
       end
       line = $sformatf("LOSSES %-42s", "window cycles");

@@ -17,11 +17,16 @@ module mcs_chan_row_pick #(
   input  logic [ROW_GROUPS-1:0][13:0]           list_row,
   input  logic [ROW_GROUPS-1:0]                 list_write,
   input  logic [ROW_GROUPS-1:0]                 list_starved,
+  input  logic [ROW_GROUPS-1:0]                 list_begun,
   input  logic [ROW_GROUPS-1:0][ROW_GROUPS-1:0] list_ahead,
   input  logic [15:0]                           bank_has_open,
   input  logic [15:0]                           bank_has_waiting,
   input  logic [15:0]                           bank_has_starved,
   input  logic [15:0]                           bank_has_fresh,
+  input  logic [15:0]                           bank_has_open_phase,
+  input  logic [15:0]                           bank_has_waiting_phase,
+  input  logic                                  pick_go,
+  input  logic [15:0]                           pick_banks,
 
   input  logic [15:0]                           bank_open,
   input  logic [15:0]                           activate_ready_next,
@@ -36,6 +41,7 @@ module mcs_chan_row_pick #(
 
   output logic [15:0]                           bank_closing,  // column commands stopped, PRE follows
   output logic [15:0]                           bank_closing_next,
+  output logic [15:0]                           bank_ahead,    // open row activated for the other phase, not yet used
   output logic                                  act_go,
   output logic [ROW_GROUPS-1:0]                 act_list,
   output logic [3:0]                            act_bank,
@@ -61,6 +67,9 @@ module mcs_chan_row_pick #(
   logic [15:0]           closing_q;
   logic [15:0]           refresh_select;
   logic [15:0]           pre_wanted;
+  logic [15:0]           ahead_q;
+  logic [15:0]           act_banks;        // one-hot bank of the issuing ACT
+  logic                  act_ahead;
   logic [15:0]           bank_act_ok_next;
   logic [ROW_GROUPS-1:0] act_ok_q;         // the list's bank could take an ACT
   logic [ROW_GROUPS-1:0] act_candidates;
@@ -105,10 +114,32 @@ module mcs_chan_row_pick #(
   // REFPB
   assign refpb_want = refresh_due && refresh_ready[refresh_bank];
 
+  // ROWS OPENED AHEAD
+  // An ACT for a list of the other phase opens its row ahead of that
+  // phase. Until the row has a column command, a list of the current phase
+  // may take the bank from it. A row opened in its own phase, for a starved
+  // list or for a head request that has begun is never taken, so two
+  // phases cannot pass one bank back and forth without using it.
+  assign act_banks = act_go ? 16'(1) << act_bank : '0;
+  assign act_ahead = |(list_q & (list_write ^ {ROW_GROUPS{write_phase}}) & ~list_starved & ~list_begun);
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      ahead_q <= '0;
+    else
+      ahead_q <= (ahead_q & ~close_bank & ~(pick_go ? pick_banks : '0) & ~act_banks)
+                 | (act_ahead ? act_banks : '0);
+  end
+
+  assign bank_ahead = ahead_q;
+
   // PRE
   // A bank is closed for a refresh or a starved list, or when its open row
-  // has no list left and another list or the refresh waits on the bank.
-  assign pre_wanted = precharge_ready & (closing_q | (~bank_has_open & (bank_has_waiting | refresh_hold)));
+  // has no list left and another list or the refresh waits on the bank. A
+  // row opened ahead that holds no list of the phase is closed for a list
+  // of the phase that waits on the bank.
+  assign pre_wanted = precharge_ready & (closing_q | (~bank_has_open & (bank_has_waiting | refresh_hold))
+                                         | (ahead_q & ~bank_has_open_phase & bank_has_waiting_phase));
   assign pre_want = |pre_wanted;
 
   always_comb begin

@@ -39,6 +39,7 @@ module mcs_chan_table #(
   input  logic [15:0]                       bank_open,
   input  logic [15:0][13:0]                 open_row,
   input  logic [15:0]                       bank_closing,
+  input  logic [15:0]                       bank_ahead,      // open row was activated for the other phase and has not issued
   input  logic                              write_phase,
   input  logic [9:0]                        cfg_row_wait,
 
@@ -52,11 +53,14 @@ module mcs_chan_table #(
   output logic [ROW_GROUPS-1:0]             list_pending,    // head waits for its link
   output logic [ROW_GROUPS-1:0]             list_open,
   output logic [ROW_GROUPS-1:0]             list_starved,
+  output logic [ROW_GROUPS-1:0]             list_begun,      // head request has issued part of its sectors
   output logic [ROW_GROUPS-1:0][ROW_GROUPS-1:0] list_ahead,  // [i][j]: list j is older than list i
   output logic [15:0]                       bank_has_open,
   output logic [15:0]                       bank_has_waiting,
   output logic [15:0]                       bank_has_starved,
   output logic [15:0]                       bank_has_fresh,  // open row of the phase has not completed a request yet
+  output logic [15:0]                       bank_has_open_phase,
+  output logic [15:0]                       bank_has_waiting_phase,
   output logic                              could_read,
   output logic                              could_write,
   output logic                              rescue_read,     // a starved list got its row and has not issued
@@ -78,6 +82,7 @@ module mcs_chan_table #(
   logic [ROW_GROUPS-1:0]             open_q;
   logic [ROW_GROUPS-1:0][9:0]        wait_q;
   logic [ROW_GROUPS-1:0]             rescued_q;
+  logic [ROW_GROUPS-1:0]             begun_q;
   logic [ROW_GROUPS-1:0]             fresh_q;
   logic [ROW_GROUPS-1:0]             read_held_q;      // a read joined the list since it started
   logic [ROW_GROUPS-1:0]             served_q;         // list whose head request completed last cycle
@@ -104,6 +109,10 @@ module mcs_chan_table #(
   logic [15:0]                       bank_could_open;
   logic [15:0]                       bank_has_waiting_read;
   logic [15:0]                       bank_has_waiting_write;
+  logic [15:0]                       bank_has_open_read;
+  logic [15:0]                       bank_has_open_write;
+  logic [15:0]                       bank_could_read;
+  logic [15:0]                       bank_could_write;
   logic [ROW_GROUPS-1:0][15:0]       bank_select;
 
   // MATCH
@@ -283,6 +292,17 @@ module mcs_chan_table #(
         rescued_q[i] <= 1'b0;
     end
 
+    // A head request that has begun keeps its row against a list of the
+    // other phase, even after a refresh has closed the row in between.
+    always_ff @(posedge clk) begin
+      if (reset)
+        begun_q[i] <= 1'b0;
+      else if (restart || unlink)
+        begun_q[i] <= 1'b0;
+      else if (pick)
+        begun_q[i] <= 1'b1;
+    end
+
     // Request key
     // The reserved free entry loads every request key, so its clock enable
     // is a flop. The key counts only once the entry is valid.
@@ -396,6 +416,8 @@ module mcs_chan_table #(
     bank_has_waiting = '0;
     bank_has_waiting_read = '0;
     bank_has_waiting_write = '0;
+    bank_has_open_read = '0;
+    bank_has_open_write = '0;
     bank_has_starved = '0;
     bank_has_fresh = '0;
     for (int i = 0; i < ROW_GROUPS; i++) begin
@@ -403,21 +425,30 @@ module mcs_chan_table #(
       bank_has_waiting |= {16{valid_q[i] && !open_q[i]}} & bank_select[i];
       bank_has_waiting_read |= {16{valid_q[i] && !open_q[i] && !write_q[i]}} & bank_select[i];
       bank_has_waiting_write |= {16{valid_q[i] && !open_q[i] && write_q[i]}} & bank_select[i];
+      bank_has_open_read |= {16{valid_q[i] && open_q[i] && !write_q[i]}} & bank_select[i];
+      bank_has_open_write |= {16{valid_q[i] && open_q[i] && write_q[i]}} & bank_select[i];
       bank_has_starved |= {16{list_starved[i]}} & bank_select[i];
       bank_has_fresh |= {16{fresh_q[i] && write_q[i] == write_phase}} & bank_select[i];
     end
   end
+
+  assign bank_has_open_phase = write_phase ? bank_has_open_write : bank_has_open_read;
+  assign bank_has_waiting_phase = write_phase ? bank_has_waiting_write : bank_has_waiting_read;
 
   // A list could issue when its row is open or its bank is closed or about
   // to close. A list being created this cycle counts too, so a request to
   // an idle channel turns the phase without a lost cycle.
   // The waiting lists are summed by bank and direction first, so the bank
   // state meets them once per bank instead of once per list.
+  // A row opened ahead for one direction counts as closable for the other,
+  // because its direction's phase precharges it for a waiting list.
   assign bank_could_open = ~bank_open | ~bank_has_open | bank_closing;
-  assign could_read = (|(valid_q & open_q & ~write_q)) || (|(bank_could_open & bank_has_waiting_read))
-                      || (insert_new_any && !stage_write && (open_at_insert || bank_could_open[stage_bank]));
-  assign could_write = (|(valid_q & open_q & write_q)) || (|(bank_could_open & bank_has_waiting_write))
-                       || (insert_new_any && stage_write && (open_at_insert || bank_could_open[stage_bank]));
+  assign bank_could_read = bank_could_open | (bank_ahead & ~bank_has_open_read);
+  assign bank_could_write = bank_could_open | (bank_ahead & ~bank_has_open_write);
+  assign could_read = (|(valid_q & open_q & ~write_q)) || (|(bank_could_read & bank_has_waiting_read))
+                      || (insert_new_any && !stage_write && (open_at_insert || bank_could_read[stage_bank]));
+  assign could_write = (|(valid_q & open_q & write_q)) || (|(bank_could_write & bank_has_waiting_write))
+                       || (insert_new_any && stage_write && (open_at_insert || bank_could_write[stage_bank]));
 
   // OUTPUTS
   assign list_valid = valid_q;
@@ -428,6 +459,7 @@ module mcs_chan_table #(
   assign list_mask = mask_q;
   assign list_pending = pending_q;
   assign list_open = open_q;
+  assign list_begun = begun_q;
   assign table_empty = !(|valid_q);
   // Only a list that has held nothing but writes can drain in a write phase
   // and free an entry for the waiting request.

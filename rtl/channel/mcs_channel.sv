@@ -218,6 +218,10 @@ module mcs_channel #(
   logic [15:0]                           bank_has_waiting;
   logic [15:0]                           bank_has_starved;
   logic [15:0]                           bank_has_fresh;
+  logic [15:0]                           bank_has_open_phase;
+  logic [15:0]                           bank_has_waiting_phase;
+  logic [15:0]                           bank_ahead;
+  logic [ROW_GROUPS-1:0]                 list_begun;
   logic                                  could_read;
   logic                                  could_write;
   logic                                  rescue_read;
@@ -266,6 +270,7 @@ module mcs_channel #(
     .bank_open        (bank_open),
     .open_row         (open_row),
     .bank_closing     (bank_closing),
+    .bank_ahead       (bank_ahead),
     .write_phase      (write_phase),
     .cfg_row_wait     (row_wait_q),
     .list_valid       (list_valid),
@@ -278,11 +283,14 @@ module mcs_channel #(
     .list_pending     (list_pending),
     .list_open        (list_open),
     .list_starved     (list_starved),
+    .list_begun       (list_begun),
     .list_ahead       (list_ahead),
     .bank_has_open    (bank_has_open),
     .bank_has_waiting (bank_has_waiting),
     .bank_has_starved (bank_has_starved),
     .bank_has_fresh   (bank_has_fresh),
+    .bank_has_open_phase (bank_has_open_phase),
+    .bank_has_waiting_phase (bank_has_waiting_phase),
     .could_read       (could_read),
     .could_write      (could_write),
     .rescue_read      (rescue_read),
@@ -497,11 +505,16 @@ module mcs_channel #(
     .list_row              (list_row),
     .list_write            (list_write),
     .list_starved          (list_starved),
+    .list_begun            (list_begun),
     .list_ahead            (list_ahead),
     .bank_has_open         (bank_has_open),
     .bank_has_waiting      (bank_has_waiting),
     .bank_has_starved      (bank_has_starved),
     .bank_has_fresh        (bank_has_fresh),
+    .bank_has_open_phase   (bank_has_open_phase),
+    .bank_has_waiting_phase (bank_has_waiting_phase),
+    .pick_go               (pick_go),
+    .pick_banks            (pick_banks),
     .bank_open             (bank_open),
     .activate_ready_next   (activate_ready_next),
     .refresh_ready         (refresh_ready),
@@ -513,6 +526,7 @@ module mcs_channel #(
     .refresh_hold_next     (refresh_hold_next),
     .bank_closing          (bank_closing),
     .bank_closing_next     (bank_closing_next),
+    .bank_ahead            (bank_ahead),
     .act_go                (act_go),
     .act_list              (act_list),
     .act_bank              (act_bank),
