@@ -13,7 +13,7 @@ const
   RD_STARVE : 2;
   ROW_WAIT : 1;
   TURNAROUND : 2;
-  OVERTAKE_LIMIT : 15;
+  OVERTAKE_LIMIT : 16;
   IDLE_LIMIT : 8;
   MUTATION : 0;                     -- 0 is the design, see README.rst
 
@@ -107,7 +107,7 @@ type
     open : boolean;
     row : row_index;
     served : boolean;                -- a column command since the activate
-    ahead : boolean;                 -- activated for the other phase, not yet served
+    held : boolean;                  -- opened for its own phase, not yet served
   end;
 
   -- REFERENCE RECORDS
@@ -243,14 +243,14 @@ begin
   end;
 end;
 
--- A row opened ahead for one direction, and still unused, can be taken by
--- a list of the other direction when no list of that direction is on it.
-function taken_ahead(bank : bank_index; dir : direction) : boolean;
+-- An open row without a hold can be taken by a list of a direction that
+-- has no list on it.
+function taken_by(bank : bank_index; dir : direction) : boolean;
 begin
   if !banks[bank].open then
     return false;
   end;
-  return banks[bank].ahead &
+  return !banks[bank].held &
          !exists group : group_id do
            groups[group].valid & groups[group].bank = bank &
            groups[group].row = banks[bank].row & groups[group].head_dir = dir
@@ -280,7 +280,7 @@ begin
   end;
   return banks[bank].row != groups[group].row &
          (!row_holds_list(bank, banks[bank].row) | closing(bank) |
-          taken_ahead(bank, groups[group].head_dir));
+          taken_by(bank, groups[group].head_dir));
 end;
 
 function timers_allow(dir : direction) : boolean;
@@ -707,7 +707,7 @@ begin
       banks[bank].open := false;
       undefine banks[bank].row;
       undefine banks[bank].served;
-      undefine banks[bank].ahead;
+      undefine banks[bank].held;
     end;
   end;
   -- The activate goes to the oldest list of the phase first, as in the
@@ -721,8 +721,8 @@ begin
            (pass = 1 | groups[group].head_dir = phase | reserved[groups[group].bank].valid | MUTATION = 8) then
           row_command := true;
           cover "row opened ahead" groups[group].head_dir != phase & !reserved[groups[group].bank].valid;
-          banks[groups[group].bank].ahead := (groups[group].head_dir != phase & !reserved[groups[group].bank].valid) |
-                                             MUTATION = 7;
+          banks[groups[group].bank].held := (groups[group].head_dir = phase | reserved[groups[group].bank].valid) &
+                                            MUTATION != 7;
           banks[groups[group].bank].open := true;
           banks[groups[group].bank].row := groups[group].row;
           banks[groups[group].bank].served := false;
@@ -740,18 +740,18 @@ begin
         banks[bank].open := false;
         undefine banks[bank].row;
         undefine banks[bank].served;
-        undefine banks[bank].ahead;
-      elsif taken_ahead(bank, phase) &
+        undefine banks[bank].held;
+      elsif taken_by(bank, phase) &
             exists other : group_id do
               groups[other].valid & groups[other].bank = bank & groups[other].head_dir = phase &
               groups[other].row != banks[bank].row
             end then
-        cover "row opened ahead taken by the phase" true;
+        cover "row of the other phase taken by the phase" true;
         row_command := true;
         banks[bank].open := false;
         undefine banks[bank].row;
         undefine banks[bank].served;
-        undefine banks[bank].ahead;
+        undefine banks[bank].held;
       end;
     end;
   end;
@@ -846,7 +846,7 @@ begin
     batch := batch - 1;
   end;
   banks[bank].served := true;
-  banks[bank].ahead := banks[bank].ahead & MUTATION = 9;
+  banks[bank].held := false;
   last_dir := word.dir;
   last_bank := bank;
   turnaround := TURNAROUND;

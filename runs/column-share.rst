@@ -67,3 +67,28 @@ row opening           1.4 - 2.1   ``trcd``, ``trp`` and ``trc`` of rows opened o
 The credit loss and the turnarounds, about 9% together, do not depend on the picker. Reaching
 85% needs most of the ``tccd_l`` loss back without more lists, which none of the three attempts
 gave. The miss stays listed in ``signoff/pending`` as ``bench_col_util_min_pct``.
+
+Version 1.1 attempts
+--------------------
+
+Baseline at commit ``c9d0a1e``: 80.6% (default seed), 80.5%, 80.0% and 79.8% (seeds 1 to 3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 15 45
+
+   * - Attempt
+     - Change
+     - Least share
+     - Outcome
+   * - 4
+     - Open rows ahead. A list of the phase may take a bank whose open row holds only a list of
+       the other phase, unless that row was opened for its own phase and has not issued, or its
+       head request has begun
+     - 80.9% (default seed), 80.8%, 80.4%, 81.3% (seeds 1 to 3)
+     - Miss, gain inside the spread of the seeds. The list-protocol model passes only with the
+       overtaking bound raised from 15 to 16. Sign-off's bench was not run.
+
+In the ``tccd_l`` cycles the rows held by the other phase still cost 2.0 to 2.9% of the window.
+Most of them hold a head request that has begun, which the scoreboard forbids closing before
+``row_wait``.

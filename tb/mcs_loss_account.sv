@@ -37,7 +37,11 @@ package mcs_loss_pkg;
   localparam int HELD_BY_PHASE = 0;
   localparam int HELD_BY_OTHER_PHASE = 1;
   localparam int HELD_BY_NOTHING = 2;
-  longint conflict_holder [8][3];
+  localparam int HELD_BEGUN = 3;      // other phase, its head request has begun
+  localparam int HELD_UNUSED = 4;     // other phase, opened in its phase and not used yet
+  localparam int HELD_TIMERS = 5;     // other phase, tras, twr or trtp not yet passed
+  localparam int HOLDER_KINDS = 6;
+  longint conflict_holder [8][HOLDER_KINDS];
 
   function automatic string cause_name(int cause);
     case (cause)
@@ -94,7 +98,10 @@ module mcs_loss_probe #(
   input logic [15:0]                    closing,
   input logic [15:0]                    precharging,
   input logic [15:0]                    refresh_hold,
-  input logic                           row_issue
+  input logic                           row_issue,
+  input logic [ROW_GROUPS-1:0]          list_begun,
+  input logic [15:0]                    row_held,
+  input logic [15:0]                    precharge_ready
 );
 
   import mcs_loss_pkg::*;
@@ -136,6 +143,7 @@ module mcs_loss_probe #(
     bit found = 0;
     bit phase_held = 0;
     bit other_held = 0;
+    bit begun = 0;
     for (int i = 0; i < ROW_GROUPS; i++) begin
       if (!found && phase_lists[i] && list_stage(i) == ROW_CONFLICT) begin
         found = 1;
@@ -148,9 +156,14 @@ module mcs_loss_probe #(
           phase_held = 1;
         else
           other_held = 1;
+        if (list_begun[i])
+          begun = 1;
       end
     end
     if (phase_held) return HELD_BY_PHASE;
+    if (other_held && begun) return HELD_BEGUN;
+    if (other_held && row_held[bank]) return HELD_UNUSED;
+    if (other_held && !precharge_ready[bank]) return HELD_TIMERS;
     if (other_held) return HELD_BY_OTHER_PHASE;
     return HELD_BY_NOTHING;
   endfunction
@@ -227,11 +240,14 @@ module mcs_loss_table;
         $display("%s", line);
       end
       $display("LOSSES row conflicts behind tccd_l by what holds the open row");
-      for (int kind = 0; kind < 3; kind++) begin
+      for (int kind = 0; kind < HOLDER_KINDS; kind++) begin
         string holder;
         case (kind)
           HELD_BY_PHASE: holder = "lists of the phase";
-          HELD_BY_OTHER_PHASE: holder = "lists of the other phase only";
+          HELD_BY_OTHER_PHASE: holder = "other phase, row could be taken";
+          HELD_BEGUN: holder = "other phase, head request begun";
+          HELD_UNUSED: holder = "other phase, held until first command";
+          HELD_TIMERS: holder = "other phase, tras, twr or trtp";
           default: holder = "no list";
         endcase
         line = $sformatf("LOSSES %-42s", holder);
@@ -276,7 +292,10 @@ bind mcs_channel mcs_loss_probe #(
   .closing         (bank_closing),
   .precharging     (u_row_pick.precharging_q),
   .refresh_hold    (refresh_hold),
-  .row_issue       (u_row_pick.issue_q)
+  .row_issue       (u_row_pick.issue_q),
+  .list_begun      (list_begun),
+  .row_held        (u_row_pick.held_q),
+  .precharge_ready (precharge_ready)
 );
 
 bind habanera_mcs_tb mcs_loss_table u_loss_table ();

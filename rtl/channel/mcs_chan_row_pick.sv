@@ -25,6 +25,7 @@ module mcs_chan_row_pick #(
   input  logic [15:0]                           bank_has_fresh,
   input  logic [15:0]                           bank_has_open_phase,
   input  logic [15:0]                           bank_has_waiting_phase,
+  input  logic [15:0]                           bank_has_begun,
   input  logic                                  pick_go,
   input  logic [15:0]                           pick_banks,
 
@@ -41,7 +42,7 @@ module mcs_chan_row_pick #(
 
   output logic [15:0]                           bank_closing,  // column commands stopped, PRE follows
   output logic [15:0]                           bank_closing_next,
-  output logic [15:0]                           bank_ahead,    // open row activated for the other phase, not yet used
+  output logic [15:0]                           bank_yield,    // open row may be taken by the other direction
   output logic                                  act_go,
   output logic [ROW_GROUPS-1:0]                 act_list,
   output logic [3:0]                            act_bank,
@@ -67,7 +68,7 @@ module mcs_chan_row_pick #(
   logic [15:0]           closing_q;
   logic [15:0]           refresh_select;
   logic [15:0]           pre_wanted;
-  logic [15:0]           ahead_q;
+  logic [15:0]           held_q;           // row opened for its own phase and not yet used
   logic [15:0]           act_banks;        // one-hot bank of the issuing ACT
   logic                  act_ahead;
   logic [15:0]           bank_act_ok_next;
@@ -114,32 +115,33 @@ module mcs_chan_row_pick #(
   // REFPB
   assign refpb_want = refresh_due && refresh_ready[refresh_bank];
 
-  // ROWS OPENED AHEAD
-  // An ACT for a list of the other phase opens its row ahead of that
-  // phase. Until the row has a column command, a list of the current phase
-  // may take the bank from it. A row opened in its own phase, for a starved
-  // list or for a head request that has begun is never taken, so two
-  // phases cannot pass one bank back and forth without using it.
+  // ROWS TAKEN BY THE PHASE
+  // An open row whose list is of the other phase may be taken by a list of
+  // the phase that waits on the bank. A row opened for a list of its own
+  // phase, for a starved list or for a head request that has begun is held
+  // until its first column command, so two phases cannot pass one bank
+  // back and forth without using it. A row opened ahead for the other
+  // phase gets no hold.
   assign act_banks = act_go ? 16'(1) << act_bank : '0;
   assign act_ahead = |(list_q & (list_write ^ {ROW_GROUPS{write_phase}}) & ~list_starved & ~list_begun);
 
   always_ff @(posedge clk) begin
     if (reset)
-      ahead_q <= '0;
+      held_q <= '0;
     else
-      ahead_q <= (ahead_q & ~close_bank & ~(pick_go ? pick_banks : '0) & ~act_banks)
-                 | (act_ahead ? act_banks : '0);
+      held_q <= (held_q & ~close_bank & ~(pick_go ? pick_banks : '0) & ~act_banks)
+                | (act_ahead ? '0 : act_banks);
   end
 
-  assign bank_ahead = ahead_q;
+  assign bank_yield = bank_open & ~held_q;
 
   // PRE
   // A bank is closed for a refresh or a starved list, or when its open row
-  // has no list left and another list or the refresh waits on the bank. A
-  // row opened ahead that holds no list of the phase is closed for a list
-  // of the phase that waits on the bank.
+  // has no list left and another list or the refresh waits on the bank.
+  // A row without a hold whose list is of the other phase and has not
+  // begun a request is closed for a list of the phase that waits on it.
   assign pre_wanted = precharge_ready & (closing_q | (~bank_has_open & (bank_has_waiting | refresh_hold))
-                                         | (ahead_q & ~bank_has_open_phase & bank_has_waiting_phase));
+                                         | (bank_yield & ~bank_has_begun & ~bank_has_open_phase & bank_has_waiting_phase));
   assign pre_want = |pre_wanted;
 
   always_comb begin

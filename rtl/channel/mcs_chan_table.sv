@@ -39,7 +39,7 @@ module mcs_chan_table #(
   input  logic [15:0]                       bank_open,
   input  logic [15:0][13:0]                 open_row,
   input  logic [15:0]                       bank_closing,
-  input  logic [15:0]                       bank_ahead,      // open row was activated for the other phase and has not issued
+  input  logic [15:0]                       bank_yield,      // open row may be taken by the other direction
   input  logic                              write_phase,
   input  logic [9:0]                        cfg_row_wait,
 
@@ -61,6 +61,7 @@ module mcs_chan_table #(
   output logic [15:0]                       bank_has_fresh,  // open row of the phase has not completed a request yet
   output logic [15:0]                       bank_has_open_phase,
   output logic [15:0]                       bank_has_waiting_phase,
+  output logic [15:0]                       bank_has_begun,  // open row holds a head request that has begun
   output logic                              could_read,
   output logic                              could_write,
   output logic                              rescue_read,     // a starved list got its row and has not issued
@@ -418,6 +419,7 @@ module mcs_chan_table #(
     bank_has_waiting_write = '0;
     bank_has_open_read = '0;
     bank_has_open_write = '0;
+    bank_has_begun = '0;
     bank_has_starved = '0;
     bank_has_fresh = '0;
     for (int i = 0; i < ROW_GROUPS; i++) begin
@@ -427,6 +429,7 @@ module mcs_chan_table #(
       bank_has_waiting_write |= {16{valid_q[i] && !open_q[i] && write_q[i]}} & bank_select[i];
       bank_has_open_read |= {16{valid_q[i] && open_q[i] && !write_q[i]}} & bank_select[i];
       bank_has_open_write |= {16{valid_q[i] && open_q[i] && write_q[i]}} & bank_select[i];
+      bank_has_begun |= {16{valid_q[i] && open_q[i] && begun_q[i]}} & bank_select[i];
       bank_has_starved |= {16{list_starved[i]}} & bank_select[i];
       bank_has_fresh |= {16{fresh_q[i] && write_q[i] == write_phase}} & bank_select[i];
     end
@@ -440,11 +443,11 @@ module mcs_chan_table #(
   // an idle channel turns the phase without a lost cycle.
   // The waiting lists are summed by bank and direction first, so the bank
   // state meets them once per bank instead of once per list.
-  // A row opened ahead for one direction counts as closable for the other,
-  // because its direction's phase precharges it for a waiting list.
+  // A row that the row picker lets the other direction take counts as
+  // closable for that direction.
   assign bank_could_open = ~bank_open | ~bank_has_open | bank_closing;
-  assign bank_could_read = bank_could_open | (bank_ahead & ~bank_has_open_read);
-  assign bank_could_write = bank_could_open | (bank_ahead & ~bank_has_open_write);
+  assign bank_could_read = bank_could_open | (bank_yield & ~bank_has_begun & ~bank_has_open_read);
+  assign bank_could_write = bank_could_open | (bank_yield & ~bank_has_begun & ~bank_has_open_write);
   assign could_read = (|(valid_q & open_q & ~write_q)) || (|(bank_could_read & bank_has_waiting_read))
                       || (insert_new_any && !stage_write && (open_at_insert || bank_could_read[stage_bank]));
   assign could_write = (|(valid_q & open_q & write_q)) || (|(bank_could_write & bank_has_waiting_write))

@@ -220,7 +220,8 @@ module mcs_channel #(
   logic [15:0]                           bank_has_fresh;
   logic [15:0]                           bank_has_open_phase;
   logic [15:0]                           bank_has_waiting_phase;
-  logic [15:0]                           bank_ahead;
+  logic [15:0]                           bank_yield;
+  logic [15:0]                           bank_has_begun;
   logic [ROW_GROUPS-1:0]                 list_begun;
   logic                                  could_read;
   logic                                  could_write;
@@ -270,7 +271,7 @@ module mcs_channel #(
     .bank_open        (bank_open),
     .open_row         (open_row),
     .bank_closing     (bank_closing),
-    .bank_ahead       (bank_ahead),
+    .bank_yield       (bank_yield),
     .write_phase      (write_phase),
     .cfg_row_wait     (row_wait_q),
     .list_valid       (list_valid),
@@ -291,6 +292,7 @@ module mcs_channel #(
     .bank_has_fresh   (bank_has_fresh),
     .bank_has_open_phase (bank_has_open_phase),
     .bank_has_waiting_phase (bank_has_waiting_phase),
+    .bank_has_begun   (bank_has_begun),
     .could_read       (could_read),
     .could_write      (could_write),
     .rescue_read      (rescue_read),
@@ -513,6 +515,7 @@ module mcs_channel #(
     .bank_has_fresh        (bank_has_fresh),
     .bank_has_open_phase   (bank_has_open_phase),
     .bank_has_waiting_phase (bank_has_waiting_phase),
+    .bank_has_begun        (bank_has_begun),
     .pick_go               (pick_go),
     .pick_banks            (pick_banks),
     .bank_open             (bank_open),
@@ -526,7 +529,7 @@ module mcs_channel #(
     .refresh_hold_next     (refresh_hold_next),
     .bank_closing          (bank_closing),
     .bank_closing_next     (bank_closing_next),
-    .bank_ahead            (bank_ahead),
+    .bank_yield            (bank_yield),
     .act_go                (act_go),
     .act_list              (act_list),
     .act_bank              (act_bank),
