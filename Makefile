@@ -331,6 +331,13 @@ flat-timing:
 measures:
 	scripts/measures/run.sh
 
+# Arrival of mclk at the top's spine registers, port registers and partition clock pins, from
+# the final database (STAGE names another, EDIT a broken case).
+.PHONY: clock-spread
+clock-spread:
+	FLOW_DIR=flow SDC_FILE=constraints/habanera_mcs.func.sdc BUILD_DIR=build/habanera_mcs \
+		$(OPENROAD) -no_init -threads $(NUM_CORES) -exit scripts/measures/clock_spread.tcl
+
 # Cells by unit from a synthesis that keeps the unit boundaries, and cells by origin in the
 # databases of every stage from global placement on. It writes the size tables of the
 # specification.

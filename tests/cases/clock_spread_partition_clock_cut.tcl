@@ -1,0 +1,3 @@
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "mcs_channel"} { [$inst findITerm clk] disconnect }
+}
