@@ -775,3 +775,93 @@ commit ``178e749``.
      - bench test ``review_e10``. It passes: a zero-mask request 1 to 3 cycles before a read left
        its latency at 7 in all 12 cases, and 300 of 300 REFPBs that nothing deferred left on the
        due times read from the first.
+
+A fourth review took the write batch of a waiting request (case E5, commit ``178e749``) through
+the requirements, the specification and the interface specification alone, at commit
+``f3f3dda``, without the RTL, the bench or this file. It worked twenty cases by hand and found
+nine in which the documents fail. None was fixed in version 1.1, whose RTL was fixed before the
+review, so each stays open here, in the README's open items and in the next version's work. No
+bench test covers them yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - ``row_wait`` 1 during a batch, with the last two write lists A and B on rows 1 and 2 of
+       bank 0. ACT row 1 for A, and one cycle later B's ``row_wait`` has passed, so a rescue
+       precharges the bank before A's ``trcd`` has passed, and A's rescue does the same to B.
+       No WR issues, and neither the no-list rule nor the watermarks end the phase.
+     - high
+     - Proposed: a rescue does not close a row before the list it was opened for has completed
+       one request. The specification's verification section already records that the RTL holds
+       such a row for a list of the phase, which is meant to cover this; a rescue row is not
+       named. Open.
+     - none yet
+   * - F2
+     - A request that first waits one cycle after a write phase's first cycle (a read list
+       drains in the read phase's last picks and the waiting request takes its entry) gets no
+       batch, so the phase turns after one write request, as before case E5's fix.
+     - medium
+     - Proposed: a write phase serves a batch from the first cycle in which a request waits, of
+       the writes queued then. Open.
+     - none yet
+   * - F3
+     - All 32 credits held by the hub and 23 write lists with one read list: read starvation ends
+       the batch, and the read phase it starts can neither issue nor end until a credit returns,
+       while the waiting request holds the L2 ports.
+     - medium
+     - Proposed: for the no-list rule, a read list can issue only while a credit is held. The
+       hub's return time bounds it today. Open.
+     - none yet
+   * - F4
+     - Lists made by a read and then a write keep their read flag after the read completes, so a
+       request finds no list that has held only writes and does not wait in the sense of the
+       rule, and the input is held until ``wr_age``.
+     - medium
+     - Proposed: clear the flag once the list holds no read, or state the hold in the interface
+       specification instead of the sentence that only such a list can drain. Open.
+     - none yet
+   * - F5
+     - A batch starts with no read queued and a read arrives 150 cycles later: the interface
+       counts ``rd_starve`` from cycles of the write phase while a read is queued, the
+       specification from the read's age, so the batch ends at cycle 256 or 406.
+     - medium
+     - Proposed: one counter, cycles of the phase while a read is queued. Open.
+     - none yet
+   * - F6
+     - A read list passes ``row_wait`` during a batch. What follows its first RD (back to the
+       batch with its count, or an ordinary read phase) is not stated.
+     - low
+     - Proposed: a rescue into the other direction ends the phase. Open.
+     - none yet
+   * - F7
+     - The count's timing ("queued until the second cycle after its last pick") leaves open
+       whether a completion seen in the batch's first cycle counts, and the cycle from which a
+       drained list's entry is free is not stated, so a checker cannot tell when a request waits.
+     - low
+     - Proposed: a batch counts the write requests whose last pick falls within the phase, and
+       the interface states the cycle from which the entry is free. Open.
+     - none yet
+   * - F8
+     - ``wr_high`` 20 and ``wr_low`` 30: the PHASE0 note says the phase ends in its third cycle
+       of picks, while a batch serves 23 writes.
+     - low
+     - Proposed: the note adds "unless it serves a batch". Open.
+     - none yet
+   * - F9
+     - The specification calls ``wr_low`` 63 "at or above what a full table holds", while 24
+       lists can hold up to 256 writes.
+     - low
+     - Proposed: "at or above the writes queued when every list holds one". Open.
+     - none yet
+
+Cases that held include a waiting read with 24 write lists, a waiting write with 23 write lists
+and one read list, ``wr_low`` 63 with the request waiting in the first cycle, writes behind a
+read in one list, refresh during a batch, ``wr_age`` and a wait in one cycle, the rules of cases
+C3 and C5, and the power-down drain.
