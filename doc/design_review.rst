@@ -779,8 +779,8 @@ commit ``178e749``.
 A fourth review took the write batch of a waiting request (case E5, commit ``178e749``) through
 the requirements, the specification and the interface specification alone, at commit
 ``f3f3dda``, without the RTL, the bench or this file. It worked twenty cases by hand and found
-nine in which the documents fail. None was fixed in version 1.1, whose RTL was fixed before the
-review, so each stays open here, in the README's open items and in the next version's work. No
+nine in which the documents fail. F8 and F9 are fixed in the wording. The others need a change of
+rule or RTL, and version 1.1's RTL was fixed before the review, so each stays open here, in the README's open items and in the next version's work. No
 bench test covers them yet.
 
 .. list-table::
@@ -852,13 +852,13 @@ bench test covers them yet.
      - ``wr_high`` 20 and ``wr_low`` 30: the PHASE0 note says the phase ends in its third cycle
        of picks, while a batch serves 23 writes.
      - low
-     - Proposed: the note adds "unless it serves a batch". Open.
+     - Wording: the note adds "unless it serves the batch of a waiting request".
      - none yet
    * - F9
      - The specification calls ``wr_low`` 63 "at or above what a full table holds", while 24
        lists can hold up to 256 writes.
      - low
-     - Proposed: "at or above the writes queued when every list holds one". Open.
+     - Wording: "at or above the writes queued when every list holds one".
      - none yet
 
 Cases that held include a waiting read with 24 write lists, a waiting write with 23 write lists

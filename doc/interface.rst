@@ -313,7 +313,8 @@ queued writes with them as they are. A ``wr_high`` above 256 is never reached, s
 then start only by ``wr_age``, by a request that waits for a row-group entry, or when no read
 could issue. With ``wr_low`` at or above ``wr_high``, a write phase that the high watermark
 starts while at most ``wr_low`` writes are queued ends in the third cycle of picks after its
-first (section Scheduling), and the phases then turn after every such group of picks.
+first (section Scheduling), unless it serves the batch of a waiting request, and the phases then
+turn after every such group of picks.
 
 Timing, phase and credit registers are sampled by each channel while it is in reset and
 starting up, and are then held until its next reset, so a write takes effect at the next

@@ -618,7 +618,7 @@ requests issue:
 - A write phase in whose first cycle a request waits for an entry serves a batch of the writes
   queued then, as a phase started by write age does. The waiting request finds the table full,
   so the batch counts at least one write for every list of writes in it. Without the batch, a low
-  watermark at or above what a full table holds (``wr_low`` 63 with 24 entries) ends the phase
+  watermark at or above the writes queued when every list holds one (``wr_low`` 63 with 24 entries) ends the phase
   each time a waiting request takes the entry of a drained list. The next request then waits
   and ends the read phase after its first pick, so the phases turn for every write request
   (case E5).
