@@ -1,0 +1,1 @@
+s/-set STATIC_HOLD 1 /-set STATIC_HOLD 0 /

@@ -1,0 +1,1 @@
+s/-set START_WHEN_READY 1 /-set START_WHEN_READY 0 /
