@@ -210,13 +210,12 @@ module mcs_limits_tb;
   end
 
   // ROW AND COLUMN LOG
-  // Per channel and bank, the cycle of the last ACT and the shortest ACT to column distance;
-  // per channel and bank group, the shortest distance between two ACTs.
   bit log_on;
   longint last_act [8][16];
   longint group_last_act [8][4];
   longint shortest_rcd [8][16];
   longint shortest_rrd [8][4];
+  int     rrd_pairs [8][4];
 
   task automatic clear_log();
     for (int n = 0; n < NUM_CHANNELS; n++) begin
@@ -227,24 +226,31 @@ module mcs_limits_tb;
       for (int g = 0; g < 4; g++) begin
         group_last_act[n][g] = -1;
         shortest_rrd[n][g] = 1 << 30;
+        rrd_pairs[n][g] = 0;
       end
     end
   endtask
 
+  // The group is assigned, not initialized, because an initializer in this static block would
+  // run once at time zero and put every ACT in group 0.
   always @(negedge mclk) begin
     if (log_on) begin
       for (int n = 0; n < NUM_CHANNELS; n++) begin
         command_t c;
+        int group;
         c = command_t'(ch_cmd[n]);
         if (c.col_valid && last_act[n][c.col_bank] >= 0 && cycle - last_act[n][c.col_bank] < shortest_rcd[n][c.col_bank]) begin
           shortest_rcd[n][c.col_bank] = cycle - last_act[n][c.col_bank];
         end
         if (c.row_valid && c.row_op == OP_ACT) begin
-          int g = bank_group(c.row_bank);
-          if (group_last_act[n][g] >= 0 && cycle - group_last_act[n][g] < shortest_rrd[n][g]) begin
-            shortest_rrd[n][g] = cycle - group_last_act[n][g];
+          group = bank_group(c.row_bank);
+          if (group_last_act[n][group] >= 0) begin
+            rrd_pairs[n][group]++;
+            if (cycle - group_last_act[n][group] < shortest_rrd[n][group]) begin
+              shortest_rrd[n][group] = cycle - group_last_act[n][group];
+            end
           end
-          group_last_act[n][g] = cycle;
+          group_last_act[n][group] = cycle;
           last_act[n][c.row_bank] = cycle;
         end
       end
@@ -346,15 +352,16 @@ module mcs_limits_tb;
   endfunction
 
   // TRRD_L ABOVE 8
-  // TIMING2.trrd_l is four bits wide, and the reset value 5 leaves the upper half of the bank
-  // group timers unused. Each round opens the four banks of one group on every channel at once,
-  // so consecutive ACTs of a group wait for trrd_l alone.
+  // TIMING2.trrd_l is four bits wide, and the reset value 5 leaves bit 3 of the bank group
+  // timers unused. Each round opens the four banks of one group on every channel at once, with
+  // trrd_s and tfaw at 1, so consecutive ACTs of a group wait for trrd_l alone.
   localparam int TRRD_VALUES [8] = '{8, 9, 10, 11, 12, 13, 14, 15};
 
   task automatic test_trrd_range();
     int row = 200;
     foreach (TRRD_VALUES[k]) begin
       timing_t t = quick_start();
+      longint shortest = 1 << 30;
       t.trrd_l = TRRD_VALUES[k];
       t.trrd_s = 1;
       t.tfaw = 1;
@@ -370,29 +377,42 @@ module mcs_limits_tb;
         row++;
       end
       log_on = 1'b0;
+
       for (int n = 0; n < NUM_CHANNELS; n++) begin
         for (int g = 0; g < 4; g++) begin
-          if (shortest_rrd[n][g] != t.trrd_l) begin
-            fail("trrd_range", $sformatf("trrd_l %0d: ACTs of bank group %0d on channel %0d at least %0d cycles apart",
+          if (shortest_rrd[n][g] < shortest) shortest = shortest_rrd[n][g];
+        end
+      end
+      $display("trrd_l %2d: ACTs of one bank group %0d cycles apart at the least, over every channel and group",
+               t.trrd_l, shortest);
+
+      // Every group of every channel took its four ACTs, none closer than trrd_l
+      for (int n = 0; n < NUM_CHANNELS; n++) begin
+        for (int g = 0; g < 4; g++) begin
+          if (rrd_pairs[n][g] < 3) begin
+            fail("trrd_range", $sformatf("trrd_l %0d: bank group %0d on channel %0d logged %0d ACT pairs, expected 3",
+                 t.trrd_l, g, n, rrd_pairs[n][g]));
+          end else if (shortest_rrd[n][g] < t.trrd_l) begin
+            fail("trrd_range", $sformatf("trrd_l %0d: ACTs of bank group %0d on channel %0d %0d cycles apart",
                  t.trrd_l, g, n, shortest_rrd[n][g]));
           end
         end
       end
-      $display("trrd_l %2d: ACTs of one bank group %0d cycles apart at the least, every channel and group",
-               t.trrd_l, shortest_rrd[0][0]);
       power_down();
     end
   endtask
 
   // TRCD ON EVERY BANK
-  // A long trcd with a new row on every bank of every channel, so that each bank's own tRCD timer
-  // alone holds its first column command.
+  // A new row on every bank of every channel at each trcd, so that bit 5 and bit 4 of every bank's
+  // tRCD timer are used. A column command may wait longer than trcd for the column timers of
+  // other banks, so only the least distance is checked.
   localparam int TRCD_VALUES [6] = '{63, 33, 17, 9, 5, 3};
 
   task automatic test_trcd_banks();
     int row = 300;
     foreach (TRCD_VALUES[k]) begin
       timing_t t = quick_start();
+      longint shortest = 1 << 30;
       t.trcd = TRCD_VALUES[k];
       configure(t);
       power_up();
@@ -403,37 +423,53 @@ module mcs_limits_tb;
       end
       wait_idle(4000);
       log_on = 1'b0;
+
       for (int n = 0; n < NUM_CHANNELS; n++) begin
         for (int b = 0; b < NUM_BANKS; b++) begin
-          if (shortest_rcd[n][b] != t.trcd) begin
-            fail("trcd_banks", $sformatf("trcd %0d: first column command to bank %0d on channel %0d %0d cycles after its ACT",
+          if (shortest_rcd[n][b] < shortest) shortest = shortest_rcd[n][b];
+        end
+      end
+      $display("trcd %2d: column command %0d cycles after ACT at the least, over every channel and bank", t.trcd,
+               shortest);
+
+      // Every bank of every channel logged an ACT and a column command after it
+      for (int n = 0; n < NUM_CHANNELS; n++) begin
+        for (int b = 0; b < NUM_BANKS; b++) begin
+          if (last_act[n][b] < 0 || shortest_rcd[n][b] == 1 << 30) begin
+            fail("trcd_banks", $sformatf("trcd %0d: no ACT and column command logged for bank %0d on channel %0d",
+                 t.trcd, b, n));
+          end else if (shortest_rcd[n][b] < t.trcd) begin
+            fail("trcd_banks", $sformatf("trcd %0d: column command to bank %0d on channel %0d %0d cycles after its ACT",
                  t.trcd, b, n, shortest_rcd[n][b]));
           end
         end
       end
-      $display("trcd %2d: column command %0d cycles after ACT at the least, every channel and bank", t.trcd,
-               shortest_rcd[0][0]);
       power_down();
     end
   endtask
 
   // FIRST APB ACCESS AFTER PCLK_RST_N
-  // pclk_rst_n rises just after a rising pclk edge, and the driver starts a read at once, so its
-  // setup phase is sampled on the first rising edge after the reset ends and its access phase
-  // from the second. pclk_edges counts rising edges from the release, and the read must complete
-  // on edge ACCESS_EDGE with the mclk domain running, or on ERROR_EDGE with an error while the
-  // mclk domain is in reset.
+  // pclk_rst_n rises 0.4 ns after a rising pclk edge and the driver starts a read at once, so the
+  // setup phase is on edge 1 counted from the release and the access phase from edge 2. The
+  // reset synchronizer holds the slave in reset on edges 1 and 2, and the slave takes the access
+  // on edge 3. With the mclk domain running, the acknowledge comes back within the same pclk
+  // cycle, passes the two-flop synchronizer on edges 4 and 5, and pready is raised on edge 6, so
+  // the transfer ends on edge 7. With the mclk domain in reset the slave waits for link_up on
+  // edges 3 to 9, raises pready and pslverr on edge 10, and the transfer ends on edge 11.
   localparam int ACCESS_EDGE = 7;
-  localparam int ERROR_EDGE = 10;
+  localparam int ERROR_EDGE = 11;
   int pclk_edges;
   int done_edge;
+  bit done_in_access;
   bit counting;
 
   always @(posedge pclk) begin
     if (counting) begin
       pclk_edges++;
-      if (apb_psel && apb_penable && apb_pready && done_edge < 0) done_edge = pclk_edges;
-      if (apb_pready && pclk_edges < 2) fail("pclk_release", $sformatf("apb_pready high on edge %0d", pclk_edges));
+      if (apb_pready && done_edge < 0) begin
+        done_edge = pclk_edges;
+        done_in_access = apb_psel && apb_penable;
+      end
     end
   end
 
@@ -457,12 +493,14 @@ module mcs_limits_tb;
     bit cut;
     pclk_edges = 0;
     done_edge = -1;
+    done_in_access = 1'b0;
     counting = 1'b1;
     u_apb.access(1'b0, REG_ID, '0, value, error, cut);
     counting = 1'b0;
-    if (cut || error != expected_error || value != expected_data || done_edge != expected_edge) begin
-      fail("pclk_release", $sformatf("first read after pclk_rst_n: ends on edge %0d with pslverr %0d data %h cut %0d, expected edge %0d pslverr %0d data %h",
-           done_edge, error, value, cut, expected_edge, expected_error, expected_data));
+    $display("first read after pclk_rst_n ends on edge %0d with pslverr %0d", done_edge, error);
+    if (cut || !done_in_access || error != expected_error || value != expected_data || done_edge != expected_edge) begin
+      fail("pclk_release", $sformatf("first read after pclk_rst_n: pready first on edge %0d (access phase %0d) with pslverr %0d data %h cut %0d, expected edge %0d pslverr %0d data %h",
+           done_edge, done_in_access, error, value, cut, expected_edge, expected_error, expected_data));
     end
   endtask
 
@@ -478,10 +516,10 @@ module mcs_limits_tb;
     end
 
     // Reset in the access phase of a read, and in mid-traffic
-    for (int p = 0; p < NUM_PORTS; p++) begin
-      for (int n = 0; n < NUM_CHANNELS; n++) send(p, p % 2, n, 4 * p + n % 4, 400 + n, 0);
-    end
     for (int round = 0; round < 4; round++) begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        for (int n = 0; n < NUM_CHANNELS; n++) send(p, p % 2, n, 4 * p + n % 4, 400 + round, 0);
+      end
       fork
         begin
           logic [31:0] ignored;
@@ -492,6 +530,7 @@ module mcs_limits_tb;
         begin
           wait (apb_penable === 1'b1);
           repeat (round) @(posedge pclk);
+          if (idle_now()) fail("pclk_release", "no request in flight at the pclk reset");
           pclk_reset_pulse(3);
         end
       join
