@@ -321,6 +321,56 @@ power-up. They should be written while ``STATUS.state`` is ``OFF``. The address 
 in flight. ``CREDIT.init`` is latched by each channel when its reset ends, so a later write
 takes effect at the next power-up.
 
+Access after ``pclk_rst_n``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``pclk`` reset synchronizer has two stages, so the APB slave is still in reset on the first
+two rising ``pclk`` edges after ``pclk_rst_n`` rises. It takes no access on them and holds
+``apb_pready`` low. Counting edge 1 as the first rising edge after the release, an access whose
+setup phase is on edge 1, the earliest possible, runs as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - ``mclk`` domain running
+     - ``mclk`` domain in reset
+   * - 1
+     - Setup phase, slave in reset
+     - Setup phase, slave in reset
+   * - 2
+     - First edge of the access phase, slave in reset
+     - First edge of the access phase, slave in reset
+   * - 3
+     - The slave takes the access and raises its request to ``mclk``
+     - The slave takes the access and waits for the ``mclk`` domain
+   * - 4 and 5
+     - The acknowledge passes the slave's two-flop synchronizer
+     - Waiting
+   * - 6
+     - ``apb_pready`` rises, with the read data or the written register's old value
+     - Waiting
+   * - 7
+     - The transfer ends
+     - Waiting
+   * - 10
+     -
+     - ``apb_pready`` and ``apb_pslverr`` rise, and ``apb_prdata`` is 0
+   * - 11
+     -
+     - The transfer ends, and nothing has changed
+
+With the ``mclk`` domain running, the acknowledge rises at most about 3.5 ns after the request
+at the specified clocks (two synchronizer stages and one register in ``mclk``). It is therefore
+always sampled on edge 4, and the transfer always ends on edge 7. With the ``mclk`` domain in
+reset since before edge 1, the slave waits on edges 3 to 9 for the ``mclk`` side to come up
+(``link_up``) and then ends the access with the error. An access that starts later is taken on
+the first edge of its access phase, as at any other time.
+
+These edges hold when ``pclk_rst_n`` was low on at least one rising edge of ``pclk``, or when no
+access was open at the reset. A shorter reset that cuts an open access can leave the old
+acknowledge visible on edge 3, and the next access is then taken on edge 4.
+
 Timing parameters
 ~~~~~~~~~~~~~~~~~
 
