@@ -412,3 +412,5 @@ run reaches the clock tree and routing.
 
 Bench runs that decided an RTL change are recorded apart from the flow runs:
 `column-command share, three attempts <column-share.rst>`_.
+The top's surviving mutants, their bench runs and formal proofs are in
+`top mutants <23-top-mutants.rst>`_.
