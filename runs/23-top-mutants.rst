@@ -110,7 +110,8 @@ each round and fail when none is in flight at the reset.
      - PASS, 12 rounds end on edge 7 and the 2 with ``mclk`` in reset on edge 11 with
        ``apb_pslverr``, 1,574 cycles, 0.55 s
 
-Times are at ``TB_OPT=-O0``. The three runs are listed in ``tests/review_expected.txt``, and
+Times are at ``TB_OPT=-O0``. At the default ``-Os`` the three runs also pass, in 0.87, 0.45
+and 0.22 s. The three runs are listed in ``tests/review_expected.txt``, and
 ``make review-tests`` (``TB_JOBS=2``) ends with
 ``review tests PASS: all 31 outcomes as listed in tests/review_expected.txt``.
 
@@ -180,6 +181,7 @@ Not run
 - Sign-off's mutants check was not run again. The limits bench is not declared as an extra
   bench in ``signoff/habanera_mcs.toml``, so that check still runs only the sign-off bench and
   will count mutant 27 as a survivor until the bench is declared there.
-- The limits bench ran on RTL only, not on the netlists, and only at ``TB_OPT=-O0``.
+- The limits bench ran on RTL only, not on the netlists. The broken cases ran at
+  ``TB_OPT=-O0`` only.
 - The conditions of the two timer proofs and the reset length behind mutant 19 are not proved
   on the partition.

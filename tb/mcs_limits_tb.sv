@@ -386,7 +386,7 @@ module mcs_limits_tb;
       $display("trrd_l %2d: ACTs of one bank group %0d cycles apart at the least, over every channel and group",
                t.trrd_l, shortest);
 
-      // Every group of every channel took its four ACTs, none closer than trrd_l
+      // Four ACTs per group, trrd_l apart
       for (int n = 0; n < NUM_CHANNELS; n++) begin
         for (int g = 0; g < 4; g++) begin
           if (rrd_pairs[n][g] < 3) begin
@@ -432,7 +432,7 @@ module mcs_limits_tb;
       $display("trcd %2d: column command %0d cycles after ACT at the least, over every channel and bank", t.trcd,
                shortest);
 
-      // Every bank of every channel logged an ACT and a column command after it
+      // An ACT and a column on every bank
       for (int n = 0; n < NUM_CHANNELS; n++) begin
         for (int b = 0; b < NUM_BANKS; b++) begin
           if (last_act[n][b] < 0 || shortest_rcd[n][b] == 1 << 30) begin
