@@ -372,8 +372,20 @@ no list could issue while they hold, and then the list that is nearest to a comm
 #. The ACT waits on ``trp``, ``trc`` or ``trfcpb``, or on the bank's turn for refresh.
 #. The list's bank is open for another row.
 
-For the cycles charged to ``tccd_l`` the probe also prints the nearest list in another bank
-group, which shows what kept the other groups idle.
+For the cycles charged to ``tccd_l`` the probe also looks at the nearest list of the phase in a
+bank group other than that of the last column command, and charges the cycle to what holds it:
+
+- its bank is open for a row whose list has a head of the other phase,
+- its bank is open for a row with no list,
+- its bank is open for a row still draining, either its own row or a row whose list has a head of
+  the phase,
+- a refresh of its bank, owed or under way,
+- ``trp``, ``trc`` or ``trcd``,
+- the ACT slot, ``trrd``, ``tfaw`` or a ``row_wait`` close,
+- no list of the phase is queued in another group.
+
+At the end of the window the probe stops the run with ``$fatal`` if, on any channel, these counts
+do not add up to the cycles charged to ``tccd_l``.
 
 Losses and changes
 ~~~~~~~~~~~~~~~~~~
@@ -476,6 +488,31 @@ cycles the nearest list of another bank group waits mostly on its bank, which is
 row (about 4.4% of the window), and otherwise no list of the phase is queued in another group
 (0.1 to 3.1%), or it waits on ``trp`` and ``trc`` (1.5%) or ``trcd`` (1.3%). The credit loss and
 the turnarounds together take about 9%, and neither depends on the picker.
+
+The split of ``tccd_l`` on the current RTL is below, as the mean of the eight channels in
+percent of the window (``LOSSES=1 TB_OUT=build/tb_losses tb/run.sh workload``, and the same binary
+with ``+seed=1`` to ``+seed=3``).
+
+=============================================  =======  ======  ======  ======
+Nearest list of another group                  No seed  Seed 1  Seed 2  Seed 3
+=============================================  =======  ======  ======  ======
+bank open for a row of the other phase         3.3      2.8     3.4     3.0
+bank open for a row with no list               0.1      0.1     0.2     0.2
+bank open for a row still draining             0.0      0.0     0.0     0.0
+refresh                                        0.2      0.2     0.2     0.2
+``trp``, ``trc`` or ``trcd``                   1.7      1.6     2.0     1.9
+ACT slot, ``trrd``, ``tfaw``, ``row_wait``     0.1      0.1     0.1     0.2
+no list of the phase in another group          2.1      2.3     2.4     2.8
+``tccd_l``, total                              7.6      7.3     8.4     8.2
+least channel's share                          80.6     80.5    80.0    79.8
+=============================================  =======  ======  ======  ======
+
+By channel the row of the other phase takes 1.6 to 4.1% and the missing list 0.9 to 4.1%. The
+table points at two fixes. A bank held by a row of the other phase is the larger part, and only a
+change of the row picker can give it back, at most about 3 points. A missing list in the other
+groups is a matter of the address map, which puts 16 lines of a stream in one bank group. Neither
+alone covers the 4.4 points that the least channel lacks, and the row and timing causes below
+them are left as they are.
 
 Two more changes were tried and left out, because neither gave a gain that holds.
 

@@ -29,8 +29,19 @@ package mcs_loss_pkg;
   localparam int ROW_CONFLICT = 16;
   localparam int UNEXPLAINED = 17;
 
+  // What holds the nearest list of another bank group in a tccd_l cycle
+  localparam int NUM_HOLDS = 7;
+
+  localparam int HOLD_OTHER_PHASE = 0;
+  localparam int HOLD_IDLE_ROW = 1;
+  localparam int HOLD_DRAINING = 2;
+  localparam int HOLD_REFRESH = 3;
+  localparam int HOLD_TIMING = 4;
+  localparam int HOLD_ACT_SLOT = 5;
+  localparam int HOLD_NO_LIST = 6;
+
   longint counts [8][NUM_CAUSES];
-  longint behind_tccd [8][NUM_CAUSES];  // for tccd_l cycles, the nearest list of another group
+  longint tccd_holds [8][NUM_HOLDS];
   longint window_cycles [8];
 
   function automatic string cause_name(int cause);
@@ -57,6 +68,19 @@ package mcs_loss_pkg;
     endcase
   endfunction
 
+  function automatic string hold_name(int hold);
+    case (hold)
+      HOLD_OTHER_PHASE: return "bank open for a row of the other phase";
+      HOLD_IDLE_ROW: return "bank open for a row with no request";
+      HOLD_DRAINING: return "bank open for a row still draining";
+      HOLD_REFRESH: return "refresh";
+      HOLD_TIMING: return "trp, trc or trcd";
+      HOLD_ACT_SLOT: return "ACT slot, trrd, tfaw or row_wait close";
+      HOLD_NO_LIST: return "no list of the phase in another group";
+      default: return "unknown";
+    endcase
+  endfunction
+
 endpackage
 
 // Per-channel probe
@@ -66,6 +90,7 @@ module mcs_loss_probe #(
   input logic                           clk,
   input logic                           run,
   input logic                           pick_go,
+  input logic [3:0]                     pick_bank,
   input logic                           write_phase,
   input logic [ROW_GROUPS-1:0]          list_valid,
   input logic [ROW_GROUPS-1:0][3:0]     list_bank,
@@ -94,6 +119,7 @@ module mcs_loss_probe #(
   import mcs_loss_pkg::*;
 
   int channel;
+  logic [1:0] last_group = '0;  // bank group of the last column pick
 
   initial begin
     string path;
@@ -124,6 +150,44 @@ module mcs_loss_probe #(
     return ROW_SLOT;
   endfunction
 
+  // The nearest list outside the last pick's bank group, and what holds it
+  function automatic int tccd_hold();
+    logic [ROW_GROUPS-1:0] phase_lists;
+    int nearest;
+    int nearest_stage;
+    logic [3:0] bank;
+    phase_lists = list_valid & ~(list_write ^ {ROW_GROUPS{write_phase}});
+    nearest = -1;
+    nearest_stage = NUM_CAUSES;
+    for (int i = 0; i < ROW_GROUPS; i++) begin
+      if (phase_lists[i] && list_bank[i][3:2] != last_group) begin
+        int stage;
+        stage = list_stage(i);
+        if (stage < nearest_stage) begin
+          nearest = i;
+          nearest_stage = stage;
+        end
+      end
+    end
+    if (nearest < 0) return HOLD_NO_LIST;
+
+    bank = list_bank[nearest];
+    case (nearest_stage)
+      CLOSING: return refresh_hold[bank] ? HOLD_REFRESH : HOLD_ACT_SLOT;
+      TRCD: return HOLD_TIMING;
+      TCCD, NEXT_HEAD, UNEXPLAINED: return HOLD_DRAINING;
+      RECOVERY: return refresh_hold[bank] ? HOLD_REFRESH : HOLD_TIMING;
+      ROW_CONFLICT: begin
+        for (int j = 0; j < ROW_GROUPS; j++) begin
+          if (list_valid[j] && list_open[j] && list_bank[j] == bank)
+            return (list_write[j] == write_phase) ? HOLD_DRAINING : HOLD_OTHER_PHASE;
+        end
+        return HOLD_IDLE_ROW;
+      end
+      default: return HOLD_ACT_SLOT;
+    endcase
+  endfunction
+
   function automatic int cycle_cause();
     logic [ROW_GROUPS-1:0] phase_lists;
     int best;
@@ -144,17 +208,7 @@ module mcs_loss_probe #(
         if (stage < best) best = stage;
       end
     end
-    if (best == TCCD) begin
-      int other = NOTHING_QUEUED;
-      for (int i = 0; i < ROW_GROUPS; i++) begin
-        if (phase_lists[i]) begin
-          int stage;
-          stage = list_stage(i);
-          if (stage != TCCD && (other == NOTHING_QUEUED || stage < other)) other = stage;
-        end
-      end
-      behind_tccd[channel][other]++;
-    end
+    if (best == TCCD) tccd_holds[channel][tccd_hold()]++;
     return best;
   endfunction
 
@@ -165,6 +219,7 @@ module mcs_loss_probe #(
       counts[channel][cause]++;
       window_cycles[channel]++;
     end
+    if (pick_go) last_group <= pick_bank[3:2];
   end
 
 endmodule
@@ -186,16 +241,26 @@ module mcs_loss_table;
           line = {line, $sformatf(" %5.1f", 100.0 * real'(counts[n][cause]) / real'(window_cycles[n]))};
         $display("%s", line);
       end
-      $display("LOSSES tccd_l cycles by the nearest list of another group");
-      for (int cause = 0; cause < NUM_CAUSES; cause++) begin
-        line = $sformatf("LOSSES %-42s", cause_name(cause));
+      $display("LOSSES tccd_l cycles by what holds the nearest list of another group");
+      for (int hold = 0; hold < NUM_HOLDS; hold++) begin
+        line = $sformatf("LOSSES %-42s", hold_name(hold));
         for (int n = 0; n < 8; n++)
-          line = {line, $sformatf(" %5.1f", 100.0 * real'(behind_tccd[n][cause]) / real'(window_cycles[n]))};
+          line = {line, $sformatf(" %5.1f", 100.0 * real'(tccd_holds[n][hold]) / real'(window_cycles[n]))};
         $display("%s", line);
       end
       line = $sformatf("LOSSES %-42s", "window cycles");
       for (int n = 0; n < 8; n++) line = {line, $sformatf(" %5d", window_cycles[n])};
       $display("%s", line);
+
+      // SPLIT CHECK
+      for (int n = 0; n < 8; n++) begin
+        longint split;
+        split = 0;
+        for (int hold = 0; hold < NUM_HOLDS; hold++) split += tccd_holds[n][hold];
+        if (split != counts[n][TCCD])
+          $fatal(1, "LOSSES channel %0d: the tccd_l split counts %0d cycles against %0d charged to tccd_l",
+                 n, split, counts[n][TCCD]);
+      end
     end
     window_before = mcs_ref_pkg::account_window;
   end
@@ -208,6 +273,7 @@ bind mcs_channel mcs_loss_probe #(
   .clk             (clk),
   .run             (run),
   .pick_go         (pick_go),
+  .pick_bank       (pick_bank),
   .write_phase     (write_phase),
   .list_valid      (list_valid),
   .list_bank       (list_bank),

@@ -48,6 +48,21 @@ if [ -n "$LOSSES" ]; then
   bench="$bench tb/mcs_loss_account.sv"
 fi
 
+# PROBE_EDIT names a sed script from tests/cases that breaks a copy of the probe in $out, to show
+# that the probe's own checks stop the run.
+if [ -n "$LOSSES" ] && [ -n "$PROBE_EDIT" ]; then
+  mkdir -p $out/edit/tb
+  sed -f $PROBE_EDIT tb/mcs_loss_account.sv > $out/edit/tb/probe.$$
+  if cmp -s tb/mcs_loss_account.sv $out/edit/tb/probe.$$; then
+    rm $out/edit/tb/probe.$$
+    echo "$PROBE_EDIT changes nothing in tb/mcs_loss_account.sv"
+    exit 1
+  fi
+  cmp -s $out/edit/tb/probe.$$ $out/edit/tb/mcs_loss_account.sv && rm $out/edit/tb/probe.$$ ||
+    mv $out/edit/tb/probe.$$ $out/edit/tb/mcs_loss_account.sv
+  bench=$(echo "$bench" | sed "s#tb/mcs_loss_account.sv#$out/edit/tb/mcs_loss_account.sv#")
+fi
+
 # BROKEN CASES
 # RTL_EDIT names a sed script from tests/cases, which is applied to a copy of the RTL in $out. A
 # copy is replaced only when its text changes, so that runs in parallel do not rebuild.
