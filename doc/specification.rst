@@ -491,7 +491,8 @@ the turnarounds together take about 9%, and neither depends on the picker.
 
 The split of ``tccd_l`` on the current RTL is below, as the mean of the eight channels in
 percent of the window (``LOSSES=1 TB_OUT=build/tb_losses tb/run.sh workload``, and the same binary
-with ``+seed=1`` to ``+seed=3``).
+with ``+seed=1`` to ``+seed=3``). The RTL with the write batch of a waiting request (design review
+case E5) gives exactly the same table as the RTL before it.
 
 =============================================  =======  ======  ======  ======
 Nearest list of another group                  No seed  Seed 1  Seed 2  Seed 3
