@@ -527,6 +527,9 @@ Two more changes were tried and left out, because neither gave a gain that holds
   that keep turning pass a bank back and forth unused. Holding the row until it has had a
   column command satisfies the model, and then the rule gains nothing (78.7% against 79.4%). A
   hold only on rows opened after such a precharge reached 81.6%, and the model still failed.
+  The bench test ``yield_turns`` (bench top ``mcs_policy_tb``) runs the model's traffic for this
+  case and needs the second write to row 1 of bank 0 done within 1,000 cycles. The current RTL,
+  which has no such rule, completes it after 820 cycles.
 
 Channel scheduler
 -----------------
@@ -1046,6 +1049,15 @@ their state in the RTL.
   read 1 to 6 cycles behind the first. The bench cannot see which of those offsets lands in the
   unlink cycle itself.
 
+The request lists model activates as the row picker does. A list that a ``row_wait`` close
+reserved the bank for goes first, then a list of the current phase, then any list, each time the
+oldest. The model had given the activate to the oldest list of either phase. With the preference
+a watched request can be overtaken by 16 column commands of other requests, one more than
+before, so the model's limit is now 16. A limit of 15 fails with ``a request is overtaken without
+limit`` (10,858,781 states in 214 s), and 16 passes with 11,284,746 states in 229 s and all 14
+cover points hit. The list pipeline model is unchanged and passes with 773,815 states in 136 s
+and all 8 cover points hit. Both runs are ``make -C model THREADS=2``.
+
 The testbench checks itself and is written from the interface specification. Each channel has a
 DRAM protocol checker, and a scoreboard tracks each sector. The sustained workload run reports
 ``col_util_min_pct`` and provides the switching activity for power. Each finding of the design
@@ -1057,9 +1069,10 @@ their own, ``review_c1`` to ``review_c8``, ``review_c5_24``, ``review_d1`` to ``
 and holds each to the outcome listed in ``tests/review_expected.txt``. A case whose fault is
 still open is listed as failing, with the errors it may print, so the target fails when such a
 case starts to pass, when a passing case fails, and when a run ends without its verdict. All 27
-are listed to pass. The broken cases of ``tests/cases`` that make 15 of them fail are listed in
-its README, and ``review_expected_d1_open.sed`` makes the target fail on a closed case that is
-listed as open. It is a step of CI.
+are listed to pass, and so are ``review_e5_batch`` of the bench top ``mcs_phase_tb`` and
+``yield_turns`` of ``mcs_policy_tb``. The broken cases of ``tests/cases`` that make 16 of them
+fail are listed in its README, and ``review_expected_d1_open.sed`` makes the target fail on a
+closed case that is listed as open. It is a step of CI.
 
 Both levels are signed off in ``func`` and ``shift``. Project scripts add a scan shift
 simulation of all chains, a four-state simulation of the control outputs after reset, flat

@@ -13,7 +13,7 @@ const
   RD_STARVE : 2;
   ROW_WAIT : 1;
   TURNAROUND : 2;
-  OVERTAKE_LIMIT : 15;
+  OVERTAKE_LIMIT : 16;
   IDLE_LIMIT : 8;
   MUTATION : 0;                     -- 0 is the design, see README.rst
 
@@ -265,6 +265,11 @@ begin
   end;
   return banks[bank].row != groups[group].row &
          (!row_holds_list(bank, banks[bank].row) | closing(bank));
+end;
+
+function activatable(group : group_id) : boolean;
+begin
+  return !banks[groups[group].bank].open & bank_free_for(group);
 end;
 
 function timers_allow(dir : direction) : boolean;
@@ -694,16 +699,22 @@ begin
       undefine banks[bank].served;
     end;
   end;
-  for index : order_index do
-    if !row_command & age_order[index].valid then
-      group := age_order[index].group;
-      if !banks[groups[group].bank].open & bank_free_for(group) then
-        row_command := true;
-        banks[groups[group].bank].open := true;
-        banks[groups[group].bank].row := groups[group].row;
-        banks[groups[group].bank].served := false;
-        undefine reserved[groups[group].bank];
-        reserved[groups[group].bank].valid := false;
+  -- The activate goes to a list that row_wait closed a bank for, then to a
+  -- list of the phase, then to any list, the oldest first in each set.
+  for pass := 0 to 2 do
+    for index : order_index do
+      if !row_command & age_order[index].valid then
+        group := age_order[index].group;
+        if activatable(group) &
+           (pass = 2 | (pass = 1 & groups[group].head_dir = phase) | reserved[groups[group].bank].valid) then
+          cover "activate passes over an older list" pass = 1 & index > 0 & activatable(age_order[0].group);
+          row_command := true;
+          banks[groups[group].bank].open := true;
+          banks[groups[group].bank].row := groups[group].row;
+          banks[groups[group].bank].served := false;
+          undefine reserved[groups[group].bank];
+          reserved[groups[group].bank].valid := false;
+        end;
       end;
     end;
   end;
