@@ -372,8 +372,20 @@ no list could issue while they hold, and then the list that is nearest to a comm
 #. The ACT waits on ``trp``, ``trc`` or ``trfcpb``, or on the bank's turn for refresh.
 #. The list's bank is open for another row.
 
-For the cycles charged to ``tccd_l`` the probe also prints the nearest list in another bank
-group, which shows what kept the other groups idle.
+For the cycles charged to ``tccd_l`` the probe also looks at the nearest list of the phase in a
+bank group other than that of the last column command, and charges the cycle to what holds it:
+
+- its bank is open for a row whose list has a head of the other phase,
+- its bank is open for a row with no list,
+- its bank is open for a row still draining, either its own row or a row whose list has a head of
+  the phase,
+- a refresh of its bank, owed or under way,
+- ``trp``, ``trc`` or ``trcd``,
+- the ACT slot, ``trrd``, ``tfaw`` or a ``row_wait`` close,
+- no list of the phase is queued in another group.
+
+At the end of the window the probe stops the run with ``$fatal`` if, on any channel, these counts
+do not add up to the cycles charged to ``tccd_l``.
 
 Losses and changes
 ~~~~~~~~~~~~~~~~~~
@@ -477,6 +489,32 @@ row (about 4.4% of the window), and otherwise no list of the phase is queued in 
 (0.1 to 3.1%), or it waits on ``trp`` and ``trc`` (1.5%) or ``trcd`` (1.3%). The credit loss and
 the turnarounds together take about 9%, and neither depends on the picker.
 
+The split of ``tccd_l`` on the current RTL is below, as the mean of the eight channels in
+percent of the window (``LOSSES=1 TB_OUT=build/tb_losses tb/run.sh workload``, and the same binary
+with ``+seed=1`` to ``+seed=3``). The RTL with the write batch of a waiting request (design review
+case E5) gives exactly the same table as the RTL before it.
+
+=============================================  =======  ======  ======  ======
+Nearest list of another group                  No seed  Seed 1  Seed 2  Seed 3
+=============================================  =======  ======  ======  ======
+bank open for a row of the other phase         3.3      2.8     3.4     3.0
+bank open for a row with no list               0.1      0.1     0.2     0.2
+bank open for a row still draining             0.0      0.0     0.0     0.0
+refresh                                        0.2      0.2     0.2     0.2
+``trp``, ``trc`` or ``trcd``                   1.7      1.6     2.0     1.9
+ACT slot, ``trrd``, ``tfaw``, ``row_wait``     0.1      0.1     0.1     0.2
+no list of the phase in another group          2.1      2.3     2.4     2.8
+``tccd_l``, total                              7.6      7.3     8.4     8.2
+least channel's share                          80.6     80.5    80.0    79.8
+=============================================  =======  ======  ======  ======
+
+By channel the row of the other phase takes 1.6 to 4.1% and the missing list 0.9 to 4.1%. The
+table points at two fixes. A bank held by a row of the other phase is the larger part, and only a
+change of the row picker can give it back, at most about 3 points. A missing list in the other
+groups is a matter of the address map, which puts 16 lines of a stream in one bank group. Neither
+alone covers the 4.4 points that the least channel lacks, and the row and timing causes below
+them are left as they are.
+
 Two more changes were tried and left out, because neither gave a gain that holds.
 
 - With the bank group's low bit taken from A[0], a stream's lines alternate two bank groups.
@@ -489,6 +527,9 @@ Two more changes were tried and left out, because neither gave a gain that holds
   that keep turning pass a bank back and forth unused. Holding the row until it has had a
   column command satisfies the model, and then the rule gains nothing (78.7% against 79.4%). A
   hold only on rows opened after such a precharge reached 81.6%, and the model still failed.
+  The bench test ``yield_turns`` (bench top ``mcs_policy_tb``) runs the model's traffic for this
+  case and needs the second write to row 1 of bank 0 done within 1,000 cycles. The current RTL,
+  which has no such rule, completes it after 820 cycles.
 
 For version 1.1 we tried the interleaved map again with a deeper table, and left it out too.
 With A[0] XORed into the low bank-group bit (bank {A[10], A[9] XOR A[0], A[8:7]}, the column kept
@@ -1054,6 +1095,15 @@ their state in the RTL.
   read 1 to 6 cycles behind the first. The bench cannot see which of those offsets lands in the
   unlink cycle itself.
 
+The request lists model activates as the row picker does. A list that a ``row_wait`` close
+reserved the bank for goes first, then a list of the current phase, then any list, each time the
+oldest. The model had given the activate to the oldest list of either phase. With the preference
+a watched request can be overtaken by 16 column commands of other requests, one more than
+before, so the model's limit is now 16. A limit of 15 fails with ``a request is overtaken without
+limit`` (10,858,781 states in 214 s), and 16 passes with 11,284,746 states in 229 s and all 14
+cover points hit. The list pipeline model is unchanged and passes with 773,815 states in 136 s
+and all 8 cover points hit. Both runs are ``make -C model THREADS=2``.
+
 The testbench checks itself and is written from the interface specification. Each channel has a
 DRAM protocol checker, and a scoreboard tracks each sector. The sustained workload run reports
 ``col_util_min_pct`` and provides the switching activity for power. Each finding of the design
@@ -1065,9 +1115,10 @@ their own, ``review_c1`` to ``review_c8``, ``review_c5_24``, ``review_d1`` to ``
 and holds each to the outcome listed in ``tests/review_expected.txt``. A case whose fault is
 still open is listed as failing, with the errors it may print, so the target fails when such a
 case starts to pass, when a passing case fails, and when a run ends without its verdict. All 27
-are listed to pass. The broken cases of ``tests/cases`` that make 15 of them fail are listed in
-its README, and ``review_expected_d1_open.sed`` makes the target fail on a closed case that is
-listed as open. It is a step of CI.
+are listed to pass, and so are ``review_e5_batch`` of the bench top ``mcs_phase_tb`` and
+``yield_turns`` of ``mcs_policy_tb``. The broken cases of ``tests/cases`` that make 16 of them
+fail are listed in its README, and ``review_expected_d1_open.sed`` makes the target fail on a
+closed case that is listed as open. It is a step of CI.
 
 Both levels are signed off in ``func`` and ``shift``. Project scripts add a scan shift
 simulation of all chains, a four-state simulation of the control outputs after reset, flat
