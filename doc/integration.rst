@@ -180,8 +180,9 @@ Clocks and resets
 (200 MHz) is asynchronous to it. In scan shift both run at 100 MHz.
 
 The hub port budgets count from the mean arrival of ``mclk`` at the block's registers, not from
-the ``mclk`` pin. In run 18 the insertion delay of ``mclk`` at the top's registers was 402 to
-540 ps at SS, so the hub's clock must arrive about that much after the block's ``mclk`` pin, or
+the ``mclk`` pin. In run 24 the insertion delay of ``mclk`` at SS was 487 to 559 ps at the top's
+registers (mean 485 ps at the hub port registers, as sign-off takes it) and 426 to 571 ps with
+the partitions' registers, so the hub's clock must arrive about that much after the block's ``mclk`` pin, or
 the hub's timing must be closed against the block's Liberty model, which contains the insertion.
 
 Both resets may be asserted at any time and are released synchronously inside the block. A reset
@@ -401,16 +402,16 @@ estimate.
      - Run
    * - partition power, workload
      - 18.9 mW, of which 12.7 mW in its two SRAMs (estimate)
-     - 18
+     - 24
    * - top power, workload
-     - 157.7 mW, of which 151.4 mW in the eight partitions (estimate)
-     - 18
+     - 157.7 mW, of which 151.5 mW in the eight partitions (estimate)
+     - 24
    * - ``VDD_SW`` current at 0.7 V, workload and 1.25 times it
-     - 216 mA and 270 mA (estimate)
-     - 18
+     - 216 mA and 271 mA (estimate)
+     - 24
    * - ``VDD`` current at 0.7 V, workload and 1.25 times it
-     - 9 mA and 11 mA (estimate, from the top's own 6.3 mW)
-     - 18
+     - 9 mA and 11 mA (estimate, from the top's own 6.2 mW)
+     - 24
 
 The static drop on each rail must stay within 3% of 0.7 V (21 mV) at 1.25 times the workload's
 power, summed over the two levels. The budget gives 2.5% to the top and 0.5% to the partition.
@@ -434,64 +435,64 @@ run on the same GDS.
      - Run
    * - top
      - ``VDD``
-     - 0.42% (2.0%)
-     - 0.52% (2.5%)
-     - 18
+     - 0.39% (2.0%)
+     - 0.49% (2.5%)
+     - 24
    * - top
      - ``VDD_SW``
      - 1.21% (2.0%)
      - 1.51% (2.5%)
-     - 18
+     - 24
    * - top
      - ``VSS``
      - 1.26% (2.0%)
      - 1.57% (2.5%)
-     - 18
+     - 24
    * - partition
      - ``VDD``
-     - 0.20% (0.4%)
-     - 0.24% (0.5%)
-     - 18
-   * - partition
-     - ``VSS``
      - 0.22% (0.4%)
      - 0.28% (0.5%)
-     - 18
+     - 24
+   * - partition
+     - ``VSS``
+     - 0.21% (0.4%)
+     - 0.27% (0.5%)
+     - 24
    * - sum
      - ``VDD`` (top only)
-     - 0.42% (2.4%)
-     - 0.52% (3.0%)
-     - 18
+     - 0.39% (2.4%)
+     - 0.49% (3.0%)
+     - 24
    * - sum
      - ``VDD_SW`` (top ``VDD_SW`` and partition ``VDD``)
-     - 1.41% (2.4%)
-     - 1.76% (3.0%)
-     - 18
+     - 1.43% (2.4%)
+     - 1.79% (3.0%)
+     - 24
    * - sum
      - ``VSS``
-     - 1.48% (2.4%)
-     - 1.85% (3.0%)
-     - 18
+     - 1.47% (2.4%)
+     - 1.84% (3.0%)
+     - 24
 
-The grid meets every limit. The worst drops are 2.93 mV on ``VDD`` (at
-``clkbuf_leaf_153_mclk_registers_clock``), 8.46 mV on ``VDD_SW`` (in ``u_chan_1``) and 8.80 mV on
-``VSS`` (in ``u_chan_0``) at the top, and 1.37 mV on ``VDD`` and 1.55 mV on ``VSS`` in the
-partition (at ``sram_clkbuf_1``), all from run 18 (run 17 gave the same).
+The grid meets every limit. The worst drops are 2.74 mV on ``VDD`` (at ``output4012``),
+8.47 mV on ``VDD_SW`` (in ``u_chan_1``) and 8.79 mV on ``VSS`` (in ``u_chan_0``) at the top, and
+1.55 mV on ``VDD`` (at ``clkbuf_3_6__f_clk_regs``) and 1.49 mV on ``VSS`` (at ``sram_clkbuf_1``)
+in the partition, all from run 24.
 Run 12's top figures are not used, because that run found no partition run on its inputs and
 left the partitions' current out.
 
 ``make ir-maps`` draws a drop map of each rail from the top's sign-off folder
-(``IR_SIGNOFF`` names the folder and ``IR_RUN`` the run). The maps of run 18 are
-``runs/img/ir_VDD_run18.png``, ``runs/img/ir_VDD_SW_run18.png`` and ``runs/img/ir_VSS_run18.png``.
+(``IR_SIGNOFF`` names the folder and ``IR_RUN`` the run). The maps of run 24 are
+``runs/img/ir_VDD_run24.png``, ``runs/img/ir_VDD_SW_run24.png`` and ``runs/img/ir_VSS_run24.png``.
 Sign-off's voltage file lists each partition as a single terminal, so the maps show the drop at
 every node of the top's grid instead. OpenROAD rebuilds the grid's resistor network from the final
 database with sign-off's feed points, loads and layer resistances (``write_pg_spice``). The drop at
 each node is then the least sum of current times resistance over a path of segments back to a feed
 point, with sign-off's own segment currents, because current only flows towards higher drop. A map
 is drawn only when its worst drop equals sign-off's figure for the rail within 0.01 mV and every
-terminal of sign-off's voltage file agrees with it as closely. In run 18 the worst drops were
-2.927 mV on ``VDD`` (sign-off 2.927 mV), 8.464 mV on ``VDD_SW`` (in ``u_chan_1``, sign-off
-8.465 mV) and 8.796 mV on ``VSS`` (in ``u_chan_0``, sign-off 8.796 mV).
+terminal of sign-off's voltage file agrees with it as closely. In run 24 the worst drops were
+2.745 mV on ``VDD`` (sign-off 2.745 mV), 8.468 mV on ``VDD_SW`` (in ``u_chan_1``, sign-off
+8.468 mV) and 8.792 mV on ``VSS`` (in ``u_chan_0``, sign-off 8.792 mV).
 
 Test
 ----
@@ -523,7 +524,7 @@ The checks are these:
 
 Each check has a broken case in ``tests/cases``.
 
-On the final results of run 18 all three passed again, with 21 views, and 376 clamps enabled by
+On the final results of run 24 all three passed again, with 21 views, and 376 clamps enabled by
 ``chan_iso_n`` and 32 by ``test_mode``, all on ``VDD``. On those of runs 7 and 8 they passed as follows. The 21 files had the right names. The four
 SDC files were read with no warning, ``check_setup`` reported what it reports for the project's
 SDC, and the slacks were equal. The UPF check found the 3 supply ports and nets, the 16 supply
@@ -534,23 +535,33 @@ enabled by ``chan_iso_n`` and 32 by ``test_mode``, one for each isolated bit, al
 Open items
 ----------
 
-Version 1.0 is commit ``f533ff0``, built in run 18 by one ``make signoff`` from a clean
+Version 1.1 is commit ``28efe9c``, built in run 24 by one ``make signoff`` from a clean
 checkout. The partition ``mcs_channel`` is signed off (SIGNOFF PASS, also at the release bars).
 The top ``habanera_mcs`` is not signed off: it leaves one miss, which stands in
 ``signoff/pending`` with its figure and attempts:
 
 - The sustained workload reaches a column-command share of 80.3% on its least channel against
-  85% (run 18). The losses per channel are ``tccd_l`` with one bank group eligible (9.1%), no
-  read credit (5.3%) and turnaround (3.5%).
+  85% (run 24). About 6% of the cycles go to missing read credits and 3.3% to turnarounds,
+  which the picker cannot win back, and ``tccd_l`` takes 7 to 8% (specification, section
+  Losses and changes).
 
-Every other limit passes at both levels in run 18. Two margins are thin: the worst slew at the
-top is 0.3193 ns at SS against 0.32 ns (``wire3669/A``), and hold at FF is +12.5 ps at the top and
-+12.2 ps in the partition.
+Every other limit passes at both levels in run 24. Two margins are thin: setup at the top is
++12.5 ps at SS, on a path from a static address-map register into the partition request
+register, and hold at FF is +9.6 ps in the partition alone (+11.0 ps in flat timing).
 
-Flat timing passes at SS and FF in both modes on run 18 (hold from the top into a partition
-+20.7 ps at FF). The top's SDC adds 7 ps of hold uncertainty at the partitions' clock pins, because
-the partition's Liberty model carries no derate on its own clock tree. An integrator who times
-with the models alone should keep that uncertainty.
+Flat timing passes at SS and FF in both modes on run 24 (hold from the top into a partition
++18.4 ps and from a partition into the top +17.9 ps at FF). The top's SDC adds 7 ps of hold
+uncertainty at the partitions' clock pins, because the partition's Liberty model carries no
+derate on its own clock tree. An integrator who times with the models alone should keep that
+uncertainty.
+
+The block's ``mclk`` insertion at SS spreads from 426 to 571 ps (145 ps). Most of it lies inside
+the partitions, whose own tree spreads 202 to 300 ps behind their clock pins, and the pins
+themselves arrive at 277 to 303 ps. The top's registers, the spine's and the hub port registers
+alike, arrive at 487 to 559 ps, inside the partitions' window, because the spine's branch is
+delayed to the partitions' latency (``make clock-spread``). This skew is intended: the paths
+between the levels meet setup and hold with it (above), and the hub port registers are within
+37 ps of their mean arrival.
 
 Further limits of the views:
 
@@ -562,6 +573,6 @@ Further limits of the views:
   (``scripts/common/liberty.tcl``), and an integrator using OpenSTA needs the same.
 - ``check_setup`` reports the ``pwr_good`` synchronizer's first flop as unconstrained (section
   Boundary timing).
-- The hand-off of 1.0 comes from run 18, where the top was built on that run's partition views.
+- The hand-off of 1.1 comes from run 24, where the top was built on that run's partition views.
   A later partition run requires the top to be rebuilt before hand-off, and ``make handoff``
   refuses views that are older than the databases they depend on.

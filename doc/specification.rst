@@ -172,6 +172,17 @@ the slow corner (SS, 0.63 V, 100 C) with a 5% on-chip variation derate, and hold
 Because the SRAM has a typical view only, its cells are derated by 10% instead, and SRAM paths
 remain estimates until a corner model exists.
 
+At the top the ``mclk`` trunk runs along the spine to one tap for each column of partitions, and
+each partition's clock gate hangs on its column's tap. The spine's registers hang on a second
+branch, delayed by a chain of buffers to the partitions' own latency, so that they arrive inside
+the window of the partitions' registers. In run 24 the partition pins arrive at 277 to 303 ps at
+SS, the partitions' own tree adds 202 to 300 ps, and the top's registers arrive at 487 to
+559 ps. The block's skew of 145 ps is therefore the partition's own spread plus the offset of the
+pins, and the paths between the levels meet setup and hold across it (flat timing of run 24:
++12.5 ps setup, +18.4 ps hold from the top into a partition and +17.9 ps back at FF). We keep this
+skew and do not balance the top's registers to the partition pins, because the paths that cross
+the boundary start or end at registers behind the partition's tree.
+
 There are two kinds of timing exception, and each has a reason:
 
 - The resets and ``pwr_good`` arrive asynchronously at synchronizers, and ``pwr_off_req``

@@ -6,84 +6,86 @@ bank and row, and issues one row and one column command per channel per cycle at
 built in ASAP7 as an always-on top (`habanera_mcs`) and eight copies of a channel scheduler
 partition (`mcs_channel`) on a switched supply, with 16 SRAM macros.
 
-![Top level, final database of run 18](runs/img/habanera_mcs_final_18.png)
+![Top level, final database of run 24](runs/img/habanera_mcs_final_24.png)
 
 ## Status
 
-Version 1.0 is commit `f533ff0`. Run 18 built it from a clean clone with one command,
+Version 1.1 is commit `28efe9c`. Run 24 built it from a clean clone with one command,
 `make -j2 signoff NUM_CORES=11 CHAN_SIGNOFF_JOBS=4 TOP_SIGNOFF_JOBS=11 SIGNOFF_ARGS=--record`,
 which rebuilt both levels from the RTL to GDS and the hand-off views, ran the sign-off command at
-both levels and ran every project check, in 2 h 32 min on 15 cores with no hand step, and ended
-with status 0 ([run 18](runs/18-release-1.0.rst)). `signoff run --release` then ran at both
-levels on that build.
+both levels and every project check, in 2 h 42 min on 15 cores with no hand step
+([run 24](runs/24-release-1.1.rst)). `signoff run --release` then ran at both levels on that
+build.
 
 - The partition `mcs_channel` is **signed off**: SIGNOFF PASS with `--record` (28 checks) and
-  with `--release` (29 checks, the record among them); setup +18.7 ps, hold +12.2 ps at FF.
+  with `--release` (29 checks); setup +21.6 ps, hold +9.6 ps at FF.
 - The top `habanera_mcs` is **not signed off**: SIGNOFF OPEN with `--record` (28 checks passed)
-  and SIGNOFF FAIL at `--release` (29 checks passed), on one item, the column-command share: 80.3% on the least
-  channel against at least 85% (setup +15.2 ps, hold +12.5 ps at FF). Its cause and the
-  attempts stand in `signoff/pending` and below.
+  and RUN24_TOP_RELEASE at `--release`, on one item, the column-command share: 80.3% on the least
+  channel against at least 85% (setup +12.5 ps, hold +18.4 ps at FF). Three more attempts for
+  1.1 missed it, the best at 82.7% ([column-command share attempts](runs/column-share.rst)).
 
-After 1.0, the top's global-route stage repairs hold with 30 ps more uncertainty at the
-partitions' clock pins, where the routed wires take hold away (commit `d8d11c9`;
-[run 19](runs/19-top-hold-into-partitions.rst)). Run 19 rebuilt the top on it, from run 18's
-partition: setup +30.2 ps, hold +17.9 ps at FF, 16,798 cells and 2.1% more cell area; its
-sign-off run stopped after 25 checks, all passed; drc, levels and mutants then passed in partial
-runs, and goals was not judged there. The table below
-stays with 1.0.
+Version 1.1 keeps 1.0's scheduler and changes these:
 
-The tag `v1.0` is set on `f533ff0` in this repository. The tag that run 12 set on its build for
-1.0 (commit `8c9a48c`, whose `make signoff` needed hand steps) is no longer in the repository, so
-tags may not reach the main branch. The figures in the table below are from run 18's sign-off,
-which equal run 17's, unless the row names another run.
+- A write phase that starts while a request waits for a row-group entry serves a batch of the
+  writes queued then (design review case E5), so the phases no longer turn after every write
+  request at `wr_low` 63. The workload's figures are unchanged.
+- The partition's scan chains are stitched again after its clock tree, one leaf buffer's flops
+  after another, which takes its hold buffers from 2,431 to 1,420 and its placed cells from
+  36,078 to 35,235 ([run 21](runs/21-partition-scan-order.rst)).
+- The top's placement and global-route estimates read layer values fitted to the extraction of a
+  routed top, and its allowance at the partitions' clock pins falls from 30 to 26 ps
+  ([run 20](runs/20-top-wire-estimates.rst)). The routed top has no hold miss before the ECO
+  (+11.1 ps), the ECO adds 133 hold buffers, and the top has 16,162 cells against run 19's
+  16,798.
+
+The tag `v1.1` is set on `28efe9c`, and `v1.0` on `f533ff0`, version 1.0, which stays buildable
+from its commit. Tags may not reach the main branch. The figures below are from run 24's
+sign-off unless the row names another run.
 
 | Target | Limit | Measured |
 |---|---|---|
-| `mclk` setup | 875 MHz at SS, 0.63 V, 100 C, 5% OCV | partition +18.7 ps, top +15.2 ps (sign-off); +15.2 ps in flat timing |
-| Hold | no negative slack at SS and FF | partition +12.2 ps, top +12.5 ps (sign-off, FF); +12.2 ps in flat timing, +20.7 ps from the top into a partition |
+| `mclk` setup | 875 MHz at SS, 0.63 V, 100 C, 5% OCV | partition +21.6 ps, top +12.5 ps (sign-off); +12.5 ps in flat timing |
+| Hold | no negative slack at SS and FF | partition +9.6 ps, top +18.4 ps (sign-off, FF); +11.0 ps in flat timing, +18.4 ps from the top into a partition |
 | Routing, DRC and LVS | no overflow, no marker, kit DRC and LVS clean | pass at both levels |
-| Slew | at most 0.32 ns | pass at both levels |
-| Clock slew | at most 60 ps at TT | partition 40.1 ps, top 26.3 ps |
+| Slew | at most 0.32 ns | pass at both levels (top worst 0.3054 ns) |
+| Clock slew | at most 60 ps at TT | partition 50.9 ps, top 24.8 ps |
 | Column-command share, sustained workload | at least 85% | 80.3% on the least channel (sign-off bench) |
 | L2 port to command port, idle channel, row open | at most 12 cycles | 7 |
 | Die area | partition at most 9,000 um2, top at most 100,000 um2 | 8,968 um2 (90 x 99.648 um); 99,718 um2 (400 x 249.296 um) |
-| Static IR drop | 0.4% partition, 2.0% top | partition 0.20% (`VDD`) and 0.22% (`VSS`); top 0.42% (`VDD`), 1.21% (`VDD_SW`) and 1.26% (`VSS`) with every partition's current |
-| Size | 35,526 placed cells in the partition, 13,689 at the top, 297,897 in all | partition 36,078; top 16,199 and 304,823 in all |
-| Power on the workload | | partition 18.9 mW; top 157.7 mW, of which 151.4 mW in the partitions |
-| SLVT share | at most 32% of cells | partition 0.4%, top 0.4% |
-| Bench | every run passes; 90% line and branch coverage; mutants | 15 runs pass at the partition and 16 at the top; 100% lines and branches at both levels; mutants caught 100% at the partition (30 of 30, and 20 of 20 of the control draw) and 90% at the top (27 of 30, and 19 of 20 of the control draw) |
+| Static IR drop | 0.4% partition, 2.0% top | partition 0.22% (`VDD`) and 0.21% (`VSS`); top 0.39% (`VDD`), 1.21% (`VDD_SW`) and 1.26% (`VSS`) with every partition's current |
+| Size | 35,526 placed cells in the partition, 13,689 at the top, 297,897 in all | partition 35,235; top 16,162 and 298,042 in all |
+| Power on the workload | | partition 18.9 mW; top 157.7 mW, of which 151.5 mW in the partitions |
+| SLVT share | at most 32% of cells | partition 0.5%, top 1.0% |
+| Bench | every run passes; 90% line and branch coverage; mutants | 15 runs pass at the partition and 16 at the top; 100% lines and branches at both levels; mutants caught 97% at the partition (29 of 30, and 20 of 20 of the control draw) and 90% at the top (27 of 30, and 19 of 20) |
 | Netlist simulations | scan shift, four-state reset and power sequence, gate-level bench | all pass: scan shift through 36 chains, reset and power sequence on the synthesized and final netlists, gate-level bench 24 of 24 runs at both levels |
 | Hand-off | views, SDC and UPF of both levels | pass: 21 views, the SDC of both levels and the UPF |
 
 ## Open items
 
 Every open item of sign-off stands in `signoff/pending` with its figure, its cause and its
-attempts. The mutant and hold items below come from the project's own checks and runs.
+attempts. The items below it come from the project's own checks, runs and reviews.
 
-- Column-command share: 80.3% on the least channel against 85%. The remaining losses per
-  channel are `tccd_l` with one bank group eligible (9.1%), no read credit (5.3%) and turnaround
-  (3.5%), as the specification's loss table gives them. For 1.1 an interleaved bank-group map
-  with a row-group table of 40 or 48 entries gained nothing beyond the spread of the seeds
-  ([column-command share attempts](runs/column-share.rst)).
-- Four mutants survive the top's bench (top 19, 27, 29 and 109, again in runs 17 and 18). Three change no
-  port in any mode that the specification gives, by the reasoning in the run 14 record, and the
-  fourth (27, the `pclk` reset synchronizer one stage short) changes only the release latency of
-  the APB slave, which the specification does not state.
-- At 1.0 the top's routed database reads hold 25 ps worse than its global route (run 18: +20.0 ps
-  at global route, -4.7 ps routed), and the ECO stage then adds 596 hold buffers and routes every
-  net again. `make hold-correlation` compared the two databases path by path (run 18 record,
-  section Hold from global route to routed wires): the paths that lose most run from top
-  registers, and from scan inputs whose budgets count from a top register's clock, into
-  partition pins. On extracted wires the launching register's clock arrives 16 to 30 ps earlier
-  than on the global router's estimate, the partition's clock pin only 9 to 10 ps earlier, and
-  the long wire of a scan input to its partition 18 to 28 ps faster, so paths that the global
-  route stage left at +24 to +31 ps read -4.7 to -0.1 ps routed. The flow after 1.0 allows for
-  it (run 19: +2.1 ps routed, 174 ECO hold buffers), at the cost of 599 more cells; a narrower
-  margin was not tried.
-- The top's setup at sign-off is +15.2 ps in runs 17 and 18, on the path from the address map of port 0
-  to the partition request register `chan_req_data[251]`; run 14, on the RTL before the change,
-  read +38.2 ps. The cause of the difference was not studied.
-- The top's worst slew is 0.3193 ns at SS against the limit of 0.32 ns (`wire3669/A`, run 18).
+- Column-command share: 80.3% on the least channel against 85%. Six attempts in all have missed
+  it. The bounded yield of version 1.1 reached 82.7% in sign-off's bench and was not kept. The
+  read-credit loss (about 6%) and the turnarounds (about 3.3%) do not depend on the picker.
+- A review by cases of the write batch (design review cases F1 to F9) found seven faults that
+  need a change of rule or RTL, one of them high: at `row_wait` 1 a rescue can close a row
+  before its first command and livelock a batch (F1). None has a bench test yet.
+- Sign-off's mutants check still counts top mutants 19, 27, 29 and 109 as survivors. The limits
+  bench, which `make review-tests` runs but sign-off does not, catches 27. Formal runs show that
+  19, 29 and 109 change no output, each under an assumption that is checked in simulation or
+  argued and not proved ([run 23](runs/23-top-mutants.rst)).
+- With 1.0's rules a write can be held about 2,000 cycles by single reads to another row of its
+  bank at `wr_high` 3 and `wr_low` 2, because every ACT restarts the `row_wait` count of the
+  waiting list (column-share record, attempt 4). No limit of the specification is broken, but
+  the wait is not bounded by `row_wait`.
+- The paths from scan inputs and top registers into partition pins still read up to 44 ps less
+  hold routed than at global route (`make hold-correlation` on run 24); the allowance of 26 ps
+  and the 20 ps margin cover it in run 24.
+- The top's setup is +12.5 ps, on the path from the address map of port 0 to the partition
+  request register `chan_req_data[37]`, a static register that is timed as a single-cycle path.
+- The partition's hold at FF is +9.6 ps, against +12.2 ps at 1.0, and its clock slew 50.9 ps
+  against 40.1 ps. Neither change was studied.
 
 ## Layout of the repository
 
