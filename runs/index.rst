@@ -399,6 +399,36 @@ run reaches the clock tree and routing.
      - 0
      - 2,167
      - `hold into partitions <19-top-hold-into-partitions.rst>`_
+   * - 20
+     - ``mcs_channel``
+     - final (baseline of ``c9d0a1e``)
+     - +18.7
+     - 0
+     - +12.2 (FF)
+     - 0
+     - 0
+     - 4,479
+     - `wire estimates <20-top-wire-estimates.rst>`_
+   * - 20
+     - ``habanera_mcs``
+     - detailed route (baseline)
+     - +35.5 (global route)
+     - 0
+     - +2.1 (FF)
+     - 0
+     - 0
+     - 2,153
+     - `wire estimates <20-top-wire-estimates.rst>`_
+   * - 20, fitted values
+     - ``habanera_mcs``
+     - global route
+     - +36.7
+     - 0
+     - +0.4 (FF)
+     - 0
+     - 
+     - 2,093
+     - `wire estimates <20-top-wire-estimates.rst>`_
    * - 21
      - ``mcs_channel``
      - global route
@@ -449,6 +479,26 @@ run reaches the clock tree and routing.
      -
      - 7,256
      - `column-command share attempts <column-share.rst>`_
+   * - 24
+     - ``mcs_channel``
+     - final, sign-off and release run
+     - +21.6
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - 4,416
+     - `release 1.1 <24-release-1.1.rst>`_
+   * - 24
+     - ``habanera_mcs``
+     - final, sign-off and release run
+     - +12.5
+     - 0
+     - +18.4 (FF)
+     - 0
+     - 0
+     - 2,087
+     - `release 1.1 <24-release-1.1.rst>`_
 
 Bench runs that decided an RTL change are recorded apart from the flow runs:
 `column-command share attempts <column-share.rst>`_.
