@@ -119,8 +119,9 @@ The test command is `make test`. It runs, as CI does:
 - `signoff run --only lock,design,bench,coverage,mutants` at the top and at the partition,
 - the SRAM model's directed test,
 - the bench tests of the design review's cases C1 to C8, D1 to D8 and E1 to E10 against their
-  listed outcomes (`make review-tests`, see the design review), one of them (`review_e5_batch`)
-  in a second bench top, `tb/mcs_phase_tb.sv`,
+  listed outcomes (`make review-tests`, see the design review), with `review_e5_batch` in the
+  bench top `tb/mcs_phase_tb.sv`, the top's timer and APB reset runs in `tb/mcs_limits_tb.sv` and
+  the list model's yield trace in `tb/mcs_policy_tb.sv`,
 - the partition's flow through global placement, which stops on an unconstrained endpoint, a
   constraint that matches nothing, an illegal macro or an unconnected supply pin,
 - the floorplan check (`scripts/check_floorplan.tcl`) on that database,
@@ -142,6 +143,10 @@ Other targets:
 | `make scan-sim`, `make reset-xsim`, `make power-xsim` | scan shift through every chain, four-state reset and power-down simulations |
 | `make floorplan-check-top` | the floorplan check of the placed top (bump columns, hub pin order) |
 | `make ir-maps` | a drop map of each top-level rail from the top's sign-off folder, held to sign-off's worst figures (`IR_SIGNOFF`, `IR_RUN`) |
+| `make clock-spread` | `mclk` arrival at the top's spine registers, hub port registers and partition clock pins |
+| `make hold-buffers` | the partition's hold buffers of each stage, charged to the class of endpoint they serve |
+| `scripts/rc_correlation/run.sh` | fits the top's layer resistance and capacitance to the extraction of its routed database and writes `flow/habanera_mcs/rc.tcl` with `WRITE=1` |
+| `scripts/formal/run.sh` | the formal runs of the top mutants that no test can reach |
 | `make hold-correlation` | a study, not a check: hold at FF on the top's global-route database against its routed database, endpoint by endpoint, each change split into launching clock, data path and capturing clock (`build/hold_correlation/summary.txt`) |
 | `make model` | the two Murphi models (outside CI) |
 | `make clean` | removes the build folders |
