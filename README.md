@@ -198,3 +198,8 @@ D1 still fails its bench test, since the delay of a phase turn is not stated. Th
 their tests and are open in the wording of the specifications. The top's synthesis of the fixed
 RTL has 11,004 cells against 11,231 before, with the same flops (`make top-synth` at commits
 `2f74fb5` and `066aa59`). Run 13 built the layout of both levels from these fixes.
+
+Version 1.1 changes the RTL in one place. A write phase that starts while a request waits for a
+row-group entry serves a batch of the writes queued then (commit `178e749`, design review case
+E5). Sign-off's bench gives the same 80.3% at both levels, and the partition synthesizes to
+32,903 cells against 32,559 (runs 24 and 18).
