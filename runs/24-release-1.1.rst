@@ -107,7 +107,14 @@ The partition's, with 4 jobs beside the top's sign-off (17:06 to 17:37 UTC), end
 
     SIGNOFF PASS mcs_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-TOP_RELEASE_TEXT
+The top's, with 10 jobs from 17:41 UTC, while the make's project checks ran, to 18:12 UTC, ended::
+
+    SIGNOFF FAIL habanera_mcs (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, faults
+
+Goals fails on the column-command share alone, 80.3% against at least 85%, which a release run
+cannot hold open; the record check passed with 18 of 18 figures, and every other check passed as
+in the record run. The top is not signed off, and version 1.1 is released with that miss listed
+in the README and in ``signoff/pending``.
 
 Hold from global route to routed wires
 --------------------------------------

@@ -20,7 +20,7 @@ build.
 - The partition `mcs_channel` is **signed off**: SIGNOFF PASS with `--record` (28 checks) and
   with `--release` (29 checks); setup +21.6 ps, hold +9.6 ps at FF.
 - The top `habanera_mcs` is **not signed off**: SIGNOFF OPEN with `--record` (28 checks passed)
-  and RUN24_TOP_RELEASE at `--release`, on one item, the column-command share: 80.3% on the least
+  and SIGNOFF FAIL at `--release` (29 checks passed), on one item, the column-command share: 80.3% on the least
   channel against at least 85% (setup +12.5 ps, hold +18.4 ps at FF). Three more attempts for
   1.1 missed it, the best at 82.7% ([column-command share attempts](runs/column-share.rst)).
 
