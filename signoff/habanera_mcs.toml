@@ -38,8 +38,8 @@ reason = "the regulator's power-good is an outside asynchronous pin"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["apb_req", "apb_ack", "apb_link_up"]
-reason = "request and acknowledge of the APB handshake between pclk and mclk, and the mclk side's link status"
+from = ["apb_req", "apb_ack", "apb_link_up", "apb_link_seen"]
+reason = "request and acknowledge of the APB handshake between pclk and mclk, the mclk side's link status and the pclk side's copy of it"
 
 [[crossing]]
 scheme = "qualified"

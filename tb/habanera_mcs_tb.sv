@@ -2651,6 +2651,12 @@ module habanera_mcs_tb;
     expect_reg(REG_PHASE2, reset_value(REG_PHASE2), 32'hFFFF_FFFF);
     configure(t);
     power_up();
+
+    // Writes cut at every point of the access
+    @(negedge mclk);
+    assert_mclk_reset(0.2);
+    release_mclk_reset();
+    test_apb_cut();
   endtask
 
   // Credit count after a reset
@@ -2725,6 +2731,105 @@ module habanera_mcs_tb;
     expect_reg(REG_PHASE2, reset_value(REG_PHASE2), 32'hFFFF_FFFF);
     configure(t);
     power_up();
+  endtask
+
+  // APB WRITE CUT BY MCLK RESET
+  // The driver puts the setup phase on the first falling pclk edge after the fork, so the setup
+  // edge E0 is 5 ns after the fork and the first edge of the access phase E1 is 10 ns after it.
+  localparam int CUT_OFFSETS = 43;
+  localparam real CUT_FIRST = -4.85;             // ns from E0
+  localparam real CUT_STEP = 0.7;                // ns
+  localparam int CUT_WIDTHS = 8;
+  localparam int CUT_WIDTH [CUT_WIDTHS] = '{1, 2, 3, 4, 5, 6, 12, 40};
+
+  // The reset is low on exactly width rising mclk edges and rises between edges.
+  task automatic pulse_mclk_reset(real delay, int width);
+    #(delay);
+    mclk_rst_n = 1'b0;
+    repeat (width) @(posedge mclk);
+    @(negedge mclk);
+    #0.2;
+    mclk_rst_n = 1'b1;
+    wait_cycles(16);
+  endtask
+
+  function automatic string cut_time(real offset);
+    string side = (offset < 0.0) ? "before" : "after";
+    string phase = "in the access phase";
+    if (offset < 5.0) phase = "between E0 and E1";
+    if (offset < 0.0) phase = "in the setup phase";
+    if (offset < -2.5) phase = "before the setup phase";
+    return $sformatf("%0.2f ns %s E0, %s", (offset < 0.0) ? -offset : offset, side, phase);
+  endfunction
+
+  task automatic test_apb_cut();
+    logic [11:0] targets [2] = '{REG_TIMING1, REG_PWR_CTRL};
+    logic [31:0] written [2] = '{32'h0707_0707, 32'h0000_0001};
+    string names [2] = '{"TIMING1", "PWR_CTRL"};
+    int trials [2] = '{0, 0};
+    int errors [2] = '{0, 0};
+    int normal [2] = '{0, 0};
+    int in_effect [2] = '{0, 0};
+    int inconsistent [2] = '{0, 0};
+    wait_cycles(16);
+
+    for (int r = 0; r < 2; r++) begin
+      for (int w = 0; w < CUT_WIDTHS; w++) begin
+        for (int k = 0; k < CUT_OFFSETS; k++) begin
+          real offset = CUT_FIRST + k * CUT_STEP;
+          logic [31:0] old_value = reset_value(targets[r]);
+          logic [31:0] value;
+          logic [31:0] status;
+          bit error;
+          bit cut;
+          string problem = "";
+
+          // Write against the reset
+          @(posedge pclk);
+          fork
+            begin
+              logic [31:0] ignored;
+              u_apb.access(1'b1, targets[r], written[r], ignored, error, cut);
+            end
+            pulse_mclk_reset(5.0 + offset, CUT_WIDTH[w]);
+          join
+
+          // Outcome
+          reg_read(targets[r], value);
+          reg_read(REG_STATUS, status);
+          trials[r]++;
+          if (cut) begin
+            problem = "the access was cut at the driver";
+          end else if (error) begin
+            errors[r]++;
+            if (value != old_value) problem = $sformatf("%s reads %h", names[r], value);
+            if (status[2:0] != ST_OFF) begin
+              if (problem != "") problem = {problem, " and "};
+              problem = {problem, $sformatf("STATUS.state is %0d", status[2:0])};
+            end
+          end else begin
+            normal[r]++;
+            if (value == written[r]) in_effect[r]++;
+            else if (value != old_value) problem = $sformatf("%s reads %h", names[r], value);
+            else if (offset < 5.0) problem = $sformatf("%s reads its reset value %h", names[r], value);
+          end
+          if (problem != "") begin
+            inconsistent[r]++;
+            fail("apb_cut", $sformatf("write %h to %s, mclk_rst_n fell %s, low on %0d mclk edges: pslverr %0d but %s",
+                 written[r], names[r], cut_time(offset), CUT_WIDTH[w], error, problem));
+          end
+
+          // Known state for the next write
+          @(negedge mclk);
+          assert_mclk_reset(0.2);
+          release_mclk_reset();
+        end
+      end
+    end
+
+    $display("apb_cut: TIMING1 %0d writes, %0d pslverr, %0d normal (%0d in effect), %0d inconsistent; PWR_CTRL %0d writes, %0d pslverr, %0d normal (%0d in effect), %0d inconsistent",
+             trials[0], errors[0], normal[0], in_effect[0], inconsistent[0], trials[1], errors[1], normal[1], in_effect[1],
+             inconsistent[1]);
   endtask
 
   // REGISTERS
@@ -5581,6 +5686,7 @@ module habanera_mcs_tb;
   initial begin wait (test_running); if (test_name == "power") begin test_power(); test_done = 1'b1; end end
   initial begin wait (test_running); if (test_name == "mclk_reset") begin test_mclk_reset(); test_done = 1'b1; end end
   initial begin wait (test_running); if (test_name == "pclk_reset") begin test_pclk_reset(); test_done = 1'b1; end end
+  initial begin wait (test_running); if (test_name == "apb_cut") begin test_apb_cut(); test_done = 1'b1; end end
   initial begin wait (test_running); if (test_name == "regs") begin test_regs(); test_done = 1'b1; end end
   initial begin wait (test_running); if (test_name == "ordering") begin test_ordering(); test_done = 1'b1; end end
   initial begin wait (test_running); if (test_name == "credits") begin test_credits(); test_done = 1'b1; end end
@@ -5672,6 +5778,7 @@ module habanera_mcs_tb;
     if (!$value$plusargs("window=%d", workload_window)) workload_window = 80000;
     case (test_name)
       "power": watchdog_cycles = 45000;
+      "apb_cut", "mclk_reset": watchdog_cycles = 160000;
       "ordering", "refresh", "bankgroups": watchdog_cycles = 80000;
       "lists", "phase": watchdog_cycles = 40000;
       "credits", "regs": watchdog_cycles = 30000;
@@ -5691,7 +5798,7 @@ module habanera_mcs_tb;
     start_bench();
     if (!(test_name inside {
       "workload", "latency", "phase", "lists", "refresh", "bankgroups", "power", "mclk_reset",
-      "pclk_reset", "regs", "ordering", "credits", "credit_fault", "row_wait_zero", "review_c1",
+      "pclk_reset", "apb_cut", "regs", "ordering", "credits", "credit_fault", "row_wait_zero", "review_c1",
       "review_c2", "review_c3", "review_c4", "review_c5", "review_c5_24", "review_c6", "review_c7",
       "review_c8", "review_d1", "review_d2", "review_d3", "review_d4", "review_d5", "review_d6",
       "review_d7", "review_d8", "review_e1", "review_e2", "review_e3", "review_e4", "review_e5", "review_e6",

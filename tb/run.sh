@@ -104,7 +104,7 @@ fi
 # PLUSARGS adds to every run, for example +seed=2 or +window=8000. TB_TIMEOUT stops a run after
 # that many seconds, and its log then ends without a verdict.
 # The sign-off runs come first. A test that is an open item in signoff/pending is marked so.
-tests=${*:-workload latency phase lists refresh bankgroups power mclk_reset pclk_reset regs ordering credits row_wait_zero
+tests=${*:-workload latency phase lists refresh bankgroups power mclk_reset pclk_reset apb_cut regs ordering credits row_wait_zero
   starved_reads equal_watermarks credit_fault}
 for test in $tests; do
   start=$(date +%s.%N)

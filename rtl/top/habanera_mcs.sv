@@ -236,6 +236,7 @@ module habanera_mcs (
   logic        apb_req;
   logic        apb_ack;
   logic        apb_link_up;
+  logic        apb_link_seen;
   logic        hold_write;
   logic [9:0]  hold_addr;
   logic [31:0] hold_wdata;
@@ -262,6 +263,7 @@ module habanera_mcs (
     .hold_wdata (hold_wdata),
     .ack        (apb_ack),
     .link_up    (apb_link_up),
+    .link_seen  (apb_link_seen),
     .resp_rdata (resp_rdata),
     .resp_error (resp_error)
   );
@@ -272,6 +274,7 @@ module habanera_mcs (
     .req        (apb_req),
     .ack        (apb_ack),
     .link_up    (apb_link_up),
+    .link_seen  (apb_link_seen),
     .resp_rdata (resp_rdata),
     .resp_error (resp_error),
     .access     (reg_access),

@@ -20,11 +20,12 @@ module mcs_apb_slave (
   output logic [31:0] hold_wdata,
   input  logic        ack,
   input  logic        link_up,
+  output logic        link_seen,
   input  logic [31:0] resp_rdata,
   input  logic        resp_error
 );
 
-  // The mclk side shows link_up about four pclk cycles after its reset ends,
+  // The mclk side shows link_up within about four pclk cycles after its reset ends,
   // so an access waits up to eight cycles for it before failing.
   localparam logic [2:0] LINK_WAIT = 3'd7;
 
@@ -43,6 +44,9 @@ module mcs_apb_slave (
     .async_in ({ack, link_up}),
     .sync_out ({ack_sync, link_sync})
   );
+
+  // The mclk side keeps link_up low after a reset until this copy shows it low.
+  assign link_seen = link_sync;
 
   // An access waits in its access phase until the previous handshake has closed.
   assign access = psel && penable && !pready_q && !req && !ack_sync;
