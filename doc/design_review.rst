@@ -319,7 +319,7 @@ in ``tests/review_expected.txt``, where a case whose fault is open is listed as 
    * - C2
      - Channel 0 has 32 reads outstanding when ``pwr_good`` falls for a few cycles. The channels
        are reset, software clears ``pwr_fault``, and they restart with 32 credits as soon as
-       about 130 cycles later (an APB write of about 12 ``pclk`` cycles, 64 cycles of
+       about 110 cycles later (an APB write of 6 ``pclk`` cycles, 64 cycles of
        ``pwr_good`` and 16 reset edges). The hub must drop its buffers and credits "as after
        ``mclk_rst_n``", but neither document names a port or signal from which it learns of
        the fault, and neither bounds how long it may hold a read-data slot. A hub that keeps the

@@ -256,12 +256,13 @@ Power-down:
 A write of the opposite value during a sequence waits until the sequence reaches ``RUN`` or
 ``OFF``, so the regulator always completes one handshake before it sees the next request.
 
-With the reset values of the timing registers, the L2 ports open 225 ``mclk`` cycles after
-``pwr_good`` rises. This covers the synchronizer and the settling count of 64 cycles, 16 cycles
-of partition clock in reset, and SRX, ``txs``, PREA and ``trp``. On power-down, ``pwr_off_req``
-rises 6 cycles after the last channel's SRE, and the drain before that depends on the queued
-work. Both figures come from the four-state power simulation on the final netlists of runs 7
-and 8 (``make power-xsim-final``).
+With the reset values of the timing registers, ``l2_<k>_req_ready`` is first high 224 ``mclk``
+cycles after the rise of ``pwr_good``, so the 225th rising edge after it can take a request. This
+covers the synchronizer and the settling count of 64 cycles, 16 cycles of partition clock in
+reset, and SRX, ``txs``, PREA and ``trp``. On power-down, ``pwr_off_req`` is first high 7 cycles
+after the cycle in which the last channel's SRE is on ``ch<n>_cmd``, and the drain before that
+depends on the queued work. Both figures were read at the ports in the testbench's power run on
+the RTL of version 1.2 (run 25).
 
 The regulator must follow these rules:
 
@@ -272,7 +273,7 @@ The regulator must follow these rules:
 - ``pwr_off_req`` is not valid until ``mclk_rst_n`` has been held low across a rising edge of
   ``mclk``. After that reset it is low, so the rail should be on.
 
-A fall of ``pwr_good`` at any other time is taken as a supply fault. Within three cycles the block
+A fall of ``pwr_good`` outside ``POWER_DOWN`` is taken as a supply fault. Within three cycles the block
 isolates and resets the channels, closes the L2 ports, sets ``STATUS.pwr_fault`` and returns to
 ``OFF`` with ``pwr_off_req`` low. The requests held in the block are lost. The hub must go on
 returning the credits of the reads it has taken, exactly as in normal operation, and needs no

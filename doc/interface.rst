@@ -8,7 +8,8 @@ outcome wherever two requests or events meet on one address or resource. The tes
 reference model and the DRAM protocol checker are written from it.
 
 All times are in cycles of ``mclk`` unless a unit is given. A transfer on a valid/ready port
-happens on a rising edge of ``mclk`` where both are high.
+happens on a rising edge of ``mclk`` where both are high. An offer may be changed or withdrawn
+before it is taken.
 
 Top-level ports
 ---------------
@@ -214,15 +215,15 @@ which pairs it with the tag; the block does not carry data.
 Read credits
 ~~~~~~~~~~~~
 
-A channel holds a count of free read-data buffer slots in the hub. Each read column command
-takes one slot, and each ``ch<n>_credit`` pulse returns one. The count starts at
-``CREDIT.init`` when the channel leaves reset, and a read is never issued with a count of zero.
-The hub's read-data buffers are reset or empty whenever ``mclk_rst_n`` is asserted, and the
-hub returns no credit for a read issued before that reset. Apart from that reset, the hub
+A channel holds a count of free read-data buffer slots in the hub. Each read column command takes
+one slot, and each cycle in which ``ch<n>_credit`` is high is one pulse and returns one slot. The
+count starts at ``CREDIT.init`` when the channel leaves reset, and a read is never issued with a
+count of zero. The hub's read-data buffers are reset or empty whenever ``mclk_rst_n`` is asserted,
+and the hub returns no credit for a read issued before that reset. Apart from that reset, the hub
 returns exactly one credit for every RD that has left ``ch<n>_cmd``, also after a fall of
-``pwr_good`` and while the channel is off. The block counts the reads that the hub holds for
-each channel, from the RD commands at the port and the pulses, and shows in
-``STATUS.reads_pending`` which counts are not zero.
+``pwr_good`` and while the channel is off. The block counts the reads that the hub holds for each
+channel, from the RD commands at the port and the pulses, and shows in ``STATUS.reads_pending``
+which counts are not zero.
 
 A slot that a kept pulse returns can be taken by an RD shown on ``ch<n>_cmd`` 5 cycles after
 the pulse's cycle at the earliest, and a read that waits for nothing but that slot is shown in
@@ -238,14 +239,19 @@ Registers
 ---------
 
 The APB slave runs on ``pclk``. Every access crosses to ``mclk``, where the registers live, by
-a four-phase handshake, so an access takes about 12 ``pclk`` cycles. Reserved bits read as
-zero and ignore writes. An access to an address not listed ends with ``apb_pslverr`` high, reads zero and
-changes nothing. A write to ``ID`` or to a read-only field is ignored without an error, and a
-write returns the register's old value on ``apb_prdata``. An access that starts just after
-``mclk_rst_n`` is released waits up to 8 ``pclk`` cycles for the ``mclk`` domain to leave
-reset before it ends with an error. An access while the ``mclk`` domain is in reset, or that the ``mclk`` domain
-enters reset during, ends with ``apb_pslverr`` high and changes nothing. The reset values are
-GDDR6 timings at 875 MHz and are safe defaults.
+a four-phase handshake, so an access takes 6 ``pclk`` cycles, the setup phase included. Reserved
+bits read as zero and ignore writes. An access to an address not listed ends with ``apb_pslverr``
+high, reads zero and changes nothing. A write to ``ID`` or to a read-only field is ignored without
+an error, and a write returns the register's old value on ``apb_prdata``.
+
+An access while the ``mclk`` domain is in reset ends with ``apb_pslverr`` high and changes nothing.
+An access that the ``mclk`` domain enters reset during ends with ``apb_pslverr`` high and changes
+nothing, or, if the register file has already taken it, may end normally, and the reset then
+returns the register to its reset value. After a reset of the ``mclk`` domain the slave sees the
+domain up again only once it has seen it go down, so a reset of any length is seen. An access that
+starts within 4 ``pclk`` cycles after ``mclk_rst_n`` is released waits up to 8 ``pclk`` cycles
+for the ``mclk`` domain, and is performed once it is up, or ends with an error if it is still in
+reset. The reset values are GDDR6 timings at 875 MHz and are safe defaults.
 
 .. list-table::
    :header-rows: 1
@@ -261,7 +267,8 @@ GDDR6 timings at 875 MHz and are safe defaults.
      - 0: ``up``, 0. Set to 1 to power the channels up, 0 to power them down.
    * - 0x008
      - ``STATUS``
-     - 2:0 ``state`` (sequencer state, read-only); 3 ``pwr_fault`` (sticky, write 1 to clear);
+     - 2:0 ``state`` (sequencer state, read-only); 3 ``pwr_fault`` (sticky, write 1 to clear; a
+       fault that meets a write clearing it may be cleared by it or stay set, the order is free);
        4 ``pwr_good`` (synchronized, read-only); 5 ``accepting`` (the L2 ports may accept,
        read-only); 15:8 ``self_refresh`` per channel (read-only); 23:16 ``idle`` per channel
        (read-only); 31:24 ``reads_pending`` per channel (the hub holds a read whose credit has
@@ -278,7 +285,9 @@ GDDR6 timings at 875 MHz and are safe defaults.
        21:16 ``tfaw``, 24; 28:24 ``twtr``, 12
    * - 0x01C
      - ``TIMING3``
-     - 4:0 ``trtw``, 8; 17:8 ``trefipb``, 104; 23:20 ``ref_postpone``, 4
+     - 4:0 ``trtw``, 8; 17:8 ``trefipb``, 104 (at least max(``tras``, ``twr``, ``trtp``) +
+       ``trp`` + 2, which is 46 at the reset values; shorter intervals are not supported);
+       23:20 ``ref_postpone``, 4 (0 acts as 1)
    * - 0x020
      - ``PHASE0``
      - 8:0 ``wr_high``, 64 (1 to 256); 24:16 ``wr_low``, 8 (0 to ``wr_high`` - 1)
@@ -424,14 +433,15 @@ or 1 meaning no extra wait.
      - SRX
      - any command
 
-``trefipb`` is the interval of per-bank refresh: each ``trefipb`` cycles one refresh falls due,
-and refreshes go to banks 0 to 15 in turn. ``ref_postpone`` is how many due refreshes may be
-owed at once. While any is owed, the next bank in turn is refreshed as soon as it is closed or
-holds no queued request to its open row; when the owed count reaches ``ref_postpone``, column
-commands to that bank stop and it is precharged and refreshed. Refresh order starts at bank 0 after every channel reset, and the first refresh falls due one
-``trefipb`` after the start-up sequence. So every bank is refreshed at
-least once in each ``16 * trefipb + ref_postpone * trefipb + trfcpb + 64`` cycles while its
-channel is up.
+``trefipb`` is the interval of per-bank refresh: each ``trefipb`` cycles one refresh falls due, and
+refreshes go to banks 0 to 15 in turn. ``ref_postpone`` is how many due refreshes may be owed at
+once. While any is owed, the next bank in turn is refreshed as soon as it is closed or holds no
+queued request to its open row; when the owed count reaches ``ref_postpone``, column commands to
+that bank stop and it is precharged and refreshed. Refresh order starts at bank 0 after every
+channel reset, and the first refresh falls due ``trp`` + ``trefipb`` + 2 cycles after the PREA of
+the start-up sequence, counted at the port with ``trp`` taken as at least 1. So every bank is
+refreshed at least once in each ``16 * trefipb + ref_postpone * trefipb + trfcpb + 64`` cycles
+while its channel is up.
 
 DRAM command rules
 ~~~~~~~~~~~~~~~~~~
@@ -531,7 +541,13 @@ The channel works in read or write phase, and issues column commands only of its
   then a list of the current phase.
 
 These rules make every queued request issue while its channel is up and credits return. The
-testbench holds each request to a completion bound of 20,000 cycles.
+testbench holds each request to a completion bound of 20,000 cycles. The bound is stated for the
+reset values of ``PHASE0`` to ``PHASE2``, ``CREDIT.init`` 32 and credits returned within 32
+cycles of each RD, the settings of the sustained workload. It does not hold at every legal
+setting. With credits returned M cycles after each RD, the 1,024 sectors of a full store of reads
+need at least 1,024 * M / ``CREDIT.init`` cycles with any scheduler, and with phase limits moved
+from their reset values a list of reads and writes can wait ``wr_age`` at each change of
+direction.
 
 Latency
 ~~~~~~~

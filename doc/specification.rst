@@ -4,7 +4,8 @@ Habanera-MCS specification
 Habanera-MCS schedules the DRAM commands of one GDDR6 memory partition of a graphics processor.
 Requests for 32-byte sectors come in from four L2 slices. An address hash steers each request to
 one of eight 16-bit channels, where it waits in a queue ordered by bank and row, and each
-channel can issue a row command and a column command per ``mclk`` cycle. At 875 MHz a cycle
+channel can issue a row command every two cycles and a column command every ``mclk`` cycle. At
+875 MHz a cycle
 is the time a 16-bit channel at 14 Gb/s per pin needs for one 32-byte burst. The GPU uses three
 of these blocks for its 384-bit bus. No data passes through the block. The hub moves the data
 and matches it to the tag sent with each column command.
@@ -220,8 +221,9 @@ When ``mclk_rst_n`` is asserted alone:
 - The hub must clear or drain its read-data buffers whenever ``mclk_rst_n`` is asserted, or
   the reloaded credit count would exceed its free slots. The integration notes repeat this.
   The top's counts of reads held in the hub are cleared with them.
-- ``pclk`` logic keeps running. It receives a synchronized copy of the ``mclk`` reset, and an
-  APB access made during that reset returns ``apb_pslverr`` without effect.
+- ``pclk`` logic keeps running. It learns of the reset from a synchronized copy of the
+  bridge's link status, and an APB access made during or cut by the reset ends as the interface
+  specification gives in section Registers.
 
 When ``pclk_rst_n`` is asserted alone, the APB slave is cleared and ``apb_pready`` falls
 immediately. The ``mclk`` side carries on, and an access interrupted by the reset may or may not
@@ -771,7 +773,11 @@ APB bridge and register file
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The slave sits in the ``pclk`` domain. It passes each access to the register file in the
-``mclk`` domain with a four-phase request and acknowledge.
+``mclk`` domain with a four-phase request and acknowledge. The bridge's ``link_up`` tells the
+slave that the ``mclk`` side is out of reset, and the slave returns its synchronized copy of it.
+After a reset the bridge raises ``link_up`` only once that copy reads low and the request has then
+read low for three cycles. A request that the slave raised on a stale ``link_up`` is therefore
+ended by the slave with an error and never served, however short the reset.
 
 Power sequencer
 ~~~~~~~~~~~~~~~

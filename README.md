@@ -2,8 +2,8 @@
 
 Habanera-MCS is the GDDR6 command scheduler of one GPU memory partition. It takes 128-byte
 line requests from four L2 slices, hashes each to one of eight 16-bit channels, queues them per
-bank and row, and issues one row and one column command per channel per cycle at 875 MHz. It is
-built in ASAP7 as an always-on top (`habanera_mcs`) and eight copies of a channel scheduler
+bank and row, and on each channel issues a row command every two cycles and a column command
+every cycle at 875 MHz. It is built in ASAP7 as an always-on top (`habanera_mcs`) and eight copies of a channel scheduler
 partition (`mcs_channel`) on a switched supply, with 16 SRAM macros.
 
 ![Top level, final database of run 24](runs/img/habanera_mcs_final_24.png)
@@ -50,6 +50,7 @@ sign-off unless the row names another run.
 | Slew | at most 0.32 ns | pass at both levels (top worst 0.3054 ns) |
 | Clock slew | at most 60 ps at TT | partition 50.9 ps, top 24.8 ps |
 | Column-command share, sustained workload | at least 85% | 80.3% on the least channel (sign-off bench) |
+| Row commands per channel | one per cycle | one every two cycles (design review case W1) |
 | L2 port to command port, idle channel, row open | at most 12 cycles | 7 |
 | Die area | partition at most 9,000 um2, top at most 100,000 um2 | 8,968 um2 (90 x 99.648 um); 99,718 um2 (400 x 249.296 um) |
 | Static IR drop | 0.4% partition, 2.0% top | partition 0.22% (`VDD`) and 0.21% (`VSS`); top 0.39% (`VDD`), 1.21% (`VDD_SW`) and 1.26% (`VSS`) with every partition's current |
