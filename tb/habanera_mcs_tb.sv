@@ -891,6 +891,7 @@ module habanera_mcs_tb;
     rescue_chain(1'b1);
     rescue_chain(1'b0);
     rescue_holds_phase();
+    read_turns();
   endtask
 
   // LONGEST LIMITS
@@ -2064,6 +2065,98 @@ module habanera_mcs_tb;
     power_down();
     configure(quick_start());
     power_up();
+  endtask
+
+  // WRITE RIGHT AFTER A READ
+  // A high watermark of 1 ends a read phase whenever a write is queued, and a low watermark of 511,
+  // above any queue, ends every write phase that the watermark starts, so both phases turn after
+  // three cycles of picks. Reads to banks 2 and 3 and writes to banks 10 and 14 keep their rows
+  // open on every channel. The reads share one bank group, so at tccd_l 2 a read phase sends a RD,
+  // skips a cycle and ends on a second RD. With trtw 3 the first RD allows a WR in the cycle after
+  // the second, where the write phase's first WR is ready and held back by the last RD alone. The
+  // writes sit in other bank groups, so that tCCD_L does not hold them too. The protocol checker
+  // fails any WR closer than trtw. A turn counts as tight when its WR comes within READ_TURN_SLACK
+  // cycles of trtw after a lone RD, one at least trtw - 1 cycles after the RD before it, and each
+  // channel must show READ_TURN_TIGHT of them, or the case was not set up. The banks start at 2,
+  // because the refresh turn reaches bank 1 at most within the window.
+  localparam int READ_TURN_WINDOW = 1500;
+  localparam int READ_TURN_SLACK = 2;
+  localparam int READ_TURN_TIGHT = 40;
+  bit read_turn_on;
+  bit read_turn_after_read [8];
+  longint read_turn_last_read [8];
+  longint read_turn_prior_read [8];
+  longint read_turn_least [8];
+  int read_turn_tight [8];
+  int read_turn_count [8];
+
+  always @(negedge mclk) begin
+    if (read_turn_on) begin
+      for (int n = 0; n < NUM_CHANNELS; n++) begin
+        command_t c;
+        longint distance;
+        c = command_t'(ch_cmd[n]);
+        if (c.col_valid && !c.col_write) begin
+          read_turn_prior_read[n] = read_turn_last_read[n];
+          read_turn_last_read[n] = cycle;
+          read_turn_after_read[n] = 1'b1;
+        end
+        if (c.col_valid && c.col_write && read_turn_after_read[n]) begin
+          distance = cycle - read_turn_last_read[n];
+          read_turn_count[n]++;
+          if (distance < read_turn_least[n]) read_turn_least[n] = distance;
+          if (distance <= spacing(cfg.trtw) + READ_TURN_SLACK
+              && read_turn_last_read[n] - read_turn_prior_read[n] >= spacing(cfg.trtw) - 1) begin
+            read_turn_tight[n]++;
+          end
+          read_turn_after_read[n] = 1'b0;
+        end
+      end
+    end
+  end
+
+  task automatic read_turns();
+    timing_t t = quick_start();
+    t.twtr = 4;
+    t.trtw = 3;
+    t.trefipb = 1023;
+    t.wr_high = 1;
+    t.wr_low = 511;
+    power_down();
+    configure(t);
+    power_up();
+    hits_backlog = 12;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      start_pair_hits(p, 2, 2, 1, 20, 1'b0);
+      start_pair_hits(p, 10, 2, 4, 21, 1'b1);
+    end
+
+    // Rows open, then the window
+    wait_cycles(100);
+    for (int n = 0; n < NUM_CHANNELS; n++) begin
+      read_turn_after_read[n] = 1'b0;
+      read_turn_last_read[n] = -1000;
+      read_turn_prior_read[n] = -1000;
+      read_turn_least[n] = 1000;
+      read_turn_tight[n] = 0;
+      read_turn_count[n] = 0;
+    end
+    read_turn_on = 1'b1;
+    wait_cycles(READ_TURN_WINDOW);
+    read_turn_on = 1'b0;
+    stop_hits();
+    hits_backlog = 0;
+    wait_idle(5000);
+
+    // Turns per channel
+    for (int n = 0; n < NUM_CHANNELS; n++) begin
+      $display("channel %0d: %0d RD to WR turns in %0d cycles, least distance %0d, %0d after a lone RD within %0d of trtw %0d",
+               n, read_turn_count[n], READ_TURN_WINDOW, read_turn_least[n], read_turn_tight[n], READ_TURN_SLACK, t.trtw);
+      if (read_turn_tight[n] < READ_TURN_TIGHT) begin
+        fail("phase", $sformatf("channel %0d made %0d RD to WR turns after a lone RD within %0d cycles of trtw %0d, fewer than %0d, so the case was not set up",
+             n, read_turn_tight[n], READ_TURN_SLACK, t.trtw, READ_TURN_TIGHT));
+      end
+    end
   endtask
 
   // One refresh falls due every tREFIpb, and at most ref_postpone of them are owed at once
@@ -5749,6 +5842,7 @@ module habanera_mcs_tb;
     chain_on = 1'b0;
     hold_on = 1'b0;
     turn_on = 1'b0;
+    read_turn_on = 1'b0;
     review_streams_on = 1'b0;
     review_track_on = 1'b0;
     port_credit_on = 1'b0;
