@@ -60,7 +60,7 @@ foreach net $port_nets {
         -buffer_name port_buffer_[llength $port_buffers] -net_name port_buffer_[llength $port_buffers]_net]]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    lappend port_buffers $inst
+    lappend port_buffers [$inst getName]
 }
 
 # Only the new buffers move.
@@ -76,15 +76,20 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 global_route -end_incremental
 
-# The ECO may find nothing to repair and keep the wires, so the new nets are routed here.
+# The ECO may find nothing to repair and keep the wires, so the new nets are routed here. The
+# cells are found again by name afterwards, because a handle taken before routing read as a net
+# after it.
 if {[llength $port_buffers] > 0} {
     source $::env(FLOW_DIR)/common/markers.tcl
     detailed_route -output_drc $::env(BUILD_DIR)/reports/9_eco_port_drc.rpt -droute_end_iter $route_iterations -verbose 1
     require_no_markers $::env(BUILD_DIR)/reports/9_eco_port_drc.rpt 9_eco
 }
+set block [ord::get_db_block]
 set port_log [open $::env(BUILD_DIR)/reports/9_eco_port_buffers.txt w]
 puts $port_log "[llength $port_buffers] input nets above $port_slew_floor ps buffered with $port_buffer"
-foreach inst $port_buffers {
+foreach name $port_buffers {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "input port buffer $name is missing after routing" }
     set far 0
     set output [[$inst findITerm Y] getNet]
     lassign [$inst getLocation] bx by
