@@ -204,3 +204,10 @@ Version 1.1 changes the RTL in one place. A write phase that starts while a requ
 row-group entry serves a batch of the writes queued then (commit `178e749`, design review case
 E5). Sign-off's bench gives the same 80.3% at both levels, and the partition synthesizes to
 32,903 cells against 32,559 (runs 24 and 18).
+
+Version 1.2 changes the top's RTL in one place. After an `mclk` reset the APB bridge raises
+`link_up` only once the slave's synchronized copy of it reads low and the request has then read
+low for three cycles (commit `a0d92f0`). A write cut by a reset of 1 to 6 `mclk` cycles could end
+with `apb_pslverr` and still be performed (89 of 688 writes of the bench test `apb_cut` on the old
+RTL, none on the new). The partition's netlist is unchanged, the top synthesizes to 10,887 cells
+against 10,996, and sign-off's bench gives 80.2% for the least column share (run 25).
