@@ -157,3 +157,6 @@ Not run or not studied
   changed.
 - The least ``trefipb`` in the interface specification is derived from the refresh rules, not
   measured.
+- The ECO with port buffers added 224 hold buffers against 146. Where the extra ones went, and
+  whether the buffered input paths, which read low hold on the missing wires at the ECO's start,
+  took them, was not traced.
