@@ -10,37 +10,34 @@ partition (`mcs_channel`) on a switched supply, with 16 SRAM macros.
 
 ## Status
 
-Version 1.1 is commit `28efe9c`. Run 24 built it from a clean clone with one command,
-`make -j2 signoff NUM_CORES=11 CHAN_SIGNOFF_JOBS=4 TOP_SIGNOFF_JOBS=11 SIGNOFF_ARGS=--record`,
-which rebuilt both levels from the RTL to GDS and the hand-off views, ran the sign-off command at
-both levels and every project check, in 2 h 42 min on 15 cores with no hand step
-([run 24](runs/24-release-1.1.rst)). `signoff run --release` then ran at both levels on that
-build.
+Version 1.2 is commit `70941ff`. It repairs the APB link after an `mclk` reset, and the top's
+ECO now buffers its long input pins. Its release build, one `make signoff` from a clean clone
+followed by `signoff run --release` at both levels, is run 26; until its record is in `runs/`,
+the figures of version 1.2 are those of run 25, which built both levels from the same RTL in the
+project's build folder ([run 25](runs/25-apb-link-and-port-buffers.rst)).
 
-- The partition `mcs_channel` is **signed off**: SIGNOFF PASS with `--record` (28 checks) and
-  with `--release` (29 checks); setup +21.6 ps, hold +9.6 ps at FF.
-- The top `habanera_mcs` is **not signed off**: SIGNOFF OPEN with `--record` (28 checks passed)
-  and SIGNOFF FAIL at `--release` (29 checks passed), on one item, the column-command share: 80.3% on the least
-  channel against at least 85% (setup +12.5 ps, hold +18.4 ps at FF). Three more attempts for
-  1.1 missed it, the best at 82.7% ([column-command share attempts](runs/column-share.rst)).
+- The partition `mcs_channel` is unchanged: its netlist and layout repeat run 24's, which signed
+  off with SIGNOFF PASS at `--record` and `--release` (setup +21.6 ps, hold +9.6 ps at FF).
+- The top `habanera_mcs` is **not signed off**. In run 25 its first layout failed sign-off's slew
+  check on one long L2 input pin (0.3443 ns against 0.32) and passed every other check that ran.
+  With the ECO's input port buffers, sign-off's electrical, slack and parasitics checks pass
+  (setup +26.3 ps at SS, hold +19.2 ps at FF, worst slew 0.3077 ns). The column-command share
+  stays open at 80.2% against 85% in sign-off's bench.
 
-Version 1.1 keeps 1.0's scheduler and changes these:
+Version 1.2 changes these against 1.1:
 
-- A write phase that starts while a request waits for a row-group entry serves a batch of the
-  writes queued then (design review case E5), so the phases no longer turn after every write
-  request at `wr_low` 63. The workload's figures are unchanged.
-- The partition's scan chains are stitched again after its clock tree, one leaf buffer's flops
-  after another, which takes its hold buffers from 2,431 to 1,420 and its placed cells from
-  36,078 to 35,235 ([run 21](runs/21-partition-scan-order.rst)).
-- The top's placement and global-route estimates read layer values fitted to the extraction of a
-  routed top, and its allowance at the partitions' clock pins falls from 30 to 26 ps
-  ([run 20](runs/20-top-wire-estimates.rst)). The routed top has no hold miss before the ECO
-  (+11.1 ps), the ECO adds 133 hold buffers, and the top has 16,162 cells against run 19's
-  16,798.
+- After an `mclk` reset the APB bridge raises `link_up` only once the slave's synchronized copy
+  of it reads low and the request has then read low for three cycles. A write that a short reset
+  cut could end with `apb_pslverr` and still be performed. The bench test `apb_cut`, also run at
+  the end of sign-off's `mclk_reset` run, sweeps the reset across the access.
+- The top's ECO puts a strong buffer near the pin of every input net whose routed slew passes
+  200 ps (71 nets in run 25).
+- Sign-off's phase run ends with a segment in which a WR is ready in the cycle after a RD on
+  every channel, so that `trtw` alone holds it.
 
-The tag `v1.1` is set on `28efe9c`, and `v1.0` on `f533ff0`, version 1.0, which stays buildable
-from its commit. Tags may not reach the main branch. The figures below are from run 24's
-sign-off unless the row names another run.
+The tag `v1.2` is set on `70941ff`, `v1.1` on `28efe9c` and `v1.0` on `f533ff0`; each earlier
+version stays buildable from its commit. Tags may not reach the main branch. The figures below
+are from run 24's sign-off, version 1.1, unless the row names another run.
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -66,7 +63,7 @@ sign-off unless the row names another run.
 Every open item of sign-off stands in `signoff/pending` with its figure, its cause and its
 attempts. The items below it come from the project's own checks, runs and reviews.
 
-- Column-command share: 80.3% on the least channel against 85%. Six attempts in all have missed
+- Column-command share: 80.2% on the least channel against 85% at version 1.2 (80.3% at 1.1). Six attempts in all have missed
   it. The bounded yield of version 1.1 reached 82.7% in sign-off's bench and was not kept. The
   read-credit loss (about 6%) and the turnarounds (about 3.3%) do not depend on the picker.
 - A review by cases of the write batch (design review cases F1 to F9) found seven faults that
@@ -85,6 +82,9 @@ attempts. The items below it come from the project's own checks, runs and review
   and the 20 ps margin cover it in run 24.
 - The top's setup is +12.5 ps, on the path from the address map of port 0 to the partition
   request register `chan_req_data[37]`, a static register that is timed as a single-cycle path.
+- The L2 data pins of the top lie on the south edge, up to 200 um from their ingress registers,
+  and the partitions leave no site near them. The ECO's input buffers stand about 107 um above
+  the pins (run 25); the placement of the ingress registers was not changed.
 - The partition's hold at FF is +9.6 ps, against +12.2 ps at 1.0, and its clock slew 50.9 ps
   against 40.1 ps. Neither change was studied.
 
