@@ -499,6 +499,26 @@ run reaches the clock tree and routing.
      - 0
      - 2,087
      - `release 1.1 <24-release-1.1.rst>`_
+   * - 25
+     - ``mcs_channel``
+     - final (run 24's layout repeated)
+     - +21.6
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - 4,416
+     - `APB link and port buffers <25-apb-link-and-port-buffers.rst>`_
+   * - 25
+     - ``habanera_mcs``
+     - final, ECO with input port buffers
+     - +26.3
+     - 0
+     - +19.2 (FF)
+     - 0
+     - 0
+     - 2,121
+     - `APB link and port buffers <25-apb-link-and-port-buffers.rst>`_
 
 Bench runs that decided an RTL change are recorded apart from the flow runs:
 `column-command share attempts <column-share.rst>`_.
