@@ -519,6 +519,26 @@ run reaches the clock tree and routing.
      - 0
      - 2,121
      - `APB link and port buffers <25-apb-link-and-port-buffers.rst>`_
+   * - 26
+     - ``mcs_channel``
+     - final, sign-off and release run
+     - +21.6
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - 4,416
+     - `release 1.2 <26-release-1.2.rst>`_
+   * - 26
+     - ``habanera_mcs``
+     - final, sign-off and release run
+     - +26.3
+     - 0
+     - +19.2 (FF)
+     - 0
+     - 0
+     - 2,121
+     - `release 1.2 <26-release-1.2.rst>`_
 
 Bench runs that decided an RTL change are recorded apart from the flow runs:
 `column-command share attempts <column-share.rst>`_.

@@ -6,23 +6,22 @@ bank and row, and on each channel issues a row command every two cycles and a co
 every cycle at 875 MHz. It is built in ASAP7 as an always-on top (`habanera_mcs`) and eight copies of a channel scheduler
 partition (`mcs_channel`) on a switched supply, with 16 SRAM macros.
 
-![Top level, final database of run 24](runs/img/habanera_mcs_final_24.png)
+![Top level, final database of run 26](runs/img/habanera_mcs_final_26.png)
 
 ## Status
 
-Version 1.2 is commit `70941ff`. It repairs the APB link after an `mclk` reset, and the top's
-ECO now buffers its long input pins. Its release build, one `make signoff` from a clean clone
-followed by `signoff run --release` at both levels, is run 26; until its record is in `runs/`,
-the figures of version 1.2 are those of run 25, which built both levels from the same RTL in the
-project's build folder ([run 25](runs/25-apb-link-and-port-buffers.rst)).
+Version 1.2 is commit `70941ff`. Run 26 built it from a clean clone with one command,
+`make -j2 signoff NUM_CORES=11 CHAN_SIGNOFF_JOBS=4 TOP_SIGNOFF_JOBS=11 SIGNOFF_ARGS=--record`,
+which rebuilt both levels from the RTL to GDS and the hand-off views and ran the sign-off command
+at both levels and every project check, in 3 h 22 min on 15 cores with no hand step
+([run 26](runs/26-release-1.2.rst)). `signoff run
+--release` then ran at both levels on that build.
 
-- The partition `mcs_channel` is unchanged: its netlist and layout repeat run 24's, which signed
-  off with SIGNOFF PASS at `--record` and `--release` (setup +21.6 ps, hold +9.6 ps at FF).
-- The top `habanera_mcs` is **not signed off**. In run 25 its first layout failed sign-off's slew
-  check on one long L2 input pin (0.3443 ns against 0.32) and passed every other check that ran.
-  With the ECO's input port buffers, sign-off's electrical, slack and parasitics checks pass
-  (setup +26.3 ps at SS, hold +19.2 ps at FF, worst slew 0.3077 ns). The column-command share
-  stays open at 80.2% against 85% in sign-off's bench.
+- The partition `mcs_channel` is **signed off**: SIGNOFF PASS with `--record` (28 checks) and
+  with `--release` (29 checks); setup +21.6 ps, hold +9.6 ps at FF, as at 1.1.
+- The top `habanera_mcs` is **not signed off**: SIGNOFF OPEN with `--record` (28 checks passed)
+  and SIGNOFF FAIL at `--release` (29 checks passed, record 18 of 18), on one item, the column-command share: 80.2% on the least channel against
+  at least 85% (setup +26.3 ps, hold +19.2 ps at FF, worst slew 0.3077 ns).
 
 Version 1.2 changes these against 1.1:
 
@@ -37,23 +36,23 @@ Version 1.2 changes these against 1.1:
 
 The tag `v1.2` is set on `70941ff`, `v1.1` on `28efe9c` and `v1.0` on `f533ff0`; each earlier
 version stays buildable from its commit. Tags may not reach the main branch. The figures below
-are from run 24's sign-off, version 1.1, unless the row names another run.
+are from run 26's sign-off unless the row names another run.
 
 | Target | Limit | Measured |
 |---|---|---|
-| `mclk` setup | 875 MHz at SS, 0.63 V, 100 C, 5% OCV | partition +21.6 ps, top +12.5 ps (sign-off); +12.5 ps in flat timing |
-| Hold | no negative slack at SS and FF | partition +9.6 ps, top +18.4 ps (sign-off, FF); +11.0 ps in flat timing, +18.4 ps from the top into a partition |
+| `mclk` setup | 875 MHz at SS, 0.63 V, 100 C, 5% OCV | partition +21.6 ps, top +26.3 ps (sign-off); +22.8 ps in flat timing |
+| Hold | no negative slack at SS and FF | partition +9.6 ps, top +19.2 ps (sign-off, FF); +10.8 ps in flat timing |
 | Routing, DRC and LVS | no overflow, no marker, kit DRC and LVS clean | pass at both levels |
-| Slew | at most 0.32 ns | pass at both levels (top worst 0.3054 ns) |
-| Clock slew | at most 60 ps at TT | partition 50.9 ps, top 24.8 ps |
-| Column-command share, sustained workload | at least 85% | 80.3% on the least channel (sign-off bench) |
+| Slew | at most 0.32 ns | pass at both levels (partition worst 0.3175 ns, top 0.3077 ns) |
+| Clock slew | at most 60 ps at TT | partition 50.9 ps, top 28.5 ps |
+| Column-command share, sustained workload | at least 85% | 80.2% on the least channel (sign-off bench) |
 | Row commands per channel | one per cycle | one every two cycles (design review case W1) |
 | L2 port to command port, idle channel, row open | at most 12 cycles | 7 |
 | Die area | partition at most 9,000 um2, top at most 100,000 um2 | 8,968 um2 (90 x 99.648 um); 99,718 um2 (400 x 249.296 um) |
 | Static IR drop | 0.4% partition, 2.0% top | partition 0.22% (`VDD`) and 0.21% (`VSS`); top 0.39% (`VDD`), 1.21% (`VDD_SW`) and 1.26% (`VSS`) with every partition's current |
-| Size | 35,526 placed cells in the partition, 13,689 at the top, 297,897 in all | partition 35,235; top 16,162 and 298,042 in all |
-| Power on the workload | | partition 18.9 mW; top 157.7 mW, of which 151.5 mW in the partitions |
-| SLVT share | at most 32% of cells | partition 0.5%, top 1.0% |
+| Size | 35,526 placed cells in the partition, 13,689 at the top, 297,897 in all | partition 35,235; top 16,416 and 298,296 in all |
+| Power on the workload | | partition 19.0 mW; top 158.1 mW |
+| SLVT share | at most 32% of cells | partition 0.5%, top 0.7% |
 | Bench | every run passes; 90% line and branch coverage; mutants | 15 runs pass at the partition and 16 at the top; 100% lines and branches at both levels; mutants caught 97% at the partition (29 of 30, and 20 of 20 of the control draw) and 90% at the top (27 of 30, and 19 of 20) |
 | Netlist simulations | scan shift, four-state reset and power sequence, gate-level bench | all pass: scan shift through 36 chains, reset and power sequence on the synthesized and final netlists, gate-level bench 24 of 24 runs at both levels |
 | Hand-off | views, SDC and UPF of both levels | pass: 21 views, the SDC of both levels and the UPF |
