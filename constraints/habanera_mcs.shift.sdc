@@ -9,8 +9,11 @@ set_clock_uncertainty -setup 150 [get_clocks pclk]
 set_clock_uncertainty -hold 10 [get_clocks {mclk pclk}]
 set_clock_transition 20 [get_clocks {mclk pclk}]
 
-# The partitions' timing views carry no OCV derate on their own clock trees (up to 141 ps at FF),
-# which flat timing applies. Hold at their clock pins gets 5% of that on top of the clock's 10 ps.
+# The partitions' timing views carry no OCV derate on their own clock trees, which flat timing
+# applies: up to 300 ps behind the clock pin at SS and 141 ps at FF. At their clock pins, setup
+# gets 5% of the SS tree on top of the clock's 35 ps, and hold 5% of the FF tree on top of its 10 ps.
+# An uncertainty set on a pin replaces the clock's for both checks there, so both are given.
+set_clock_uncertainty -setup 50 [get_pins u_chan_*/clk]
 set_clock_uncertainty -hold 17 [get_pins u_chan_*/clk]
 
 # MODE
