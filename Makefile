@@ -230,7 +230,7 @@ handoff-check:
 # after a failure; the target fails if any did. SIGNOFF_ARGS passes options such as --record or
 # --release.
 PROJECT_CHECKS := floorplan-check floorplan-check-top scan-sim reset-xsim power-xsim reset-xsim-final \
-	power-xsim-final flat-timing measures
+	power-xsim-final flat-timing measures partition-tree pin-uncertainty
 CHAN_SIGNOFF_JOBS ?= $(NUM_CORES)
 TOP_SIGNOFF_JOBS ?= $(NUM_CORES)
 SIGNOFF_ARGS ?=
@@ -337,6 +337,25 @@ measures:
 clock-spread:
 	FLOW_DIR=flow SDC_FILE=constraints/habanera_mcs.func.sdc BUILD_DIR=build/habanera_mcs \
 		$(OPENROAD) -no_init -threads $(NUM_CORES) -exit scripts/measures/clock_spread.tcl
+
+# The clock uncertainty at the partitions' clock pins in both modes of the top's SDC, against the
+# limits' least values for mclk, with the pins' clocks read from the top's final database (STAGE
+# names another, SDC_EDIT a broken case). It stands in for the sign-off command's check of that
+# uncertainty (signoff/pending).
+.PHONY: pin-uncertainty
+pin-uncertainty:
+	scripts/pin_uncertainty/run.sh
+
+# Arrival of mclk behind the partition's clock port at SS and FF, each corner in a session of its
+# own, from the partition's final database (EDIT names a broken case).
+.PHONY: partition-tree
+partition-tree:
+	@for corner in slow fast; do \
+		out=$$(FLOW_DIR=flow SDC_FILE=constraints/mcs_channel.func.sdc BUILD_DIR=build/mcs_channel CORNER=$$corner \
+			$(OPENROAD) -no_init -threads $(NUM_CORES) -exit scripts/measures/partition_tree.tcl 2>&1); \
+		status=$$?; echo "$$out" | grep '^partition_tree'; \
+		[ $$status -eq 0 ] || { echo "partition_tree FAIL: $$corner exited with $$status"; exit 1; }; \
+	done
 
 # Cells by unit from a synthesis that keeps the unit boundaries, and cells by origin in the
 # databases of every stage from global placement on. It writes the size tables of the

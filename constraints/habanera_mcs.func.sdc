@@ -10,13 +10,13 @@ set_clock_uncertainty -hold 10 [get_clocks {mclk pclk}]
 set_clock_transition 20 [get_clocks {mclk pclk}]
 
 # The partitions' timing views carry no OCV derate on their own clock trees, which flat timing
-# applies: up to 300 ps behind the clock pin at SS and 141 ps at FF. Paths from mclk to mclk get
-# 5% of the SS tree on top of the clock's 35 ps of setup uncertainty, and 5% of the FF tree on top
-# of its 10 ps of hold. They are set between the clock and itself, for every mclk path, because
-# the sign-off command judges an uncertainty set on the partitions' clock pins against the least
-# values of every clock, pclk's 150 ps of setup among them.
-set_clock_uncertainty -from [get_clocks mclk] -to [get_clocks mclk] -setup 50
-set_clock_uncertainty -from [get_clocks mclk] -to [get_clocks mclk] -hold 17
+# applies. Behind the clock pin the partition's tree reaches 282 ps at SS and 196 ps at FF
+# (make partition-tree). At the partitions' clock pins setup gets 5% of the SS tree on top of the
+# clock's 35 ps, and hold 5% of the FF tree on top of its 10 ps. A pin's uncertainty replaces the
+# clock's for both checks there, so both are given; only mclk reaches these pins
+# (make pin-uncertainty).
+set_clock_uncertainty -setup 50 [get_pins u_chan_*/clk]
+set_clock_uncertainty -hold 20 [get_pins u_chan_*/clk]
 
 # MODE
 # Scan enable and test mode are held low through functional operation.

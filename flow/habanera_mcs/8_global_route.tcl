@@ -21,24 +21,14 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/8_conges
 
 # HOLD INTO PARTITIONS
 # The repairs below see more hold uncertainty at the partitions' clock pins than the SDC gives
-# (partition_pin_hold_extra in settings.tcl). The SDC gives hold uncertainty between mclk and
-# itself, which OpenSTA takes before any on a pin, so for the repairs that value moves to the
-# clock, the pins get it with the extra on top, and the SDC's values are set back before the
-# stage's report.
+# (partition_pin_hold_extra in settings.tcl), which is set back before the stage's report.
 set partition_clock_pins [get_pins u_chan_*/clk]
-set mclk [get_clocks mclk]
 set sdc_text [read [set sdc_channel [open $::env(SDC_FILE)]]]
 close $sdc_channel
-if {![regexp {set_clock_uncertainty -from \[get_clocks mclk\] -to \[get_clocks mclk\] -hold ([0-9.]+)\n} \
-        $sdc_text -> mclk_path_hold]} {
-    error "no hold uncertainty from mclk to mclk in $::env(SDC_FILE)"
+if {![regexp {set_clock_uncertainty -hold ([0-9.]+) \[get_pins u_chan_\*/clk\]} $sdc_text -> partition_pin_hold]} {
+    error "no hold uncertainty for the partitions' clock pins in $::env(SDC_FILE)"
 }
-if {![regexp {set_clock_uncertainty -hold ([0-9.]+) \[get_clocks \{mclk pclk\}\]\n} $sdc_text -> clock_hold]} {
-    error "no hold uncertainty of the clocks in $::env(SDC_FILE)"
-}
-unset_clock_uncertainty -from $mclk -to $mclk -hold
-set_clock_uncertainty -hold $mclk_path_hold $mclk
-set_clock_uncertainty -hold [expr {$mclk_path_hold + $partition_pin_hold_extra}] $partition_clock_pins
+set_clock_uncertainty -hold [expr {$partition_pin_hold + $partition_pin_hold_extra}] $partition_clock_pins
 
 # REPAIR ON GLOBAL ROUTES
 # Slew and capacitance first with a margin below the limits, on the routed lengths.
@@ -62,9 +52,7 @@ global_route -end_incremental -congestion_report_file $reports/8_congestion_hold
 check_placement -verbose
 global_connect
 check_isolation_inputs
-unset_clock_uncertainty -hold $partition_clock_pins
-set_clock_uncertainty -hold $clock_hold $mclk
-set_clock_uncertainty -from $mclk -to $mclk -hold $mclk_path_hold
+set_clock_uncertainty -hold $partition_pin_hold $partition_clock_pins
 
 # ANTENNAS
 # The kit has no antenna rules, so the check finds nothing. It has no diode cell either, so a
