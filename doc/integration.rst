@@ -380,8 +380,9 @@ period on ``pwr_good`` is therefore not timed in OpenSTA.
 
 Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output is loaded with 4 fF. The
 clocks have 20 ps of transition at the pins, and the uncertainty is 35 ps for setup on ``mclk``,
-150 ps on ``pclk`` and 10 ps for hold. A hub farther away than this, or a stronger load, needs
-the block's timing to be checked again with the Liberty models or the netlist and SPEF.
+150 ps on ``pclk`` and 10 ps for hold. At the partitions' clock pins it is 50 ps for setup and
+20 ps for hold (below). A hub farther away than this, or a stronger load, needs the block's
+timing to be checked again with the Liberty models or the netlist and SPEF.
 
 Inside the block, a partition input must arrive by 700 ps (at least 40 ps) and a partition output
 leaves by 350 ps, which the partition SDC writes as an output delay of 790 ps. The specification,
@@ -551,10 +552,13 @@ Every other limit passes at both levels in run 24. Two margins are thin: setup a
 register, and hold at FF is +9.6 ps in the partition alone (+11.0 ps in flat timing).
 
 Flat timing passes at SS and FF in both modes on run 24 (hold from the top into a partition
-+18.4 ps and from a partition into the top +17.9 ps at FF). The top's SDC adds 7 ps of hold
-uncertainty at the partitions' clock pins, because the partition's Liberty model carries no
-derate on its own clock tree. An integrator who times with the models alone should keep that
-uncertainty.
++18.4 ps and from a partition into the top +17.9 ps at FF). The partition's Liberty model carries no
+derate on its own clock tree, which reaches 282 ps behind its clock pin at SS and 196 ps at FF
+(``make partition-tree``). The top's SDC therefore gives the partitions' clock pins 5% of that
+tree above the clock's uncertainty, for setup and for hold alike: 50 ps for setup (35 + 15) and
+20 ps for hold (10 + 10). An uncertainty on a pin replaces the clock's for both checks there, so
+a pin that carried only one of them would be timed with none for the other. An integrator who
+times with the models alone should keep both values.
 
 The block's ``mclk`` insertion at SS spreads from 426 to 571 ps (145 ps). Most of it lies inside
 the partitions, whose own tree spreads 202 to 300 ps behind their clock pins, and the pins

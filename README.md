@@ -143,6 +143,8 @@ Other targets:
 | `make scan-sim`, `make reset-xsim`, `make power-xsim` | scan shift through every chain, four-state reset and power-down simulations |
 | `make floorplan-check-top` | the floorplan check of the placed top (bump columns, hub pin order) |
 | `make ir-maps` | a drop map of each top-level rail from the top's sign-off folder, held to sign-off's worst figures (`IR_SIGNOFF`, `IR_RUN`) |
+| `make pin-uncertainty` | the clock uncertainty at the partitions' clock pins in both modes of the top's SDC: both checks given, at least `mclk`'s least values, and `mclk` alone reaching the pins in the top's final database; it stands in for sign-off's check of that uncertainty (`signoff/pending`) |
+| `make partition-tree` | `mclk` arrival behind the partition's clock port at SS and FF, each corner in a session of its own, at every register and at those that capture from inputs or launch to outputs |
 | `make clock-spread` | `mclk` arrival at the top's spine registers, hub port registers and partition clock pins |
 | `make hold-buffers` | the partition's hold buffers of each stage, charged to the class of endpoint they serve |
 | `scripts/rc_correlation/run.sh` | fits the top's layer resistance and capacitance to the extraction of its routed database and writes `flow/habanera_mcs/rc.tcl` with `WRITE=1` |
