@@ -539,6 +539,26 @@ run reaches the clock tree and routing.
      - 0
      - 2,121
      - `release 1.2 <26-release-1.2.rst>`_
+   * - 27
+     - ``mcs_channel``
+     - final, sign-off and release run
+     - +21.6
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - 4,416
+     - `release 1.3 <27-release-1.3.rst>`_
+   * - 27
+     - ``habanera_mcs``
+     - final, sign-off and release run
+     - +33.4
+     - 0
+     - +19.0 (FF)
+     - 0
+     - 0
+     - 2,145
+     - `release 1.3 <27-release-1.3.rst>`_
 
 Bench runs that decided an RTL change are recorded apart from the flow runs:
 `column-command share attempts <column-share.rst>`_.

@@ -2,19 +2,19 @@ name,figure,value
 habanera_mcs,bench_bankgroup_col_pct,94.4
 habanera_mcs,bench_col_util_min_pct,80.2
 habanera_mcs,bench_idle_latency_cycles,7
-habanera_mcs,cell_area_um2,2120.97
+habanera_mcs,cell_area_um2,2145.04
 habanera_mcs,core_area_um2,95725
 habanera_mcs,die_area_um2,99718.4
 habanera_mcs,excepted_endpoints,1422
 habanera_mcs,exceptions,16
-habanera_mcs,hold_slack_ns,0.01921
+habanera_mcs,hold_slack_ns,0.018982
 habanera_mcs,max_delays_ns,1.1428
 habanera_mcs,period_ns,1.1428
-habanera_mcs,power_mw,158.1
-habanera_mcs,setup_slack_ns,0.026315
+habanera_mcs,power_mw,158.12
+habanera_mcs,setup_slack_ns,0.033397
 habanera_mcs,synth_cells,10879
 habanera_mcs,timed_endpoints,11008
-habanera_mcs,wire_length_um,318895
+habanera_mcs,wire_length_um,320507
 mcs_channel,bench_bankgroup_col_pct,94.4
 mcs_channel,bench_col_util_min_pct,80.2
 mcs_channel,bench_idle_latency_cycles,7

@@ -6,53 +6,57 @@ bank and row, and on each channel issues a row command every two cycles and a co
 every cycle at 875 MHz. It is built in ASAP7 as an always-on top (`habanera_mcs`) and eight copies of a channel scheduler
 partition (`mcs_channel`) on a switched supply, with 16 SRAM macros.
 
-![Top level, final database of run 26](runs/img/habanera_mcs_final_26.png)
+![Top level, final database of run 27](runs/img/habanera_mcs_final_27.png)
 
 ## Status
 
-Version 1.2 is commit `70941ff`. Run 26 built it from a clean clone with one command,
+Version 1.3 is commit `df8207c`. Run 27 built it from a clean clone with one command,
 `make -j2 signoff NUM_CORES=11 CHAN_SIGNOFF_JOBS=4 TOP_SIGNOFF_JOBS=11 SIGNOFF_ARGS=--record`,
 which rebuilt both levels from the RTL to GDS and the hand-off views and ran the sign-off command
-at both levels and every project check, in 3 h 22 min on 15 cores with no hand step
-([run 26](runs/26-release-1.2.rst)). `signoff run
---release` then ran at both levels on that build.
+at both levels and every project check, in 3 h 36 min on 15 cores with no hand step
+([run 27](runs/27-release-1.3.rst)). `signoff run --release` then ran at both levels on that
+build.
 
 - The partition `mcs_channel` is **signed off**: SIGNOFF PASS with `--record` (28 checks) and
-  with `--release` (29 checks); setup +21.6 ps, hold +9.6 ps at FF, as at 1.1.
-- The top `habanera_mcs` is **not signed off**: SIGNOFF OPEN with `--record` (28 checks passed)
-  and SIGNOFF FAIL at `--release` (29 checks passed, record 18 of 18), on one item, the column-command share: 80.2% on the least channel against
-  at least 85% (setup +26.3 ps, hold +19.2 ps at FF, worst slew 0.3077 ns).
+  with `--release` (29 checks); setup +21.6 ps, hold +9.6 ps at FF, as at 1.2.
+- The top `habanera_mcs` is **not signed off**: SIGNOFF OPEN with `--record` (27 checks passed,
+  open: sdc and goals) and SIGNOFF FAIL at `--release` (28 checks passed, record 18 of 18), on
+  two items: the column-command share, 80.2% on the least channel against at least 85%, and the
+  SDC check's judgement of the partitions' clock-pin uncertainty against `pclk`, a fault of the
+  command for which `make pin-uncertainty` stands in and passed (setup +33.4 ps, hold +19.0 ps
+  at FF, worst slew 0.3114 ns).
 
-Version 1.2 changes these against 1.1:
+Version 1.3 changes this against 1.2:
 
-- After an `mclk` reset the APB bridge raises `link_up` only once the slave's synchronized copy
-  of it reads low and the request has then read low for three cycles. A write that a short reset
-  cut could end with `apb_pslverr` and still be performed. The bench test `apb_cut`, also run at
-  the end of sign-off's `mclk_reset` run, sweeps the reset across the access.
-- The top's ECO puts a strong buffer near the pin of every input net whose routed slew passes
-  200 ps (71 nets in run 25).
-- Sign-off's phase run ends with a segment in which a WR is ready in the cycle after a RD on
-  every channel, so that `trtw` alone holds it.
+- The top's SDC gives the partitions' clock pins `u_chan_*/clk` both a setup uncertainty (50 ps)
+  and a hold uncertainty (20 ps), in both modes. At 1.2 they had a hold uncertainty alone, and
+  since an uncertainty on a pin replaces the clock's for both checks there, the setup checks into
+  the partitions' timing views ran with none. Each value is the clock's plus 5% of the
+  partition's own tree, which its views carry without derate (`make partition-tree`: 282 ps at
+  SS, 196 ps at FF).
+- Sign-off's SDC check judges the pins' 50 ps against `pclk`'s least setup of 150 ps, though
+  `mclk` alone reaches those pins. The item stands in `signoff/pending` as a fault of the
+  command, and `make pin-uncertainty`, one of `make signoff`'s project checks, stands in for it.
 
-The tag `v1.2` is set on `70941ff`, `v1.1` on `28efe9c` and `v1.0` on `f533ff0`; each earlier
-version stays buildable from its commit. Tags may not reach the main branch. The figures below
-are from run 26's sign-off unless the row names another run.
+The tag `v1.3` is set on `df8207c`, `v1.2` on `70941ff`, `v1.1` on `28efe9c` and `v1.0` on
+`f533ff0`; each earlier version stays buildable from its commit. Tags may not reach the main
+branch. The figures below are from run 27's sign-off unless the row names another run.
 
 | Target | Limit | Measured |
 |---|---|---|
-| `mclk` setup | 875 MHz at SS, 0.63 V, 100 C, 5% OCV | partition +21.6 ps, top +26.3 ps (sign-off); +22.8 ps in flat timing |
-| Hold | no negative slack at SS and FF | partition +9.6 ps, top +19.2 ps (sign-off, FF); +10.8 ps in flat timing |
+| `mclk` setup | 875 MHz at SS, 0.63 V, 100 C, 5% OCV | partition +21.6 ps, top +33.4 ps (sign-off); +22.8 ps in flat timing |
+| Hold | no negative slack at SS and FF | partition +9.6 ps, top +19.0 ps (sign-off, FF); +11.0 ps in flat timing |
 | Routing, DRC and LVS | no overflow, no marker, kit DRC and LVS clean | pass at both levels |
-| Slew | at most 0.32 ns | pass at both levels (partition worst 0.3175 ns, top 0.3077 ns) |
-| Clock slew | at most 60 ps at TT | partition 50.9 ps, top 28.5 ps |
+| Slew | at most 0.32 ns | pass at both levels (partition worst 0.3175 ns, top 0.3114 ns) |
+| Clock slew | at most 60 ps at TT | partition 50.9 ps, top 23.7 ps |
 | Column-command share, sustained workload | at least 85% | 80.2% on the least channel (sign-off bench) |
 | Row commands per channel | one per cycle | one every two cycles (design review case W1) |
 | L2 port to command port, idle channel, row open | at most 12 cycles | 7 |
 | Die area | partition at most 9,000 um2, top at most 100,000 um2 | 8,968 um2 (90 x 99.648 um); 99,718 um2 (400 x 249.296 um) |
 | Static IR drop | 0.4% partition, 2.0% top | partition 0.22% (`VDD`) and 0.21% (`VSS`); top 0.39% (`VDD`), 1.21% (`VDD_SW`) and 1.26% (`VSS`) with every partition's current |
-| Size | 35,526 placed cells in the partition, 13,689 at the top, 297,897 in all | partition 35,235; top 16,416 and 298,296 in all |
+| Size | 35,526 placed cells in the partition, 13,689 at the top, 297,897 in all | partition 35,235; top 16,780 and 298,660 in all |
 | Power on the workload | | partition 19.0 mW; top 158.1 mW |
-| SLVT share | at most 32% of cells | partition 0.5%, top 0.7% |
+| SLVT share | at most 32% of cells | partition 0.5%, top 1.0% |
 | Bench | every run passes; 90% line and branch coverage; mutants | 15 runs pass at the partition and 16 at the top; 100% lines and branches at both levels; mutants caught 97% at the partition (29 of 30, and 20 of 20 of the control draw) and 90% at the top (27 of 30, and 19 of 20) |
 | Netlist simulations | scan shift, four-state reset and power sequence, gate-level bench | all pass: scan shift through 36 chains, reset and power sequence on the synthesized and final netlists, gate-level bench 24 of 24 runs at both levels |
 | Hand-off | views, SDC and UPF of both levels | pass: 21 views, the SDC of both levels and the UPF |
@@ -62,7 +66,7 @@ are from run 26's sign-off unless the row names another run.
 Every open item of sign-off stands in `signoff/pending` with its figure, its cause and its
 attempts. The items below it come from the project's own checks, runs and reviews.
 
-- Column-command share: 80.2% on the least channel against 85% at version 1.2 (80.3% at 1.1). Six attempts in all have missed
+- Column-command share: 80.2% on the least channel against 85% at version 1.3, as at 1.2 (80.3% at 1.1). Six attempts in all have missed
   it. The bounded yield of version 1.1 reached 82.7% in sign-off's bench and was not kept. The
   read-credit loss (about 6%) and the turnarounds (about 3.3%) do not depend on the picker.
 - A review by cases of the write batch (design review cases F1 to F9) found seven faults that
@@ -79,11 +83,19 @@ attempts. The items below it come from the project's own checks, runs and review
 - The paths from scan inputs and top registers into partition pins still read up to 44 ps less
   hold routed than at global route (`make hold-correlation` on run 24); the allowance of 26 ps
   and the 20 ps margin cover it in run 24.
-- The top's setup is +12.5 ps, on the path from the address map of port 0 to the partition
-  request register `chan_req_data[37]`, a static register that is timed as a single-cycle path.
+- The top's setup is +33.4 ps (run 27), on the path from the address map of port 0
+  (`map_ch1[25]`) to the partition request register `chan_req_data[272]`, a static register
+  that is timed as a single-cycle path.
+- Sign-off's SDC check stays open at the top on the uncertainty of the partitions' clock pins,
+  a fault of the command that `make pin-uncertainty` stands in for (`signoff/pending`). The
+  top of version 1.2, which timed setup into the partitions with no uncertainty, was not timed
+  again; in run 27 the worst setup into a partition pin is +317.5 ps with 50 ps, so the
+  lost 35 ps is not known to have hidden a miss.
+- The ECO's input port buffers stand about 107 um above the L2 data pins (77 nets in run 27,
+  71 in run 26).
 - The L2 data pins of the top lie on the south edge, up to 200 um from their ingress registers,
-  and the partitions leave no site near them. The ECO's input buffers stand about 107 um above
-  the pins (run 25); the placement of the ingress registers was not changed.
+  and the partitions leave no site near them; the placement of the ingress registers was not
+  changed.
 - The partition's hold at FF is +9.6 ps, against +12.2 ps at 1.0, and its clock slew 50.9 ps
   against 40.1 ps. Neither change was studied.
 
@@ -212,3 +224,5 @@ low for three cycles (commit `a0d92f0`). A write cut by a reset of 1 to 6 `mclk`
 with `apb_pslverr` and still be performed (89 of 688 writes of the bench test `apb_cut` on the old
 RTL, none on the new). The partition's netlist is unchanged, the top synthesizes to 10,887 cells
 against 10,996, and sign-off's bench gives 80.2% for the least column share (run 25).
+
+Version 1.3 does not change the RTL; it changes the top's SDC only (run 27).
